@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before any design work, and again when the command crossing
+and the acceptance rules changed. Each finding below is a concrete case that fails on the plan as it stood, with the
+fix that the specification now carries and the test or run that covers it. Figures in the first column come from the
+review's own small models, not from this project's runs.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - K = 5: ingress writes only ids 10 to 14, yet the schedule reads LDPC row 1 before any op writes it, so a COPY
+       from it spreads the previous slice's data. K = 7 and 8 fail the same way.
+     - high
+     - The solver keeps a zero flag per symbol. An op from a zero source is dropped, the first op into a zero symbol
+       is a COPY, and no op reads a symbol that nothing has written in the slice.
+     - ``model/check_all_k.py`` rule check over every K; bench run ``smallk`` (two slices of different data back to
+       back at K = 5, 7 and 8)
+   * - O2
+     - K = 256: the picker pairs op 3102 with the younger op 3120 (39 ^= 120); op 3108 (34 ^= 39) then issues and is
+       forwarded the result of op 3120, so symbol 34 is wrong.
+     - high
+     - An entry is ready only when no older entry in the window reads or writes its destination or writes its
+       source. Forwarding takes results only from older ops.
+     - Murphi pipeline model (and its read-after-write-only variant, which must fail); bench run ``hazards`` at the
+       K values that ``model/find_cases.py`` selects; bench run ``workload``
+   * - O3
+     - Peeling as first planned needs 5,115 to 5,252 ops at K = 256 and 6,082 to 6,235 at K = 250, over the 6,144
+       op slots of the schedule memories. The half rows alone cost about 1,600 XORs.
+     - high
+     - The op count is design work settled in the model over every K: the half rows are accumulated along the
+       Gray-code order and the inactivation rule keeps the dense core small.
+     - ``model/check_all_k.py`` op count for K = 4 to 256, run in CI
+   * - O4
+     - K = 256 solved with NR = 32, then NR = 64 written alone: egress sends ids 352 to 383, which no op wrote.
+     - medium
+     - The schedule always computes 64 repair symbols. NR only limits what egress sends.
+     - bench run ``smallk`` (NR changed between blocks without a K write)
+   * - O5
+     - A pair reading banks 1, 2, 1, 0 writes bank 1 twice four edges later, while ingress writes bank 1 in the
+       same edge: three accesses on two ports, and a word is lost.
+     - medium
+     - Ingress and egress take a port slot only where the accesses already due leave one free.
+     - RTL assertion of at most two accesses per bank per edge; bench run ``workload`` with overlapped ingress and
+       egress
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - After an odd number of commands, ``presetn`` alone clears the request toggle, and the core sees a toggle and
+       runs a command of reset values. A core reset alone replays the last command.
+     - high
+     - Both ends of the crossing are reset by either reset, each synchronized into the other domain, and no request
+       is accepted until both sides are out of reset.
+     - Murphi crossing model; bench run ``resets`` (each reset alone and both together, at minimum length, in each
+       cycle of a command, from a random start state)
+   * - L2
+     - K = 256 written at slice 200 of a K = 255 block: the solver rewrites the schedule being replayed.
+     - high
+     - K and J are written together and accepted only while the encoder is idle and the tables are loaded, else
+       ``apb_pslverr``. ``s_axis_tready`` stays low until a schedule is valid.
+     - bench run ``config`` (a K and J write in mid-stream expects the error and an undisturbed stream)
+   * - L3
+     - A core reset at word 100 of a slice: every later slice is offset by 156 words and no solve restarts.
+     - high
+     - Ingress is framed by TLAST and drops a slice whose TLAST is misplaced. A core reset invalidates the schedule
+       and the tables, and the specification gives the rebuild sequence.
+     - bench run ``resets`` (core reset in mid-slice, then correct traffic; an access in the first cycle after the
+       reset ends); bench run ``stalls`` (misplaced TLAST)
+   * - L4
+     - K = 256 with J = 0 gives a singular matrix. Neither abort fires, and dense elimination finds no pivot.
+     - medium
+     - The solver aborts on a dense column without a pivot. K is range-checked, and no solve starts before the
+       whole table is loaded.
+     - bench run ``config`` (a wrong J and a corrupted table each end with no valid schedule and the cause in STATUS)
+   * - L5
+     - The limits state neither the 2.7 ns insertion nor the 0.6 ns skew cap, allow 62,000 synthesized cells, state
+       no ECO limits, and tie 3,400 cycles to 16 entries while the depth follows the cell count.
+     - high
+     - The limits are left as they are. The project's clock script measures insertion delay, skew (macro clock pins
+       included) and macro-to-capture skew on the final layout and fails ``make signoff`` over the caps. The ECO
+       configurations state the ECO limits. The slice interval is reported at each depth before a depth other than
+       16 is adopted.
+     - project clock script in ``make signoff`` (not yet written); ECO configurations (not yet written); synthesis
+       cell count in the run records
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - K = 250 inactivates 42 to 44 columns and needs 6,257 to 6,421 ops under three inactivation rules.
+     - high
+     - As O3. The schedule memories are fixed by the requirements, so the op count is cut instead.
+     - as O3
+   * - B2
+     - At 16 entries the pipeline issues 1.65 ops a cycle, and a K = 256 slice with ingress and egress takes 3,219 to
+       3,404 cycles. At 12 entries it takes 3,365 to 3,582.
+     - high
+     - A pair shares a read of one word, the solver emits ops in a bank-balanced order, and the slice interval is
+       reported at every depth.
+     - cycle model ``model/replay_model.py``; ``FIGURE slice_cycles`` of bench run ``workload``
+   * - B3
+     - A 200 um spine with 40 um halos has 0.278 mm2 of rows for 15,000 cells needing 0.29 mm2, and the issue area
+       between the schedule macros is at 145%.
+     - high
+     - The spine is 320 um wide, issue sits at the west end of the schedule channel, and egress with the rest of
+       fetch takes the strip east of the schedule macros.
+     - floorplan script's utilization by region; placement density map of the first placed run
+   * - B4
+     - Clock-to-DOUT with a 5% late derate is 7.87 ns. With 1.4 ns of wire and setup, 0.3 ns is left for skew while
+       the tree may spread 0.6 ns.
+     - medium
+     - The derated figure is budgeted, DOUT goes straight into a capture register in the SRAM wrapper, and the
+       macro-to-capture skew is held to 0.2 ns or the macro is clocked early.
+     - placed and routed timing of every DOUT path; project clock script (not yet written)
+   * - B5
+     - At K = 256 the LT column lists need 1,066 entries and 296 inactive-column vectors 592 words, over the 1,024
+       words of ``u_peel``.
+     - medium
+     - LDPC and half-row incidences are computed, not stored. The model checks the memory map word by word for every
+       K.
+     - ``model/check_all_k.py`` memory-map check; RTL assertions on the solver's addresses
+
+Second review: acceptance, reset and repair count
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset asserts while the solver reads ``u_rng``. The macro's address and enable change inside its setup
+       and hold window and can corrupt stored words, yet the tables still count as loaded, so a new solve can use
+       damaged V0 or V1 words and give wrong repair symbols without an error.
+     - high
+     - A core reset clears the tables-loaded state. A K and J write is refused until all 256 words are loaded again.
+     - bench run ``resets`` (after a core reset, a K and J write is refused until the tables are reloaded)
+   * - R2
+     - A second K and J write during a solve is accepted, because "idle" meant only "no slice in flight". A write
+       accepted on the APB side can also meet a slice that starts while the command crosses.
+     - high
+     - Acceptance is decided in the clk domain, where idle also means no solve running. The core holds
+       ``s_axis_tready`` low while it decides and returns the result with the acknowledge. Table writes follow the
+       same rule.
+     - bench run ``config`` (K and J write during a solve and during a slice; table write during a solve)
+   * - R3
+     - NR is written while egress is in the middle of a slice, so TLAST is missed or a block has slices of different
+       lengths. Read straight from pclk registers, NR can be sampled torn, and ``presetn`` alone resets it while the
+       core streams.
+     - medium
+     - NR goes through the command crossing under the idle rule, and its active copy is held in the clk domain,
+       untouched by ``presetn`` alone.
+     - bench run ``smallk`` (NR between blocks); bench run ``resets`` (APB reset alone in mid-traffic)
