@@ -44,3 +44,30 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# The two low address bits select bytes, and every register is a whole word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset has a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.p_req_toggle", "u_cdc.c_ack_toggle", "u_cdc.c_up"]
+reason = "request and acknowledge toggles, and the core side's reset state, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.p_write", "u_cdc.p_reg", "u_cdc.p_wdata"]
+reason = "command payload, held from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.c_rdata", "u_cdc.c_error"]
+reason = "command result, held from the acknowledge toggle until the next request"
