@@ -36,15 +36,29 @@ INACTIVE = 2
 
 # u_peel memory map, 32-bit words
 PEEL_WORDS = 1024
+ROW_BASE = 0
+ROW_TOP = 600
 PATTERN_BASE = 0
-COLUMN_BASE = 512
-FLAG_BASE = 808
-DENSE_ID_BASE = 816
-PIVOT_BASE = 880
-PEEL_TOP = 944
+STREAM_BASE = 560
+DENSE_ID_BASE = 600
+PIVOT_BASE = 664
+COLUMN_BASE = 728
+PEEL_TOP = 1024
 
-# u_dense memory map, 64-bit words
+# A streamed row is kept one column a word at STREAM_BASE once the row store is free
+ROW_LIMIT = 40
+
+# Row store word: three 9-bit columns, an empty slot holds NO_COLUMN; the first word of a row also
+# holds the pivoted flag and the row's word count
+COLUMNS_PER_WORD = 3
+NO_COLUMN = 0x1FF
+PIVOTED_BIT = 31
+WORD_COUNT_SHIFT = 27
+
+# u_dense memory map, 64-bit words: the peel log (four 16-bit ESI fields a word) until the dense
+# rows are built, then one pattern a dense row, then one pattern a repair row
 DENSE_WORDS = 64
+LOG_FIELDS = 4
 
 # Gray-code prefix symbol, the first scratch id
 PREFIX_OFFSET = 0
@@ -99,19 +113,16 @@ class Solver:
         self.peel = {}
         self.dense = {}
         self.peel_peak = 0
+        self.row_words = 0
         self.phase_ops = {}
 
-        self.state = [ACTIVE] * self.l
-        self.symbol = [0] * self.l
-        self.inactive_index = [0] * self.l
-        self.order = [0] * self.l
-        self.pivoted = [False] * k
         self.n_inactive = 0
         self.n_peeled = 0
+        self.n_dense = 0
         self.sweeps = 0
+        self.row_visits = 0
         self.row_streams = 0
         self.dense_ids = []
-        self.pivot_row = []
 
     # Memories
     def peel_write(self, address, value):
@@ -119,6 +130,11 @@ class Solver:
             raise AssertionError(f"u_peel address {address} outside the memory map")
         self.peel[address] = value & 0xFFFFFFFF
         self.peel_peak = max(self.peel_peak, address + 1)
+
+    def peel_read(self, address):
+        if address not in self.peel:
+            raise AssertionError(f"u_peel address {address} read before written")
+        return self.peel[address]
 
     def dense_write(self, address, value):
         if not 0 <= address < DENSE_WORDS:
@@ -129,7 +145,15 @@ class Solver:
         self.row_streams += 1
         return rfc5053.lt_row(self.k, esi, self.j, self.v0, self.v1)
 
-    # Op emission with the zero-flag rule
+    def stream_row(self, esi):
+        columns = self.lt_row(esi)
+        if len(columns) > ROW_LIMIT:
+            raise AssertionError(f"K = {self.k}: LT row of ESI {esi} has {len(columns)} columns")
+        for index, column in enumerate(columns):
+            self.peel_write(STREAM_BASE + index, column)
+        return [self.peel_read(STREAM_BASE + index) for index in range(len(columns))]
+
+    # Op emission with the zero-flag rule; the op that leaves no slot for END aborts at once
     def emit(self, dst, src):
         if src not in self.written:
             return
@@ -141,137 +165,194 @@ class Solver:
         if len(self.ops) + 1 > MAX_OP_SLOTS:
             raise SolveError(RESULT_OPS, f"K = {self.k}: schedule passes {MAX_OP_SLOTS} op slots")
 
-    # Column state
-    def set_column(self, column):
-        self.peel_write(COLUMN_BASE + column,
-                        column_word(self.state[column], self.symbol[column],
-                                    self.inactive_index[column], self.order[column]))
+    # Column words
+    def column(self, column):
+        word = self.peel_read(COLUMN_BASE + column)
+        return word & 3, word >> 2 & 0x1FF, word >> 11 & 0x3F, word >> 17 & 0xFF
 
-    def pattern(self, column):
-        return self.peel[PATTERN_BASE + 2 * self.order[column]] | \
-            self.peel[PATTERN_BASE + 2 * self.order[column] + 1] << 32
+    def set_column(self, column, state, symbol=0, inactive_index=0, order=0):
+        self.peel_write(COLUMN_BASE + column, column_word(state, symbol, inactive_index, order))
 
     def inactivate(self, column):
         if self.n_inactive == MAX_INACTIVE:
             raise SolveError(RESULT_INACTIVE, f"K = {self.k}: more than {MAX_INACTIVE} inactive columns")
-        self.state[column] = INACTIVE
-        self.inactive_index[column] = self.n_inactive
+        self.set_column(column, INACTIVE, inactive_index=self.n_inactive)
         self.n_inactive += 1
-        self.set_column(column)
 
-    # Contribution of one column to a row being accumulated
+    # Contribution of one column to a row being accumulated: an op for a peeled column, a pattern
+    # bit for an inactive one
     def contribute(self, column, dst, pattern):
-        if self.state[column] == PEELED:
-            self.emit(dst, self.symbol[column])
-            return pattern ^ self.pattern(column)
-        return pattern ^ 1 << self.inactive_index[column]
+        state, symbol, inactive_index, order = self.column(column)
+        if state == PEELED:
+            self.emit(dst, symbol)
+            return pattern ^ (self.peel_read(PATTERN_BASE + 2 * order)
+                              | self.peel_read(PATTERN_BASE + 2 * order + 1) << 32)
+        return pattern ^ 1 << inactive_index
 
-    def pivot(self, esi, columns, pivot_column):
-        dst = self.source_base + esi
-        pattern = 0
-        for column in columns:
-            if column != pivot_column:
-                pattern = self.contribute(column, dst, pattern)
-        order = self.n_peeled
-        self.n_peeled += 1
-        self.peel_write(PATTERN_BASE + 2 * order, pattern & 0xFFFFFFFF)
-        self.peel_write(PATTERN_BASE + 2 * order + 1, pattern >> 32)
-        self.state[pivot_column] = PEELED
-        self.symbol[pivot_column] = dst
-        self.order[pivot_column] = order
-        self.set_column(pivot_column)
-        self.pivoted[esi] = True
-        flag_address = FLAG_BASE + esi // 32
-        self.peel_write(flag_address, self.peel.get(flag_address, 0) | 1 << (esi % 32))
-
-    # Peeling: sweeps over the unpivoted LT rows, one inactivation at each stall
-    def peel_rows(self):
+    # Row store: every source LT row once, three columns a word
+    def store_rows(self):
         for column in range(self.l):
-            self.set_column(column)
-        for word in range((self.k + 31) // 32):
-            self.peel_write(FLAG_BASE + word, 0)
+            self.set_column(column, ACTIVE)
+        address = ROW_BASE
+        for esi in range(self.k):
+            columns = self.lt_row(esi)
+            count = -(-len(columns) // COLUMNS_PER_WORD)
+            if address + count > ROW_TOP:
+                raise SolveError(RESULT_INACTIVE, f"K = {self.k}: LT rows overflow the row store")
+            for index in range(count):
+                group = columns[COLUMNS_PER_WORD * index:COLUMNS_PER_WORD * (index + 1)]
+                group += [NO_COLUMN] * (COLUMNS_PER_WORD - len(group))
+                word = group[0] | group[1] << 9 | group[2] << 18
+                if index == 0:
+                    word |= count << WORD_COUNT_SHIFT
+                self.peel_write(address + index, word)
+            address += count
+        self.row_words = address
+
+    def stored_row(self, address):
+        first = self.peel_read(address)
+        count = first >> WORD_COUNT_SHIFT & 0xF
+        columns = []
+        for index in range(count):
+            word = self.peel_read(address + index)
+            for slot in range(COLUMNS_PER_WORD):
+                column = word >> (9 * slot) & 0x1FF
+                if column != NO_COLUMN:
+                    columns.append(column)
+        return first, count, columns
+
+    def log_esi(self, order, esi):
+        address = order // LOG_FIELDS
+        field = order % LOG_FIELDS
+        word = self.dense.get(address, 0) if field else 0
+        self.dense_write(address, word & ~(0xFFFF << (16 * field)) | esi << (16 * field))
+
+    def pivot(self, esi, address, first, column):
+        self.set_column(column, PEELED, self.source_base + esi, 0, self.n_peeled)
+        self.peel_write(address, 1 << PIVOTED_BIT | (first >> WORD_COUNT_SHIFT & 0xF) << WORD_COUNT_SHIFT)
+        self.log_esi(self.n_peeled, esi)
+        self.n_peeled += 1
+
+    # Peeling decisions: sweeps over the stored rows, one inactivation at each stall. A row is
+    # left as soon as it can be neither a pivot nor the sparsest row.
+    def peel_rows(self):
         while True:
             self.sweeps += 1
             progress = False
-            best_esi = None
+            best = None
             best_degree = 0
+            address = ROW_BASE
             for esi in range(self.k):
-                if self.pivoted[esi]:
-                    continue
-                columns = self.lt_row(esi)
-                active = [c for c in columns if self.state[c] == ACTIVE]
-                if len(active) == 1:
-                    self.pivot(esi, columns, active[0])
-                    progress = True
-                elif len(active) >= 2 and (best_esi is None or len(active) < best_degree):
-                    best_esi = esi
-                    best_degree = len(active)
+                self.row_visits += 1
+                first, count, columns = self.stored_row(address)
+                if not first >> PIVOTED_BIT & 1:
+                    active = 0
+                    last = None
+                    for column in columns:
+                        if self.column(column)[0] == ACTIVE:
+                            active += 1
+                            last = column
+                        if active >= 2 and best is not None and active >= best_degree:
+                            break
+                    if active == 1:
+                        self.pivot(esi, address, first, last)
+                        progress = True
+                    elif active >= 2 and (best is None or active < best_degree):
+                        best = (esi, address)
+                        best_degree = active
+                address += count
             if progress:
                 continue
-            if best_esi is None:
+            if best is None:
                 break
 
             # Stall: keep the last active column of the sparsest row and inactivate the others
-            columns = self.lt_row(best_esi)
-            active = [c for c in columns if self.state[c] == ACTIVE]
-            for column in active[:-1]:
-                self.inactivate(column)
-            self.pivot(best_esi, columns, active[-1])
+            esi, address = best
+            first, count, columns = self.stored_row(address)
+            active = 0
+            for column in columns:
+                if self.column(column)[0] == ACTIVE:
+                    active += 1
+                    if active == best_degree:
+                        self.pivot(esi, address, first, column)
+                        break
+                    self.inactivate(column)
 
         for column in range(self.l):
-            if self.state[column] == ACTIVE:
+            if self.column(column)[0] == ACTIVE:
                 self.inactivate(column)
 
-    # Dense rows: LDPC rows, half rows by Gray-code prefix, then the unpivoted LT rows
+        # Unpivoted LT rows become dense rows after the LDPC and half rows
+        address = ROW_BASE
+        dense_row = self.source_base
+        for esi in range(self.k):
+            first, count, _ = self.stored_row(address)
+            if not first >> PIVOTED_BIT & 1:
+                if dense_row >= DENSE_WORDS:
+                    raise AssertionError(f"K = {self.k}: more dense rows than u_dense words")
+                self.peel_write(DENSE_ID_BASE + dense_row, self.source_base + esi)
+                dense_row += 1
+            address += count
+        self.n_dense = dense_row
+
+    # Pivot ops, in peel order: each pivot row's symbol becomes Y of its pivot column
+    def pivot_rows(self):
+        for order in range(self.n_peeled):
+            esi = self.dense[order // LOG_FIELDS] >> (16 * (order % LOG_FIELDS)) & 0xFFFF
+            dst = self.source_base + esi
+            pattern = 0
+            for column in self.stream_row(esi):
+                state, _, _, column_order = self.column(column)
+                if state == PEELED and column_order == order:
+                    continue
+                pattern = self.contribute(column, dst, pattern)
+            self.peel_write(PATTERN_BASE + 2 * order, pattern & 0xFFFFFFFF)
+            self.peel_write(PATTERN_BASE + 2 * order + 1, pattern >> 32)
+
+    # Dense rows: LDPC and half rows in one pass over the columns, then the unpivoted LT rows
     def build_dense(self):
         s = self.s
         h = self.h
         k = self.k
-        ldpc_patterns = [0] * s
-        for i in range(k):
-            for row in rfc5053.ldpc_rows(k, i):
-                ldpc_patterns[row] = self.contribute(i, row, ldpc_patterns[row])
-        for row in range(s):
-            ldpc_patterns[row] = self.contribute(k + row, row, ldpc_patterns[row])
-        self.phase_ops["ldpc"] = len(self.ops)
+        for row in range(self.source_base):
+            self.dense_write(row, 0)
+            self.peel_write(DENSE_ID_BASE + row, row)
 
-        half_patterns = [0] * h
+        # One pass over the columns: the LDPC rows of column j, then the prefix P, which is added
+        # to every half row whose bit differs between m[j] and m[j+1]
         codes = rfc5053.gray_codes(k) + [0]
         prefix_pattern = 0
         for column in range(k + s):
+            rows = rfc5053.ldpc_rows(k, column) if column < k else [column - k]
+            for row in rows:
+                self.dense_write(row, self.contribute(column, row, self.dense[row]))
             prefix_pattern = self.contribute(column, self.prefix, prefix_pattern)
             change = codes[column] ^ codes[column + 1]
             for row in range(h):
                 if change >> row & 1:
                     self.emit(s + row, self.prefix)
-                    half_patterns[row] ^= prefix_pattern
+                    self.dense_write(s + row, self.dense[s + row] ^ prefix_pattern)
         for row in range(h):
-            half_patterns[row] = self.contribute(k + s + row, s + row, half_patterns[row])
-        self.phase_ops["half"] = len(self.ops)
+            self.dense_write(s + row, self.contribute(k + s + row, s + row, self.dense[s + row]))
+        self.phase_ops["ldpc_half"] = len(self.ops)
 
-        rows = [(row, ldpc_patterns[row]) for row in range(s)]
-        rows += [(s + row, half_patterns[row]) for row in range(h)]
-        for esi in range(k):
-            if self.pivoted[esi]:
-                continue
-            dst = self.source_base + esi
+        for dense_row in range(self.source_base, self.n_dense):
+            dst = self.peel_read(DENSE_ID_BASE + dense_row)
             pattern = 0
-            for column in self.lt_row(esi):
+            for column in self.stream_row(dst - self.source_base):
                 pattern = self.contribute(column, dst, pattern)
-            rows.append((dst, pattern))
+            self.dense_write(dense_row, pattern)
         self.phase_ops["lt_dense"] = len(self.ops)
 
-        if len(rows) != self.n_inactive:
-            raise AssertionError(f"K = {k}: {len(rows)} dense rows for {self.n_inactive} inactive columns")
-        for address, (symbol, pattern) in enumerate(rows):
-            self.dense_write(address, pattern)
-            self.peel_write(DENSE_ID_BASE + address, symbol)
-            self.dense_ids.append(symbol)
+        if self.n_dense != self.n_inactive:
+            raise AssertionError(f"K = {k}: {self.n_dense} dense rows for {self.n_inactive} inactive columns")
+        self.dense_ids = [self.peel_read(DENSE_ID_BASE + row) for row in range(self.n_dense)]
 
     # Gauss-Jordan elimination of the dense core, one pivot for each inactive column in index order
     def eliminate(self):
         m = self.n_inactive
         done = [False] * m
+        self.pivot_ids = []
         for column in range(m):
             pivot = None
             for address in range(m):
@@ -281,28 +362,36 @@ class Solver:
             if pivot is None:
                 raise SolveError(RESULT_NO_PIVOT, f"K = {self.k}: no pivot for dense column {column}")
             done[pivot] = True
-            self.pivot_row.append(self.dense_ids[pivot])
-            self.peel_write(PIVOT_BASE + column, self.dense_ids[pivot])
+            pivot_id = self.peel_read(DENSE_ID_BASE + pivot)
+            self.peel_write(PIVOT_BASE + column, pivot_id)
+            self.pivot_ids.append(pivot_id)
             for address in range(m):
                 if address != pivot and self.dense[address] >> column & 1:
                     self.dense_write(address, self.dense[address] ^ self.dense[pivot])
-                    self.emit(self.dense_ids[address], self.dense_ids[pivot])
+                    self.emit(self.peel_read(DENSE_ID_BASE + address), pivot_id)
         self.phase_ops["dense"] = len(self.ops)
 
-    # Repair rows: peeled columns directly, inactive ones from the solved dense rows
+    # Repair rows: the peeled columns row by row, then the solved inactive symbols column by
+    # column over all 64 rows, so that consecutive ops write different repair symbols
     def repairs(self):
         for r in range(N_REPAIR):
             dst = REPAIR_BASE + r
             pattern = 0
-            for column in self.lt_row(self.k + r):
+            for column in self.stream_row(self.k + r):
                 pattern = self.contribute(column, dst, pattern)
-            for column in range(self.n_inactive):
-                if pattern >> column & 1:
-                    self.emit(dst, self.pivot_row[column])
+            self.dense_write(r, pattern)
+        self.phase_ops["repair_peeled"] = len(self.ops)
+        for column in range(self.n_inactive):
+            pivot_id = self.peel_read(PIVOT_BASE + column)
+            for r in range(N_REPAIR):
+                if self.dense[r] >> column & 1:
+                    self.emit(REPAIR_BASE + r, pivot_id)
         self.phase_ops["repair"] = len(self.ops)
 
     def run(self):
+        self.store_rows()
         self.peel_rows()
+        self.pivot_rows()
         self.phase_ops["peel"] = len(self.ops)
         self.build_dense()
         self.eliminate()
@@ -332,11 +421,23 @@ def solve(k, j=None, v0=None, v1=None):
         "peeled": solver.n_peeled,
         "dense_rows": len(solver.dense_ids),
         "peel_words": solver.peel_peak,
+        "row_words": solver.row_words,
         "sweeps": solver.sweeps,
+        "row_visits": solver.row_visits,
         "row_streams": solver.row_streams,
         "phase_ops": dict(solver.phase_ops),
         "source_base": solver.source_base,
     }
+
+
+def inactive_abort_tables():
+    """V0 and V1 that make the solve of every K from 46 to 256 abort with result 1.
+
+    With both tables zero, every LT row is column 0 alone, so only column 0 is peeled and the
+    other L - 1 columns are inactivated, more than 64 of them once K is 46 or more. (Below 46 the
+    same tables give result 3.)
+    """
+    return [0] * 256, [0] * 256
 
 
 def replay(k, ops, source):

@@ -1,12 +1,12 @@
 // Symbolic solver: turns the constraint matrix of K into the replay schedule
 //
-// We peel the LT rows in repeated sweeps, inactivating columns of the sparsest row whenever a
-// sweep makes no progress, and emit each pivot row's XORs as it is peeled. The LDPC, half and
-// unpivoted LT rows then form the dense core in u_dense, which is solved by Gauss-Jordan
-// elimination, and each repair row is summed from peeled symbols and solved inactive symbols.
-// Every access is sequential through one port of u_peel or u_dense, and the op order matches
-// the model exactly.
-module fec_solver (
+// We stream the source LT rows once into a row store in u_peel and take the peeling decisions in
+// sweeps over it, reading one column word a cycle. The pivot rows are then streamed again in peel
+// order to write their ops and inactive patterns, the LDPC, half and leftover LT rows form the dense
+// core in u_dense for Gauss-Jordan elimination, and the repair rows are summed last.
+module fec_solver #(
+  parameter int OP_SLOTS = 6144
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        solve_start,
@@ -55,12 +55,12 @@ module fec_solver (
 );
 
   // u_peel memory map
+  localparam logic [9:0] ROW_TOP       = 10'd600;
   localparam logic [9:0] PATTERN_BASE  = 10'd0;
-  localparam logic [9:0] COLUMN_BASE   = 10'd512;
-  localparam logic [9:0] FLAG_BASE     = 10'd808;
-  localparam logic [9:0] DENSE_ID_BASE = 10'd816;
-  localparam logic [9:0] PIVOT_BASE    = 10'd880;
-  localparam logic [9:0] PEEL_TOP      = 10'd944;
+  localparam logic [9:0] STREAM_BASE   = 10'd560;
+  localparam logic [9:0] DENSE_ID_BASE = 10'd600;
+  localparam logic [9:0] PIVOT_BASE    = 10'd664;
+  localparam logic [9:0] COLUMN_BASE   = 10'd728;
 
   // Column states
   localparam logic [1:0] ACTIVE   = 2'd0;
@@ -72,49 +72,55 @@ module fec_solver (
   localparam logic [2:0] OP_COPY = 3'd2;
   localparam logic [2:0] OP_END  = 3'd3;
 
-  localparam logic [12:0] MAX_OPS    = 13'd6144;
-  localparam int          ROW_BUFFER = 40;
+  localparam logic [12:0] MAX_OPS    = 13'(OP_SLOTS);
+  localparam int          ROW_LIMIT  = 40;
   localparam logic [8:0]  REPAIR_ID  = 9'd320;
+  localparam logic [8:0]  NO_COLUMN  = 9'h1ff;
 
-  typedef enum logic [5:0] {
+  typedef enum logic [6:0] {
     S_IDLE,
     S_PARAM,
     S_CLEAR_COLUMN,
-    S_CLEAR_FLAG,
+    S_STORE_ROW,
+    S_STORE_STREAM,
     S_SWEEP,
-    S_FLAG_READ,
-    S_FLAG_CHECK,
-    S_ROW_STREAM,
-    S_COUNT,
-    S_COUNT_CHECK,
+    S_HEADER,
+    S_ISSUE,
+    S_WORD,
+    S_DRAIN,
     S_DECIDE,
+    S_PIVOT_HEADER,
+    S_PIVOT_LOG,
     S_NEXT_ROW,
-    S_STALL_READ,
+    S_STALL,
+    S_STALL_WORD,
+    S_STALL_NEXT,
     S_STALL_CHECK,
-    S_PIVOT_READ,
-    S_PIVOT_USE,
-    S_PIVOT_WRITE_LOW,
-    S_PIVOT_WRITE_HIGH,
-    S_PIVOT_COLUMN,
-    S_PIVOT_FLAG_READ,
-    S_PIVOT_FLAG_WRITE,
     S_FINAL_READ,
     S_FINAL_CHECK,
+    S_SCAN_READ,
+    S_SCAN_CHECK,
+    S_ROW_STREAM,
+    S_PASS_LOG,
+    S_PASS_ESI,
+    S_PASS_COLUMN,
+    S_PASS_USE,
+    S_PASS_WRITE_LOW,
+    S_PASS_WRITE_HIGH,
     S_TAIL_DENSE,
-    S_LDPC_NEXT,
+    S_CODE_FIRST,
+    S_CODE_NEXT,
     S_LDPC_ROW,
     S_LDPC_DENSE,
-    S_LDPC_TAIL,
-    S_HALF_CODE,
-    S_HALF_NEXT_CODE,
-    S_HALF_PREFIX,
+    S_PREFIX,
     S_HALF_TOGGLE,
     S_HALF_DENSE,
+    S_COLUMN_NEXT,
     S_HALF_TAIL,
     S_HALF_TAIL_ROW,
     S_HALF_TAIL_DENSE,
-    S_LT_FLAG_READ,
-    S_LT_FLAG_CHECK,
+    S_LT_ID,
+    S_LT_START,
     S_LT_COLUMN,
     S_LT_USE,
     S_LT_STORE,
@@ -127,10 +133,15 @@ module fec_solver (
     S_REPAIR_ROW,
     S_REPAIR_COLUMN,
     S_REPAIR_USE,
-    S_REPAIR_INACTIVE,
-    S_REPAIR_INACTIVE_ID,
+    S_REPAIR_STORE,
+    S_SPREAD_ID,
+    S_SPREAD_PIVOT,
+    S_SPREAD_ROW,
+    S_SPREAD_CHECK,
     S_END,
     S_FLUSH,
+    S_FETCH_INDEX,
+    S_FETCH_STREAM,
     S_FETCH,
     S_FETCH_WORD,
     S_FETCH_LOW,
@@ -151,11 +162,35 @@ module fec_solver (
   logic [8:0] l_q;
   logic [8:0] base_q;
 
-  // Row buffer, filled while the tuple generator streams a row
-  logic [8:0] row_buffer [ROW_BUFFER];
+  // Streamed row, kept in u_peel from STREAM_BASE on after the row store is freed
   logic [5:0] row_length;
   logic [5:0] row_index;
   logic       streaming;
+
+  // Row store writer
+  logic [9:0]  store_address;
+  logic [9:0]  store_next;
+  logic [26:0] store_word;
+  logic [1:0]  store_slot;
+  logic        store_first;
+  logic        store_overflow;
+  logic [3:0]  degree_words;
+
+  // Row store reader
+  logic [9:0]  row_address;
+  logic [26:0] row_word;
+  logic [1:0]  slot;
+  logic [3:0]  word_index;
+  logic [3:0]  row_words;
+  logic [8:0]  slot_column;
+
+  // Column-word read pipeline of the sweeps: column reads and row-word reads, three cycles deep
+  logic [2:0]  tag_valid;
+  logic [2:0]  tag_word;
+  logic [8:0]  tag_column [3];
+  logic        tag_active;
+  logic [5:0]  active_next;
+  logic        leave_row;
 
   // Peeling state
   logic [8:0]  esi_q;
@@ -163,15 +198,18 @@ module fec_solver (
   logic [8:0]  last_active;
   logic        best_valid;
   logic [8:0]  best_esi;
+  logic [9:0]  best_address;
   logic [5:0]  best_degree;
   logic        progress;
-  logic [8:0]  pivot_column;
   logic [8:0]  dst_q;
   logic [63:0] pattern_q;
   logic [8:0]  peeled_count;
   logic [6:0]  inactive_count;
   logic [8:0]  loop_q;
+  logic [26:0] log_word;
+  logic [6:0]  dense_count;
   logic        in_stall;
+  logic [1:0]  memory_phase;
 
   // Fetched column
   logic [8:0]  fetch_column;
@@ -179,12 +217,10 @@ module fec_solver (
   logic [63:0] contribution;
   logic [1:0]  column_state;
   logic [8:0]  column_symbol;
-  logic [5:0]  column_inactive;
   logic [7:0]  column_order;
 
   assign column_state    = column_q[1:0];
   assign column_symbol   = column_q[10:2];
-  assign column_inactive = column_q[16:11];
   assign column_order    = column_q[24:17];
 
   // Dense rows
@@ -193,16 +229,12 @@ module fec_solver (
   logic [5:0]  dense_row;
   logic [10:0] code_q;
   logic [10:0] code_next_q;
-  logic [63:0] prefix_pattern;
   logic [3:0]  half_index;
-  logic [6:0]  dense_count;
   logic [6:0]  elim_column;
   logic [6:0]  elim_address;
   logic [5:0]  pivot_address;
-  logic [63:0] pivot_pattern;
   logic [8:0]  pivot_id;
   logic [63:0] pivoted_rows;
-  logic [63:0] dense_q;
   logic [6:0]  repair_q;
 
   // Op emission
@@ -212,8 +244,7 @@ module fec_solver (
   logic [8:0]  emit_src;
   logic [39:0] written_low;
   logic        written_prefix;
-  logic        written_repair;
-  logic [8:0]  repair_written_id;
+  logic [63:0] written_repair;
   logic [1:0]  slot_count;
   logic [41:0] word_q;
   logic [12:0] op_count;
@@ -232,14 +263,14 @@ module fec_solver (
     end else if (id == l_q) begin
       result = written_prefix;
     end else if (id >= REPAIR_ID) begin
-      result = written_repair && repair_written_id == id;
+      result = written_repair[id[5:0]];
     end
     return result;
   endfunction
 
-  logic       emit_keep;
-  logic       emit_copy;
-  logic [2:0] emit_opcode;
+  logic        emit_keep;
+  logic        emit_copy;
+  logic [2:0]  emit_opcode;
   logic [20:0] emit_op;
 
   assign emit_keep   = emit_end || is_written(emit_src);
@@ -247,22 +278,22 @@ module fec_solver (
   assign emit_opcode = emit_end ? OP_END : (emit_copy ? OP_COPY : OP_XOR);
   assign emit_op     = emit_end ? {OP_END, 18'd0} : {emit_opcode, emit_dst, emit_src};
 
-  // Packer: three ops a word, written as soon as the word is full or END has gone in
+  // Packer: three ops a word, written as soon as the word is full or END has gone in. The op that
+  // leaves no slot for END raises the overflow, and the sequencer aborts on it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_count        <= 2'd0;
-      word_q            <= '0;
-      op_count          <= '0;
-      word_address      <= '0;
-      ops_overflow      <= 1'b0;
-      written_low       <= '0;
-      written_prefix    <= 1'b0;
-      written_repair    <= 1'b0;
-      repair_written_id <= '0;
-      sched_wr_en       <= 1'b0;
-      sched_wr_addr     <= '0;
-      sched_wr_data     <= '0;
-      flushed           <= 1'b0;
+      slot_count     <= 2'd0;
+      word_q         <= '0;
+      op_count       <= '0;
+      word_address   <= '0;
+      ops_overflow   <= 1'b0;
+      written_low    <= '0;
+      written_prefix <= 1'b0;
+      written_repair <= '0;
+      sched_wr_en    <= 1'b0;
+      sched_wr_addr  <= '0;
+      sched_wr_data  <= '0;
+      flushed        <= 1'b0;
     end else begin
       sched_wr_en <= 1'b0;
       flushed     <= 1'b0;
@@ -274,7 +305,7 @@ module fec_solver (
         ops_overflow   <= 1'b0;
         written_low    <= '0;
         written_prefix <= 1'b0;
-        written_repair <= 1'b0;
+        written_repair <= '0;
       end else if (emit_valid && emit_keep && !ops_overflow) begin
         op_count <= op_count + 13'd1;
         if (!emit_end && op_count + 13'd1 >= MAX_OPS) begin
@@ -288,8 +319,7 @@ module fec_solver (
             written_prefix <= 1'b1;
           end
           if (emit_dst >= REPAIR_ID) begin
-            written_repair    <= 1'b1;
-            repair_written_id <= emit_dst;
+            written_repair[emit_dst[5:0]] <= 1'b1;
           end
         end
         if (slot_count == 2'd2 || emit_end) begin
@@ -316,16 +346,46 @@ module fec_solver (
     end
   end
 
-  // Row stream capture
-  always_ff @(posedge clk) begin
-    if (streaming && col_valid) begin
-      row_buffer[row_length] <= col_index;
+  // Words a stored row takes, three columns a word
+  always_comb begin
+    if (row_degree > 6'd39) begin
+      degree_words = 4'd14;
+    end else if (row_degree > 6'd36) begin
+      degree_words = 4'd13;
+    end else if (row_degree > 6'd33) begin
+      degree_words = 4'd12;
+    end else if (row_degree > 6'd30) begin
+      degree_words = 4'd11;
+    end else if (row_degree > 6'd27) begin
+      degree_words = 4'd10;
+    end else if (row_degree > 6'd24) begin
+      degree_words = 4'd9;
+    end else if (row_degree > 6'd21) begin
+      degree_words = 4'd8;
+    end else if (row_degree > 6'd18) begin
+      degree_words = 4'd7;
+    end else if (row_degree > 6'd15) begin
+      degree_words = 4'd6;
+    end else if (row_degree > 6'd12) begin
+      degree_words = 4'd5;
+    end else if (row_degree > 6'd9) begin
+      degree_words = 4'd4;
+    end else if (row_degree > 6'd6) begin
+      degree_words = 4'd3;
+    end else if (row_degree > 6'd3) begin
+      degree_words = 4'd2;
+    end else begin
+      degree_words = 4'd1;
     end
   end
 
-  logic [8:0] row_column;
+  assign store_next = store_address + {6'd0, degree_words};
 
-  assign row_column = row_buffer[row_index];
+  // Sweep pipeline result: count the column that arrives and leave rows that cannot matter
+  assign slot_column = row_word[9 * slot +: 9];
+  assign tag_active  = tag_valid[2] && !tag_word[2] && peel_rdata[1:0] == ACTIVE;
+  assign active_next = active_count + {5'd0, tag_active};
+  assign leave_row   = tag_active && active_next >= 6'd2 && best_valid && active_next >= best_degree;
 
   // Main sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -342,20 +402,38 @@ module fec_solver (
       row_length     <= '0;
       row_index      <= '0;
       streaming      <= 1'b0;
+      store_address  <= '0;
+      store_word     <= '0;
+      store_slot     <= '0;
+      store_first    <= 1'b0;
+      store_overflow <= 1'b0;
+      row_address    <= '0;
+      row_word       <= '0;
+      slot           <= '0;
+      word_index     <= '0;
+      row_words      <= '0;
+      tag_valid      <= '0;
+      tag_word       <= '0;
+      tag_column[0]  <= '0;
+      tag_column[1]  <= '0;
+      tag_column[2]  <= '0;
       esi_q          <= '0;
       active_count   <= '0;
       last_active    <= '0;
       best_valid     <= 1'b0;
       best_esi       <= '0;
+      best_address   <= '0;
       best_degree    <= '0;
       progress       <= 1'b0;
-      pivot_column   <= '0;
       dst_q          <= '0;
       pattern_q      <= '0;
       peeled_count   <= '0;
       inactive_count <= '0;
       loop_q         <= '0;
+      log_word       <= '0;
+      dense_count    <= '0;
       in_stall       <= 1'b0;
+      memory_phase   <= '0;
       fetch_column   <= '0;
       column_q       <= '0;
       contribution   <= '0;
@@ -366,16 +444,12 @@ module fec_solver (
       dense_row      <= '0;
       code_q         <= '0;
       code_next_q    <= '0;
-      prefix_pattern <= '0;
       half_index     <= '0;
-      dense_count    <= '0;
       elim_column    <= '0;
       elim_address   <= '0;
       pivot_address  <= '0;
-      pivot_pattern  <= '0;
       pivot_id       <= '0;
       pivoted_rows   <= '0;
-      dense_q        <= '0;
       repair_q       <= '0;
       emit_valid     <= 1'b0;
       emit_end       <= 1'b0;
@@ -422,7 +496,18 @@ module fec_solver (
         if (col_last) begin
           streaming <= 1'b0;
         end
+        if (memory_phase != 2'd0) begin
+          peel_men   <= 1'b1;
+          peel_wen   <= 1'b1;
+          peel_addr  <= STREAM_BASE + {4'd0, row_length};
+          peel_wdata <= {23'd0, col_index};
+        end
       end
+
+      tag_valid     <= {tag_valid[1:0], 1'b0};
+      tag_word      <= {tag_word[1:0], 1'b0};
+      tag_column[1] <= tag_column[0];
+      tag_column[2] <= tag_column[1];
 
       case (state)
         S_IDLE: begin
@@ -456,222 +541,212 @@ module fec_solver (
           peel_addr  <= COLUMN_BASE + {1'b0, loop_q};
           peel_wdata <= '0;
           if (loop_q == l_q - 9'd1) begin
-            loop_q <= '0;
-            state  <= S_CLEAR_FLAG;
+            esi_q          <= '0;
+            store_address  <= '0;
+            store_overflow <= 1'b0;
+            memory_phase   <= 2'd0;
+            state          <= S_STORE_ROW;
           end else begin
             loop_q <= loop_q + 9'd1;
           end
         end
 
-        S_CLEAR_FLAG: begin
-          peel_men   <= 1'b1;
-          peel_wen   <= 1'b1;
-          peel_addr  <= FLAG_BASE + {1'b0, loop_q};
-          peel_wdata <= '0;
-          if ({loop_q[3:0], 5'd0} + 9'd32 >= k_q) begin
+        // Row store: three columns a word, the first word also holds the word count
+        S_STORE_ROW: begin
+          if (esi_q == k_q) begin
             state <= S_SWEEP;
           end else begin
-            loop_q <= loop_q + 9'd1;
+            row_start   <= 1'b1;
+            row_esi     <= esi_q;
+            row_length  <= '0;
+            streaming   <= 1'b1;
+            store_word  <= {27{1'b1}};
+            store_slot  <= '0;
+            store_first <= 1'b1;
+            state       <= S_STORE_STREAM;
           end
         end
 
-        // Peeling sweeps over the LT rows of ESI 0 to K-1
-        S_SWEEP: begin
-          esi_q      <= '0;
-          progress   <= 1'b0;
-          best_valid <= 1'b0;
-          in_stall   <= 1'b0;
-          state      <= S_FLAG_READ;
+        S_STORE_STREAM: begin
+          if (streaming && col_valid) begin
+            store_word[9 * store_slot +: 9] <= col_index;
+            store_slot                      <= store_slot + 2'd1;
+            if (row_length == 6'd0 && store_next > ROW_TOP) begin
+              store_overflow <= 1'b1;
+            end
+            if (store_slot == 2'd2 || col_last) begin
+              peel_men    <= !store_overflow && !(row_length == 6'd0 && store_next > ROW_TOP);
+              peel_wen    <= 1'b1;
+              peel_addr   <= store_address;
+              store_first <= 1'b0;
+              if (store_first) begin
+                peel_wdata <= {1'b0, degree_words, 27'd0};
+              end else begin
+                peel_wdata <= '0;
+              end
+              case (store_slot)
+                2'd0:    peel_wdata[26:0] <= {18'h3ffff, col_index};
+                2'd1:    peel_wdata[26:0] <= {9'h1ff, col_index, store_word[8:0]};
+                default: peel_wdata[26:0] <= {col_index, store_word[17:0]};
+              endcase
+              store_address <= store_address + 10'd1;
+              store_word    <= {27{1'b1}};
+              store_slot    <= '0;
+            end
+            if (col_last) begin
+              esi_q <= esi_q + 9'd1;
+              if (store_overflow || (row_length == 6'd0 && store_next > ROW_TOP)) begin
+                solve_result <= 2'd1;
+                state        <= S_DONE;
+              end else begin
+                state <= S_STORE_ROW;
+              end
+            end
+          end
         end
 
-        S_FLAG_READ: begin
+        // Peeling sweeps over the stored rows of ESI 0 to K-1
+        S_SWEEP: begin
+          in_stall     <= 1'b0;
+          esi_q        <= '0;
+          row_address  <= '0;
+          progress     <= 1'b0;
+          best_valid   <= 1'b0;
           peel_men     <= 1'b1;
-          peel_addr    <= FLAG_BASE + {5'd0, esi_q[8:5]};
-          return_state <= S_FLAG_CHECK;
+          peel_addr    <= '0;
+          return_state <= S_HEADER;
           wait_count   <= 2'd1;
           state        <= S_WAIT;
         end
 
-        S_FLAG_CHECK: begin
-          if (peel_rdata[esi_q[4:0]]) begin
+        // A pivoted row is stepped over at once with the next header read
+        S_HEADER: begin
+          row_words    <= peel_rdata[30:27];
+          row_word     <= peel_rdata[26:0];
+          slot         <= '0;
+          word_index   <= '0;
+          active_count <= '0;
+          if (!peel_rdata[31]) begin
+            state <= S_ISSUE;
+          end else if (esi_q == k_q - 9'd1) begin
             state <= S_NEXT_ROW;
           end else begin
-            row_start    <= 1'b1;
-            row_esi      <= esi_q;
-            row_length   <= '0;
-            streaming    <= 1'b1;
-            return_state <= S_COUNT;
-            state        <= S_ROW_STREAM;
-          end
-        end
-
-        S_ROW_STREAM: begin
-          if (!streaming && !row_start) begin
-            row_index    <= '0;
-            active_count <= '0;
-            state        <= return_state;
-          end
-        end
-
-        // Active degree of the row, one column word at a time
-        S_COUNT: begin
-          if (row_index == row_length) begin
-            state <= S_DECIDE;
-          end else begin
+            esi_q        <= esi_q + 9'd1;
+            row_address  <= row_address + {6'd0, peel_rdata[30:27]};
             peel_men     <= 1'b1;
-            peel_addr    <= COLUMN_BASE + {1'b0, row_column};
-            return_state <= S_COUNT_CHECK;
+            peel_addr    <= row_address + {6'd0, peel_rdata[30:27]};
+            return_state <= S_HEADER;
             wait_count   <= 2'd1;
             state        <= S_WAIT;
           end
         end
 
-        S_COUNT_CHECK: begin
-          if (peel_rdata[1:0] == ACTIVE) begin
-            active_count <= active_count + 6'd1;
-            last_active  <= row_column;
+        // One read a cycle: the columns of the current row word, then the next row word
+        S_ISSUE: begin
+          active_count <= active_next;
+          if (tag_active) begin
+            last_active <= tag_column[2];
           end
-          row_index <= row_index + 6'd1;
-          state     <= S_COUNT;
+          if (leave_row) begin
+            tag_valid <= '0;
+            state     <= S_NEXT_ROW;
+          end else if (slot != 2'd3 && slot_column != NO_COLUMN) begin
+            peel_men      <= 1'b1;
+            peel_addr     <= COLUMN_BASE + {1'b0, slot_column};
+            tag_valid[0]  <= 1'b1;
+            tag_word[0]   <= 1'b0;
+            tag_column[0] <= slot_column;
+            slot          <= slot + 2'd1;
+          end else if (word_index + 4'd1 < row_words) begin
+            peel_men     <= 1'b1;
+            peel_addr    <= row_address + {6'd0, word_index} + 10'd1;
+            tag_valid[0] <= 1'b1;
+            tag_word[0]  <= 1'b1;
+            word_index   <= word_index + 4'd1;
+            state        <= S_WORD;
+          end else begin
+            state <= S_DRAIN;
+          end
+        end
+
+        S_WORD: begin
+          active_count <= active_next;
+          if (tag_active) begin
+            last_active <= tag_column[2];
+          end
+          if (leave_row) begin
+            tag_valid <= '0;
+            state     <= S_NEXT_ROW;
+          end else if (tag_valid[2] && tag_word[2]) begin
+            row_word <= peel_rdata[26:0];
+            slot     <= '0;
+            state    <= S_ISSUE;
+          end
+        end
+
+        S_DRAIN: begin
+          active_count <= active_next;
+          if (tag_active) begin
+            last_active <= tag_column[2];
+          end
+          if (leave_row) begin
+            tag_valid <= '0;
+            state     <= S_NEXT_ROW;
+          end else if (tag_valid[2:0] == 3'b100 || tag_valid == 3'b000) begin
+            state <= S_DECIDE;
+          end
         end
 
         S_DECIDE: begin
           if (active_count == 6'd1) begin
-            pivot_column <= last_active;
-            dst_q        <= base_q + esi_q;
-            pattern_q    <= '0;
-            row_index    <= '0;
             progress     <= 1'b1;
-            state        <= S_PIVOT_READ;
+            peel_men     <= 1'b1;
+            peel_wen     <= 1'b1;
+            peel_addr    <= COLUMN_BASE + {1'b0, last_active};
+            peel_wdata   <= {7'd0, peeled_count[7:0], 6'd0, base_q + esi_q, PEELED};
+            state        <= S_PIVOT_HEADER;
           end else begin
             if (active_count >= 6'd2 && (!best_valid || active_count < best_degree)) begin
-              best_valid  <= 1'b1;
-              best_esi    <= esi_q;
-              best_degree <= active_count;
+              best_valid   <= 1'b1;
+              best_esi     <= esi_q;
+              best_address <= row_address;
+              best_degree  <= active_count;
             end
             state <= S_NEXT_ROW;
           end
         end
 
-        S_NEXT_ROW: begin
-          if (esi_q == k_q - 9'd1) begin
-            if (progress) begin
-              state <= S_SWEEP;
-            end else if (best_valid) begin
-              esi_q        <= best_esi;
-              in_stall     <= 1'b1;
-              row_start    <= 1'b1;
-              row_esi      <= best_esi;
-              row_length   <= '0;
-              streaming    <= 1'b1;
-              return_state <= S_STALL_READ;
-              state        <= S_ROW_STREAM;
-            end else begin
-              loop_q <= '0;
-              state  <= S_FINAL_READ;
-            end
-          end else begin
-            esi_q <= esi_q + 9'd1;
-            state <= S_FLAG_READ;
-          end
-        end
-
-        // Stall: inactivate all active columns of the sparsest row but its last one
-        S_STALL_READ: begin
-          peel_men     <= 1'b1;
-          peel_addr    <= COLUMN_BASE + {1'b0, row_column};
-          return_state <= S_STALL_CHECK;
-          wait_count   <= 2'd1;
-          state        <= S_WAIT;
-        end
-
-        S_STALL_CHECK: begin
-          row_index <= row_index + 6'd1;
-          state     <= S_STALL_READ;
-          if (peel_rdata[1:0] == ACTIVE) begin
-            active_count <= active_count + 6'd1;
-            if (active_count + 6'd1 == best_degree) begin
-              pivot_column <= row_column;
-              dst_q        <= base_q + esi_q;
-              pattern_q    <= '0;
-              row_index    <= '0;
-              progress     <= 1'b1;
-              state        <= S_PIVOT_READ;
-            end else if (inactive_count == 7'd64) begin
-              solve_result <= 2'd1;
-              state        <= S_DONE;
-            end else begin
-              peel_men       <= 1'b1;
-              peel_wen       <= 1'b1;
-              peel_addr      <= COLUMN_BASE + {1'b0, row_column};
-              peel_wdata     <= {15'd0, inactive_count[5:0], 9'd0, INACTIVE};
-              inactive_count <= inactive_count + 7'd1;
-            end
-          end
-        end
-
-        // Pivot: XOR the row's peeled columns into it and store its inactive pattern
-        S_PIVOT_READ: begin
-          if (row_index == row_length) begin
-            state <= S_PIVOT_WRITE_LOW;
-          end else if (row_column == pivot_column) begin
-            row_index <= row_index + 6'd1;
-          end else begin
-            fetch_column <= row_column;
-            fetch_return <= S_PIVOT_USE;
-            state        <= S_FETCH;
-          end
-        end
-
-        S_PIVOT_USE: begin
-          pattern_q <= pattern_q ^ contribution;
-          if (column_state == PEELED) begin
-            emit_valid <= 1'b1;
-            emit_dst   <= dst_q;
-            emit_src   <= column_symbol;
-          end
-          row_index <= row_index + 6'd1;
-          state     <= S_PIVOT_READ;
-        end
-
-        S_PIVOT_WRITE_LOW: begin
+        // Pivot decision: column word, pivoted flag in the row's first word, ESI into the peel log
+        S_PIVOT_HEADER: begin
           peel_men   <= 1'b1;
           peel_wen   <= 1'b1;
-          peel_addr  <= PATTERN_BASE + {peeled_count, 1'b0};
-          peel_wdata <= pattern_q[31:0];
-          state      <= S_PIVOT_WRITE_HIGH;
+          peel_addr  <= row_address;
+          peel_wdata <= {1'b1, row_words, 27'd0};
+          state      <= S_PIVOT_LOG;
         end
 
-        S_PIVOT_WRITE_HIGH: begin
-          peel_men   <= 1'b1;
-          peel_wen   <= 1'b1;
-          peel_addr  <= PATTERN_BASE + {peeled_count, 1'b1};
-          peel_wdata <= pattern_q[63:32];
-          state      <= S_PIVOT_COLUMN;
-        end
-
-        S_PIVOT_COLUMN: begin
-          peel_men     <= 1'b1;
-          peel_wen     <= 1'b1;
-          peel_addr    <= COLUMN_BASE + {1'b0, pivot_column};
-          peel_wdata   <= {7'd0, peeled_count[7:0], 6'd0, dst_q, PEELED};
+        S_PIVOT_LOG: begin
+          dense_men    <= 1'b1;
+          dense_wen    <= 1'b1;
+          dense_addr   <= peeled_count[7:2];
           peeled_count <= peeled_count + 9'd1;
-          state        <= S_PIVOT_FLAG_READ;
-        end
-
-        S_PIVOT_FLAG_READ: begin
-          peel_men     <= 1'b1;
-          peel_addr    <= FLAG_BASE + {5'd0, esi_q[8:5]};
-          return_state <= S_PIVOT_FLAG_WRITE;
-          wait_count   <= 2'd1;
-          state        <= S_WAIT;
-        end
-
-        S_PIVOT_FLAG_WRITE: begin
-          peel_men   <= 1'b1;
-          peel_wen   <= 1'b1;
-          peel_addr  <= FLAG_BASE + {5'd0, esi_q[8:5]};
-          peel_wdata <= peel_rdata | (32'd1 << esi_q[4:0]);
+          case (peeled_count[1:0])
+            2'd0: begin
+              dense_wdata <= {55'd0, esi_q};
+              log_word    <= {18'd0, esi_q};
+            end
+            2'd1: begin
+              dense_wdata <= {39'd0, esi_q, 7'd0, log_word[8:0]};
+              log_word    <= {9'd0, esi_q, log_word[8:0]};
+            end
+            2'd2: begin
+              dense_wdata <= {23'd0, esi_q, 7'd0, log_word[17:9], 7'd0, log_word[8:0]};
+              log_word    <= {esi_q, log_word[17:0]};
+            end
+            default: begin
+              dense_wdata <= {7'd0, esi_q, 7'd0, log_word[26:18], 7'd0, log_word[17:9], 7'd0, log_word[8:0]};
+            end
+          endcase
           if (in_stall) begin
             state <= S_SWEEP;
           end else begin
@@ -679,11 +754,99 @@ module fec_solver (
           end
         end
 
+        S_NEXT_ROW: begin
+          row_address <= row_address + {6'd0, row_words};
+          if (esi_q == k_q - 9'd1) begin
+            if (progress) begin
+              state <= S_SWEEP;
+            end else if (best_valid) begin
+              esi_q        <= best_esi;
+              row_address  <= best_address;
+              active_count <= '0;
+              word_index   <= '0;
+              in_stall     <= 1'b1;
+              state        <= S_STALL;
+            end else begin
+              loop_q <= '0;
+              state  <= S_FINAL_READ;
+            end
+          end else begin
+            esi_q        <= esi_q + 9'd1;
+            peel_men     <= 1'b1;
+            peel_addr    <= row_address + {6'd0, row_words};
+            return_state <= S_HEADER;
+            wait_count   <= 2'd1;
+            state        <= S_WAIT;
+          end
+        end
+
+        // Stall: inactivate all active columns of the sparsest row but its last one
+        S_STALL: begin
+          peel_men     <= 1'b1;
+          peel_addr    <= row_address;
+          return_state <= S_STALL_WORD;
+          wait_count   <= 2'd1;
+          state        <= S_WAIT;
+        end
+
+        S_STALL_WORD: begin
+          if (word_index == 4'd0) begin
+            row_words <= peel_rdata[30:27];
+          end
+          row_word <= peel_rdata[26:0];
+          slot     <= '0;
+          state    <= S_STALL_NEXT;
+        end
+
+        S_STALL_NEXT: begin
+          if (slot != 2'd3 && slot_column != NO_COLUMN) begin
+            peel_men     <= 1'b1;
+            peel_addr    <= COLUMN_BASE + {1'b0, slot_column};
+            return_state <= S_STALL_CHECK;
+            wait_count   <= 2'd1;
+            state        <= S_WAIT;
+          end else begin
+            word_index   <= word_index + 4'd1;
+            peel_men     <= 1'b1;
+            peel_addr    <= row_address + {6'd0, word_index} + 10'd1;
+            return_state <= S_STALL_WORD;
+            wait_count   <= 2'd1;
+            state        <= S_WAIT;
+          end
+        end
+
+        S_STALL_CHECK: begin
+          slot  <= slot + 2'd1;
+          state <= S_STALL_NEXT;
+          if (peel_rdata[1:0] == ACTIVE) begin
+            active_count <= active_count + 6'd1;
+            if (active_count + 6'd1 == best_degree) begin
+              progress     <= 1'b1;
+              peel_men     <= 1'b1;
+              peel_wen     <= 1'b1;
+              peel_addr    <= COLUMN_BASE + {1'b0, slot_column};
+              peel_wdata   <= {7'd0, peeled_count[7:0], 6'd0, base_q + esi_q, PEELED};
+              state        <= S_PIVOT_HEADER;
+            end else if (inactive_count == 7'd64) begin
+              solve_result <= 2'd1;
+              state        <= S_DONE;
+            end else begin
+              peel_men       <= 1'b1;
+              peel_wen       <= 1'b1;
+              peel_addr      <= COLUMN_BASE + {1'b0, slot_column};
+              peel_wdata     <= {15'd0, inactive_count[5:0], 9'd0, INACTIVE};
+              inactive_count <= inactive_count + 7'd1;
+            end
+          end
+        end
+
         // Columns that no LT row peeled are inactivated in index order
         S_FINAL_READ: begin
           if (loop_q == l_q) begin
-            dense_row <= '0;
-            state     <= S_TAIL_DENSE;
+            esi_q       <= '0;
+            row_address <= '0;
+            dense_count <= {1'b0, base_q[5:0]};
+            state       <= S_SCAN_READ;
           end else begin
             peel_men     <= 1'b1;
             peel_addr    <= COLUMN_BASE + {1'b0, loop_q};
@@ -710,6 +873,106 @@ module fec_solver (
           end
         end
 
+        // Unpivoted LT rows take the dense rows after the LDPC and half rows
+        S_SCAN_READ: begin
+          if (esi_q == k_q) begin
+            loop_q       <= '0;
+            memory_phase <= 2'd1;
+            state        <= S_PASS_LOG;
+          end else begin
+            peel_men     <= 1'b1;
+            peel_addr    <= row_address;
+            return_state <= S_SCAN_CHECK;
+            wait_count   <= 2'd1;
+            state        <= S_WAIT;
+          end
+        end
+
+        S_SCAN_CHECK: begin
+          row_address <= row_address + {6'd0, peel_rdata[30:27]};
+          esi_q       <= esi_q + 9'd1;
+          state       <= S_SCAN_READ;
+          if (!peel_rdata[31]) begin
+            peel_men    <= 1'b1;
+            peel_wen    <= 1'b1;
+            peel_addr   <= DENSE_ID_BASE + {4'd0, dense_count[5:0]};
+            peel_wdata  <= {23'd0, base_q + esi_q};
+            dense_count <= dense_count + 7'd1;
+          end
+        end
+
+        // Pivot ops in peel order: the row's peeled columns into its symbol, and its pattern
+        S_PASS_LOG: begin
+          if (loop_q == peeled_count) begin
+            dense_row    <= '0;
+            memory_phase <= 2'd2;
+            state        <= S_TAIL_DENSE;
+          end else begin
+            dense_men    <= 1'b1;
+            dense_addr   <= loop_q[7:2];
+            return_state <= S_PASS_ESI;
+            wait_count   <= 2'd1;
+            state        <= S_WAIT;
+          end
+        end
+
+        S_PASS_ESI: begin
+          row_start  <= 1'b1;
+          row_esi    <= dense_rdata[16 * loop_q[1:0] +: 9];
+          dst_q      <= base_q + dense_rdata[16 * loop_q[1:0] +: 9];
+          row_length <= '0;
+          streaming  <= 1'b1;
+          pattern_q  <= '0;
+          return_state <= S_PASS_COLUMN;
+          state        <= S_ROW_STREAM;
+        end
+
+        S_PASS_COLUMN: begin
+          if (row_index == row_length) begin
+            state <= S_PASS_WRITE_LOW;
+          end else begin
+            fetch_return <= S_PASS_USE;
+            state        <= S_FETCH_INDEX;
+          end
+        end
+
+        S_PASS_USE: begin
+          if (!(column_state == PEELED && column_order == loop_q[7:0])) begin
+            pattern_q <= pattern_q ^ contribution;
+            if (column_state == PEELED) begin
+              emit_valid <= 1'b1;
+              emit_dst   <= dst_q;
+              emit_src   <= column_symbol;
+            end
+          end
+          row_index <= row_index + 6'd1;
+          state     <= S_PASS_COLUMN;
+        end
+
+        S_PASS_WRITE_LOW: begin
+          peel_men   <= 1'b1;
+          peel_wen   <= 1'b1;
+          peel_addr  <= PATTERN_BASE + {loop_q[8:0], 1'b0};
+          peel_wdata <= pattern_q[31:0];
+          state      <= S_PASS_WRITE_HIGH;
+        end
+
+        S_PASS_WRITE_HIGH: begin
+          peel_men   <= 1'b1;
+          peel_wen   <= 1'b1;
+          peel_addr  <= PATTERN_BASE + {loop_q[8:0], 1'b1};
+          peel_wdata <= pattern_q[63:32];
+          loop_q     <= loop_q + 9'd1;
+          state      <= S_PASS_LOG;
+        end
+
+        S_ROW_STREAM: begin
+          if (!streaming && !row_start) begin
+            row_index <= '0;
+            state     <= return_state;
+          end
+        end
+
         // Clear the LDPC and half rows in u_dense and give them their own ids
         S_TAIL_DENSE: begin
           dense_men   <= 1'b1;
@@ -721,28 +984,44 @@ module fec_solver (
           peel_addr   <= DENSE_ID_BASE + {4'd0, dense_row};
           peel_wdata  <= {26'd0, dense_row};
           if (dense_row == base_q[5:0] - 6'd1) begin
-            loop_q       <= '0;
-            ldpc_start   <= 1'b1;
-            return_state <= S_LDPC_NEXT;
-            wait_count   <= 2'd0;
-            state        <= S_WAIT;
+            loop_q         <= '0;
+            pattern_q      <= '0;
+            ldpc_start     <= 1'b1;
+            gray_start     <= 1'b1;
+            state          <= S_CODE_FIRST;
           end else begin
             dense_row <= dense_row + 6'd1;
           end
         end
 
-        // LDPC rows: source column i into its three rows, then column K+s into row s
-        S_LDPC_NEXT: begin
-          ldpc_select  <= 2'd0;
-          fetch_column <= loop_q;
-          fetch_return <= S_LDPC_ROW;
-          state        <= S_FETCH;
-          if (loop_q < k_q) begin
-            ldpc_q[0] <= ldpc_row0;
-            ldpc_q[1] <= ldpc_row1;
-            ldpc_q[2] <= ldpc_row2;
-          end else begin
-            ldpc_q[0] <= loop_q[5:0] - k_q[5:0];
+        // One pass over the columns: LDPC rows, then the Gray-code prefix P and the half rows
+        // whose bit changes between m[j] and m[j+1]
+        S_CODE_FIRST: begin
+          if (gray_valid && !gray_start) begin
+            code_q    <= gray_code;
+            gray_next <= 1'b1;
+            state     <= S_CODE_NEXT;
+          end
+        end
+
+        S_CODE_NEXT: begin
+          if (gray_valid && !gray_next) begin
+            if (loop_q == k_q + {3'd0, s_q} - 9'd1) begin
+              code_next_q <= '0;
+            end else begin
+              code_next_q <= gray_code;
+            end
+            if (loop_q < k_q) begin
+              ldpc_q[0] <= ldpc_row0;
+              ldpc_q[1] <= ldpc_row1;
+              ldpc_q[2] <= ldpc_row2;
+            end else begin
+              ldpc_q[0] <= loop_q[5:0] - k_q[5:0];
+            end
+            ldpc_select  <= 2'd0;
+            fetch_column <= loop_q;
+            fetch_return <= S_LDPC_ROW;
+            state        <= S_FETCH;
           end
         end
 
@@ -766,52 +1045,15 @@ module fec_solver (
           dense_addr  <= dense_row;
           dense_wdata <= dense_rdata ^ contribution;
           if (ldpc_select == 2'd2 || loop_q >= k_q) begin
-            state <= S_LDPC_TAIL;
+            state <= S_PREFIX;
           end else begin
             ldpc_select <= ldpc_select + 2'd1;
             state       <= S_LDPC_ROW;
           end
         end
 
-        S_LDPC_TAIL: begin
-          if (loop_q == k_q + {3'd0, s_q} - 9'd1) begin
-            loop_q         <= '0;
-            prefix_pattern <= '0;
-            gray_start     <= 1'b1;
-            state          <= S_HALF_CODE;
-          end else begin
-            loop_q       <= loop_q + 9'd1;
-            ldpc_next    <= loop_q < k_q;
-            return_state <= S_LDPC_NEXT;
-            wait_count   <= 2'd0;
-            state        <= S_WAIT;
-          end
-        end
-
-        // Half rows: a prefix symbol along the Gray-code order, added to a half row wherever its bit changes
-        S_HALF_CODE: begin
-          if (gray_valid && !gray_start) begin
-            code_q    <= gray_code;
-            gray_next <= 1'b1;
-            state     <= S_HALF_NEXT_CODE;
-          end
-        end
-
-        S_HALF_NEXT_CODE: begin
-          if (gray_valid && !gray_next) begin
-            if (loop_q == k_q + {3'd0, s_q} - 9'd1) begin
-              code_next_q <= '0;
-            end else begin
-              code_next_q <= gray_code;
-            end
-            fetch_column <= loop_q;
-            fetch_return <= S_HALF_PREFIX;
-            state        <= S_FETCH;
-          end
-        end
-
-        S_HALF_PREFIX: begin
-          prefix_pattern <= prefix_pattern ^ contribution;
+        S_PREFIX: begin
+          pattern_q <= pattern_q ^ contribution;
           if (column_state == PEELED) begin
             emit_valid <= 1'b1;
             emit_dst   <= l_q;
@@ -823,15 +1065,7 @@ module fec_solver (
 
         S_HALF_TOGGLE: begin
           if (half_index == h_q) begin
-            code_q <= code_next_q;
-            if (loop_q == k_q + {3'd0, s_q} - 9'd1) begin
-              half_index <= '0;
-              state      <= S_HALF_TAIL;
-            end else begin
-              loop_q    <= loop_q + 9'd1;
-              gray_next <= 1'b1;
-              state     <= S_HALF_NEXT_CODE;
-            end
+            state <= S_COLUMN_NEXT;
           end else if (code_q[half_index] != code_next_q[half_index]) begin
             emit_valid   <= 1'b1;
             emit_dst     <= {3'd0, s_q} + {5'd0, half_index};
@@ -851,17 +1085,29 @@ module fec_solver (
           dense_men   <= 1'b1;
           dense_wen   <= 1'b1;
           dense_addr  <= dense_row;
-          dense_wdata <= dense_rdata ^ prefix_pattern;
+          dense_wdata <= dense_rdata ^ pattern_q;
           half_index  <= half_index + 4'd1;
           state       <= S_HALF_TOGGLE;
+        end
+
+        S_COLUMN_NEXT: begin
+          code_q <= code_next_q;
+          if (loop_q == k_q + {3'd0, s_q} - 9'd1) begin
+            half_index <= '0;
+            state      <= S_HALF_TAIL;
+          end else begin
+            loop_q    <= loop_q + 9'd1;
+            ldpc_next <= loop_q < k_q;
+            gray_next <= 1'b1;
+            state     <= S_CODE_NEXT;
+          end
         end
 
         // Half row h also holds column K+S+h
         S_HALF_TAIL: begin
           if (half_index == h_q) begin
-            esi_q       <= '0;
             dense_count <= {1'b0, base_q[5:0]};
-            state       <= S_LT_FLAG_READ;
+            state       <= S_LT_ID;
           end else begin
             fetch_column <= k_q + {3'd0, s_q} + {5'd0, half_index};
             fetch_return <= S_HALF_TAIL_ROW;
@@ -892,45 +1138,39 @@ module fec_solver (
           state       <= S_HALF_TAIL;
         end
 
-        // LT rows left unpivoted join the dense core after the half rows
-        S_LT_FLAG_READ: begin
-          if (esi_q == k_q) begin
+        // Unpivoted LT rows, summed in place
+        S_LT_ID: begin
+          if (dense_count == inactive_count) begin
             elim_column  <= '0;
             elim_address <= '0;
             pivoted_rows <= '0;
             state        <= S_ELIM_SCAN;
           end else begin
             peel_men     <= 1'b1;
-            peel_addr    <= FLAG_BASE + {5'd0, esi_q[8:5]};
-            return_state <= S_LT_FLAG_CHECK;
+            peel_addr    <= DENSE_ID_BASE + {4'd0, dense_count[5:0]};
+            return_state <= S_LT_START;
             wait_count   <= 2'd1;
             state        <= S_WAIT;
           end
         end
 
-        S_LT_FLAG_CHECK: begin
-          if (peel_rdata[esi_q[4:0]]) begin
-            esi_q <= esi_q + 9'd1;
-            state <= S_LT_FLAG_READ;
-          end else begin
-            row_start    <= 1'b1;
-            row_esi      <= esi_q;
-            row_length   <= '0;
-            streaming    <= 1'b1;
-            dst_q        <= base_q + esi_q;
-            pattern_q    <= '0;
-            return_state <= S_LT_COLUMN;
-            state        <= S_ROW_STREAM;
-          end
+        S_LT_START: begin
+          row_start    <= 1'b1;
+          row_esi      <= peel_rdata[8:0] - base_q;
+          dst_q        <= peel_rdata[8:0];
+          row_length   <= '0;
+          streaming    <= 1'b1;
+          pattern_q    <= '0;
+          return_state <= S_LT_COLUMN;
+          state        <= S_ROW_STREAM;
         end
 
         S_LT_COLUMN: begin
           if (row_index == row_length) begin
             state <= S_LT_STORE;
           end else begin
-            fetch_column <= row_column;
             fetch_return <= S_LT_USE;
-            state        <= S_FETCH;
+            state        <= S_FETCH_INDEX;
           end
         end
 
@@ -950,13 +1190,8 @@ module fec_solver (
           dense_wen   <= 1'b1;
           dense_addr  <= dense_count[5:0];
           dense_wdata <= pattern_q;
-          peel_men    <= 1'b1;
-          peel_wen    <= 1'b1;
-          peel_addr   <= DENSE_ID_BASE + {4'd0, dense_count[5:0]};
-          peel_wdata  <= {23'd0, dst_q};
           dense_count <= dense_count + 7'd1;
-          esi_q       <= esi_q + 9'd1;
-          state       <= S_LT_FLAG_READ;
+          state       <= S_LT_ID;
         end
 
         // Gauss-Jordan elimination: first unpivoted row holding the column, cleared from every other row
@@ -975,14 +1210,14 @@ module fec_solver (
 
         S_ELIM_SCAN_CHECK: begin
           if (!pivoted_rows[elim_address[5:0]] && dense_rdata[elim_column[5:0]]) begin
-            pivot_address                       <= elim_address[5:0];
-            pivot_pattern                       <= dense_rdata;
-            pivoted_rows[elim_address[5:0]]     <= 1'b1;
-            peel_men                            <= 1'b1;
-            peel_addr                           <= DENSE_ID_BASE + {4'd0, elim_address[5:0]};
-            return_state                        <= S_ELIM_PIVOT_ID;
-            wait_count                          <= 2'd1;
-            state                               <= S_WAIT;
+            pivot_address                   <= elim_address[5:0];
+            pattern_q                       <= dense_rdata;
+            pivoted_rows[elim_address[5:0]] <= 1'b1;
+            peel_men                        <= 1'b1;
+            peel_addr                       <= DENSE_ID_BASE + {4'd0, elim_address[5:0]};
+            return_state                    <= S_ELIM_PIVOT_ID;
+            wait_count                      <= 2'd1;
+            state                           <= S_WAIT;
           end else begin
             elim_address <= elim_address + 7'd1;
             state        <= S_ELIM_SCAN;
@@ -1003,8 +1238,9 @@ module fec_solver (
           if (elim_address == inactive_count) begin
             elim_address <= '0;
             if (elim_column == inactive_count - 7'd1) begin
-              repair_q <= '0;
-              state    <= S_REPAIR_ROW;
+              repair_q     <= '0;
+              memory_phase <= 2'd3;
+              state        <= S_REPAIR_ROW;
             end else begin
               elim_column <= elim_column + 7'd1;
               state       <= S_ELIM_SCAN;
@@ -1025,7 +1261,7 @@ module fec_solver (
             dense_men    <= 1'b1;
             dense_wen    <= 1'b1;
             dense_addr   <= elim_address[5:0];
-            dense_wdata  <= dense_rdata ^ pivot_pattern;
+            dense_wdata  <= dense_rdata ^ pattern_q;
             peel_men     <= 1'b1;
             peel_addr    <= DENSE_ID_BASE + {4'd0, elim_address[5:0]};
             return_state <= S_ELIM_ROW_ID;
@@ -1045,13 +1281,11 @@ module fec_solver (
           state        <= S_ELIM_ROW;
         end
 
-        // Repair rows: peeled columns directly, inactive columns from the solved dense rows
+        // Repair rows, first the peeled columns of each row with its pattern kept in u_dense
         S_REPAIR_ROW: begin
           if (repair_q == 7'd64) begin
-            state <= S_END;
-          end else if (ops_overflow) begin
-            solve_result <= 2'd2;
-            state        <= S_DONE;
+            elim_column <= '0;
+            state       <= S_SPREAD_ID;
           end else begin
             row_start    <= 1'b1;
             row_esi      <= k_q + {2'd0, repair_q};
@@ -1066,12 +1300,10 @@ module fec_solver (
 
         S_REPAIR_COLUMN: begin
           if (row_index == row_length) begin
-            elim_column <= '0;
-            state       <= S_REPAIR_INACTIVE;
+            state <= S_REPAIR_STORE;
           end else begin
-            fetch_column <= row_column;
             fetch_return <= S_REPAIR_USE;
-            state        <= S_FETCH;
+            state        <= S_FETCH_INDEX;
           end
         end
 
@@ -1086,39 +1318,62 @@ module fec_solver (
           state     <= S_REPAIR_COLUMN;
         end
 
-        S_REPAIR_INACTIVE: begin
+        S_REPAIR_STORE: begin
+          dense_men   <= 1'b1;
+          dense_wen   <= 1'b1;
+          dense_addr  <= repair_q[5:0];
+          dense_wdata <= pattern_q;
+          repair_q    <= repair_q + 7'd1;
+          state       <= S_REPAIR_ROW;
+        end
+
+        // Then each solved inactive symbol into every repair row that holds its column
+        S_SPREAD_ID: begin
           if (elim_column == inactive_count) begin
-            repair_q <= repair_q + 7'd1;
-            state    <= S_REPAIR_ROW;
-          end else if (pattern_q[elim_column[5:0]]) begin
+            state <= S_END;
+          end else begin
             peel_men     <= 1'b1;
             peel_addr    <= PIVOT_BASE + {4'd0, elim_column[5:0]};
-            return_state <= S_REPAIR_INACTIVE_ID;
+            return_state <= S_SPREAD_PIVOT;
             wait_count   <= 2'd1;
             state        <= S_WAIT;
-          end else begin
-            elim_column <= elim_column + 7'd1;
           end
         end
 
-        S_REPAIR_INACTIVE_ID: begin
-          emit_valid  <= 1'b1;
-          emit_dst    <= dst_q;
-          emit_src    <= peel_rdata[8:0];
-          elim_column <= elim_column + 7'd1;
-          state       <= S_REPAIR_INACTIVE;
+        S_SPREAD_PIVOT: begin
+          pivot_id <= peel_rdata[8:0];
+          repair_q <= '0;
+          state    <= S_SPREAD_ROW;
+        end
+
+        S_SPREAD_ROW: begin
+          if (repair_q == 7'd64) begin
+            elim_column <= elim_column + 7'd1;
+            state       <= S_SPREAD_ID;
+          end else begin
+            dense_men    <= 1'b1;
+            dense_addr   <= repair_q[5:0];
+            return_state <= S_SPREAD_CHECK;
+            wait_count   <= 2'd1;
+            state        <= S_WAIT;
+          end
+        end
+
+        S_SPREAD_CHECK: begin
+          if (dense_rdata[elim_column[5:0]]) begin
+            emit_valid <= 1'b1;
+            emit_dst   <= REPAIR_ID + {2'd0, repair_q};
+            emit_src   <= pivot_id;
+          end
+          repair_q <= repair_q + 7'd1;
+          state    <= S_SPREAD_ROW;
         end
 
         // END goes into the packer, which writes the last word with NOPs after it
         S_END: begin
-          if (ops_overflow) begin
-            solve_result <= 2'd2;
-            state        <= S_DONE;
-          end else begin
-            emit_valid <= 1'b1;
-            emit_end   <= 1'b1;
-            state      <= S_FLUSH;
-          end
+          emit_valid <= 1'b1;
+          emit_end   <= 1'b1;
+          state      <= S_FLUSH;
         end
 
         S_FLUSH: begin
@@ -1128,7 +1383,24 @@ module fec_solver (
           end
         end
 
-        // Column word and, for a peeled column, its stored inactive pattern
+        // Column word and, for a peeled column, its stored inactive pattern; the column index
+        // comes from the streamed row or from fetch_column
+        S_FETCH_INDEX: begin
+          peel_men     <= 1'b1;
+          peel_addr    <= STREAM_BASE + {4'd0, row_index};
+          return_state <= S_FETCH_STREAM;
+          wait_count   <= 2'd1;
+          state        <= S_WAIT;
+        end
+
+        S_FETCH_STREAM: begin
+          peel_men     <= 1'b1;
+          peel_addr    <= COLUMN_BASE + {1'b0, peel_rdata[8:0]};
+          return_state <= S_FETCH_WORD;
+          wait_count   <= 2'd1;
+          state        <= S_WAIT;
+        end
+
         S_FETCH: begin
           peel_men     <= 1'b1;
           peel_addr    <= COLUMN_BASE + {1'b0, fetch_column};
@@ -1173,61 +1445,74 @@ module fec_solver (
           end
         end
 
+        // A row still streaming is let finish, so that the tuple generator is idle after the solve
         S_DONE: begin
-          solve_done     <= 1'b1;
-          solve_busy     <= 1'b0;
-          solve_inactive <= inactive_count;
-          if (solve_result != 2'd0) begin
-            solve_ops <= '0;
+          if (!streaming && !row_start) begin
+            solve_done     <= 1'b1;
+            solve_busy     <= 1'b0;
+            solve_inactive <= inactive_count;
+            if (ops_overflow) begin
+              solve_result <= 2'd2;
+            end
+            if (ops_overflow || solve_result != 2'd0) begin
+              solve_ops <= '0;
+            end
+            state <= S_IDLE;
           end
-          state <= S_IDLE;
         end
 
         default: begin
           state <= S_IDLE;
         end
       endcase
+
+      // An op that leaves no slot for END aborts the solve at once
+      if (ops_overflow && state != S_IDLE && state != S_PARAM && state != S_DONE) begin
+        state <= S_DONE;
+      end
     end
   end
 
   // Memory map bounds
-  logic [9:0] peel_offset;
-
-  logic [9:0] dense_offset;
+  logic [9:0] id_offset;
   logic [9:0] pivot_offset;
+  logic [9:0] column_offset;
 
-  assign peel_offset  = peel_addr - COLUMN_BASE;
-  assign dense_offset = peel_addr - DENSE_ID_BASE;
-  assign pivot_offset = peel_addr - PIVOT_BASE;
+  assign id_offset     = peel_addr - DENSE_ID_BASE;
+  assign pivot_offset  = peel_addr - PIVOT_BASE;
+  assign column_offset = peel_addr - COLUMN_BASE;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (peel_men) begin
-        assert (peel_addr < PEEL_TOP);
+      if (peel_men && peel_addr < DENSE_ID_BASE && memory_phase == 2'd0) begin
+        assert (peel_wen || peel_addr < store_address);
       end
-      if (peel_men && peel_addr < COLUMN_BASE) begin
-        assert (peel_addr[9:1] <= peeled_count);
+      if (peel_men && peel_addr < STREAM_BASE && memory_phase != 2'd0) begin
+        assert ({1'b0, peel_addr[9:1]} < {1'b0, peeled_count});
       end
-      if (peel_men && peel_addr >= COLUMN_BASE && peel_addr < FLAG_BASE) begin
-        assert (peel_offset < {1'b0, l_q});
-      end
-      if (peel_men && peel_addr >= FLAG_BASE && peel_addr < DENSE_ID_BASE) begin
-        assert ({1'b0, peel_addr[2:0], 5'd0} < k_q);
+      if (peel_men && peel_addr >= STREAM_BASE && peel_addr < DENSE_ID_BASE && memory_phase != 2'd0) begin
+        assert (peel_addr - STREAM_BASE < 10'(ROW_LIMIT));
       end
       if (peel_men && peel_addr >= DENSE_ID_BASE && peel_addr < PIVOT_BASE) begin
-        assert (dense_offset < {3'd0, inactive_count});
+        assert (id_offset < {3'd0, inactive_count});
       end
-      if (peel_men && peel_addr >= PIVOT_BASE) begin
+      if (peel_men && peel_addr >= PIVOT_BASE && peel_addr < COLUMN_BASE) begin
         assert (pivot_offset < {3'd0, inactive_count});
       end
-      if (dense_men) begin
+      if (peel_men && peel_addr >= COLUMN_BASE) begin
+        assert (column_offset < {1'b0, l_q});
+      end
+      if (dense_men && memory_phase <= 2'd1) begin
+        assert ({1'b0, dense_addr, 2'd0} < peeled_count);
+      end
+      if (dense_men && memory_phase == 2'd2) begin
         assert ({1'b0, dense_addr} < inactive_count);
       end
       if (sched_wr_en) begin
         assert (op_count <= MAX_OPS);
       end
       if (streaming && col_valid) begin
-        assert (row_length < 6'(ROW_BUFFER));
+        assert (row_length < 6'(ROW_LIMIT));
       end
     end
   end
