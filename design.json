@@ -12,6 +12,11 @@
     "rtl/fec_apb_regs.sv",
     "rtl/fec_cdc.sv",
     "rtl/fec_core_regs.sv",
+    "rtl/fec_tuple_mod.sv",
+    "rtl/fec_tuple_params.sv",
+    "rtl/fec_tuple_lt.sv",
+    "rtl/fec_tuple_ldpc.sv",
+    "rtl/fec_tuple_gray.sv",
     "rtl/fec_tuple_gen.sv",
     "rtl/fec_solver.sv",
     "rtl/fec_ingress.sv",
@@ -24,18 +29,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.876, "target_ns": 9.876},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 9.876,
+      "target_ns": 9.876
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tonlesap_fec_tb",
-    "files": ["tb/tonlesap_fec_tb.sv"],
+    "files": [
+      "tb/tonlesap_fec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rfc5053.py",
@@ -47,7 +76,20 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/tonlesap_fec_func.sdc"]},
-  "goal": {"figure": "bench_slice_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["RFC 5053, Raptor Forward Error Correction Scheme for Object Delivery"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/tonlesap_fec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "RFC 5053, Raptor Forward Error Correction Scheme for Object Delivery"
+    ]
+  }
 }
