@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Holds a placed tonlesap_fec DEF and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+NORTH_ROW = {"u_bank0": "N", "u_bank1": "N", "u_sched0": "N"}
+SOUTH_ROW = {"u_bank2": "FS", "u_bank3": "FS", "u_sched1": "FS"}
+SOLVER_ROW = {"u_peel": "FS", "u_rng": "FS", "u_dense": "FS"}
+PIN_SIDES = [("s_axis_*", "west"), ("m_axis_*", "east"), ("*", "south")]
+CORE_CHAINS = 7
+ISSUE = "u_replay.u_issue."
+TOLERANCE = 0.5
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        text = Path(path).read_text().replace("\\\n", " ")
+        for line in text.splitlines():
+            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = " ".join(match.group(2).split())
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                pins[pin] = direction.group(1) if direction else "INOUT"
+            masters[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "block": bool(re.search(r"CLASS\s+BLOCK", body)),
+                "pins": pins,
+            }
+    return masters
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+
+    components = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)",
+                          statement, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name.replace("\\", "")] = (master, status, float(x) / units, float(y) / units, orient)
+        else:
+            match = re.search(r"-\s+(\S+)\s+(\S+)", statement)
+            if match:
+                components[match.group(1).replace("\\", "")] = (match.group(2), "UNPLACED", 0.0, 0.0, "N")
+
+    pins = {}
+    for statement in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
+        if not name:
+            continue
+        layer = re.search(r"LAYER (\S+)", statement)
+        place = re.search(r"(PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        pins.setdefault(name.group(1).replace("\\", ""), []).append({
+            "layer": layer.group(1) if layer else None,
+            "at": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+
+    nets = {}
+    for statement in section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if match:
+            body = match.group(2).split("+")[0]
+            nets[match.group(1).replace("\\", "")] = [
+                (comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+
+    blockages = []
+    for match in re.finditer(r"-\s+PLACEMENT\s*(?:\+\s+PARTIAL\s+([\d.]+))?[^;]*?RECT\s+\(\s*(\S+)\s+(\S+)\s*\)"
+                             r"\s+\(\s*(\S+)\s+(\S+)\s*\)", section(text, "BLOCKAGES")):
+        density = float(match.group(1)) if match.group(1) else 100.0
+        blockages.append((density, [float(v) / units for v in match.groups()[1:]]))
+
+    special_layers = set(re.findall(r"\b(Metal\d|TopMetal\d)\b", section(text, "SPECIALNETS")))
+    rows = [(float(x) / units, float(y) / units) for x, y in
+            re.findall(r"^ROW \S+ \S+ (\S+) (\S+)", text, re.M)]
+    return die, components, pins, nets, blockages, special_layers, rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--sizes", required=True, help="the make include written by floorplan.py")
+    parser.add_argument("--lef", nargs="*", help="LEFs of cells and macros; default the platform's and the kit's SRAMs")
+    args = parser.parse_args()
+
+    settings = read_settings([args.config, args.sizes])
+    lefs = args.lef or (
+        [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
+        + sorted(str(p) for p in Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")).glob("*.lef")))
+    masters = read_lef(lefs)
+    die, components, pins, nets, blockages, special_layers, rows = read_def(args.def_file)
+    report = Report()
+
+    missing = sorted({c[0] for c in components.values() if c[0] not in masters})
+    report.check(not missing, f"every master has a LEF view {missing[:5] if missing else ''}")
+    if missing:
+        sys.exit(1)
+
+    # Die, core and utilization
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    aspect = float(settings["FLOORPLAN_ASPECT"])
+    target = float(settings["FLOORPLAN_UTILIZATION"])
+    report.check(abs(die_w / die_h - aspect) < 0.01, f"die {die_w:.1f} x {die_h:.1f} um, {die_w / die_h:.3f}:1 wide")
+    expected_die = [float(v) for v in settings["DIE_AREA"].split()]
+    report.check(np.allclose(die, expected_die, atol=0.01), "die as floorplan.py sized it")
+
+    macros = {}
+    cells = []
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, (master, status, x, y, orient) in components.items():
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if masters[master]["block"]:
+            macros[re.split(r"[./]", name)[0]] = (x, y, x + width, y + height, orient, status)
+            macro_area += width * height
+        elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            cells.append((x, y, x + width, y + height, name))
+            cell_area += width * height
+    unplaced = [name for name, c in components.items() if c[1] == "UNPLACED"]
+    report.check(not unplaced, f"every instance is placed ({len(unplaced)} are not)")
+
+    start = (float(settings["FLOORPLAN_CELL_AREA"]) + float(settings["FLOORPLAN_MACRO_AREA"])) / (core_w * core_h)
+    placed = (cell_area + macro_area) / (core_w * core_h)
+    report.check(abs(start - target) < 0.01, f"starting utilization {start:.3f} against {target}")
+    report.check(placed < target + 0.12, f"placed utilization {placed:.3f} (cells {cell_area:.0f} um2, "
+                                         f"macros {macro_area:.0f} um2)")
+
+    # Macros
+    expected = {**NORTH_ROW, **SOUTH_ROW, **SOLVER_ROW}
+    report.check(set(macros) == set(expected), f"macros {sorted(macros)}")
+    if set(macros) != set(expected):
+        sys.exit(1)
+    for unit, orient in expected.items():
+        report.check(macros[unit][4] == orient, f"{unit} orientation {macros[unit][4]}, pins face "
+                                                f"{'down' if macros[unit][4] == 'N' else 'up'}")
+        report.check(macros[unit][5] in ("FIXED", "FIRM"), f"{unit} fixed")
+        x0, y0, x1, y1 = macros[unit][:4]
+        report.check(x0 >= core[0] - TOLERANCE and y0 >= core[1] - TOLERANCE and x1 <= core[2] + TOLERANCE
+                     and y1 <= core[3] + TOLERANCE, f"{unit} inside the core")
+
+    halo = float(settings["FLOORPLAN_HALO"])
+    gap = float(settings["FLOORPLAN_GAP"])
+    channel = float(settings["FLOORPLAN_CHANNEL"])
+    names = sorted(macros)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = macros[first], macros[second]
+            separation = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if separation < gap - TOLERANCE:
+                report.check(False, f"{first} and {second} {separation:.1f} um apart, under the {gap} um gap")
+    report.check(True, f"macros at least {gap} um apart")
+
+    def row_order(units):
+        return all(macros[units[k]][2] + gap - TOLERANCE <= macros[units[k + 1]][0] for k in range(len(units) - 1))
+
+    report.check(row_order(["u_bank0", "u_bank1", "u_sched0"]) and row_order(["u_bank2", "u_bank3", "u_sched1"]),
+                 "banks west of the schedule pair, in both rows")
+    report.check(row_order(["u_peel", "u_rng", "u_dense"]), "peel, rng and dense from west to east")
+    for north, south in (("u_bank0", "u_bank2"), ("u_bank1", "u_bank3"), ("u_sched0", "u_sched1")):
+        report.check(abs(macros[north][0] - macros[south][0]) < TOLERANCE, f"{north} above {south}")
+    bank_channel = macros["u_bank0"][1] - macros["u_bank2"][3]
+    report.check(abs(bank_channel - channel) < 4.0, f"bank channel {bank_channel:.1f} um (target {channel})")
+    schedule_channel = macros["u_sched0"][1] - macros["u_sched1"][3]
+    report.check(schedule_channel >= channel - TOLERANCE, f"schedule channel {schedule_channel:.1f} um")
+    east_strip = core[2] - macros["u_sched0"][2]
+    report.check(east_strip >= 300.0, f"east strip {east_strip:.1f} um")
+    report.check(all(abs(macros[u][1] - core[1]) < TOLERANCE for u in SOLVER_ROW), "solver memories on the south edge")
+    report.check(all(macros[u][1] > macros["u_peel"][3] + 2 * halo for u in SOUTH_ROW), "solver band below the spine")
+
+    # Keep-outs
+    if cells:
+        boxes = np.array([c[:4] for c in cells])
+        for unit, (x0, y0, x1, y1, _, _) in macros.items():
+            separation = np.maximum.reduce([x0 - boxes[:, 2], boxes[:, 0] - x1, y0 - boxes[:, 3], boxes[:, 1] - y1])
+            inside = np.flatnonzero(separation < halo - TOLERANCE)
+            report.check(inside.size == 0, f"no cell within the {halo} um halo of {unit}"
+                         + (f" ({inside.size}, first {cells[inside[0]][4]})" if inside.size else ""))
+
+    # Issue window at lower density
+    # The blockage that holds it down is removed after global placement, so the cells are counted instead.
+    window = (macros["u_sched0"][0], macros["u_sched1"][3] + halo, macros["u_sched0"][2], macros["u_sched0"][1] - halo)
+    if cells:
+        x0, y0, x1, y1 = window
+        overlap = (np.clip(np.minimum(boxes[:, 2], x1) - np.maximum(boxes[:, 0], x0), 0, None)
+                   * np.clip(np.minimum(boxes[:, 3], y1) - np.maximum(boxes[:, 1], y0), 0, None))
+        used = overlap.sum() / ((x1 - x0) * (y1 - y0))
+        issue_window_density = float(settings["ISSUE_WINDOW_DENSITY"]) / 100.0
+        report.check(0.05 < used <= issue_window_density,
+                     f"cell density in the issue window {used:.2f} (at most {issue_window_density:.2f})")
+
+    # Issue cells keep a free site on each side
+    by_row = {}
+    for x0, y0, x1, y1, name in cells:
+        by_row.setdefault(round(y0, 2), []).append((x0, x1, name))
+    issue_cells = 0
+    abutting = 0
+    for row in by_row.values():
+        row.sort()
+        for k, (x0, x1, name) in enumerate(row):
+            if not name.startswith(ISSUE):
+                continue
+            issue_cells += 1
+            if (k > 0 and row[k - 1][1] > x0 - 0.01) or (k + 1 < len(row) and row[k + 1][0] < x1 + 0.01):
+                abutting += 1
+    report.check(issue_cells > 0 and abutting <= 0.01 * issue_cells,
+                 f"issue cells with a free site on each side: {issue_cells - abutting} of {issue_cells}")
+
+    # Pins
+    for name, shapes in sorted(pins.items()):
+        if shapes[0]["use"] in ("POWER", "GROUND"):
+            continue
+        side = next(side for pattern, side in PIN_SIDES if fnmatch.fnmatchcase(name, pattern))
+        for shape in shapes:
+            if shape["at"] is None:
+                report.check(False, f"pin {name} is not placed")
+                continue
+            x, y = shape["at"]
+            found = {"west": abs(x - die[0]) < 1.0, "east": abs(x - die[2]) < 1.0,
+                     "south": abs(y - die[1]) < 1.0, "north": abs(y - die[3]) < 1.0}
+            layer_ok = shape["layer"] == ("Metal2" if side == "south" else "Metal3")
+            if not found[side] or not layer_ok:
+                report.check(False, f"pin {name} at ({x:.1f}, {y:.1f}) on {shape['layer']}, expected {side}")
+    report.check(True, "signal pins: s_axis_* west, m_axis_* east, the rest south")
+    supply_layers = {s["layer"] for shapes in pins.values() for s in shapes if s["use"] in ("POWER", "GROUND")}
+    report.check(supply_layers == {"TopMetal1"}, f"supply pins on {sorted(supply_layers)}")
+
+    # Layers
+    report.check(settings.get("MIN_ROUTING_LAYER") == "Metal1" and settings.get("MAX_ROUTING_LAYER") == "TopMetal1",
+                 f"signal routing {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
+    report.check("TopMetal2" not in special_layers, f"grid layers {sorted(special_layers)}, none on TopMetal2")
+
+    # Scan chains
+    pin_nets = {}
+    loads = {}
+    drivers = {}
+    for net, connections in nets.items():
+        for comp, pin in connections:
+            if comp == "PIN":
+                pin_nets[pin.replace("\\", "")] = net
+                continue
+            master = components[comp][0]
+            direction = masters[master]["pins"].get(pin, "INOUT")
+            if direction == "OUTPUT":
+                drivers[net] = (comp, pin)
+            else:
+                loads.setdefault(net, []).append((comp, pin))
+    net_of = {}
+    for net, connections in nets.items():
+        for comp, pin in connections:
+            net_of[(comp, pin)] = net
+
+    scan_masters = set(settings["SCAN_SWAP"].split()[1::2])
+    excluded = settings["SCAN_EXCLUDE"].split()
+
+    def output_net(comp):
+        for pin, direction in masters[components[comp][0]]["pins"].items():
+            if direction == "OUTPUT" and (comp, pin) in net_of:
+                return net_of[(comp, pin)]
+        return None
+
+    def clock_port(net):
+        for _ in range(32):
+            if net in drivers:
+                comp, pin = drivers[net]
+                pins_of = masters[components[comp][0]]["pins"]
+                inputs = [p for p, d in pins_of.items() if d == "INPUT" and (comp, p) in net_of]
+                clock_pin = "CLK" if "CLK" in inputs else (inputs[0] if inputs else None)
+                if clock_pin is None:
+                    return None
+                net = net_of[(comp, clock_pin)]
+            else:
+                ports = [p for p, n in pin_nets.items() if n == net]
+                return ports[0] if ports else None
+        return None
+
+    repeaters = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dly")
+
+    def fanout_tree(net):
+        """Nets that a net reaches through buffers and inverters, with their inversion."""
+        reached = [(net, 0)]
+        for current, inverted in reached:
+            for comp, _ in loads.get(current, []):
+                master = components[comp][0]
+                if master.startswith(repeaters) and output_net(comp) is not None:
+                    reached.append((output_net(comp), inverted ^ master.startswith("sg13g2_inv")))
+        return reached
+
+    chained = set()
+    for chain in range(CORE_CHAINS + 1):
+        net = pin_nets.get(f"scan_in[{chain}]")
+        flops = []
+        end = pin_nets.get(f"scan_out[{chain}]")
+        while net is not None and net != end:
+            reached = fanout_tree(net)
+            following = [(c, inverted) for n, inverted in reached for c, p in loads.get(n, []) if p == "SCD"]
+            if any(n == end and not inverted for n, inverted in reached):
+                net = end
+            elif len(following) == 1 and not following[0][1]:
+                flops.append(following[0][0])
+                net = net_of.get((following[0][0], "Q"))
+            else:
+                net = None
+        domains = {clock_port(net_of.get((f, "CLK"))) for f in flops}
+        wanted = "pclk" if chain == CORE_CHAINS else "clk"
+        report.check(net == end and flops and domains == {wanted},
+                     f"scan chain {chain}: {len(flops)} flops from scan_in to scan_out, clocks {sorted(map(str, domains))}")
+        bad = [f for f in flops if any(fnmatch.fnmatchcase(f, pattern) for pattern in excluded)]
+        report.check(not bad, f"scan chain {chain} holds no synchronizer flop {bad[:3] if bad else ''}")
+        chained.update(flops)
+    scan_flops = {n for n, c in components.items() if c[0] in scan_masters}
+    report.check(scan_flops == chained, f"every scan flop is in a chain ({len(chained)} of {len(scan_flops)})")
+
+    # scan_en tree
+    tree = fanout_tree(pin_nets.get("scan_en"))
+    fanouts = [len(loads.get(net, [])) for net, _ in tree]
+    scan_enables = sum(1 for net, inverted in tree for c, p in loads.get(net, []) if p == "SCE" and not inverted)
+    report.check(len(tree) > 1 and max(fanouts) <= 8,
+                 f"scan_en buffer tree: {len(tree)} nets, largest fanout {max(fanouts)}")
+    clock_gates = sum(1 for c in components.values() if c[0].startswith("sg13g2_slgcp"))
+    report.check(scan_enables == len(scan_flops) + clock_gates, f"scan_en reaches {scan_enables} scan enables "
+                 f"({len(scan_flops)} flops and {clock_gates} clock gates)")
+
+    print(f"{report.failures} failed")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,31 @@
+# Power grid of tonlesap_fec: Metal1 rails, Metal5 and TopMetal1 straps, Metal5 stripes over every SRAM
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the chip grid.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# The Metal5 straps lie over rails of their own net, every 20 rows. Both run along the rows, so a strap
+# over a rail of the other net would cut that rail off from the TopMetal1 straps.
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 75.6 -spacing 2.18 -offset 3.78 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM grid
+# The macros' supply pins run upright on Metal4, VDD! and VSS! over the periphery and VDDARRAY! over the
+# array. Stripes every 10 um cross both parts, also on the 64-word macro, whose periphery is 39 um tall.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
