@@ -12,7 +12,7 @@ import rfc5053
 import solver
 
 PHASES = ("peel", "ldpc_half", "lt_dense", "dense", "repair_peeled", "repair")
-REPLAY_DEPTH = 16
+REPLAY_DEPTH = 15
 REPLAY_SLICES = 3
 
 CSV_DEFAULT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "plan", "solver_ops.csv")
@@ -76,7 +76,7 @@ def main():
                         help="flip bit 0 of V0[WORD] in the tables the solver uses")
     parser.add_argument("--corrupt-j", type=int, metavar="K", help="use J(K) + 1 in the solve of K")
     parser.add_argument("--replay", action="store_true",
-                        help="also run the replay cycle model at window depth 16 (slower)")
+                        help="also run the replay cycle model at the design's window depth (slower)")
     args = parser.parse_args()
 
     v0 = list(rfc5053.V0)

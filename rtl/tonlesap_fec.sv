@@ -1,6 +1,6 @@
 // Tonlesap-FEC, RFC 5053 Raptor systematic encoder
 module tonlesap_fec #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 15
 ) (
   // Clocks and resets
   input  logic        clk,

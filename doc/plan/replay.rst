@@ -276,6 +276,11 @@ one source) gives 1.835 ops a cycle and a 2,825-cycle interval at 16 entries.
 Over every K from 4 to 256 (``--every-k --slices 3``), the largest slice interval is 2,780 cycles at 16 entries (K
 = 250) and 2,844 at 12 entries (K = 255).
 
+The design uses 15 entries. Synthesis at depths 12, 14, 15 and 16 gave 27,991, 29,739, 30,631 and 32,170 cells
+without buffers and ties, and 15 comes nearest the specification's 31,000. At 15 entries the slice interval is
+2,297 cycles at K = 256 and 2,810 at worst (K = 255), against 2,286 and 2,780 at 16 (run record
+``runs/syn-01-depth.rst``).
+
 Checks run
 ~~~~~~~~~~
 
