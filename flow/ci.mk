@@ -1,0 +1,29 @@
+# Continuous integration: what every landing must pass
+#   make ci    sign-off lock, design and bench; model over every K; flow through placement and its checks;
+#              equivalence of the placed netlist; early sign-off on the placed design
+
+CI_DIR = build/ci
+PLACED_NETLIST = $(PNR_DIR)/placed.v
+
+.PHONY: ci ci-signoff ci-model ci-placed equiv-placed
+
+ci: ci-signoff ci-model ci-placed equiv-placed early
+
+# The sign-off command's function checks on the sources
+ci-signoff:
+	signoff run signoff/tonlesap_fec.toml --only lock,design,bench --out $(CI_DIR)/signoff
+
+# Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
+ci-model:
+	cd model && python3 check_all_k.py --replay
+
+# Macros, supplies, constraints and endpoints of the placed design, then the floorplan and scan targets
+ci-placed: $(RESULTS)/3_place.odb
+	python3 flow/ci/placed_checks.py --def $(PNR_DIR)/placed.def --log-dir $(CI_DIR)
+	$(MAKE) --no-print-directory check
+
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_EXE) -no_init -exit flow/write_netlist.tcl
+
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
