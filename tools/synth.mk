@@ -65,3 +65,8 @@ equiv: $(EQUIV_NETLIST) $(SYN_NETLIST)
 	status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	grep -E 'Verdict' eqcheck.log; \
 	exit $$status
+
+# The tools of this folder are on the PATH
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
