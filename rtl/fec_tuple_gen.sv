@@ -116,8 +116,7 @@ module fec_tuple_gen (
   assign rng_wdata = tbl_wr_data;
 
   // Writes and reads of the table never meet
-  always_comb begin
-    assert (!(tbl_wr_en && rd_en));
-  end
+  // Checked at the clock edge, because the inputs are unknown before the first one.
+  table_port_free: assert property (@(posedge clk) disable iff (!rst_n) !(tbl_wr_en && rd_en));
 
 endmodule
