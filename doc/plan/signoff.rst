@@ -1,0 +1,121 @@
+Checks of our own
+-----------------
+
+The sign-off command judges most of the design. Three short scripts in ``signoff/scripts/`` cover what it does not:
+the scan chains, unknown control outputs after reset, and the clock tree targets. Each prints one verdict line and
+exits non-zero on a miss or when it cannot run. They are make targets of ``signoff/scripts/ownchecks.mk`` and write
+into ``build/ownchecks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Target
+     - Input (make variable, default)
+     - Checks
+   * - ``scan-sim``
+     - ``SCAN_DEF``, ``build/pnr/placed.def``, or a netlist as ``SCAN_NETLIST``
+     - every chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]`` in exactly its length
+   * - ``xcheck``
+     - the RTL of ``design.json``
+     - the control outputs are never unknown after reset, idle and during an APB read
+   * - ``clock-check``
+     - ``CLOCK_DEF``, ``build/pnr/placed.def``; ``CLOCK_SPEF`` as ``corner=file``; ``CLOCK_CORNERS``, ``slow fast``
+     - insertion delay, skew, and skew between each SRAM and its capture registers
+
+Scan shift
+~~~~~~~~~~
+
+``scan_sim.py`` writes a Verilog netlist of the DEF with OpenROAD and traces each chain backwards from its
+``scan_out`` port through buffers and inverters to ``scan_in``. It counts the scan flops and the inversions on the
+way, and it fails when a scan flop is on no chain or on two, when a chain passes any other cell, or when a flop of
+chains 0 to 6 is not clocked from ``clk`` (``pclk`` for chain 7). It then simulates the netlist in Icarus in mode
+``shift``: both resets, then ``scan_en`` = 1 and both clocks at 50 ns, with ``pclk`` 10 ns behind ``clk``. Each
+chain shifts its own pseudo-random sequence, and every one of 256 bits must appear at ``scan_out`` exactly its
+chain's length of edges after it went in, with the traced polarity. Unknown bits count as misses.
+
+The cell models are built at run time by Yosys from the kit's typical Liberty, and the clock gate, whose function
+Liberty does not give, has a model of ours (``scan_clock_gate.v``). We do not use the kit's own Verilog cell models
+here, because in a zero-delay run their primitives race behind the clock buffers and lose bits. The SRAMs are the
+kit's models with ``FUNCTIONAL`` defined. A run takes about 40 s.
+
+The simulation has no delays, so it shows connection and order but not shift timing, which the shift mode of
+sign-off times. The chain lengths come from the netlist alone and are not compared with the flow's log. Capture
+mode is not simulated.
+
+Unknowns after reset
+~~~~~~~~~~~~~~~~~~~~
+
+``xcheck.py`` runs the RTL in the four-state simulator with the kit's SRAM and clock-gate models. Its command line
+is kept in ``tools/ownchecks.mk``. The testbench (``xcheck_tb.sv``) starts from an unknown state, asserts both
+resets for 100 ns (the specification's minimum is 80 ns) and releases them, with the tables not loaded. The inputs
+stay idle for 400 ``clk`` cycles, with ``m_axis_tready`` at 1, then the master reads ``STATUS`` and the run goes
+on for another 100 cycles. From the first edge in reset, ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast``
+are sampled on every falling edge of ``clk``, and ``apb_pready`` and ``apb_pslverr`` on every falling edge of
+``pclk``. None may be X or Z. The ``STATUS`` read must end within 16 ``pclk`` cycles with known read data. A failed
+assertion anywhere in the RTL also fails the check, since the simulator then exits non-zero.
+
+This is one start state and one reset sequence without traffic. RTL simulation is optimistic where an unknown
+condition selects a branch, so an unknown that a netlist would show can stay hidden here.
+
+Clock tree
+~~~~~~~~~~
+
+``clock_check.py`` runs ``clock_check.tcl`` in OpenROAD once for each corner (slow and fast, typical on request)
+and mode (``func``, ``shift``). Each run reads the DEF, the corner's Liberty and the mode's SDC, and then the
+corner's SPEF or, without one, wires estimated from the placement with the platform's layer resistance and
+capacitance. When the root net of ``clk`` (the port's net, or the output of a lone port buffer) carries no
+buffer, the tree is not built yet, the clocks stay ideal and the check fails with "no clock tree". Otherwise the
+clocks are propagated and the late rising arrival (with the SDC's 5% derate) is read at every sink of ``clk``,
+which means every flop and every SRAM clock pin, not the clock gates. Arrivals count from the clock edge at the
+source, so they include the delay of the SDC's driving cell at the ``clk`` port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - insertion delay
+     - latest arrival at any sink
+     - 2.7 ns
+   * - skew
+     - latest minus earliest arrival over all sinks
+     - 0.6 ns
+   * - SRAM capture skew
+     - arrival at the macro clock pin minus arrival at each register whose D is reached from that port's DOUT
+       through buffers and inverters
+     - 0.2 ns (macro clocked later)
+
+A macro clocked earlier than its capture registers is fine. Sinks left on the port's own net after the tree is
+built, an SRAM port without a capture register and a capture register outside the macro's wrapper are misses too.
+
+Both ends of every skew are late arrivals, so the derate acts on each path alike and there is no early and late
+pairing or common-path credit. ``pclk`` is not judged. The SPEF input has not been run yet, since no extracted
+parasitics exist.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was run once on a bad input, made outside the repository from the placed design or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Check
+     - Bad input
+     - Verdict
+   * - ``scan-sim``
+     - placed netlist with ``SCE`` of the first flop of chain 3 tied to 0
+     - chain 3: 122 of 256 bits wrong, first at edge 712
+   * - ``scan-sim``
+     - placed netlist with the second flop of chain 5 fed from ``scan_in[5]``, so that the first is skipped
+     - 1 scan flop on no chain
+   * - ``xcheck``
+     - copy of ``fec_apb_regs`` without the reset of ``pready_q``
+     - 210 unknown samples of ``apb_pready``
+   * - ``clock-check``
+     - placed design with a trial tree from OpenROAD's ``clock_tree_synthesis`` at stock settings
+     - slow corner: insertion 3.582 ns, skew 1.059 ns, ``u_sched1`` clocked 0.790 ns after its capture register
