@@ -143,3 +143,5 @@ sink, macro clock pins included.
 .. include:: plan/floorplan.rst
 
 .. include:: plan/bench.rst
+
+.. include:: plan/signoff.rst
