@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small_blocks",
+      "+test=large_blocks",
+      "+test=stream +seed=1",
+      "+test=stream +seed=2",
+      "+test=config_errors",
+      "+test=solve_abort",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_crossing +seed=1",
+      "+test=reset_crossing +seed=2",
+      "+test=replay_hazards"
     ]
   },
   "spec": "doc/plan.rst",
