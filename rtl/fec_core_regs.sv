@@ -145,11 +145,7 @@ module fec_core_regs (
 
   // A command never arrives while the last one is being decided. After an APB reset alone the crossing takes
   // several pclk periods to come back up, far longer than the two cycles of a decision.
-  always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      assert (!pending && !done_q);
-    end
-  end
+  command_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid && (pending || done_q)));
 
   assign cmd_done     = done_q;
   assign cmd_rdata    = rdata_q;
