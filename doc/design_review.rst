@@ -24,7 +24,7 @@ Ordinary operation
      - high
      - The solver keeps a zero flag per symbol. An op from a zero source is dropped, the first op into a zero symbol
        is a COPY, and no op reads a symbol that nothing has written in the slice.
-     - ``model/check_all_k.py`` rule check over every K; bench run ``smallk`` (two slices of different data back to
+     - ``model/check_all_k.py`` rule check over every K; bench run ``small_blocks`` (two slices of different data back to
        back at K = 5, 7 and 8)
    * - O2
      - K = 256: the picker pairs op 3102 with the younger op 3120 (39 ^= 120); op 3108 (34 ^= 39) then issues and is
@@ -32,7 +32,7 @@ Ordinary operation
      - high
      - An entry is ready only when no older entry in the window reads or writes its destination or writes its
        source. Forwarding takes results only from older ops.
-     - Murphi pipeline model (and its read-after-write-only variant, which must fail); bench run ``hazards`` at the
+     - Murphi pipeline model (and its read-after-write-only variant, which must fail); bench run ``replay_hazards`` at the
        K values that ``model/find_cases.py`` selects; bench run ``workload``
    * - O3
      - Peeling as first planned needs 5,115 to 5,252 ops at K = 256 and 6,082 to 6,235 at K = 250, over the 6,144
@@ -45,7 +45,7 @@ Ordinary operation
      - K = 256 solved with NR = 32, then NR = 64 written alone: egress sends ids 352 to 383, which no op wrote.
      - medium
      - The schedule always computes 64 repair symbols. NR only limits what egress sends.
-     - bench run ``smallk`` (NR changed between blocks without a K write)
+     - bench run ``small_blocks`` (NR changed between blocks without a K write)
    * - O5
      - A pair reading banks 1, 2, 1, 0 writes bank 1 twice four edges later, while ingress writes bank 1 in the
        same edge: three accesses on two ports, and a word is lost.
@@ -72,27 +72,29 @@ Limits, errors and mode changes
      - high
      - Both ends of the crossing are reset by either reset, each synchronized into the other domain, and no request
        is accepted until both sides are out of reset.
-     - Murphi crossing model; bench run ``resets`` (each reset alone and both together, at minimum length, in each
-       cycle of a command, from a random start state)
+     - Murphi crossing model; bench runs ``reset_crossing`` (each reset alone and both together, at minimum length, at 60
+       offsets across each command) and ``core_reset``; gate-level runs from random start states
    * - L2
      - K = 256 written at slice 200 of a K = 255 block: the solver rewrites the schedule being replayed.
      - high
      - K and J are written together and accepted only while the encoder is idle and the tables are loaded, else
        ``apb_pslverr``. ``s_axis_tready`` stays low until a schedule is valid.
-     - bench run ``config`` (a K and J write in mid-stream expects the error and an undisturbed stream)
+     - bench run ``config_errors`` (a K and J write in mid-stream expects the error and an undisturbed
+       stream)
    * - L3
      - A core reset at word 100 of a slice: every later slice is offset by 156 words and no solve restarts.
      - high
      - Ingress is framed by TLAST and drops a slice whose TLAST is misplaced. A core reset invalidates the schedule
        and the tables, and the specification gives the rebuild sequence.
-     - bench run ``resets`` (core reset in mid-slice, then correct traffic; an access in the first cycle after the
-       reset ends); bench run ``stalls`` (misplaced TLAST)
+     - bench run ``core_reset`` (core reset in mid-slice, then correct traffic; an access in the first cycle after
+       the reset ends); bench runs ``stream`` and ``large_blocks`` (misplaced TLAST)
    * - L4
      - K = 256 with J = 0 gives a singular matrix. Neither abort fires, and dense elimination finds no pivot.
      - medium
      - The solver aborts on a dense column without a pivot. K is range-checked, and no solve starts before the
        whole table is loaded.
-     - bench run ``config`` (a wrong J and a corrupted table each end with no valid schedule and the cause in STATUS)
+     - bench run ``solve_abort`` (a wrong J and a corrupted table each end with no valid schedule and the cause
+       in STATUS)
    * - L5
      - The limits state neither the 2.7 ns insertion nor the 0.6 ns skew cap, allow 62,000 synthesized cells, state
        no ECO limits, and tie 3,400 cycles to 16 entries while the depth follows the cell count.
@@ -168,7 +170,8 @@ Second review: acceptance, reset and repair count
        damaged V0 or V1 words and give wrong repair symbols without an error.
      - high
      - A core reset clears the tables-loaded state. A K and J write is refused until all 256 words are loaded again.
-     - bench run ``resets`` (after a core reset, a K and J write is refused until the tables are reloaded)
+     - bench run ``core_reset`` (after a core reset, a K and J write is refused until the tables are
+       reloaded)
    * - R2
      - A second K and J write during a solve is accepted, because "idle" meant only "no slice in flight". A write
        accepted on the APB side can also meet a slice that starts while the command crosses.
@@ -176,7 +179,8 @@ Second review: acceptance, reset and repair count
      - Acceptance is decided in the clk domain, where idle also means no solve running. The core holds
        ``s_axis_tready`` low while it decides and returns the result with the acknowledge. Table writes follow the
        same rule.
-     - bench run ``config`` (K and J write during a solve and during a slice; table write during a solve)
+     - bench run ``config_errors`` (K and J write during a solve and during a slice; table write during a
+       solve); Murphi crossing model
    * - R3
      - NR is written while egress is in the middle of a slice, so TLAST is missed or a block has slices of different
        lengths. Read straight from pclk registers, NR can be sampled torn, and ``presetn`` alone resets it while the
@@ -184,4 +188,5 @@ Second review: acceptance, reset and repair count
      - medium
      - NR goes through the command crossing under the idle rule, and its active copy is held in the clk domain,
        untouched by ``presetn`` alone.
-     - bench run ``smallk`` (NR between blocks); bench run ``resets`` (APB reset alone in mid-traffic)
+     - bench run ``small_blocks`` (NR between blocks); bench run ``apb_reset`` (APB reset alone in
+       mid-traffic)
