@@ -101,3 +101,6 @@ $(PNR_DIR)/placed.png: $(RESULTS)/3_place.odb
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tonlesap_fec.toml --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
+include flow/ci.mk
+include model/model.mk
+include signoff/scripts/ownchecks.mk
