@@ -183,3 +183,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   connect_scan_output $chain $previous
   utl::info FLW 922 "scan chain $chain: [llength $members($chain)] flops"
 }
+
+# The scan output buffers are new instances: put their supply pins on the grid
+global_connect
