@@ -183,6 +183,7 @@ module fec_solver #(
   logic [3:0]  word_index;
   logic [3:0]  row_words;
   logic [8:0]  slot_column;
+  logic [8:0]  log_esi;
 
   // Column-word read pipeline of the sweeps: column reads and row-word reads, three cycles deep
   logic [2:0]  tag_valid;
@@ -382,7 +383,24 @@ module fec_solver #(
   assign store_next = store_address + {6'd0, degree_words};
 
   // Sweep pipeline result: count the column that arrives and leave rows that cannot matter
-  assign slot_column = row_word[9 * slot +: 9];
+  always_comb begin
+    case (slot)
+      2'd0:    slot_column = row_word[8:0];
+      2'd1:    slot_column = row_word[17:9];
+      2'd2:    slot_column = row_word[26:18];
+      default: slot_column = NO_COLUMN;
+    endcase
+  end
+
+  // Peel-order log: four ESIs a u_dense word
+  always_comb begin
+    case (loop_q[1:0])
+      2'd0:    log_esi = dense_rdata[8:0];
+      2'd1:    log_esi = dense_rdata[24:16];
+      2'd2:    log_esi = dense_rdata[40:32];
+      default: log_esi = dense_rdata[56:48];
+    endcase
+  end
   assign tag_active  = tag_valid[2] && !tag_word[2] && peel_rdata[1:0] == ACTIVE;
   assign active_next = active_count + {5'd0, tag_active};
   assign leave_row   = tag_active && active_next >= 6'd2 && best_valid && active_next >= best_degree;
@@ -569,8 +587,12 @@ module fec_solver #(
 
         S_STORE_STREAM: begin
           if (streaming && col_valid) begin
-            store_word[9 * store_slot +: 9] <= col_index;
-            store_slot                      <= store_slot + 2'd1;
+            case (store_slot)
+              2'd0:    store_word[8:0]   <= col_index;
+              2'd1:    store_word[17:9]  <= col_index;
+              default: store_word[26:18] <= col_index;
+            endcase
+            store_slot <= store_slot + 2'd1;
             if (row_length == 6'd0 && store_next > ROW_TOP) begin
               store_overflow <= 1'b1;
             end
@@ -918,8 +940,8 @@ module fec_solver #(
 
         S_PASS_ESI: begin
           row_start  <= 1'b1;
-          row_esi    <= dense_rdata[16 * loop_q[1:0] +: 9];
-          dst_q      <= base_q + dense_rdata[16 * loop_q[1:0] +: 9];
+          row_esi    <= log_esi;
+          dst_q      <= base_q + log_esi;
           row_length <= '0;
           streaming  <= 1'b1;
           pattern_q  <= '0;
