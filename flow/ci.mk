@@ -1,5 +1,5 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design and bench; model over every K; flow through placement and its checks;
+#   make ci    sign-off lock, design, bench and mutants; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
 
 CI_DIR = build/ci
@@ -9,9 +9,9 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 
 ci: ci-signoff ci-model ci-placed equiv-placed early
 
-# The sign-off command's function checks on the sources
+# The sign-off command's function checks on the sources, mutants included
 ci-signoff:
-	signoff run signoff/tonlesap_fec.toml --only lock,design,bench --out $(CI_DIR)/signoff
+	signoff run signoff/tonlesap_fec.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
