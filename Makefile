@@ -1,4 +1,4 @@
-# Tonlesap-FEC build: synthesis, floorplan and placement, with each stage's database and DEF under build/
+# Tonlesap-FEC build: synthesis and the layout through GDS, with each stage's database and DEF under build/
 
 NETLIST ?= build/syn/tonlesap_fec.v
 PNR_DIR ?= build/pnr
@@ -10,8 +10,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
        $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-RESULTS = $(PNR_DIR)/results/ihp-sg13g2/tonlesap_fec/$(VARIANT)
-REPORTS = $(PNR_DIR)/reports/ihp-sg13g2/tonlesap_fec/$(VARIANT)
+DESIGN = tonlesap_fec
+RESULTS = $(PNR_DIR)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+REPORTS = $(PNR_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+PNR_LOGS = $(PNR_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+FINAL_DIR = build/$(VARIANT)/final
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,8 +26,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
-.PHONY: all synth floorplan place check early pictures FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final signoff-only check early pictures FORCE
+all: final
 
 include tools/synth.mk
 
@@ -42,7 +45,14 @@ endef
 FLOORPLAN_INPUTS = flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
-PLACE_INPUTS = flow/config.mk tools/pnr.mk flow/scan_stitch.tcl flow/place_detail.tcl flow/place_report.tcl
+PLACE_INPUTS = flow/config.mk tools/pnr.mk flow/place_global.tcl flow/capture_place.tcl flow/capture_registers.tcl \
+               flow/scan_stitch.tcl flow/place_detail.tcl flow/issue_padding.tcl flow/place_report.tcl
+CTS_INPUTS = flow/config.mk tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl flow/issue_padding.tcl \
+             flow/clock_report.tcl flow/capture_registers.tcl flow/stage_report.tcl $(CONSTRAINTS)
+GRT_INPUTS = flow/config.mk tools/pnr.mk flow/grt_pre.tcl flow/grt_post.tcl flow/fastroute.tcl \
+             flow/issue_padding.tcl flow/stage_report.tcl flow/route_check.py
+ROUTE_INPUTS = flow/config.mk tools/pnr.mk flow/route_pre.tcl flow/route_post.tcl flow/route_check.py
+FINAL_INPUTS = flow/config.mk tools/pnr.mk flow/final_post.tcl flow/clock_report.tcl flow/stage_report.tcl
 
 $(PNR_DIR)/synth.sha: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(CONSTRAINTS))
@@ -52,6 +62,18 @@ $(PNR_DIR)/floorplan.sha: $(PNR_DIR)/synth.sha FORCE
 
 $(PNR_DIR)/place.sha: $(PNR_DIR)/floorplan.sha FORCE
 	$(call stamp,$@,$< $(PLACE_INPUTS))
+
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.sha FORCE
+	$(call stamp,$@,$< $(CTS_INPUTS))
+
+$(PNR_DIR)/grt.sha: $(PNR_DIR)/cts.sha FORCE
+	$(call stamp,$@,$< $(GRT_INPUTS))
+
+$(PNR_DIR)/route.sha: $(PNR_DIR)/grt.sha FORCE
+	$(call stamp,$@,$< $(ROUTE_INPUTS))
+
+$(PNR_DIR)/final.sha: $(PNR_DIR)/route.sha FORCE
+	$(call stamp,$@,$< $(FINAL_INPUTS))
 
 # Die size
 $(PNR_DIR)/floorplan.mk: $(PNR_DIR)/synth.sha flow/floorplan.py
@@ -82,12 +104,58 @@ $(RESULTS)/3_place.odb: $(PNR_DIR)/place.sha $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
 
+# Clock tree, timing repair on the tree and the clock figures, which must meet their limits
+$(RESULTS)/4_cts.odb: $(PNR_DIR)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call WRITE_DEF,$@,$(RESULTS)/4_cts.def)
+	cp $(REPORTS)/clock_tree_cts.txt $(REPORTS)/cts_summary.txt $(PNR_DIR)/
+	cat $(PNR_DIR)/clock_tree_cts.txt
+	grep -q '^limits met' $(PNR_DIR)/clock_tree_cts.txt || { mv $@ $(RESULTS)/4_cts-missed.odb; exit 1; }
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing, which stops on overflow, with repair and antenna diodes
+$(RESULTS)/5_1_grt.odb: $(PNR_DIR)/grt.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(call WRITE_DEF,$@,$(RESULTS)/5_1_grt.def)
+	cp $(REPORTS)/grt_summary.txt $(PNR_DIR)/
+	python3 flow/route_check.py --global-log $(PNR_LOGS)/5_1_grt.log \
+	  || { mv $@ $(RESULTS)/5_1_grt-overflow.odb; exit 1; }
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Fill, detailed routing with antenna repair; no violation may be left
+$(RESULTS)/5_route.odb: $(PNR_DIR)/route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call WRITE_DEF,$@,$(RESULTS)/5_route.def)
+	python3 flow/route_check.py --detail-log $(PNR_LOGS)/5_2_route.log --drc $(REPORTS)/5_route_drc.rpt \
+	  || { mv $@ $(RESULTS)/5_route-failed.odb; exit 1; }
+
+route: $(RESULTS)/5_route.odb
+
+# Extraction, final timing and clock figures, GDS, and the files that sign-off reads
+$(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.sha $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(REPORTS)/clock_tree_final.txt $(REPORTS)/final_summary.txt $(FINAL_DIR)/
+	cat $(FINAL_DIR)/clock_tree_final.txt
+	cp $(RESULTS)/6_final.gds $@
+
+final: $(FINAL_DIR)/$(DESIGN).gds
+
+signoff-only: $(FINAL_DIR)/$(DESIGN).gds
+	signoff run signoff/tonlesap_fec.toml --only slack,electrical,placement,routing --out build/signoff-quick
+
 check: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py --def $(PNR_DIR)/placed.def --config flow/config.mk \
 	  --sizes $(PNR_DIR)/floorplan.mk --lef $(LEFS)
 
-# Pictures of the floorplan and the placement, without the supply wires that would hide the cells
-pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/placed.png
+# Pictures of the floorplan, the placement, the routed layout and the congestion map, without the supply wires
+# that would hide the cells
+pictures: $(PNR_DIR)/floorplan.png $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png
 
 $(PNR_DIR)/floorplan.png: $(RESULTS)/2_floorplan.odb
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(RESULTS)/2_floorplan.def > $(PNR_DIR)/picture.def
@@ -98,6 +166,18 @@ $(PNR_DIR)/placed.png: $(RESULTS)/3_place.odb
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PNR_DIR)/placed.def > $(PNR_DIR)/picture.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$(PNR_DIR)/picture.def PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=1000 openroad -no_init -exit flow/picture.tcl
+
+$(PNR_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).gds
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DIR)/$(DESIGN).def > $(PNR_DIR)/picture.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$(PNR_DIR)/picture.def PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=1000 openroad -no_init -exit flow/picture.tcl
+
+# The congestion map comes from OpenROAD's own global route of the placed design, with the flow's layers
+# and capacities, since the router's database cannot be read there
+$(PNR_DIR)/congestion.png: $(RESULTS)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$(RESULTS)/4_cts.def PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=1000 FLOW_DIR=$(abspath flow) MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
+	  openroad -no_init -threads 4 -exit flow/congestion_picture.tcl > $(PNR_DIR)/congestion_picture.log
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tonlesap_fec.toml --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early

@@ -92,3 +92,29 @@ set issue_region [list \
   [expr {[$box0 xMax] / double($dbu)}] \
   [expr {[$box0 yMin] / double($dbu) - $halo}]]
 create_blockage -region $issue_region -max_density $issue_density
+
+# Bank channel and channel mouths
+# The lanes and crossbar between the bank pin rows, and the traffic between them, the issue and fetch logic
+# and egress, fill the replay channel's horizontal tracks. Logic packed in the bank channel, where the
+# channel meets the gaps between the bank and schedule macros, and where it opens into the east strip took
+# global routing past the tracks that detailed routing can fill, so these are placed at lower density.
+set mouth_density $::env(CHANNEL_MOUTH_DENSITY)
+set bank_box [$macro(u_bank1) getBBox]
+set south_box [$macro(u_bank3) getBBox]
+set schedule_box [$macro(u_sched0) getBBox]
+set schedule_south_box [$macro(u_sched1) getBBox]
+create_blockage -max_density $::env(BANK_CHANNEL_DENSITY) -region [list \
+  $core_x0 \
+  [expr {[$south_box yMax] / double($dbu) + $halo}] \
+  [expr {[$bank_box xMax] / double($dbu) - $halo}] \
+  [expr {[$bank_box yMin] / double($dbu) - $halo}]]
+create_blockage -max_density $mouth_density -region [list \
+  [expr {[$bank_box xMax] / double($dbu) - $halo}] \
+  [expr {[$south_box yMax] / double($dbu) + $halo}] \
+  [expr {[$schedule_box xMin] / double($dbu) + $halo}] \
+  [expr {[$bank_box yMin] / double($dbu) - $halo}]]
+create_blockage -max_density $mouth_density -region [list \
+  [expr {[$schedule_box xMax] / double($dbu) + $halo}] \
+  [expr {[$schedule_south_box yMax] / double($dbu) + $halo}] \
+  [expr {[$schedule_box xMax] / double($dbu) + $halo + $::env(CHANNEL_MOUTH_LENGTH)}] \
+  [expr {[$schedule_box yMin] / double($dbu) - $halo}]]

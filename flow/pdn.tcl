@@ -1,4 +1,4 @@
-# Power grid of tonlesap_fec: Metal1 rails, Metal5 and TopMetal1 straps, Metal5 stripes over every SRAM
+# Power grid of tonlesap_fec: Metal1 rails, TopMetal1 straps, Metal5 stripes over every SRAM
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,15 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the chip grid.
+# The rails reach the straps by via stacks where they cross. Metal5 straps along the rows, joined to the
+# rails, would stack vias along their whole length: a wall on Metal2 to Metal4 every strap pitch, which
+# vertical wires could cross on TopMetal1 alone. The core grid therefore has no Metal5.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# The Metal5 straps lie over rails of their own net, every 20 rows. Both run along the rows, so a strap
-# over a rail of the other net would cut that rail off from the TopMetal1 straps.
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 75.6 -spacing 2.18 -offset 3.78 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # The macros' supply pins run upright on Metal4, VDD! and VSS! over the periphery and VDDARRAY! over the

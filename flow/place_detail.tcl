@@ -1,7 +1,8 @@
 # Timing repair on the global placement, then detailed placement without the issue window's blockage
 
 # The detailed placer and the placement check take a partial blockage for a full one, which emptied the window.
-# The blockage has done its work once global placement is over, so it is removed here for good.
+# The blockages over the issue window, the bank channel and the channel mouths have done their work once
+# global placement is over, so they are removed here for good.
 set block [ord::get_db_block]
 set windows 0
 foreach blockage [$block getBlockages] {
@@ -10,13 +11,16 @@ foreach blockage [$block getBlockages] {
     incr windows
   }
 }
-if {$windows != 1} {
-  utl::error FLW 930 "expected one partial blockage over the issue window, found $windows"
+if {$windows != 4} {
+  utl::error FLW 930 "expected four partial blockages, over the issue window, the bank channel and the channel mouths, found $windows"
 }
 
-# Issue window cells keep a free site on each side, which the issue-loop change after netlist freeze can use
-set_placement_padding -instances [get_cells u_replay.u_issue.*] -left 1 -right 1
+source $::env(FLOW_DIR)/issue_padding.tcl
 
 # Sizing and buffering only, so that the netlist keeps its logic for the equivalence proof and the ECOs
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -skip_pin_swap
+
+# Timing repair rebuffers the scan enable tree behind the capture registers, whose places are held,
+# and left leaves with up to 16 loads, so the fanout limit is repaired again
+repair_design

@@ -111,11 +111,30 @@ proc scan_input_net {port} {
   return $net
 }
 
+# Buffer between a scan_in port and its chain's first flop
+# The port drove nothing before stitching, so the flow put no buffer on it; this one takes the port's place in the row.
+proc scan_input_buffer {bterm chain} {
+  set block [ord::get_db_block]
+  lassign $::env(SCAN_PORT_BUFFER) cell input output
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$buffer findITerm $input] connect [$bterm getNet]
+  [$buffer findITerm $output] connect $net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells "scan_in_buffer_$chain"]
+  return $net
+}
+
 # Buffer between a chain's last flop and its scan_out port
 # The port was tied low, so the flow put no buffer on it; this one takes the port's place in the row.
 proc scan_output_buffer {bterm net chain} {
   set block [ord::get_db_block]
-  lassign $::env(SCAN_OUT_BUFFER) cell input output
+  lassign $::env(SCAN_PORT_BUFFER) cell input output
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "scan_out_buffer_$chain"]
   set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
   [$buffer findITerm $input] connect $net
@@ -170,6 +189,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     utl::error FLW 921 "scan chain $chain has no flops"
   }
   set previous [scan_input_net "scan_in\[$chain\]"]
+  set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$previous eq [$scan_in_port getNet]} {
+    set previous [scan_input_buffer $scan_in_port $chain]
+  }
   foreach inst $members($chain) {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect

@@ -201,21 +201,23 @@ Power grid
      - rails along the rows
      - 0.44 um
    * - Metal5
-     - core straps over rails of their own net, VDD and VSS 3.78 um apart
-     - 1.6 um, 75.6 um
-   * - Metal5
      - stripes over every SRAM, across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
      - 1.8 um, 10 um
    * - TopMetal1
-     - straps over the whole die, which are the block's supply pins
-     - 2.2 um, 75.6 um
+     - straps over the whole die, VDD and VSS alternating, which are the block's supply pins
+     - 2.2 um, 75.6 um for each net
 
-The core straps on Metal5 run along the rows like the rails. We put each one over a rail of its own net, because a
-strap over a rail of the other net blocked that rail's via stack to TopMetal1, and the grid generator stopped
-with unconnected rail channels. The SRAM stripes are 10 um apart so that at least two of each net cross the
-periphery part of ``VDD!``, which is only 39 um tall on the 64-word macro. Nothing is drawn on TopMetal2. Signals
-route on Metal1 to TopMetal1. The floorplan step ends with a connectivity check of both supply nets, which
-finds every shape of VDD and VSS joined to the block's pins. The static drop has not been analysed yet.
+The rails reach the TopMetal1 straps through via stacks where the two cross. The core grid first also had
+Metal5 straps lying on the rails, joined to them along their whole length. Each of those joins is a via stack
+running the width of the die, a wall on Metal2, Metal3 and Metal4 every 75.6 um, and vertical wires could cross
+it on TopMetal1 alone: the first global route of the placed design overflowed by 18,000 tracks on 11,000 gcell
+edges, nearly all of them vertical and on those lines. The core grid therefore has no Metal5, as in the kit's
+own grid. The SRAM stripes are 10 um apart so that at least two of each net cross the periphery part of
+``VDD!``, which is only 39 um tall on the 64-word macro. Nothing is drawn on TopMetal2. Signals route on Metal1
+to TopMetal1. The floorplan step ends with a connectivity check of both supply nets, which finds every shape of
+VDD and VSS joined to the block's pins. The layout flow's own static analysis of the final layout, with its
+default activity (84 mW), puts the worst drop at 0.63% on VDD and 0.65% on VSS, and sign-off's, on the
+workload's activity, at 0.05%.
 
 Scan
 ~~~~
@@ -236,25 +238,42 @@ placement step builds the ``scan_en`` tree (fanout at most 8).
      - Flops
    * - 0 to 5
      - ``clk``
-     - 670 each
+     - 654 each
    * - 6
      - ``clk``
-     - 667
+     - 652
    * - 7
      - ``pclk``
      - 147
 
-4,834 flops are scanned and 14 synchronizer flops are not.
+In the current netlist 4,723 flops are scanned and 14 synchronizer flops are not (4,834 in the first one).
 
 Placement
 ~~~~~~~~~
 
-Global placement is timing and routability driven at a target density of 0.60. After the repair of slew and
-capacitance, timing is repaired by sizing and buffering only, without rebuilding logic, so that the netlist stays
-close to the synthesized one for the equivalence proof and the ECOs. Placed timing is read at the slow corner
-with ideal clocks, the functional constraints (5% derates, 0.30 ns setup uncertainty on ``clk``) and the scan flops
-and clock gates in place. The step ends with the placement check, so a cell off its rows or over a macro stops the
-flow.
+Global placement is timing and routability driven at a target density of 0.60, and routability is aimed at
+85% of the tracks. Beside the issue window, three more partial blockages hold the replay channel down while
+global placement runs: 45% over the bank channel, and 30% over the 160 um where the channel meets the gaps
+between the bank and schedule macros and over the first 200 um of the east strip beyond the schedule pair.
+Without them the lanes and the glue of ``u_replay`` were packed there, and global routing ended 1 to 20
+tracks short in those places however the layer reserves were set.
+
+Right after global placement the flow does three things. The buffers that it has just put on the ports are
+kept from later repair (``set_dont_touch``), and an input port that it passed over gets one of our own
+(``m_axis_tready``, whose only load also reads an output port). Timing repair had removed some port buffers,
+which left the port's pin on logic. Then every register that captures an SRAM's DOUT is found by tracing
+the DOUT nets, through buffers, and placed in the rows next to the macro's pin edge, in the nearest of the four
+rows outside the halo that has room at the pin's x (``flow/capture_place.tcl``). These 542 registers are held
+(FIRM) from then on, at most 48 um from their pin, the halo included. Last, the scan chains are stitched by
+location, with a buffer on every ``scan_in`` port.
+
+After the repair of slew and capacitance, timing is repaired by sizing and buffering only, without rebuilding
+logic, so that the netlist stays close to the synthesized one for the equivalence proof and the ECOs. That
+repair rebuffers the scan enable tree behind the held capture registers and left leaves of up to 16 loads, so
+slew, capacitance and fanout are repaired once more after it. Placed timing is read at the slow corner with
+ideal clocks, the functional constraints (5% derates, 0.30 ns setup uncertainty on ``clk``) and the scan flops
+and clock gates in place. The step ends with the placement check, so a cell off its rows or over a macro stops
+the flow.
 
 .. list-table::
    :header-rows: 1
@@ -271,49 +290,120 @@ flow.
    * - 34,699 cells, before and after timing repair
      - -0.27, +1.15
      - -3.2, 0
+   * - 34,699 cells, capture registers at the pin edges
+     - +1.06
+     - 0
+   * - current netlist (4,723 scan flops), the blockages and the routability aim of the final run
+     - +0.97
+     - 0
 
-The worst endpoint of each unit in the last run:
+With the capture registers at the pin edge, the DOUT paths, which were the worst at +1.15 ns, have +1.43 ns
+or more, and the worst placed paths are in the issue logic (ingress queue to the issue window).
+
+Clock tree
+~~~~~~~~~~
+
+Both trees are built from their south-edge pins, ``clk`` and ``pclk``. The tree builder's skew bound is
+0.2 ns over all sinks, SRAM clock pins included, and it covers the skew between each SRAM and its capture
+registers, which must not see the macro clocked more than 0.2 ns after them. A leaf drives at most 8 sinks,
+the Liberty fanout limit. With repeaters every 150 um the core tree had 40 levels and 3.0 ns of insertion
+delay at the slow corner, over the 2.7 ns limit. At 400 um it has 10 to 14 levels. Hold is repaired at the
+fast corner with a margin of 0.15 ns, since the hold into the SRAM data inputs kept only 12 ps of a 0.1 ns
+margin after routing. Port budgets count from the mean clock arrival, so after the tree the constraints are
+read again and setup and hold are repaired by sizing and buffering only.
+
+``flow/clock_report.tcl`` gives the figures at each corner, with arrivals midway between early and late, and
+the tree step fails when one misses its limit (it did at 3.0 ns, as above). The final run, at the slow corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Worst slack (ns)
-     - Worst path
-   * - ``u_bank1``
-     - 1.15
-     - ``A_DOUT[19]`` to its capture register
-   * - ``u_bank3``
-     - 1.19
-     - ``B_DOUT[21]`` to its capture register
-   * - ``u_sched0``, ``u_sched1``
-     - 1.21
-     - DOUT to the capture register
-   * - ``u_replay.u_issue``
-     - 1.22
-     - ingress symbol queue to ``share_q``
-   * - ``u_peel``
-     - 1.23
-     - DOUT to the capture register
-   * - ``u_replay.u_fetch``
-     - 1.61
-     - egress ``rd_sym`` to the prefetch queue
-   * - ``u_ingress``
-     - 1.71
-     - ``s_axis_tvalid`` to the symbol queue
-   * - ``u_egress``
-     - 1.77
-     - ``m_axis_tready`` to ``m_axis_tdata``
-   * - ``u_tuple``
-     - 2.47
-     - LT multiplier count to accumulator
-   * - ``u_solver``
-     - 2.59
-     - elimination column to the dense write data
+   * - Figure
+     - After the tree (placement wires)
+     - Routed and extracted
+     - Limit
+   * - ``clk`` insertion delay
+     - 1.64 to 1.75 ns
+     - 1.43 to 1.64 ns
+     - 2.7 ns
+   * - ``clk`` skew, 4,595 sinks with 13 SRAM clock pins
+     - 0.11 ns
+     - 0.21 ns
+     - 0.6 ns
+   * - ``pclk`` insertion delay, skew (155 sinks)
+     - 0.46 ns, 0.01 ns
+     - 0.44 ns, 0.01 ns
+     -
+   * - SRAM clock pin after its earliest capture register
+     - at most 0.04 ns
+     - at most 0.04 ns (``u_sched0``)
+     - 0.2 ns
 
-The worst paths are the SRAM reads. The slow corner's clock-to-DOUT is 7.85 ns with the late derate, and the wire,
-one buffer and the scan flop's setup take 0.57 ns, inside the 1.0 ns budget. The capture registers are not yet
-held at the pin edge, so most DOUT nets still need a buffer.
+The project's own clock check, run on the final DEF and the flow's extraction and taking late arrivals, reads
+1.80 ns, 0.26 ns and +0.044 ns for the same three ``clk`` figures at the slow corner. The core tree has 892
+buffers and the ``pclk`` tree 31. Repair added 592 hold buffers after the tree and 236
+more at global routing.
+
+Routing
+~~~~~~~
+
+Global routing uses Metal1 to TopMetal1, with 60% of Metal1's tracks, 50% of Metal2's, 30% of Metal3's and 15%
+of those above kept in reserve (``flow/fastroute.tcl``). The route must end without overflow, and the step
+fails otherwise (``flow/route_check.py``). After timing repair on the global routes, antennas are repaired
+with diodes. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which break the Metal1 spacing rule)
+go in before detailed routing. Detailed routing must end with no violation. Where it leaves some, the nets
+named in its report are routed afresh, with a new seed, up to three times: single spacing knots on TopMetal1
+over the SRAMs were left now and then, at the via of one net, and opened that way.
+
+How global routing came clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route
+     - Cause and change
+   * - first route
+     - 18,000 tracks over on 11,000 gcell edges, vertical
+     - Metal5 straps joined to the rails: via walls on Metal2 to Metal4. Core Metal5 straps removed.
+   * - grid fixed
+     - 60 tracks over the reserve, all with free tracks
+     - logic packed at the bank and schedule junction and in the bank channel, each TopMetal1 strap column
+       short of horizontal tracks there. Blockages over the channel and routability aim, reserves on
+       Metal1 to Metal3 lowered.
+   * - final
+     - no overflow, tightest place 93% of what detailed routing fills
+     -
+
+The final layout, at the slow corner for setup and the fast one for hold, with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, TNS
+     - +0.70 ns, 0
+   * - hold WNS, TNS
+     - +0.06 ns, 0
+   * - detailed routing violations
+     - 0
+   * - antenna violations
+     - 0 (4 diodes)
+   * - signal wire, vias
+     - 3.35 m, 330,268
+   * - cell area, utilization
+     - 2.51 mm2 with the macros, 49%
+
+Sign-off's slack, electrical, placement, routing, grid, antenna, macros, clocks, power and drop checks pass on
+these files. It reads setup at +0.36 ns (slow corner) and hold at +0.025 ns (fast corner), less than the flow,
+a mean clock arrival of 1.66 ns, a clock skew of 0.15 ns with the registers on port paths within 0.05 ns of
+the mean, and a static drop of 0.05% at the workload's 20.4 mW. The worst setup paths are in the issue logic, so the 1.0 ns kept for the
+issue-loop change is not there yet. Its drc and lvs decks have not been run on the layout.
+
+The final files are ``build/base/final/tonlesap_fec.def``, ``.gds`` and ``.v`` (``make final``), with the clock
+and timing figures beside them. ``make pictures`` draws the routed layout and a congestion map, the latter from
+OpenROAD's own global route of the placed design with the same layers and reserves.
 
 Checks
 ~~~~~~
@@ -327,4 +417,4 @@ from ``scan_in[n]`` to ``scan_out[n]`` on its clock, a scan flop outside the cha
 was moved to the north edge on Metal2 (``FAIL pin s_axis_tdata[0] at (500.0, 1885.9) on Metal2, expected west``,
 exit code 1).
 
-Not yet run: clock tree, routing, static IR drop and antenna checks. Hold is repaired only from the clock tree on.
+The clock tree and routing checks are described above.
