@@ -48,3 +48,33 @@ stage did not produce the figure.
      - -
      - 0.513 mm2 cells, 5.29 mm2 die
      - ``place-01.rst``
+   * - cts-01
+     - before da773b7
+     - clock tree, repeaters every 150 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``route-01.rst``
+   * - grt-01
+     - before da773b7
+     - global route, Metal5 core straps
+     - -
+     - -
+     - -
+     - 18,792 tracks
+     - -
+     - -
+     - ``route-01.rst``
+   * - final-01
+     - da773b7
+     - GDS, depth 15
+     - +0.70 flow, +0.358 sign-off
+     - 0
+     - +0.063 flow, +0.025 sign-off
+     - 0
+     - 0 (router)
+     - 0.639 mm2 cells, 5.25 mm2 die
+     - ``route-01.rst``
