@@ -190,3 +190,29 @@ Second review: acceptance, reset and repair count
        untouched by ``presetn`` alone.
      - bench run ``small_blocks`` (NR between blocks); bench run ``apb_reset`` (APB reset alone in
        mid-traffic)
+
+Later changes to the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Metal5 core straps, each joined to the Metal1 rails along its length, put a via stack through Metal2 to
+       Metal4 every 75.6 um across the die. Global routing overflowed by 18,792 tracks, nearly all vertical.
+     - high
+     - The core grid is Metal1 rails and TopMetal1 straps every 75.6 um, with Metal5 only across the SRAMs' Metal4
+       supply pins. Wider TopMetal1 pitches raised the drop, so the pitch stays.
+     - run grt-01 and final-01 (zero overflow); the sign-off command's grid and IR checks
+   * - P2
+     - With 16 entries the issue window alone is 9,600 cells and the block 32,170, against the estimate of 31,000.
+     - low
+     - The window has 15 entries, which brings the block to 30,631 cells. The slice interval grows from 2,286 to
+       2,297 cycles at K = 256, well inside 3,400.
+     - runs syn-01 and syn-02; bench run ``workload`` (``FIGURE slice_cycles``)
