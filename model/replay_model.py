@@ -206,12 +206,14 @@ class Replay:
         self.ing_on = False
         self.ing_index = 0
         self.ing_done = False
+        self.ing_ahead = None
         self.ing_pending = None
         self.egr_on = False
         self.egr_index = 0
         self.egr_returned = 0
         self.egr_done = False
-        self.egr_pipe = [None, None, None]
+        self.egr_pipe = [None, None, None, None]
+        self.port_used = [0, 0, 0, 0]
 
         self.memory = {}
         self.cycle = 0
@@ -250,17 +252,19 @@ class Replay:
         egr_valid = self.egr_on and self.egr_index < self.nr
         egr_sym = REPAIR_BASE + self.egr_index
 
-        # writes due at the next edge and the slots they leave
-        used = [0, 0, 0, 0]
-        for op in self.stage_ex:
-            used[bank(op["dst"])] += 1
-        ing_grant = ing_valid and used[bank(ing_sym)] < 2
+        # grants for the edge after next, against the write-backs of the RA stage
+        ahead = [0, 0, 0, 0]
+        for op in self.stage_rd:
+            ahead[bank(op["dst"])] += 1
+        ing_grant = ing_valid and ahead[bank(ing_sym)] < 2
         if ing_grant:
-            used[bank(ing_sym)] += 1
-        egr_grant = egr_valid and used[bank(egr_sym)] < 2
+            ahead[bank(ing_sym)] += 1
+        egr_grant = egr_valid and ahead[bank(egr_sym)] < 2
         if egr_grant:
-            used[bank(egr_sym)] += 1
-        free = [2 - u for u in used]
+            ahead[bank(egr_sym)] += 1
+
+        # the picker's read edge, as registered a cycle ago
+        free = [2 - u for u in self.port_used]
 
         # picker
         window = self.window
@@ -372,7 +376,7 @@ class Replay:
                 symbols.append(op["dst"])
             op["read_symbols"] = symbols
             reads.extend((op["slot"], s) for s in symbols)
-        egr_read = self.egr_pipe[0]
+        egr_read = self.egr_pipe[1]
         if egr_read is not None:
             reads.append(egr_read)
         unique = sorted(set(reads))
@@ -387,11 +391,12 @@ class Replay:
                 op["read"]["dst"] = values[(op["slot"], op["dst"])]
         egr_value = values[egr_read] if egr_read is not None else None
 
-        # egress return, three cycles after the grant
-        returned = self.egr_pipe[2]
+        # egress return, four cycles after the grant
+        returned = self.egr_pipe[3]
         self.egr_pipe = [(self.send_ptr, egr_sym) if egr_grant else None,
+                         self.egr_pipe[0],
                          None if egr_read is None else egr_value,
-                         self.egr_pipe[1]]
+                         self.egr_pipe[2]]
         if returned is not None:
             self.current_out.append(returned)
             self.egr_returned += 1
@@ -416,9 +421,11 @@ class Replay:
             self.req_done = request == SCHED_WORDS - 1
         if end_now:
             self.end_seen = True
-        self.ing_pending = None
+        self.port_used = ahead
+        self.ing_pending = self.ing_ahead
+        self.ing_ahead = None
         if ing_grant:
-            self.ing_pending = ((self.fill_ptr, ing_sym), self.slices_in[-1][ing_sym])
+            self.ing_ahead = ((self.fill_ptr, ing_sym), self.slices_in[-1][ing_sym])
 
         # slot control
         fill_done = self.ing_done

@@ -30,7 +30,7 @@ module fec_egress (
 );
 
   localparam int          DEPTH       = 8;
-  localparam int          READ_CYCLES = 3;
+  localparam int          READ_CYCLES = 4;
   localparam logic [8:0]  REPAIR_BASE = 9'd320;
 
   typedef enum logic [1:0] {
@@ -168,7 +168,7 @@ module fec_egress (
     end
   end
 
-  // Read data returns exactly three cycles after its grant, and never finds the queue full
+  // Read data returns exactly four cycles after its grant, and never finds the queue full
   assert property (@(posedge clk) disable iff (!rst_n) rd_data_valid == flight_valid[READ_CYCLES-1]);
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 4'(DEPTH)));
 

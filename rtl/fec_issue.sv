@@ -16,8 +16,11 @@ module fec_issue #(
   input  logic [18:0] head_op1,
   output logic [1:0]  head_take,
 
-  // Port slots already taken at the read edge (bank b: port A is 2b, port B is 2b+1)
+  // Port slots already taken at the read edge (bank b: port A is 2b, port B is 2b+1), and the banks
+  // with both ports or one port taken there
   input  logic [7:0]  port_busy,
+  input  logic [3:0]  bank_full,
+  input  logic [3:0]  bank_half,
 
   // In-flight writers one and two stages behind the issue registers
   input  logic [1:0]  ra_valid,
@@ -53,17 +56,6 @@ module fec_issue #(
   logic [3:0]   need2_q [N];
   logic [N-1:0] dep_q   [N];
   logic [N-1:0] share_q [N];
-
-  // Free port slots
-  logic [3:0] bank_full;
-  logic [3:0] bank_half;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_full[b] = port_busy[2*b] && port_busy[2*b+1];
-      bank_half[b] = port_busy[2*b] || port_busy[2*b+1];
-    end
-  end
 
   // Ready mask: no older entry reads or writes the destination or writes the source
   logic [N-1:0] ready;

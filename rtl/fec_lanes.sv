@@ -26,8 +26,8 @@ module fec_lanes (
   output logic [1:0]   ex_valid,
   output logic [17:0]  ex_dst,
 
-  // Ports written at the next edge
-  output logic [7:0]   ex_wr_ports,
+  // Ports written two edges ahead, by the ops now in the RA stage
+  output logic [7:0]   ra_wr_ports,
 
   // Write-back to the bank ports
   output logic [15:0]  wb_sel,
@@ -67,6 +67,19 @@ module fec_lanes (
     end
   end
 
+  // Write ports of the RA stage
+  logic [7:0]  ra_wr_sel  [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int p = 0; p < 8; p++) begin
+        ra_wr_sel[l][p] = ra_valid[l] && {ra_dst[9*l +: 2], ra_wr_port_b[l]} == p[2:0];
+      end
+    end
+  end
+
+  assign ra_wr_ports = ra_wr_sel[0] | ra_wr_sel[1];
+
   // EX stage registers, with the port selects decoded one-hot
   logic [1:0]  ex_xor;
   logic [7:0]  ex_src_sel [2];
@@ -94,17 +107,15 @@ module fec_lanes (
       for (int l = 0; l < 2; l++) begin
         ex_fwd_src[l] <= ra_fwd_src[6*l +: 6];
         ex_fwd_dst[l] <= ra_fwd_dst[6*l +: 6];
+        ex_wr_sel[l]  <= ra_wr_sel[l];
         for (int p = 0; p < 8; p++) begin
           ex_src_sel[l][p] <= ra_valid[l] && ra_fwd_src[6*l +: 6] == '0 && ra_src_port[3*l +: 3] == p[2:0];
           ex_dst_sel[l][p] <= ra_valid[l] && ra_xor[l] && ra_fwd_dst[6*l +: 6] == '0
                               && ra_dst_port[3*l +: 3] == p[2:0];
-          ex_wr_sel[l][p]  <= ra_valid[l] && {ra_dst[9*l +: 2], ra_wr_port_b[l]} == p[2:0];
         end
       end
     end
   end
-
-  assign ex_wr_ports = ex_wr_sel[0] | ex_wr_sel[1];
 
   // Crossbar, forwarding and XOR
   logic [31:0] result_ex  [2];

@@ -114,69 +114,108 @@ module fec_replay #(
     .gated_clk   (engine_clk)
   );
 
-  // Ingress and egress take a port only where the write-backs due at that edge leave one
-  logic [7:0] wb_due;
+  // Port slots are given out one cycle ahead of the picker. A grant reserves a port at the edge after
+  // next, where the write-backs of the ops now in the RA stage land. Their ports and the reserved ones
+  // are registered together, so the picker reads the ports taken at its read edge from flops and the
+  // ingress and egress requests stay out of the issue loop.
+  logic [7:0] wb_ahead;
   logic [1:0] ing_bank;
   logic [1:0] egr_bank;
   logic [7:0] ing_port;
   logic [7:0] egr_port;
+  logic       egr_port_b;
+  logic [7:0] port_next;
   logic [7:0] port_busy;
+  logic [3:0] bank_full;
+  logic [3:0] bank_half;
 
   always_comb begin
     ing_bank     = ing_wr_sym[1:0];
-    ing_wr_grant = ing_wr_valid && ing_slot_free && !(wb_due[{ing_bank, 1'b0}] && wb_due[{ing_bank, 1'b1}]);
+    ing_wr_grant = ing_wr_valid && ing_slot_free
+                   && !(wb_ahead[{ing_bank, 1'b0}] && wb_ahead[{ing_bank, 1'b1}]);
     ing_port     = '0;
     if (ing_wr_grant) begin
-      ing_port[{ing_bank, wb_due[{ing_bank, 1'b0}]}] = 1'b1;
+      ing_port[{ing_bank, wb_ahead[{ing_bank, 1'b0}]}] = 1'b1;
     end
     egr_bank     = egr_rd_sym[1:0];
+    egr_port_b   = wb_ahead[{egr_bank, 1'b0}] || ing_port[{egr_bank, 1'b0}];
     egr_rd_grant = egr_rd_valid && egr_slot_ready
-                   && !((wb_due[{egr_bank, 1'b0}] || ing_port[{egr_bank, 1'b0}])
-                        && (wb_due[{egr_bank, 1'b1}] || ing_port[{egr_bank, 1'b1}]));
+                   && !(egr_port_b && (wb_ahead[{egr_bank, 1'b1}] || ing_port[{egr_bank, 1'b1}]));
     egr_port     = '0;
     if (egr_rd_grant) begin
-      egr_port[{egr_bank, wb_due[{egr_bank, 1'b0}] || ing_port[{egr_bank, 1'b0}]}] = 1'b1;
+      egr_port[{egr_bank, egr_port_b}] = 1'b1;
     end
-    port_busy = wb_due | ing_port | egr_port;
   end
 
-  logic [7:0]  ing_sel;
-  logic [9:0]  ing_row;
-  logic [31:0] ing_data;
-  logic [7:0]  egr_sel;
-  logic [9:0]  egr_row;
-  logic [2:0]  egr_pending;
-  logic [2:0]  egr_index [3];
+  assign port_next = wb_ahead | ing_port | egr_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ing_sel     <= '0;
-      ing_row     <= '0;
-      egr_sel     <= '0;
-      egr_row     <= '0;
-      egr_pending <= '0;
-      for (int i = 0; i < 3; i++) begin
+      port_busy <= '0;
+      bank_full <= '0;
+      bank_half <= '0;
+    end else begin
+      port_busy <= port_next;
+      for (int b = 0; b < 4; b++) begin
+        bank_full[b] <= port_next[2*b] && port_next[2*b+1];
+        bank_half[b] <= port_next[2*b] || port_next[2*b+1];
+      end
+    end
+  end
+
+  // Granted accesses wait one cycle, then drive the bank pins
+  logic [7:0]  ing_sel_ahead;
+  logic [9:0]  ing_row_ahead;
+  logic [31:0] ing_data_ahead;
+  logic [7:0]  ing_sel;
+  logic [9:0]  ing_row;
+  logic [31:0] ing_data;
+  logic [7:0]  egr_sel_ahead;
+  logic [9:0]  egr_row_ahead;
+  logic [7:0]  egr_sel;
+  logic [9:0]  egr_row;
+  logic [3:0]  egr_pending;
+  logic [2:0]  egr_index [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ing_sel_ahead <= '0;
+      ing_row_ahead <= '0;
+      ing_sel       <= '0;
+      ing_row       <= '0;
+      egr_sel_ahead <= '0;
+      egr_row_ahead <= '0;
+      egr_sel       <= '0;
+      egr_row       <= '0;
+      egr_pending   <= '0;
+      for (int i = 0; i < 4; i++) begin
         egr_index[i] <= '0;
       end
     end else begin
-      ing_sel      <= ing_port;
-      ing_row      <= {2'b00, fill_ptr, ing_wr_sym[8:2]};
-      egr_sel      <= egr_port;
-      egr_row      <= {2'b00, send_ptr, egr_rd_sym[8:2]};
-      egr_pending  <= {egr_pending[1:0], egr_rd_grant};
-      egr_index[0] <= {egr_bank, wb_due[{egr_bank, 1'b0}] || ing_port[{egr_bank, 1'b0}]};
-      egr_index[1] <= egr_index[0];
-      egr_index[2] <= egr_index[1];
+      ing_sel_ahead <= ing_port;
+      ing_row_ahead <= {2'b00, fill_ptr, ing_wr_sym[8:2]};
+      ing_sel       <= ing_sel_ahead;
+      ing_row       <= ing_row_ahead;
+      egr_sel_ahead <= egr_port;
+      egr_row_ahead <= {2'b00, send_ptr, egr_rd_sym[8:2]};
+      egr_sel       <= egr_sel_ahead;
+      egr_row       <= egr_row_ahead;
+      egr_pending   <= {egr_pending[2:0], egr_rd_grant};
+      egr_index[0]  <= {egr_bank, egr_port_b};
+      for (int i = 1; i < 4; i++) begin
+        egr_index[i] <= egr_index[i-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    ing_data <= ing_wr_data;
+    ing_data_ahead <= ing_wr_data;
+    ing_data       <= ing_data_ahead;
   end
 
-  // Egress data three cycles after the grant, straight from the capture registers
-  assign egr_rd_data_valid = egr_pending[2];
-  assign egr_rd_data       = bank_rdata[32*egr_index[2] +: 32];
+  // Egress data four cycles after the grant, straight from the capture registers
+  assign egr_rd_data_valid = egr_pending[3];
+  assign egr_rd_data       = bank_rdata[32*egr_index[3] +: 32];
 
   // Schedule pins: the solver's writes while the schedule is invalid, fetch reads after
   logic        fetch_select;
@@ -255,6 +294,8 @@ module fec_replay #(
     .head_op1      (head_op1),
     .head_take     (head_take),
     .port_busy     (port_busy),
+    .bank_full     (bank_full),
+    .bank_half     (bank_half),
     .ra_valid      (ra_valid),
     .ra_dst        (ra_dst),
     .ex_valid      (ex_valid),
@@ -289,7 +330,7 @@ module fec_replay #(
     .ra_dst        (ra_dst),
     .ex_valid      (ex_valid),
     .ex_dst        (ex_dst),
-    .ex_wr_ports   (wb_due),
+    .ra_wr_ports   (wb_ahead),
     .wb_sel        (wb_sel),
     .wb_row        (wb_row),
     .wb_data       (wb_data),
@@ -325,7 +366,7 @@ module fec_replay #(
   end
 
   assign replay_idle = slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE
-                       && ing_sel == '0 && egr_pending == '0;
+                       && ing_sel_ahead == '0 && ing_sel == '0 && egr_pending == '0;
 
   // Every port serves at most one access an edge, and no bank more than two
   logic [2:0] bank_accesses [4];

@@ -83,7 +83,7 @@ Edges are counted from the edge that loads the issue registers.
 
 Lane 0 carries the older op of a pair. Every bank pin is driven from registers through a single AND-OR mux whose
 selects are registers too: the read selects of the issue registers, the write selects of the WB stage and the
-ingress and egress registers. The egress data is the same kind of mux after the capture registers, three cycles
+ingress and egress registers. The egress data is the same kind of mux after the capture registers, four cycles
 after the grant.
 
 Hazards and readiness
@@ -128,7 +128,12 @@ Port slots
 Each bank has ports A and B, one access each an edge. An XOR reads its destination and source, a COPY its source,
 and every op writes its destination at WB. An op whose destination equals its source reads once. Two ops of a pair
 with the same source share that read. For the read edge of the ops it picks, the picker sees the ports already
-taken there.
+taken there, and it reads them from registers.
+
+The ports are therefore given out one cycle ahead. In cycle n, ingress and egress are granted against the edge at
+the end of cycle n + 1, where the ops now in the RA stage write back. Those write ports, the ingress port and the
+egress port are registered at the end of cycle n (``port_busy``, with ``bank_full`` and ``bank_half`` for each
+bank), and in cycle n + 1 the picker chooses ops whose reads fall on that same edge.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +142,10 @@ taken there.
      - access at an edge
      - port
    * - 1
-     - write-back of lane 0
+     - write-back of lane 0 (op in the RA stage at the grant)
      - A of its bank
    * - 2
-     - write-back of lane 1
+     - write-back of lane 1 (op in the RA stage at the grant)
      - A, or B where lane 0 writes the same bank
    * - 3
      - ingress write
@@ -152,11 +157,17 @@ taken there.
      - reads of the picked ops, in the order op 0 source, op 0 destination, op 1 source, op 1 destination
      - the first port left in the bank, the second read of a bank on B
 
-Ingress and egress are granted in the cycle of their request and never take a port that a write-back needs, so a
-write-back is never displaced. A granted ingress write reaches its bank at the next edge, and a granted egress read
-is sampled at the next edge and returned (``egr_rd_data_valid``) three cycles after the grant. The picker only
-chooses ops whose reads fit the ports left. Assertions in ``fec_replay`` check at every edge that no port has two
-accesses and no bank more than two.
+Ingress and egress are still granted in the cycle of their request and never take a port that a write-back needs,
+so a write-back is never displaced. A granted ingress write waits one cycle in ``ing_sel_ahead`` and reaches its
+bank at the second edge after the grant. A granted egress read is sampled at that edge and returned
+(``egr_rd_data_valid``) four cycles after the grant, and ``fec_egress`` counts four cycles for each read in
+flight. The ingress sees no change, because its queue holds the word until the grant. The picker only chooses ops
+whose reads fit the ports left. Assertions in ``fec_replay`` check at every edge that no port has two accesses and
+no bank more than two.
+
+The extra cycle keeps the ingress and egress requests out of the issue loop. Before, the grant was decided in the
+picker's own cycle, so the worst path into the window registers started at the ingress queue count, ran through
+``wr_valid``, both grants and the port count, and only then through the picker.
 
 Issue policy
 ~~~~~~~~~~~~
@@ -173,13 +184,39 @@ overflows. A bank overflows when one member reads it and the other already takes
 twice), unless the one read in question is their shared source. The oldest entry can therefore be passed over while
 younger pairs issue.
 
-The loop from the window registers back to them is the ready mask, the pair select and the close-up. The forward
-selects and the port assignment are derived from the pick but feed only the issue registers. Synthesis with the
-slow library (1.08 V, 125 C) and a wire estimate met a period of 8.876 ns with 0.30 ns uncertainty and ingress and
-egress requests arriving 1.0 ns after the edge. The loop therefore keeps the 1.0 ns that the ECO on the passed-over
-entry needs at 9.876 ns. That is a synthesis estimate, and placed and routed timing has not been run. Because
-synthesis trades unused time for area, the flow must hold the engine to the shorter period (or give the loop an
-equivalent margin) for the 1.0 ns to survive.
+The loop from the window registers back to them is the ready mask, the pair select and the close-up. Its only
+inputs from outside the window are the registered port figures. The forward selects and the port assignment are
+derived from the pick but feed only the issue registers.
+
+The placed timing at the slow corner with ideal clocks (the flow's ``placed_timing.txt``, window depth 15) gives
+the following worst setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - grant in the picker's cycle
+     - grant a cycle ahead
+   * - ``u_replay.u_issue``
+     - 0.972 ns (from ``u_ingress.count``)
+     - 1.664 ns (from ``bank_half``)
+   * - ``u_replay.u_fetch``
+     - 1.304 ns (from ``u_ingress.count``)
+     - 1.954 ns (within the engine)
+   * - ``u_ingress``
+     - 1.177 ns
+     - 1.859 ns
+   * - ``u_egress``
+     - 1.906 ns
+     - 2.190 ns
+
+Every path into ``u_issue`` now starts in the engine. The worst from the window registers themselves has 1.679 ns,
+and from the fetch queue 1.771 ns. After the clock tree and routing (5% OCV, propagated clocks) the design's worst
+setup slack at the slow corner is 1.352 ns, on the path from ``bank_half`` to the forward selects of the issue
+registers, against 0.70 ns before. Synthesis trades unused time for area, and it sized the loop down to its own
+layout estimate in each trial, so the placed slack of the loop is set by that estimate rather than by the depth of
+the logic. A version that also registered each entry's ready-and-fits bit a cycle ahead placed at 1.673 ns with
+1,600 more cells and was dropped.
 
 Measured rate and slice interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,83 +240,83 @@ is the largest number of cycles between the last repair words of consecutive sli
      - 2,416
      - 2,417
    * - 9
-     - 1.661
-     - 2,391
-     - 2,392
+     - 1.663
+     - 2,388
+     - 2,389
    * - 10
      - 1.675
-     - 2,371
      - 2,372
+     - 2,373
    * - 11
-     - 1.685
-     - 2,357
-     - 2,358
+     - 1.681
+     - 2,363
+     - 2,364
    * - 12
-     - 1.696
-     - 2,342
-     - 2,343
+     - 1.697
+     - 2,340
+     - 2,341
    * - 13
-     - 1.712
-     - 2,320
-     - 2,321
+     - 1.709
+     - 2,324
+     - 2,325
    * - 14
-     - 1.730
-     - 2,296
-     - 2,297
+     - 1.731
+     - 2,294
+     - 2,295
    * - 15
-     - 1.730
-     - 2,296
-     - 2,297
+     - 1.728
+     - 2,298
+     - 2,299
    * - 16
      - 1.738
      - 2,285
      - 2,286
    * - 17
-     - 1.746
-     - 2,275
-     - 2,276
+     - 1.744
+     - 2,278
+     - 2,279
    * - 18
-     - 1.740
-     - 2,283
-     - 2,284
+     - 1.735
+     - 2,289
+     - 2,290
    * - 19
-     - 1.759
-     - 2,258
-     - 2,259
+     - 1.763
+     - 2,253
+     - 2,254
    * - 20
-     - 1.761
-     - 2,256
-     - 2,257
+     - 1.769
+     - 2,245
+     - 2,246
    * - 21
-     - 1.777
-     - 2,235
-     - 2,236
+     - 1.772
+     - 2,241
+     - 2,242
    * - 22
-     - 1.790
-     - 2,219
-     - 2,220
+     - 1.788
+     - 2,221
+     - 2,222
    * - 23
-     - 1.781
-     - 2,230
-     - 2,231
+     - 1.780
+     - 2,232
+     - 2,233
    * - 24
-     - 1.776
-     - 2,236
-     - 2,237
+     - 1.780
+     - 2,231
+     - 2,232
 
 Every depth meets the specification's 3,400-cycle slice interval, and every depth from 9 up meets the rate of 1.65
 ops a cycle. In a trial run of the model with the port limits lifted, the same stream issues 1.98 ops a cycle at 16
 entries. The ports rather than the dependences therefore set the rate, and the rate follows how well the solver's
 order spreads consecutive ops over the banks. The model's stand-in stream (``--synthetic``, 5,182 ops in runs of
-one source) gives 1.835 ops a cycle and a 2,825-cycle interval at 16 entries.
+one source) gives 1.838 ops a cycle and a 2,821-cycle interval at 16 entries.
 
-Over every K from 4 to 256 (``--every-k --slices 3``), the largest slice interval is 2,780 cycles at 16 entries (K
-= 250) and 2,844 at 12 entries (K = 255).
+Over every K from 4 to 256 (``--every-k --slices 3``), the largest slice interval is 2,770 cycles at 16 entries (K
+= 250), 2,802 at 15 and 2,843 at 12 entries (both K = 255).
 
 The design uses 15 entries. Synthesis at depths 12, 14, 15 and 16 gave 27,991, 29,739, 30,631 and 32,170 cells
-without buffers and ties, and 15 comes nearest the specification's 31,000. At 15 entries the slice interval is
-2,297 cycles at K = 256 and 2,810 at worst (K = 255), against 2,286 and 2,780 at 16 (run record
-``runs/syn-01-depth.rst``).
+without buffers and ties, and 15 comes nearest the specification's 31,000 (run record ``runs/syn-01-depth.rst``).
+At 15 entries the slice interval is 2,299 cycles at K = 256 and 2,802 at worst (K = 255), against 2,286 and 2,770
+at 16.
 
 Checks run
 ~~~~~~~~~~
@@ -295,8 +332,9 @@ that behave as described above, and checks every repair word against the op stre
 K = 256 with 64 repair symbols at depths 8, 16 and 24 on the solver's and the stand-in stream, at K = 5 and at K =
 100 with 10 repair symbols (16 entries), and at K = 250 (12 entries). Random streams with dense hazards on 14
 symbols, XORs of a symbol into itself, NOPs inside words and END at each of the three positions passed the same way
-at depths 8, 16 and 24. In every run the cycle of each slice's last repair word equalled the model's exactly. Two
-deliberate faults were caught: without the source forward selects the repair words differ, and an ingress grant
+at depths 8, 16 and 24. After the port grants moved a cycle ahead, the same runs passed again, together with K =
+255 and K = 256 at 15 entries. In every run the cycle of each slice's last repair word equalled the model's exactly.
+Two deliberate faults were caught: without the source forward selects the repair words differ, and an ingress grant
 that ignores the write-backs trips the port assertions.
 
 Cells
@@ -333,8 +371,12 @@ and the library count from synthesis with the IHP slow library at 9.876 ns, befo
      - 28,879
      - 21,945
 
+The table was made before the port grants moved a cycle ahead. In the flow's synthesis at 15 entries that change
+took the engine from 16,699 to 16,270 cells (``fec_issue`` from 9,087 to 8,813) and the design from 33,164 to
+32,745.
+
 At 16 entries the engine takes some 18,200 library cells against the 15,000 planned for fetch, issue and lanes. The
 window's dependence and shared-source rows, which close up with the queue, and the pair check are most of
 ``fec_issue``.
-At 12 entries it takes 14,500, close to the plan, and on the present solver stream still meets the rate (1.696 ops
-a cycle) and the slice interval (2,343 cycles at K = 256, 2,844 at worst over K).
+At 12 entries it takes 14,500, close to the plan, and on the present solver stream still meets the rate (1.697 ops
+a cycle) and the slice interval (2,341 cycles at K = 256, 2,843 at worst over K).
