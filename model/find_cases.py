@@ -31,16 +31,16 @@ def forwards(engine, n_ops):
 
 
 def refused_steal(engine):
-    """Ingress or egress refused a bank because two write-backs are due there at the next edge."""
+    """Ingress or egress refused a bank because two write-backs are due at the edge after next."""
     used = [0, 0, 0, 0]
-    for op in engine.stage_ex:
+    for op in engine.stage_rd:
         used[replay_model.bank(op["dst"])] += 1
     banks = []
     if engine.ing_on:
         banks.append(replay_model.bank(engine.source_base + engine.ing_index))
     if engine.egr_on and engine.egr_index < engine.nr:
         banks.append(replay_model.bank(replay_model.REPAIR_BASE + engine.egr_index))
-    return [b for b in banks if used[b] == 2], [op["seq"] for op in engine.stage_ex]
+    return [b for b in banks if used[b] == 2], [op["seq"] for op in engine.stage_rd]
 
 
 def run(k, depth, fault, slices, limit):

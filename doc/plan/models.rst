@@ -79,8 +79,9 @@ values                  1 bit a symbol, any start value
 An op issued at edge *t* reads its words at *t*\ +1 and writes back at *t*\ +4. Its operands are forwarded
 from the nearest in-flight result of the ops issued one, two and three edges earlier (EX, WB and WB+1),
 otherwise taken from the bank, where a read and a write of one word in the same edge give an undefined word.
-Ingress and egress are granted a slot at the next edge only where the write-backs due there leave one free,
-and the picker gets what remains.
+Ingress and egress are granted a slot at the edge after next only where the write-backs due there leave one
+free, and the picker gets what remains. (The model grants one edge ahead, which is the order that matters; the RTL
+grants two edges ahead so that the picker reads the granted ports from registers.)
 
 Every op's result is compared with in-order execution when it is computed (data), and the words are compared
 with in-order execution whenever the pipeline is empty. Writes reach each symbol in program order because the
