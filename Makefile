@@ -182,5 +182,6 @@ $(PNR_DIR)/congestion.png: $(RESULTS)/5_1_grt.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/tonlesap_fec.toml --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
 include flow/ci.mk
+include flow/views.mk
 include model/model.mk
 include signoff/scripts/ownchecks.mk

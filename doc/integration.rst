@@ -8,7 +8,7 @@ Block
 -----
 
 The block is one flat hard macro, ``tonlesap_fec``, in IHP SG13G2. Its outline is a 1.5:1 rectangle sized for 46%
-starting utilization (2,818.08 x 1,878.66 um for the netlist of run place-01). Signal pins are on Metal2 and Metal3,
+starting utilization (2,807.04 x 1,871.10 um for the netlist of run final-02). Signal pins are on Metal2 and Metal3,
 ingress on the west edge, egress on the east edge, and APB, clocks, resets and scan on the south edge. The supply
 pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. TopMetal2 is left free for the chip grid, which lands on
 those straps.
@@ -60,5 +60,51 @@ The chip grid's own drop to those pins adds to it and must be budgeted at the ch
 Views
 -----
 
-``make views`` is planned to write the hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
-netlist, SPEF and SDC) under ``build/base/views/``. It is not written yet, so no views are delivered at this stage.
+``make views`` writes the hand-off views of the routed block under ``build/base/views/`` (``build/VARIANT/views/``
+for another layout variant). It follows ``make final`` and reads the routed database and the final GDS, DEF and
+netlist without changing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tonlesap_fec.gds``
+     - the final layout, copied
+   * - ``tonlesap_fec.lef``
+     - abstract with the signal pins on Metal2 and Metal3, their antenna areas, ``VDD`` and ``VSS`` on TopMetal1,
+       and Metal1 to TopMetal1 blocked over the whole block
+   * - ``tonlesap_fec.v``
+     - final netlist, without fill and other cells that have no logic
+   * - ``lib/tonlesap_fec_MODE_CORNER.lib``
+     - timing view in mode ``func`` or ``shift`` at corner ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or
+       ``fast`` (1.32 V, -40 C)
+   * - ``spef/tonlesap_fec_CORNER.spef``
+     - parasitics, extracted with the platform's rules
+   * - ``sdc/``
+     - the block's constraints as written, and ``tonlesap_fec_MODE_flat.sdc``, the same constraints resolved on
+       the routed block
+
+Each timing view is written in a session with only its own corner loaded, because a session with several
+corners gives the fast view the slow corner's clock-to-output and hides hold misses at the chip. The late
+insertion delay of ``clk`` is 1.81 ns in the slow view, 1.16 ns at typ and 0.79 ns in the fast view, and the
+chip balances the trees of the packet buffer and the packetizer against the view of each corner. The views leave
+out the input drivers of the constraints (the SDC skips them when ``TIMING_VIEWS`` is set) and the block's
+on-chip variation derates, so the chip applies its own. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
+so it has no arcs in either view and the chip must hold it the same way in each mode. Exceptions that end on a
+clock are not carried into a view. In this block those are only the crossing limits between ``clk`` and
+``pclk``, whose paths stay inside it.
+
+The kit's extraction rules hold a single model, so the three SPEF files come from the same extraction and are
+identical. They are not copies of the sign-off run's parasitics. The flat SDC is resolved at the slow corner.
+Each port budget there names the register nearest the mean clock arrival as its reference pin, and the drivers
+and loads are included, so it can be read without the helper procedures that the block's own SDC sources.
+
+The target ends with a check, and fails on any miss. Every port bit of the top level must be a LEF pin and a pin
+of each timing view, with the same direction, and the LEF size must equal the die of the final DEF. ``VDD`` and
+``VSS`` must be on TopMetal1 only. Each view must read in OpenSTA, have ``clk`` and ``pclk`` as its only clock
+pins, and carry the voltage and temperature of its corner, and in each mode the insertion delay must fall from
+slow to typ to fast. The last line of ``check.txt`` is the verdict. On the base layout (2,807.04 x 1,871.10 um)
+the check passed for all 17 files, and the whole target took about half a minute. A LEF with a pin removed, a pin's
+direction flipped and a wrong size, a view without ``pclk`` as a clock, a fast view under the typ
+name and a cut-off view all failed it.
