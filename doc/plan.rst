@@ -99,6 +99,14 @@ early. The capture register therefore sits in the wrapper and is placed at the m
 data pins are driven from registers through at most one mux, because the macros' setup times are large at the slow
 corner.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 64b1514, the RTL of the whole sign-off run signoff-01. From there on every change to
+``rtl/`` names, in its commit message, the report, review or failing test that needs it. The two functional
+changes that follow the freeze are made as scripts on the routed database, with their RTL as patches in ``eco/``,
+and leave this RTL as it is.
+
 .. include:: plan/solver.rst
 
 .. include:: plan/replay.rst

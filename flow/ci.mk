@@ -1,5 +1,5 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench and mutants; model over every K; flow through placement and its checks;
+#   make ci    sign-off lock, design, bench, mutants and coverage; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
 #   make signoff    the layout to GDS, the whole sign-off run and the project's own checks (outside CI)
 
@@ -12,7 +12,7 @@ ci: ci-signoff ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
-	signoff run signoff/tonlesap_fec.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run signoff/tonlesap_fec.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:

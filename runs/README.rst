@@ -78,3 +78,23 @@ stage did not produce the figure.
      - 0 (router)
      - 0.639 mm2 cells, 5.25 mm2 die
      - ``route-01.rst``
+   * - final-02
+     - 64b1514
+     - GDS, issue grants a cycle ahead
+     - +1.352 flow
+     - 0
+     - +0.102 flow
+     - 0
+     - 0 (router)
+     - 0.635 mm2 cells, 5.25 mm2 die
+     - ``signoff-01.rst``
+   * - signoff-01
+     - 64b1514
+     - whole sign-off of final-02
+     - +1.135
+     - 0
+     - +0.080
+     - 0
+     - 0 (deck)
+     - 30,558 cells
+     - ``signoff-01.rst``

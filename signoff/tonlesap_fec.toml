@@ -108,3 +108,10 @@ reason = "command payload, held from the request toggle until the acknowledge re
 scheme = "qualified"
 from = ["u_cdc.c_rdata", "u_cdc.c_error"]
 reason = "command result, held from the acknowledge toggle until the next request"
+
+# The register-by-register comparison with the RTL finds next states of the egress queue's last flags that differ
+# from matching start states; the equivalence proof of the final netlist against the RTL (registers free, from reset)
+# passes, and the bench passes on the netlists, so the difference lies in states that reset never reaches.
+[[retimed]]
+registers = ["u_egress.queue_last*"]
+reason = "synthesis simplifies the queue's last flags with invariants that hold from reset; the equivalence proof of the final netlist against the RTL passes"

@@ -264,15 +264,22 @@ both resets were still low; it is now checked at the clock edge under reset.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage and mutant checks (``--only coverage,mutants``, commit bec8169) give
-97.96% of lines and 96.19% of branches, 29 of 30 mutants over all modules and 18 of 20 in control logic caught.
-Three mutants survive, and no test at the ports can see them:
+The sign-off command's coverage and mutant checks in the whole run signoff-01 (commit 64b1514) give 97.98% of lines
+and 96.20% of branches, 27 of 30 mutants over all modules and 18 of 20 in control logic caught.
+Five mutants survive. Four of them change nothing that a test at the ports can see, and one changes only the
+cycle count:
 
 * the first stage of the ``rst_n`` synchronizer in the ``pclk`` domain without its reset. Its output still asserts
   at once, and the release comes one ``pclk`` edge early, which only moves the first cycle in which a core register
   access can succeed. The interface specification gives no exact cycle for that, so the bench does not test it.
 * the read enable of ``u_rng`` stuck at 1. Table writes happen only while the solver is idle, and read data during
   a write is never used.
+* ``u_replay.port_busy`` without its reset. The register is loaded on every clock, so only the first cycle after
+  reset differs, when the window is still empty.
+* the write-back flag of bank 1, port B stuck at 1 in the ingress grant (run signoff-01). Ingress then waits more
+  often for that port, which only costs cycles. The bench reports the slice interval but does not compare it with
+  the cycle model cycle for cycle, so this survivor stays. A check of the exact interval against the cycle model
+  would catch it and is the next test to add.
 * the start condition of the solver stuck at 1 in the cone of ``solve_result``. The solver's clock runs in its idle
   state only for table writes and the cycle after ``solve_done``, and ``fec_core_regs`` takes the result in the
   cycle of ``solve_done``, so the cleared value is never read.

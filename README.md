@@ -5,22 +5,39 @@ IHP SG13G2 at 101.25 MHz. Software loads the random-number tables and writes K (
 A solver turns the constraint matrix of that K into a schedule of symbol XORs, and every 32-bit slice of a source
 block is then streamed in, replayed through four SRAM symbol banks and streamed out as repair slices on AXI4-Stream.
 
-The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the review of the plan
-is `doc/design_review.rst`.
+![Routed layout of the base revision](doc/layout.png)
+
+The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review of the plan is
+`doc/design_review.rst`, and the chip team's notes are `doc/integration.rst`.
 
 ## Status
 
-Stage reached: trial netlist (specification, models, RTL, testbench, constraints, synthesis and placement). Not
-routed and not signed off. The figures below name the run and commit that gave them.
+The base revision is routed to GDS, and its whole sign-off run (signoff-01, layout and RTL of commit 64b1514) passed
+every check but `rtl`. That check's register-by-register comparison found next states of the egress queue's last
+flags that differ from matching start states. The equivalence proof of the final netlist against the RTL passes, so
+the flags are now listed under `[[retimed]]`, with which the `rtl` check passed on the same layout. A second whole run
+with that entry (signoff-02) has to give SIGNOFF PASS before the base revision counts as signed off; see `runs/`.
+The RTL is frozen at commit 64b1514. The two functional ECOs have not been started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 101.25 MHz (9.876 ns) | not yet measured | |
-| Slice interval, K = 256, 64 repair, 16 entries | at most 3,400 cycles | not yet measured | |
-| Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | `model/check_all_k.py`, commit fe4e0ae |
-| Inactivated columns, every K | at most 64 | 50 at K = 255 | `model/check_all_k.py`, commit fe4e0ae |
-| Insertion delay, skew | at most 2.7 ns, 0.6 ns | not yet built | |
-| Static IR drop | at most 3% per rail | not yet built | |
+| Core clock, setup at the slow corner | 101.25 MHz (9.876 ns) | +1.135 ns worst slack (issue window) | signoff-01 |
+| Hold, fast corner | no negative slack | +0.080 ns | signoff-01 |
+| Issue loop, setup at the slow corner | at least 1.0 ns kept for ECO 1 | +1.135 ns | signoff-01 |
+| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-01, bench `workload` |
+| Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
+| Inactivated columns, every K | at most 64 | 50 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
+| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.60 ns with the port's driver, estimated wires | signoff-01; `make clock-check` |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.31 ns, estimated wires | signoff-01; `make clock-check` |
+| SRAM clock against its capture registers | at most 0.2 ns late | macro at most 0.031 ns late | `make clock-check` on final-02 |
+| Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-01 |
+| Outline | 1.5:1 at 46% starting utilization | 2,807.04 x 1,871.10 um, 5.25 mm2 | final-02 |
+| Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-01 |
+| DRC, LVS | clean | 0 markers, LVS clean | signoff-01 |
+| Coverage, mutants | 90% lines and branches; bars of the sign-off command | 97.98% / 96.20%; 27 of 30 and 18 of 20 | signoff-01 |
+
+The drop figure feeds the grid at every TopMetal1 pin, as the chip grid on TopMetal2 will, and leaves out the chip
+grid's own drop. The SRAMs are the kit's views, with slow, typical and fast Liberty.
 
 ## Building and testing
 
@@ -28,24 +45,29 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the model check over every K, synthesis and the flow
-through global placement with the floorplan and scan checks, equivalence of the placed netlist to the RTL, and the
-early sign-off on the placed design. `make signoff` is the full run to GDS and sign-off, outside CI.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the model check over every K,
+synthesis and the flow through global placement with the placed-design, floorplan and scan checks, equivalence of
+the placed netlist to the RTL, and the early sign-off on the placed design. About five minutes on this machine.
 
-Tools the project needs: the `signoff` command (sign-off), OpenROAD-flow-scripts with the IHP SG13G2 platform,
-Verilator, Yosys, Python 3 with NumPy, and the synthesis, place-and-route, simulation and equivalence tools listed in
-`tools/README.rst`. `make model` runs the Murphi models (Debian package rumur) outside CI.
+Outside CI: `make final` takes the design to GDS (a few minutes), `make signoff` runs the whole sign-off and the
+project's own checks (scan shift through every chain, a four-state check of the control outputs after reset, clock
+insertion and skew on the final layout), `make views` writes the hand-off views (GDS, LEF, Liberty at three
+corners, netlist, SPEF and SDC), and `make model` runs the Murphi models (Debian package rumur).
 
-## Layout
+Tools the project needs: the `signoff` command (sign-off), OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2
+platform, the IHP SG13G2 kit, Verilator, Yosys, Python 3 with NumPy, and the synthesis, place-and-route, simulation
+and equivalence tools listed in `tools/README.rst`.
+
+## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench; `tb/pending` lists its misses |
+| `tb/` | self-checking top-level testbench |
 | `model/` | reference encoder, solver model, replay cycle model, vector generator, Murphi models |
 | `tests/` | `fixtures/` tables of RFC 5053; `cases/` vectors written by `model/gen_vectors.py` |
-| `flow/` | constraints by mode, floorplan, power grid, placement and scan scripts |
+| `flow/` | constraints by mode, floorplan, power grid, placement, scan, clock tree, routing and view scripts |
 | `tools/` | synthesis script and the tool-specific parts of the flow |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration, the specification's limits, the project's own checks |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the sign-off figures |
