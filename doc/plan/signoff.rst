@@ -119,3 +119,14 @@ Each check was run once on a bad input, made outside the repository from the pla
    * - ``clock-check``
      - placed design with a trial tree from OpenROAD's ``clock_tree_synthesis`` at stock settings
      - slow corner: insertion 3.582 ns, skew 1.059 ns, ``u_sched1`` clocked 0.790 ns after its capture register
+
+Checks of the placed design in CI
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/ci/placed_checks.py`` reads the placed DEF in OpenROAD once for each mode and fails on a macro outside the
+core, off the manufacturing grid or overlapping another, on a supply pin of any instance that is not on a supply
+net, on any warning while the mode's SDC is read (a name that matches nothing), and on anything that
+``check_setup`` reports (unconstrained endpoints, missing clocks, loops). It found the scan output buffers' 16
+unconnected supply pins on its first run. A copy of the constraints with a false path from a port that does not
+exist and without the egress output delays made it fail with ``port 'no_such_port' not found`` and 33
+unconstrained endpoints. ``flow/check_floorplan.py`` then holds the placed design to the floorplan and scan targets.
