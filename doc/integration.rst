@@ -98,7 +98,7 @@ clock are not carried into a view. In this block those are only the crossing lim
 The kit's extraction rules hold a single model, so the three SPEF files come from the same extraction and are
 identical. They are not copies of the sign-off run's parasitics. The flat SDC is resolved at the slow corner.
 Each port budget there names the register nearest the mean clock arrival as its reference pin, and the drivers
-and loads are included, so it can be read without the helper procedures that the block's own SDC sources.
+and loads are included, so it can be read without the procedures that the block's own SDC sources.
 
 The target ends with a check, and fails on any miss. Every port bit of the top level must be a LEF pin and a pin
 of each timing view, with the same direction, and the LEF size must equal the die of the final DEF. ``VDD`` and
