@@ -98,3 +98,13 @@ stage did not produce the figure.
      - 0 (deck)
      - 30,558 cells
      - ``signoff-01.rst``
+   * - signoff-02
+     - d2611eb
+     - whole sign-off of final-02, egress flags under retimed
+     - +1.135
+     - 0
+     - +0.080
+     - 0
+     - 0 (deck)
+     - 30,558 cells
+     - ``signoff-01.rst``

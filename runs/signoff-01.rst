@@ -62,3 +62,12 @@ insertion and 0.31 ns skew at the slow corner with estimated wires and the port'
 
 Two new mutants survive the issue-loop change (see the bench section of the specification). Not run on this layout:
 the strict antenna deck and the density rules.
+
+signoff-02, the whole run again on final-02 with the ``[[retimed]]`` entry, passed:
+
+::
+
+  PASS  rtl          6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  figures: bench_slice_cycles=2296 synth_cells=32736 power_mw=21.587 setup_slack_ns=1.1349 hold_slack_ns=0.080008
+  SIGNOFF PASS tonlesap_fec-base: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -12,29 +12,27 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-The base revision is routed to GDS, and its whole sign-off run (signoff-01, layout and RTL of commit 64b1514) passed
-every check but `rtl`. That check's register-by-register comparison found next states of the egress queue's last
-flags that differ from matching start states. The equivalence proof of the final netlist against the RTL passes, so
-the flags are now listed under `[[retimed]]`, with which the `rtl` check passed on the same layout. A second whole run
-with that entry (signoff-02) has to give SIGNOFF PASS before the base revision counts as signed off; see `runs/`.
-The RTL is frozen at commit 64b1514. The two functional ECOs have not been started.
+The base revision is routed to GDS and signed off: the whole sign-off run signoff-02 on the layout and RTL of
+commit 64b1514 ends in SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable), and the
+project's own checks (scan shift, four-state, clock) pass on the same layout. The RTL is frozen at commit 64b1514.
+The two functional ECOs have not been started, so the ECO revisions and their sign-off do not exist yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 101.25 MHz (9.876 ns) | +1.135 ns worst slack (issue window) | signoff-01 |
-| Hold, fast corner | no negative slack | +0.080 ns | signoff-01 |
-| Issue loop, setup at the slow corner | at least 1.0 ns kept for ECO 1 | +1.135 ns | signoff-01 |
-| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-01, bench `workload` |
+| Core clock, setup at the slow corner | 101.25 MHz (9.876 ns) | +1.135 ns worst slack (issue window) | signoff-02 |
+| Hold, fast corner | no negative slack | +0.080 ns | signoff-02 |
+| Issue loop, setup at the slow corner | at least 1.0 ns kept for ECO 1 | +1.135 ns | signoff-02 |
+| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-02, bench `workload` |
 | Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
 | Inactivated columns, every K | at most 64 | 50 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
-| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.60 ns with the port's driver, estimated wires | signoff-01; `make clock-check` |
-| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.31 ns, estimated wires | signoff-01; `make clock-check` |
+| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.60 ns with the port's driver, estimated wires | signoff-02; `make clock-check` |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.31 ns, estimated wires | signoff-02; `make clock-check` |
 | SRAM clock against its capture registers | at most 0.2 ns late | macro at most 0.031 ns late | `make clock-check` on final-02 |
-| Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-01 |
+| Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-02 |
 | Outline | 1.5:1 at 46% starting utilization | 2,807.04 x 1,871.10 um, 5.25 mm2 | final-02 |
-| Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-01 |
-| DRC, LVS | clean | 0 markers, LVS clean | signoff-01 |
-| Coverage, mutants | 90% lines and branches; bars of the sign-off command | 97.98% / 96.20%; 27 of 30 and 18 of 20 | signoff-01 |
+| Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-02 |
+| DRC, LVS | clean | 0 markers, LVS clean | signoff-02 |
+| Coverage, mutants | 90% lines and branches; bars of the sign-off command | 97.98% / 96.20%; 27 of 30 and 18 of 20 | signoff-02 |
 
 The drop figure feeds the grid at every TopMetal1 pin, as the chip grid on TopMetal2 will, and leaves out the chip
 grid's own drop. The SRAMs are the kit's views, with slow, typical and fast Liberty.
