@@ -108,3 +108,13 @@ stage did not produce the figure.
      - 0 (deck)
      - 30,558 cells
      - ``signoff-01.rst``
+   * - release-01
+     - 6c38a7c
+     - ``make signoff`` from a clean checkout
+     - +1.135
+     - 0
+     - +0.080
+     - 0
+     - 0 (deck)
+     - 30,558 cells
+     - ``signoff-01.rst``

@@ -71,3 +71,9 @@ signoff-02, the whole run again on final-02 with the ``[[retimed]]`` entry, pass
   PASS  drc          3 of 3 items passed
   figures: bench_slice_cycles=2296 synth_cells=32736 power_mw=21.587 setup_slack_ns=1.1349 hold_slack_ns=0.080008
   SIGNOFF PASS tonlesap_fec-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+release-01 ran ``make signoff`` in a clean checkout: the flow rebuilt the layout to GDS, the whole run gave SIGNOFF
+PASS (29 passed; lock not applicable there, since that checkout had no locked limits beside it), and the own checks
+passed with the run's extracted parasitics: scan shift through all eight chains, the four-state check, and the clock
+check (insertion 2.196 ns with the port's driver counted, skew 0.295 ns, every SRAM clocked early or within 0.031 ns
+of its capture registers).

@@ -14,7 +14,8 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 The base revision is routed to GDS and signed off: the whole sign-off run signoff-02 on the layout and RTL of
 commit 64b1514 ends in SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable), and the
-project's own checks (scan shift, four-state, clock) pass on the same layout. The RTL is frozen at commit 64b1514.
+project's own checks (scan shift, four-state, clock) pass on the same layout. `make signoff` from a clean checkout
+(release-01) rebuilt the layout, gave SIGNOFF PASS and passed the own checks. The RTL is frozen at commit 64b1514.
 The two functional ECOs have not been started, so the ECO revisions and their sign-off do not exist yet.
 
 | Target | Specification | Measured | Run |
@@ -25,9 +26,9 @@ The two functional ECOs have not been started, so the ECO revisions and their si
 | Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-02, bench `workload` |
 | Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
 | Inactivated columns, every K | at most 64 | 50 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
-| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.60 ns with the port's driver, estimated wires | signoff-02; `make clock-check` |
-| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.31 ns, estimated wires | signoff-02; `make clock-check` |
-| SRAM clock against its capture registers | at most 0.2 ns late | macro at most 0.031 ns late | `make clock-check` on final-02 |
+| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.20 ns with the port's driver counted, extracted wires | signoff-02; release-01 clock check |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.295 ns, extracted wires | signoff-02; release-01 clock check |
+| SRAM clock against its capture registers | at most 0.2 ns late | every macro clocked early or within 0.031 ns | release-01 clock check |
 | Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-02 |
 | Outline | 1.5:1 at 46% starting utilization | 2,807.04 x 1,871.10 um, 5.25 mm2 | final-02 |
 | Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-02 |
