@@ -78,6 +78,16 @@ stage did not produce the figure.
      - 0 (router)
      - 0.639 mm2 cells, 5.25 mm2 die
      - ``route-01.rst``
+   * - signoff-00
+     - before 64b1514
+     - whole sign-off of final-01
+     - +0.358
+     - 0
+     - +0.025
+     - 0
+     - 0 (deck)
+     - 30,596 cells
+     - ``signoff-01.rst``
    * - final-02
      - 64b1514
      - GDS, issue grants a cycle ahead

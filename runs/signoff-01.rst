@@ -77,3 +77,11 @@ PASS (29 passed; lock not applicable there, since that checkout had no locked li
 passed with the run's extracted parasitics: scan shift through all eight chains, the four-state check, and the clock
 check (insertion 2.196 ns with the port's driver counted, skew 0.295 ns, every SRAM clocked early or within 0.031 ns
 of its capture registers).
+
+What changed on the way, so that nothing passes by a looser check: two RTL assertions (table port in
+``fec_tuple_gen``, command spacing in ``fec_core_regs``) moved from combinational checks to checks at the clock edge
+that are off while the core is in reset, because they fired on unknown inputs before the first edge; they check the
+same rule in every cycle out of reset. The bench's expectation for refused core-register accesses was corrected to
+the interface specification (6 to 8 wait states through the crossing, then ``apb_pslverr``), which is no weaker
+than before. The hold repair margin went up from 0.10 to 0.15 ns. The egress queue's last flags were listed under
+``[[retimed]]`` only after the equivalence proof of the final netlist passed.

@@ -18,25 +18,36 @@ project's own checks (scan shift, four-state, clock) pass on the same layout. `m
 (release-01) rebuilt the layout, gave SIGNOFF PASS and passed the own checks. The RTL is frozen at commit 64b1514.
 The two functional ECOs have not been started, so the ECO revisions and their sign-off do not exist yet.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 101.25 MHz (9.876 ns) | +1.135 ns worst slack (issue window) | signoff-02 |
-| Hold, fast corner | no negative slack | +0.080 ns | signoff-02 |
-| Issue loop, setup at the slow corner | at least 1.0 ns kept for ECO 1 | +1.135 ns | signoff-02 |
-| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-02, bench `workload` |
+| Core clock, setup at the slow corner | 101.25 MHz (9.876 ns) | +1.135 ns worst slack (issue window) | signoff-02 (d2611eb) |
+| Hold, fast corner | no negative slack | +0.080 ns | signoff-02 (d2611eb) |
+| Issue loop, setup at the slow corner | at least 1.0 ns kept for ECO 1 | +1.135 ns | signoff-02 (d2611eb) |
+| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-02 (d2611eb), bench `workload` |
 | Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
 | Inactivated columns, every K | at most 64 | 50 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
-| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.20 ns with the port's driver counted, extracted wires | signoff-02; release-01 clock check |
-| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.295 ns, extracted wires | signoff-02; release-01 clock check |
-| SRAM clock against its capture registers | at most 0.2 ns late | every macro clocked early or within 0.031 ns | release-01 clock check |
-| Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-02 |
-| Outline | 1.5:1 at 46% starting utilization | 2,807.04 x 1,871.10 um, 5.25 mm2 | final-02 |
-| Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-02 |
-| DRC, LVS | clean | 0 markers, LVS clean | signoff-02 |
-| Coverage, mutants | 90% lines and branches; bars of the sign-off command | 97.98% / 96.20%; 27 of 30 and 18 of 20 | signoff-02 |
+| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.20 ns with the port's driver counted, extracted wires | signoff-02 (d2611eb); release-01 clock check (6c38a7c) |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.295 ns, extracted wires | signoff-02 (d2611eb); release-01 clock check (6c38a7c) |
+| SRAM clock against its capture registers | at most 0.2 ns late | every macro clocked early or within 0.031 ns | release-01 clock check (6c38a7c) |
+| Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-02 (d2611eb) |
+| Outline | 1.5:1 at 46% starting utilization | 2,807.04 x 1,871.10 um, 5.25 mm2 | final-02 (64b1514) |
+| Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-02 (d2611eb) |
+| DRC, LVS | clean | 0 markers, LVS clean | signoff-02 (d2611eb) |
+| Coverage, mutants | 90% lines and branches; bars of the sign-off command | 97.98% / 96.20%; 27 of 30 and 18 of 20 | signoff-02 (d2611eb) |
 
 The drop figure feeds the grid at every TopMetal1 pin, as the chip grid on TopMetal2 will, and leaves out the chip
 grid's own drop. The SRAMs are the kit's views, with slow, typical and fast Liberty.
+
+Layout and RTL of every sign-off figure are those of commit 64b1514; the commit in the table is the configuration
+that the run read. Still open, each also in `signoff/pending`:
+
+- ECO 1 and ECO 2: not started, so no ECO revision, script, patch or sign-off configuration exists.
+- The strict antenna deck and the kit's density rules were not run on the GDS.
+- The drop figure leaves out the chip grid's own drop (see above).
+- Hold margin is thin: +80 ps at the fast corner.
+- Five mutants survive (the bench section of the specification says why); one of them, a write-back flag stuck at
+  1 in the ingress grant, only costs cycles and needs a bench check of the exact slice interval, which is not written.
+- Metastability is not modelled in any simulation.
 
 ## Building and testing
 
