@@ -57,6 +57,16 @@ The static IR-drop limit of 3% of the supply on each rail is the block's share, 
 The chip grid's own drop to those pins adds to it and must be budgeted at the chip level. The SRAMs' array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the block.
 
+Checks left to the chip
+-----------------------
+
+The block's GDS has filler cells but no metal or active fill, and it was not run against the kit's density
+rules. Density is judged on the filled chip, and the chip's fill changes every figure of the block's area. After
+its fill, the chip team must
+run the kit's density rules on the whole chip, the block's area included. The antenna rules are checked on the
+block by the sign-off command (``check_antennas`` on the routed wires, and the kit's DRC deck on the GDS), with no
+violation; wires that the chip adds across the block's pins are the chip's to check.
+
 Views
 -----
 

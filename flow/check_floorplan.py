@@ -140,11 +140,11 @@ def main():
     die_w, die_h = die[2] - die[0], die[3] - die[1]
     core = [float(v) for v in settings["CORE_AREA"].split()]
     core_w, core_h = core[2] - core[0], core[3] - core[1]
-    aspect = float(settings["FLOORPLAN_ASPECT"])
-    target = float(settings["FLOORPLAN_UTILIZATION"])
+    aspect = 1.5
+    target = 0.46
     report.check(abs(die_w / die_h - aspect) < 0.01, f"die {die_w:.1f} x {die_h:.1f} um, {die_w / die_h:.3f}:1 wide")
     expected_die = [float(v) for v in settings["DIE_AREA"].split()]
-    report.check(np.allclose(die, expected_die, atol=0.01), "die as floorplan.py sized it")
+    report.check(np.allclose(die, expected_die, atol=0.01), "die as the frozen outline in floorplan.py")
 
     macros = {}
     cells = []
@@ -165,7 +165,7 @@ def main():
 
     start = (float(settings["FLOORPLAN_CELL_AREA"]) + float(settings["FLOORPLAN_MACRO_AREA"])) / (core_w * core_h)
     placed = (cell_area + macro_area) / (core_w * core_h)
-    report.check(abs(start - target) < 0.01, f"starting utilization {start:.3f} against {target}")
+    report.check(abs(start - target) <= 0.005, f"starting utilization {start:.3f} against {target}")
     report.check(placed < target + 0.12, f"placed utilization {placed:.3f} (cells {cell_area:.0f} um2, "
                                          f"macros {macro_area:.0f} um2)")
 

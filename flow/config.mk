@@ -32,7 +32,7 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # Floorplan
-# Die and core come from flow/floorplan.py, which sizes them from the netlist.
+# Die and core are the frozen outline, written by flow/floorplan.py after it checks the netlist's utilization.
 include $(FLOORPLAN_SIZES)
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

@@ -11,29 +11,29 @@ and the reset synchronizers sit in the south-east corner, next to their pins.
 Die size
 ~~~~~~~~
 
-The die is sized by ``flow/floorplan.py`` from the synthesized netlist: standard-cell area plus macro area at 46%
-of the core, 1.5:1 wide on the die. The core sits 11.52 um inside the die at the west and east edges (24 sites)
-and 11.34 um at the north and south edges (3 rows), so it starts on the site and row grid. The script writes the
-sizes as a make include (``build/pnr/floorplan.mk``) that the flow settings read.
+The outline was set at the RTL freeze from the frozen netlist: standard-cell area plus macro area at 46% of the
+core, 1.5:1 wide on the die. It is now a fixed property of the block, which chip integration plans around, so
+``flow/floorplan.py`` writes the frozen die and core for the flow (a make include, ``build/pnr/floorplan.mk``)
+and refuses a netlist that no longer gives 46% on that core to within half a percent. The core sits 11.52 um
+inside the die at the west and east edges (24 sites) and 11.34 um at the north and south edges (3 rows), so it
+starts on the site and row grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells (netlist of 34,699 cells)
-     - 513,254 um2
+   * - standard cells (synthesized netlist of the frozen RTL, 32,745 cells with buffers and ties)
+     - 492,927 um2
    * - macros (nine SRAMs)
      - 1,868,414 um2
-   * - core at 46%
-     - 2,795.04 x 1,855.98 um (5.19 mm2)
+   * - core
+     - 2,784.00 x 1,848.42 um (5.146 mm2), 45.89% starting utilization
    * - die
-     - 2,818.08 x 1,878.66 um (1.500:1)
+     - 2,807.04 x 1,871.10 um (5,252,252.544 um2, 1.500:1)
 
-The first estimate of 0.6 mm2 of cells would have given about 2,866 x 1,910 um. The netlist is smaller, so
-the die is too. The script fails when the macros no longer fit the die at 46% (an east strip under
-300 um, a south band under 150 um or under 300 um of south edge for the pins), rather than give a larger die with
-a utilization other than the specification's.
+These are the figures of run final-02 (commit 64b1514). The script also fails when the macros no longer fit the
+die (an east strip under 300 um, a south band under 150 um or under 300 um of south edge for the pins).
 
 Macros
 ~~~~~~
@@ -55,32 +55,32 @@ carry wires only.
      - 2P 1024x32
      - 685.49 x 385.37
      - R0
-     - 11.52, 1,481.76
+     - 11.52, 1,474.20
    * - ``u_bank1``
      - 2P 1024x32
      - 685.49 x 385.37
      - R0
-     - 777.12, 1,481.76
+     - 777.12, 1,474.20
    * - ``u_sched0``
      - 1P 1024x64
      - 784.48 x 336.46
      - R0
-     - 1,542.72, 1,527.12
+     - 1,542.72, 1,519.56
    * - ``u_bank2``
      - 2P 1024x32
      - 685.49 x 385.37
      - MX
-     - 11.52, 774.90
+     - 11.52, 767.34
    * - ``u_bank3``
      - 2P 1024x32
      - 685.49 x 385.37
      - MX
-     - 777.12, 774.90
+     - 777.12, 767.34
    * - ``u_sched1``
      - 1P 1024x64
      - 784.48 x 336.46
      - MX
-     - 1,542.72, 774.90
+     - 1,542.72, 767.34
    * - ``u_peel``
      - 1P 1024x32
      - 416.64 x 336.46
@@ -101,17 +101,18 @@ carry wires only.
 and the macro sizes, so they follow a new die without edits. The arithmetic, with the real macro sizes:
 
 - Spine width: 2 x 685.49 + 784.48 + 2 x 80 = 2,315.46 um. The east strip is what is left of the core,
-  2,795.04 - 2,315.46 = 479.6 um (about 440 um in the first estimate).
+  2,784.00 - 2,315.46 = 468.5 um (about 440 um in the first estimate).
 - Spine height: 2 x 385.37 + 320 = 1,090.74 um. The bank channel keeps 240 um of rows between its halos. The
   macros sit on the row grid, which widens the channel to 321.5 um in the layout.
 - The schedule macros are 48.91 um lower than the banks. They keep their outer edges flush with the banks', so
   their part of the channel is 320 + 2 x 48.91 = 417.8 um wide, with 337.8 um of rows. The issue window uses that room.
-- South band: 1,855.98 - 1,090.74 - 336.46 - 2 x 40 = 348.8 um of rows between the bank row and ``u_peel``. The
-  first estimate of 740 um south of the spine is 765.2 um here, macros included.
-- South macro row: 416.64 + 784.48 + 784.48 + 2 x 80 = 2,145.6 um, which leaves 609 um of the south edge east of
+- South band: 1,848.42 - 1,090.74 - 336.46 - 2 x 40 = 341.2 um of rows between the bank row and ``u_peel``. The
+  first estimate of 740 um south of the spine is 757.7 um here, macros included.
+- South macro row: 416.64 + 784.48 + 784.48 + 2 x 80 = 2,145.6 um, which leaves 598 um of the south edge (halo taken off) east of
   ``u_dense`` for the APB corner and its pins.
 
-The script also reports, for each region, the rows left after halos against the cells of the units planned there:
+The script also reports, for each region, the rows left after halos against the cells of the units planned there
+(frozen netlist, run final-02):
 
 .. list-table::
    :header-rows: 1
@@ -123,24 +124,24 @@ The script also reports, for each region, the rows left after halos against the 
      - Density
    * - spine
      - replay, ingress, wrapper registers of banks and schedule
-     - 287,027
+     - 269,711
      - 640,274
-     - 0.45
+     - 0.42
    * - east strip
      - egress
-     - 28,590
-     - 815,852
-     - 0.04
+     - 25,135
+     - 792,122
+     - 0.03
    * - south band
      - solver, tuple generator, core registers, solver memory wrappers
-     - 178,853
-     - 748,342
+     - 179,317
+     - 732,122
      - 0.24
    * - south-east corner
      - APB, crossing, reset synchronizers
-     - 18,784
-     - 417,613
-     - 0.04
+     - 18,765
+     - 405,524
+     - 0.05
 
 Fetch sits inside ``u_replay`` and is counted in the spine, though most of it is placed in the east strip.
 
@@ -281,20 +282,20 @@ the flow.
    * - Netlist and run
      - WNS (ns)
      - TNS (ns)
-   * - 35,873 cells, issue window emptied by the detailed placer
+   * - place-01 trials, depth 16 (35,873 cells), issue window emptied by the detailed placer
      - -10.11
      - -7,057
-   * - 35,873 cells, window kept, before and after timing repair
+   * - place-01 trials, depth 16 (35,873 cells), window kept, before and after timing repair
      - +0.39, +1.01
      - 0
-   * - 34,699 cells, before and after timing repair
+   * - place-01, depth 16 (34,699 cells), before and after timing repair
      - -0.27, +1.15
      - -3.2, 0
-   * - 34,699 cells, capture registers at the pin edges
+   * - place-01, depth 16 (34,699 cells), capture registers at the pin edges
      - +1.06
      - 0
-   * - current netlist (4,723 scan flops), the blockages and the routability aim of the final run
-     - +0.97
+   * - final-02, frozen netlist at depth 15 (32,745 cells, 4,723 scan flops), blockages and routability aim
+     - +1.43
      - 0
 
 With the capture registers at the pin edge, the DOUT paths, which were the worst at +1.15 ns, have +1.43 ns
