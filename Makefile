@@ -183,5 +183,6 @@ early: $(RESULTS)/3_place.odb
 	signoff run signoff/tonlesap_fec.toml --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
 include flow/ci.mk
 include flow/views.mk
+include flow/eco/layout.mk
 include model/model.mk
 include signoff/scripts/ownchecks.mk

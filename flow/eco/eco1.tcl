@@ -1,0 +1,198 @@
+# ECO 1 on the routed base: the passed-over limit of the issue window's oldest entry.
+# The ready net of every younger entry gets one masking gate, and the counter, its limit decode and the
+# oldest entry's bank set are added beside them. Every cell of the start database stays where it is.
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_read
+source $::env(ECO_POINTS)
+
+set block [eco_block]
+set depth 15
+set prefix u_replay.u_issue.eco1
+set ::eco_new_cells {}
+set changed_nets {}
+set start_positions [eco_positions]
+
+proc issue_q {name} {
+  return [eco_pin_net [eco_register "u_replay.u_issue.$name"] Q]
+}
+
+proc add {name master point connections} {
+  global prefix changed_nets
+  set inst [eco_cell "${prefix}_$name" $master $point $connections]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [lsearch -exact $changed_nets [$iterm getNet]] < 0} {
+      lappend changed_nets [$iterm getNet]
+    }
+  }
+  return $inst
+}
+
+proc out {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+# Root of each patch point: the candidate that no buffer or inverter of another candidate drives
+proc root_of {key} {
+  set block [eco_block]
+  set names {}
+  foreach point $::eco_points($key) {
+    lappend names [lindex $point 0]
+  }
+  set roots {}
+  foreach point $::eco_points($key) {
+    lassign $point name polarity
+    set net [$block findNet $name]
+    set driver [eco_driver $net]
+    set fed 0
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL" && [lsearch -exact $names [$input getName]] >= 0} {
+          set fed 1
+        }
+      }
+    }
+    if {!$fed} {
+      lappend roots [list $net $polarity]
+    }
+  }
+  if {[llength $roots] != 1} {
+    utl::error ECO 20 "$key: [llength $roots] root nets"
+  }
+  return [lindex $roots 0]
+}
+
+# Timing before the change, through the ready nets
+set ready_nets {}
+for {set k 1} {$k < $depth} {incr k} {
+  lappend ready_nets [get_nets [[lindex [root_of ready_$k] 0] getName]]
+}
+report_checks -through $ready_nets -path_delay max -corner slow -format end -group_path_count 5
+set before [get_property [lindex [find_timing_paths -through $ready_nets -path_delay max -corner slow] 0] slack]
+utl::info ECO 21 "worst setup slack through the ready nets before the change: $before ns"
+
+remove_fillers
+global_route -start_incremental
+
+# Counter flops, next to the oldest entry's valid flop
+set valid0 [eco_register u_replay.u_issue.valid_q\[0\]]
+set here [eco_center $valid0]
+set counter {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set flop [eco_cell "u_replay.u_issue.oldest_passed\[$bit\]\$_DFF_PN0_" sg13g2_sdfrbpq_1 $here \
+              [list RESET_B [eco_tap [eco_pin_net $valid0 RESET_B] $here]]]
+  lappend counter $flop
+  [$flop findITerm Q] connect [odb::dbNet_create $block "${prefix}_oldest_passed_$bit"]
+  lappend changed_nets [eco_pin_net $flop Q] [eco_pin_net $flop RESET_B]
+}
+lassign [lmap flop $counter {eco_pin_net $flop Q}] c0 c1 c2
+
+# Limit decode, in two copies for the two halves of the window
+set nc2 [add limit_nc2 sg13g2_inv_1 $here [list A $c2 Y ${prefix}_limit_nc2]]
+foreach half {low high} {
+  set limit($half) [out [add limit_$half sg13g2_nor3_1 $here [list A [out $nc2] B $c1 C $c0 Y ${prefix}_limit_$half]]]
+}
+
+# Oldest entry's bank set: the banks it reads, and its destination bank
+set d0 [issue_q dst_q\[0\]\[0\]]
+set d1 [issue_q dst_q\[0\]\[1\]]
+set here [eco_center [eco_register u_replay.u_issue.need1_q\[0\]\[0\]]]
+set nd0 [out [add oldest_nd0 sg13g2_inv_1 $here [list A [eco_tap $d0 $here] Y ${prefix}_oldest_nd0]]]
+set nd1 [out [add oldest_nd1 sg13g2_inv_1 $here [list A [eco_tap $d1 $here] Y ${prefix}_oldest_nd1]]]
+set decode(0) [out [add oldest_dec0 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] Y ${prefix}_oldest_dec0]]]
+set decode(1) [out [add oldest_dec1 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B $nd0 Y ${prefix}_oldest_dec1]]]
+set decode(2) [out [add oldest_dec2 sg13g2_nor2_1 $here [list A $nd1 B [eco_tap $d0 $here] Y ${prefix}_oldest_dec2]]]
+set decode(3) [out [add oldest_dec3 sg13g2_and2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] X ${prefix}_oldest_dec3]]]
+foreach half {low high} {
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set need [eco_tap [issue_q need1_q\[0\]\[$bank\]] $here]
+    set not_bank($half,$bank) [out [add oldest_nbank_${half}_$bank sg13g2_nor2_1 $here \
+                                      [list A $need B $decode($bank) Y ${prefix}_oldest_nbank_${half}_$bank]]]
+    set bank_of($half,$bank) [out [add oldest_bank_${half}_$bank sg13g2_inv_1 $here \
+                                     [list A $not_bank($half,$bank) Y ${prefix}_oldest_bank_${half}_$bank]]]
+  }
+}
+
+# Mask of each younger entry, at its ready net: blocked while the counter is at the limit and the entry reads
+# or writes one of the oldest entry's banks
+for {set k 1} {$k < $depth} {incr k} {
+  lassign [root_of ready_$k] ready polarity
+  set here [eco_center [[eco_driver $ready] getInst]]
+  set half [expr {$k <= 7 ? "low" : "high"}]
+  set need {}
+  for {set bank 0} {$bank < 4} {incr bank} {
+    lappend need [eco_tap [issue_q need1_q\[$k\]\[$bank\]] $here]
+  }
+  set t1 [add e${k}_reads_low sg13g2_a22oi_1 $here [list A1 [lindex $need 0] A2 $bank_of($half,0) \
+            B1 [lindex $need 1] B2 $bank_of($half,1) Y ${prefix}_e${k}_reads_low]]
+  set t2 [add e${k}_reads_high sg13g2_a22oi_1 $here [list A1 [lindex $need 2] A2 $bank_of($half,2) \
+            B1 [lindex $need 3] B2 $bank_of($half,3) Y ${prefix}_e${k}_reads_high]]
+  set nm [add e${k}_writes sg13g2_mux4_1 $here [list A0 $not_bank($half,0) A1 $not_bank($half,1) \
+            A2 $not_bank($half,2) A3 $not_bank($half,3) S0 [eco_tap [issue_q dst_q\[$k\]\[0\]] $here] \
+            S1 [eco_tap [issue_q dst_q\[$k\]\[1\]] $here] X ${prefix}_e${k}_writes_n]]
+  set conflict [add e${k}_conflict sg13g2_nand3_1 $here [list A [out $t1] B [out $t2] C [out $nm] \
+                  Y ${prefix}_e${k}_conflict]]
+  set free [add e${k}_free sg13g2_nand2_1 $here [list A $limit($half) B [out $conflict] Y ${prefix}_e${k}_free]]
+  set masked [odb::dbNet_create $block "${prefix}_ready_$k"]
+  eco_move_loads $ready $masked
+  if {$polarity eq "true"} {
+    add e${k}_ready sg13g2_and2_1 $here [list A $ready B [out $free] X $masked]
+  } else {
+    add e${k}_ready sg13g2_nand2b_1 $here [list A_N $ready B [out $free] Y $masked]
+  }
+  lappend changed_nets $ready
+}
+
+# Counter next state: clear when the oldest entry issues, count while it is passed over, saturate at the limit
+lassign [root_of oldest_issue] oldest polarity
+set here [eco_center $valid0]
+set oldest [eco_tap $oldest $here]
+if {$polarity eq "true"} {
+  set not_issued [out [add not_issued sg13g2_inv_1 $here [list A $oldest Y ${prefix}_not_issued]]]
+} else {
+  set not_issued $oldest
+}
+set any_issue [eco_tap [eco_pin_net [eco_register u_replay.u_issue.iss_valid\[0\]] D] $here]
+set below [out [add below_limit sg13g2_inv_1 $here [list A $limit(low) Y ${prefix}_below_limit]]]
+set count [out [add count sg13g2_and4_1 $here [list A [eco_tap [eco_pin_net $valid0 Q] $here] B $any_issue \
+                                              C $not_issued D $below X ${prefix}_count]]]
+set plus(0) [out [add plus0 sg13g2_inv_1 $here [list A $c0 Y ${prefix}_plus0]]]
+set plus(1) [out [add plus1 sg13g2_xor2_1 $here [list A $c1 B $c0 X ${prefix}_plus1]]]
+set carry [out [add carry1 sg13g2_and2_1 $here [list A $c1 B $c0 X ${prefix}_carry1]]]
+set plus(2) [out [add plus2 sg13g2_xor2_1 $here [list A $c2 B $carry X ${prefix}_plus2]]]
+foreach bit {0 1 2} current [list $c0 $c1 $c2] {
+  set step [out [add step$bit sg13g2_mux2_1 $here [list A0 $current A1 $plus($bit) S $count X ${prefix}_step$bit]]]
+  set next [add next$bit sg13g2_and2_1 $here [list A $step B $not_issued X ${prefix}_next$bit]]
+  [[lindex $counter $bit] findITerm D] connect [out $next]
+}
+
+# Clock and scan of the counter: the nearest engine-clock leaf with room, the nearest of chains 0 to 6
+set engine [eco_leaf_suffix [eco_gated_root u_replay.u_cg_engine]]
+foreach flop $counter {
+  set leaf [eco_clock_leaf $engine [eco_center $flop]]
+  [$flop findITerm CLK] connect $leaf
+  lappend changed_nets $leaf
+  utl::info ECO 22 "[$flop getName] clocked by [$leaf getName]"
+  lassign [eco_scan_insert $flop] chain position length
+  lappend changed_nets [eco_pin_net $flop SCD] [eco_pin_net $flop SCE]
+}
+global_connect
+
+# New cells beside their logic, nothing else moves
+eco_legalize
+set moved [eco_moved $start_positions]
+utl::info ECO 23 "[llength $::eco_new_cells] cells added, $moved cells of the start database moved"
+
+# Hold on the new paths. Every cell and untouched net of the start database is left as it is.
+eco_hold_repair $changed_nets
+set changed_nets [eco_changed_nets $start_positions $changed_nets]
+
+eco_route $changed_nets
+set moved [eco_moved $start_positions]
+utl::info ECO 24 "after routing: $moved cells of the start database moved"
+write_db $::env(ECO_RESULT_ODB)
