@@ -68,6 +68,16 @@ stage did not produce the figure.
      - -
      - -
      - ``route-01.rst``
+   * - syn-03
+     - c1ed4b6
+     - synthesis and GDS, array names by element and over the whole array
+     - +1.352 flow (both namings)
+     - 0
+     - +0.102 flow (by element), +0.061 (whole array)
+     - 0
+     - -
+     - 30,567 cells in both
+     - ``syn-03-registers.rst``
    * - final-01
      - da773b7
      - GDS, depth 15

@@ -109,9 +109,9 @@ scheme = "qualified"
 from = ["u_cdc.c_rdata", "u_cdc.c_error"]
 reason = "command result, held from the acknowledge toggle until the next request"
 
-# The register-by-register comparison with the RTL finds next states of the egress queue's last flags that differ
-# from matching start states; the equivalence proof of the final netlist against the RTL (registers free, from reset)
-# passes, and the bench passes on the netlists, so the difference lies in states that reset never reaches.
+# Synthesis names the bits of the egress queue's one-bit last-flag array by element, and the register-by-register
+# comparison's RTL reader numbers them from the other end, so it pairs the flags crosswise (run syn-03). Each flag,
+# traced cone by cone, follows its own RTL element, and the equivalence proof of the final netlist passes.
 [[retimed]]
 registers = ["u_egress.queue_last*"]
-reason = "synthesis simplifies the queue's last flags with invariants that hold from reset; the equivalence proof of the final netlist against the RTL passes"
+reason = "the flags' names pair crosswise between synthesis and the RTL reader; each flag follows its RTL element (run syn-03)"
