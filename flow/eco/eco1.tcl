@@ -12,8 +12,17 @@ set ::eco_new_cells {}
 set changed_nets {}
 set start_positions [eco_positions]
 
+# Window registers by their RTL names, as the patch-point search mapped them to the netlist's
+proc issue_register {name} {
+  set inst [[eco_block] findInst [string map {[ \\[ ] \\]} $::eco_registers($name)]]
+  if {$inst eq "NULL"} {
+    utl::error ECO 26 "no instance $::eco_registers($name) for $name"
+  }
+  return $inst
+}
+
 proc issue_q {name} {
-  return [eco_pin_net [eco_register "u_replay.u_issue.$name"] Q]
+  return [eco_pin_net [issue_register $name] Q]
 }
 
 proc add {name master point connections} {
@@ -80,7 +89,7 @@ remove_fillers
 global_route -start_incremental
 
 # Counter flops, next to the oldest entry's valid flop
-set valid0 [eco_register u_replay.u_issue.valid_q\[0\]]
+set valid0 [issue_register valid_q\[0\]]
 set here [eco_center $valid0]
 set counter {}
 for {set bit 0} {$bit < 3} {incr bit} {
@@ -92,29 +101,43 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 lassign [lmap flop $counter {eco_pin_net $flop Q}] c0 c1 c2
 
-# Limit decode, in two copies for the two halves of the window
-set nc2 [add limit_nc2 sg13g2_inv_1 $here [list A $c2 Y ${prefix}_limit_nc2]]
+# The limit flag and the oldest entry's banks reach every younger entry, so each half of the window gets its
+# own copy, placed among the entries that it serves
+foreach half {low high} first {1 8} last {7 14} {
+  set x 0
+  set y 0
+  for {set k $first} {$k <= $last} {incr k} {
+    lassign [eco_center [[eco_driver [lindex [root_of ready_$k] 0]] getInst]] px py
+    incr x $px
+    incr y $py
+  }
+  set middle($half) [list [expr {$x / ($last - $first + 1)}] [expr {$y / ($last - $first + 1)}]]
+}
+
+# Limit decode
+set nc2 [add limit_nc2 sg13g2_inv_1 $here [list A $c2 Y ${prefix}_limit_nc2_y]]
 foreach half {low high} {
-  set limit($half) [out [add limit_$half sg13g2_nor3_1 $here [list A [out $nc2] B $c1 C $c0 Y ${prefix}_limit_$half]]]
+  set limit($half) [out [add limit_$half sg13g2_nor3_1 $middle($half) \
+                           [list A [out $nc2] B $c1 C $c0 Y ${prefix}_limit_${half}_y]]]
 }
 
 # Oldest entry's bank set: the banks it reads, and its destination bank
 set d0 [issue_q dst_q\[0\]\[0\]]
 set d1 [issue_q dst_q\[0\]\[1\]]
-set here [eco_center [eco_register u_replay.u_issue.need1_q\[0\]\[0\]]]
-set nd0 [out [add oldest_nd0 sg13g2_inv_1 $here [list A [eco_tap $d0 $here] Y ${prefix}_oldest_nd0]]]
-set nd1 [out [add oldest_nd1 sg13g2_inv_1 $here [list A [eco_tap $d1 $here] Y ${prefix}_oldest_nd1]]]
-set decode(0) [out [add oldest_dec0 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] Y ${prefix}_oldest_dec0]]]
-set decode(1) [out [add oldest_dec1 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B $nd0 Y ${prefix}_oldest_dec1]]]
-set decode(2) [out [add oldest_dec2 sg13g2_nor2_1 $here [list A $nd1 B [eco_tap $d0 $here] Y ${prefix}_oldest_dec2]]]
-set decode(3) [out [add oldest_dec3 sg13g2_and2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] X ${prefix}_oldest_dec3]]]
+set here [eco_center [issue_register need1_q\[0\]\[0\]]]
+set nd0 [out [add oldest_nd0 sg13g2_inv_1 $here [list A [eco_tap $d0 $here] Y ${prefix}_oldest_nd0_y]]]
+set nd1 [out [add oldest_nd1 sg13g2_inv_1 $here [list A [eco_tap $d1 $here] Y ${prefix}_oldest_nd1_y]]]
+set decode(0) [out [add oldest_dec0 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] Y ${prefix}_oldest_dec0_y]]]
+set decode(1) [out [add oldest_dec1 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B $nd0 Y ${prefix}_oldest_dec1_y]]]
+set decode(2) [out [add oldest_dec2 sg13g2_nor2_1 $here [list A $nd1 B [eco_tap $d0 $here] Y ${prefix}_oldest_dec2_y]]]
+set decode(3) [out [add oldest_dec3 sg13g2_and2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] X ${prefix}_oldest_dec3_y]]]
 foreach half {low high} {
   for {set bank 0} {$bank < 4} {incr bank} {
     set need [eco_tap [issue_q need1_q\[0\]\[$bank\]] $here]
-    set not_bank($half,$bank) [out [add oldest_nbank_${half}_$bank sg13g2_nor2_1 $here \
-                                      [list A $need B $decode($bank) Y ${prefix}_oldest_nbank_${half}_$bank]]]
-    set bank_of($half,$bank) [out [add oldest_bank_${half}_$bank sg13g2_inv_1 $here \
-                                     [list A $not_bank($half,$bank) Y ${prefix}_oldest_bank_${half}_$bank]]]
+    set not_bank($half,$bank) [out [add oldest_nbank_${half}_$bank sg13g2_nor2_1 $middle($half) \
+                                      [list A $need B $decode($bank) Y ${prefix}_oldest_nbank_${half}_${bank}_y]]]
+    set bank_of($half,$bank) [out [add oldest_bank_${half}_$bank sg13g2_inv_1 $middle($half) \
+                                     [list A $not_bank($half,$bank) Y ${prefix}_oldest_bank_${half}_${bank}_y]]]
   }
 }
 
@@ -129,15 +152,15 @@ for {set k 1} {$k < $depth} {incr k} {
     lappend need [eco_tap [issue_q need1_q\[$k\]\[$bank\]] $here]
   }
   set t1 [add e${k}_reads_low sg13g2_a22oi_1 $here [list A1 [lindex $need 0] A2 $bank_of($half,0) \
-            B1 [lindex $need 1] B2 $bank_of($half,1) Y ${prefix}_e${k}_reads_low]]
+            B1 [lindex $need 1] B2 $bank_of($half,1) Y ${prefix}_e${k}_reads_low_y]]
   set t2 [add e${k}_reads_high sg13g2_a22oi_1 $here [list A1 [lindex $need 2] A2 $bank_of($half,2) \
-            B1 [lindex $need 3] B2 $bank_of($half,3) Y ${prefix}_e${k}_reads_high]]
+            B1 [lindex $need 3] B2 $bank_of($half,3) Y ${prefix}_e${k}_reads_high_y]]
   set nm [add e${k}_writes sg13g2_mux4_1 $here [list A0 $not_bank($half,0) A1 $not_bank($half,1) \
             A2 $not_bank($half,2) A3 $not_bank($half,3) S0 [eco_tap [issue_q dst_q\[$k\]\[0\]] $here] \
-            S1 [eco_tap [issue_q dst_q\[$k\]\[1\]] $here] X ${prefix}_e${k}_writes_n]]
+            S1 [eco_tap [issue_q dst_q\[$k\]\[1\]] $here] X ${prefix}_e${k}_writes_n_y]]
   set conflict [add e${k}_conflict sg13g2_nand3_1 $here [list A [out $t1] B [out $t2] C [out $nm] \
-                  Y ${prefix}_e${k}_conflict]]
-  set free [add e${k}_free sg13g2_nand2_1 $here [list A $limit($half) B [out $conflict] Y ${prefix}_e${k}_free]]
+                  Y ${prefix}_e${k}_conflict_y]]
+  set free [add e${k}_free sg13g2_nand2_1 $here [list A $limit($half) B [out $conflict] Y ${prefix}_e${k}_free_y]]
   set masked [odb::dbNet_create $block "${prefix}_ready_$k"]
   eco_move_loads $ready $masked
   if {$polarity eq "true"} {
@@ -148,26 +171,41 @@ for {set k 1} {$k < $depth} {incr k} {
   lappend changed_nets $ready
 }
 
-# Counter next state: clear when the oldest entry issues, count while it is passed over, saturate at the limit
-lassign [root_of oldest_issue] oldest polarity
+# Counter next state: clear when the oldest entry issues, count while it is passed over, saturate at the limit.
+# The oldest entry's select and the issue flag come late in the cycle, so each enters through the last gate.
 set here [eco_center $valid0]
-set oldest [eco_tap $oldest $here]
-if {$polarity eq "true"} {
-  set not_issued [out [add not_issued sg13g2_inv_1 $here [list A $oldest Y ${prefix}_not_issued]]]
-} else {
-  set not_issued $oldest
+set best_distance inf
+foreach point $::eco_points(oldest_issue) {
+  set net [$block findNet [lindex $point 0]]
+  set driver [eco_driver $net]
+  if {$driver eq "NULL" || [llength [eco_loads $net]] >= 8} {
+    continue
+  }
+  set distance [eco_distance [eco_center [$driver getInst]] $here]
+  if {$distance < $best_distance} {
+    set oldest $net
+    set polarity [lindex $point 1]
+    set best_distance $distance
+  }
 }
-set any_issue [eco_tap [eco_pin_net [eco_register u_replay.u_issue.iss_valid\[0\]] D] $here]
-set below [out [add below_limit sg13g2_inv_1 $here [list A $limit(low) Y ${prefix}_below_limit]]]
-set count [out [add count sg13g2_and4_1 $here [list A [eco_tap [eco_pin_net $valid0 Q] $here] B $any_issue \
-                                              C $not_issued D $below X ${prefix}_count]]]
-set plus(0) [out [add plus0 sg13g2_inv_1 $here [list A $c0 Y ${prefix}_plus0]]]
-set plus(1) [out [add plus1 sg13g2_xor2_1 $here [list A $c1 B $c0 X ${prefix}_plus1]]]
-set carry [out [add carry1 sg13g2_and2_1 $here [list A $c1 B $c0 X ${prefix}_carry1]]]
-set plus(2) [out [add plus2 sg13g2_xor2_1 $here [list A $c2 B $carry X ${prefix}_plus2]]]
+utl::info ECO 25 "oldest entry's select taken from [$oldest getName] ($polarity)"
+set any_issue [eco_tap [eco_pin_net [issue_register iss_valid\[0\]] D] $here]
+set below [out [add below_limit sg13g2_inv_1 $here [list A $limit(low) Y ${prefix}_below_limit_y]]]
+set may_count [out [add may_count sg13g2_and2_1 $here [list A [eco_tap [eco_pin_net $valid0 Q] $here] B $below \
+                                                     X ${prefix}_may_count_y]]]
+set plus(0) [out [add plus0 sg13g2_inv_1 $here [list A $c0 Y ${prefix}_plus0_y]]]
+set plus(1) [out [add plus1 sg13g2_xor2_1 $here [list A $c1 B $c0 X ${prefix}_plus1_y]]]
+set carry [out [add carry1 sg13g2_and2_1 $here [list A $c1 B $c0 X ${prefix}_carry1_y]]]
+set plus(2) [out [add plus2 sg13g2_xor2_1 $here [list A $c2 B $carry X ${prefix}_plus2_y]]]
 foreach bit {0 1 2} current [list $c0 $c1 $c2] {
-  set step [out [add step$bit sg13g2_mux2_1 $here [list A0 $current A1 $plus($bit) S $count X ${prefix}_step$bit]]]
-  set next [add next$bit sg13g2_and2_1 $here [list A $step B $not_issued X ${prefix}_next$bit]]
+  set counted [out [add counted$bit sg13g2_mux2_1 $here [list A0 $current A1 $plus($bit) S $may_count \
+                                                          X ${prefix}_counted${bit}_y]]]
+  set step [out [add step$bit sg13g2_mux2_1 $here [list A0 $current A1 $counted S $any_issue X ${prefix}_step${bit}_y]]]
+  if {$polarity eq "true"} {
+    set next [add next$bit sg13g2_nor2b_1 $here [list A $oldest B_N $step Y ${prefix}_next${bit}_y]]
+  } else {
+    set next [add next$bit sg13g2_and2_1 $here [list A $oldest B $step X ${prefix}_next${bit}_y]]
+  }
   [[lindex $counter $bit] findITerm D] connect [out $next]
 }
 
@@ -183,14 +221,14 @@ foreach flop $counter {
 }
 global_connect
 
-# New cells beside their logic, nothing else moves
-eco_legalize
+# New cells beside their logic, nothing else moves; then the changed nets are repaired and the repair's
+# buffers legalized the same way
+eco_legalize $start_positions
+eco_repair $changed_nets
+eco_legalize $start_positions
 set moved [eco_moved $start_positions]
-utl::info ECO 23 "[llength $::eco_new_cells] cells added, $moved cells of the start database moved"
-
-# Hold on the new paths. Every cell and untouched net of the start database is left as it is.
-eco_hold_repair $changed_nets
 set changed_nets [eco_changed_nets $start_positions $changed_nets]
+utl::info ECO 23 "[llength [eco_added $start_positions]] cells added, $moved cells of the start database moved"
 
 eco_route $changed_nets
 set moved [eco_moved $start_positions]

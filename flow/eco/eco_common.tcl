@@ -11,6 +11,7 @@ proc eco_read {} {
     read_liberty -corner fast $library
   }
   read_db $::env(ECO_START_ODB)
+  source $::env(ECO_SET_RC)
   set ::clock_tree_built 1
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
@@ -30,6 +31,9 @@ proc eco_microns {value} {
 proc eco_register {name} {
   set found {}
   foreach inst [[eco_block] getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
     set full [string map {\\ {}} [$inst getName]]
     set cut [string first "\$" $full]
     if {$cut > 0 && [string range $full 0 [expr {$cut - 1}]] eq $name} {
@@ -231,14 +235,16 @@ proc eco_scan_insert {flop} {
 }
 
 # New cells are legalized with every other cell locked, so nothing else moves
-proc eco_legalize {} {
+proc eco_legalize {start_positions} {
   set status {}
   foreach inst [[eco_block] getInsts] {
-    if {[lsearch -exact $::eco_new_cells $inst] < 0} {
-      dict set status $inst [$inst getPlacementStatus]
-      if {![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
+    if {[dict exists $start_positions [$inst getName]]} {
+      # Sizing a new cell can push a neighbour aside by a site; it goes back and the new cell moves instead
+      if {[$inst getLocation] ne [dict get $start_positions [$inst getName]]} {
+        $inst setLocation {*}[dict get $start_positions [$inst getName]]
       }
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
@@ -255,6 +261,7 @@ proc eco_moved {start_positions} {
     set name [$inst getName]
     if {[dict exists $start_positions $name] && [dict get $start_positions $name] ne [$inst getLocation]} {
       incr moved
+      utl::info ECO 11 "moved: $name from [dict get $start_positions $name] to [$inst getLocation]"
     }
   }
   return $moved
@@ -272,16 +279,41 @@ proc eco_positions {} {
 
 # Incremental routing of the nets whose pins changed, then fill; the router reruns its first passes
 proc eco_route {changed_nets} {
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
+  foreach name $changed_nets {
+    set net [[eco_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -verbose
-  detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  set drc $::env(ECO_REPORTS)/route_drc.rpt
+  detailed_route -output_drc $drc -or_seed $::env(OR_SEED) -verbose 1
   if {[check_antennas -report_file $::env(ECO_REPORTS)/antennas.rpt]} {
     repair_antennas
-    detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+    detailed_route -output_drc $drc -or_seed $::env(OR_SEED) -verbose 1
+  }
+
+  # Nets left with violations are routed afresh with another seed, up to three times, as in the base flow
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set nets {}
+    set handle [open $drc]
+    foreach line [split [read $handle] "\n"] {
+      foreach word [regexp -all -inline {net:\S+} $line] {
+        lappend nets [string range $word 4 end]
+      }
+    }
+    close $handle
+    if {![llength $nets]} {
+      break
+    }
+    utl::info ECO 12 "violations left on [join [lsort -unique $nets] {, }]; pass $pass routes them afresh"
+    foreach name [lsort -unique $nets] {
+      set net [[eco_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $drc -or_seed [expr {$::env(OR_SEED) + $pass}] -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -307,8 +339,9 @@ proc eco_gated_root {wrapper} {
   return [eco_pin_net $inst GCLK]
 }
 
-# Hold repair by buffering on the changed nets alone
-proc eco_hold_repair {changed_nets} {
+# Slew, capacitance, fanout, setup and hold repaired by sizing and buffering on the changed nets alone: every
+# other cell and net of the start database is kept as it is
+proc eco_repair {changed_nets} {
   foreach inst [[eco_block] getInsts] {
     if {[lsearch -exact $::eco_new_cells $inst] < 0} {
       set_dont_touch [get_cells [$inst getName]]
@@ -320,21 +353,40 @@ proc eco_hold_repair {changed_nets} {
     }
   }
   estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 0.1
   repair_timing -hold -hold_margin 0.05
 }
 
-# Nets on every cell that the start database did not have, with those already changed
+# Names of the nets on every cell that the start database did not have, with those already changed; repair may
+# have removed some of the nets changed before it
 proc eco_changed_nets {start_positions changed_nets} {
+  set names {}
+  foreach net $changed_nets {
+    if {![catch {$net getName} name]} {
+      dict set names $name 1
+    }
+  }
   foreach inst [[eco_block] getInsts] {
-    if {[dict exists $start_positions [$inst getName]] || [string match "FILLER*" [$inst getName]]} {
+    if {[dict exists $start_positions [$inst getName]] || [string match "sg13g2_fill*" [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed_nets $net] < 0} {
-        lappend changed_nets $net
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set names [$net getName] 1
       }
     }
   }
-  return $changed_nets
+  return [dict keys $names]
+}
+
+proc eco_added {start_positions} {
+  set added {}
+  foreach inst [[eco_block] getInsts] {
+    if {![dict exists $start_positions [$inst getName]] && ![string match "sg13g2_fill*" [[$inst getMaster] getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
 }

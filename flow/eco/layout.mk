@@ -6,6 +6,7 @@ ECO_BUILD = build/eco
 ECO_STEPS = eco1 eco2
 eco_start_eco1 = base
 eco_start_eco2 = eco1
+eco_points_eco1 = $(ECO_BUILD)/base/points.tcl
 eco_config_base = signoff/tonlesap_fec.toml
 eco_config_eco1 = signoff/tonlesap_fec_eco1.toml
 eco_config_eco2 = signoff/tonlesap_fec_eco2.toml
@@ -15,7 +16,7 @@ eco_spef = $(ECO_BUILD)/$(1)/signoff/parasitics/$(2).spef
 
 ECO_ENV = SLOW_LIB_FILES='$(call views_liberty,slow)' FAST_LIB_FILES='$(call views_liberty,fast)' \
           FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1' OR_SEED=1 \
-          ECO_SDC=flow/constraints/tonlesap_fec_func.sdc
+          ECO_SDC=flow/constraints/tonlesap_fec_func.sdc ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl
 ECO_RUN = $(PNR_EXE) -no_init -threads 4 -exit
 
 ECO_COMMON = flow/eco/eco_common.tcl
@@ -54,12 +55,12 @@ $(ECO_BUILD)/base/ready.txt: $(call eco_results,base)/6_final.odb $(call eco_spe
 # Each step: the patched database, written as the fill stage of its own layout variant
 define eco_step
 $(call eco_results,$(1))/6_1_fill.odb: $(call eco_results,$(eco_start_$(1)))/6_final.odb \
-    $(call eco_spef,$(eco_start_$(1)),slow_1p08V_125C) $(ECO_BUILD)/$(eco_start_$(1))/points.tcl \
+    $(call eco_spef,$(eco_start_$(1)),slow_1p08V_125C) $(eco_points_$(1)) \
     flow/eco/$(1).tcl $(ECO_COMMON)
 	mkdir -p $$(@D) $(call eco_reports,$(1)) $(ECO_BUILD)/$(1)
 	ECO_START_ODB=$$< ECO_SPEF_SLOW=$(call eco_spef,$(eco_start_$(1)),slow_1p08V_125C) \
 	ECO_SPEF_FAST=$(call eco_spef,$(eco_start_$(1)),fast_1p32V_m40C) \
-	ECO_POINTS=$(ECO_BUILD)/$(eco_start_$(1))/points.tcl ECO_RESULT_ODB=$$@.new \
+	ECO_POINTS=$(eco_points_$(1)) ECO_RESULT_ODB=$$@.new \
 	ECO_REPORTS=$(call eco_reports,$(1)) $(ECO_ENV) $(ECO_RUN) flow/eco/$(1).tcl > $(ECO_BUILD)/$(1)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/$(1)/eco.log; exit 1; }
 	python3 flow/route_check.py --detail-log $(ECO_BUILD)/$(1)/eco.log --drc $(call eco_reports,$(1))/route_drc.rpt
@@ -84,3 +85,17 @@ endef
 $(foreach step,$(ECO_STEPS),$(eval $(call eco_step,$(step))))
 
 $(call eco_results,base)/6_final.odb build/base/final/$(DESIGN).v: build/base/final/$(DESIGN).gds
+
+# Each step's patched RTL, synthesized on its own: the sign-off's equivalence reference after a functional change
+eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/src/design.json"))["files"]))' 2>/dev/null)
+
+define eco_synth
+build/$(1)/syn/$(DESIGN).v: build/$(1)/src/design.json
+	$(MAKE) --no-print-directory synth-netlist SYN_DIR=build/$(1)/syn SYN_RTL="$$(call eco_rtl,$(1))" ECO_SYNTH=1
+
+$(1)-synth: build/$(1)/syn/$(DESIGN).v
+endef
+
+ifndef ECO_SYNTH
+$(foreach step,$(ECO_STEPS),$(eval $(call eco_synth,$(step))))
+endif
