@@ -20,6 +20,8 @@ OPS_PER_WORD = 3
 FIFO_DEPTH = 12
 REPAIR_BASE = 320
 N_REPAIR = 64
+EGRESS_QUEUE = 8
+PASSED_LIMIT = 4
 
 
 # Schedule words
@@ -138,7 +140,7 @@ def bank(symbol):
 
 
 class Entry:
-    __slots__ = ("xor", "dst", "src", "reads", "count", "seq")
+    __slots__ = ("xor", "dst", "src", "reads", "count", "banks", "seq")
 
     def __init__(self, opcode, dst, src, seq):
         self.xor = opcode == XOR
@@ -149,6 +151,7 @@ class Entry:
         self.count = [0, 0, 0, 0]
         for symbol in self.reads:
             self.count[bank(symbol)] += 1
+        self.banks = {bank(src), bank(dst)}
 
 
 def depends(younger, older):
@@ -166,12 +169,14 @@ def pair_count(older, younger):
 # Engine
 
 FREE, FILLED, REPLAY, DONE = range(4)
+EGR_IDLE, EGR_READ, EGR_DRAIN, EGR_DONE = range(4)
 
 
 class Replay:
-    def __init__(self, words, depth, k, nr, source_base, seed=7):
+    def __init__(self, words, depth, k, nr, source_base, seed=7, passed_limit=None):
         self.words = words
         self.depth = depth
+        self.passed_limit = passed_limit
         self.k = k
         self.nr = nr
         self.source_base = source_base
@@ -194,6 +199,10 @@ class Replay:
 
         # window and pipeline
         self.window = []
+        self.oldest_passed = 0
+        self.oldest_since = None
+        self.oldest_seq = None
+        self.longest_wait = 0
         self.stage_is = []
         self.stage_rd = []
         self.stage_ex = []
@@ -208,11 +217,14 @@ class Replay:
         self.ing_done = False
         self.ing_ahead = None
         self.ing_pending = None
+        self.egr_state = EGR_IDLE
         self.egr_on = False
         self.egr_index = 0
-        self.egr_returned = 0
         self.egr_done = False
         self.egr_pipe = [None, None, None, None]
+        self.egr_reserved = 0
+        self.egr_queue = []
+        self.egr_tvalid = False
         self.port_used = [0, 0, 0, 0]
 
         self.memory = {}
@@ -247,10 +259,13 @@ class Replay:
         slot = self.replay_ptr
 
         # ingress and egress requests
-        ing_valid = self.ing_on
+        slot_free = self.state[self.fill_ptr] == FREE
+        slot_ready = self.state[self.send_ptr] == DONE
+        ing_valid = self.ing_on and slot_free
         ing_sym = self.source_base + self.ing_index
-        egr_valid = self.egr_on and self.egr_index < self.nr
+        egr_valid = self.egr_on and self.egr_reserved != EGRESS_QUEUE and slot_ready
         egr_sym = REPAIR_BASE + self.egr_index
+        egr_in_flight = any(read is not None for read in self.egr_pipe)
 
         # grants for the edge after next, against the write-backs of the RA stage
         ahead = [0, 0, 0, 0]
@@ -271,6 +286,10 @@ class Replay:
         ready = []
         for index, entry in enumerate(window):
             ready.append(not any(depends(entry, window[older]) for older in range(index)))
+        if self.passed_limit is not None and self.oldest_passed == self.passed_limit:
+            for index in range(1, len(window)):
+                if window[index].banks & window[0].banks:
+                    ready[index] = False
         fit_one = [all(free[b] > 0 for b in range(4) if e.count[b]) for e in window]
         fit_alone = [all(e.count[b] <= free[b] for b in range(4)) for e in window]
         picked = []
@@ -291,6 +310,19 @@ class Replay:
                 if ready[index] and fit_alone[index]:
                     picked = [index]
                     break
+
+        # wait of the oldest entry, and its pass count for the next cycle
+        if window:
+            if window[0].seq != self.oldest_seq:
+                self.oldest_seq = window[0].seq
+                self.oldest_since = self.cycle
+            if picked and picked[0] == 0:
+                self.longest_wait = max(self.longest_wait, self.cycle - self.oldest_since)
+        if self.passed_limit is not None and picked:
+            if picked[0] == 0:
+                self.oldest_passed = 0
+            else:
+                self.oldest_passed = min(self.oldest_passed + 1, self.passed_limit)
 
         # forward selects against the three younger in-flight stages
         issue = []
@@ -378,7 +410,7 @@ class Replay:
             reads.extend((op["slot"], s) for s in symbols)
         egr_read = self.egr_pipe[1]
         if egr_read is not None:
-            reads.append(egr_read)
+            reads.append(egr_read[0])
         unique = sorted(set(reads))
         for _, symbol in unique:
             accesses[bank(symbol)] += 1
@@ -389,22 +421,26 @@ class Replay:
             op["read"] = {"src": values[(op["slot"], op["src"])]}
             if op["xor"]:
                 op["read"]["dst"] = values[(op["slot"], op["dst"])]
-        egr_value = values[egr_read] if egr_read is not None else None
+        egr_value = None if egr_read is None else (values[egr_read[0]], egr_read[1])
 
-        # egress return, four cycles after the grant
+        # egress return four cycles after the grant, into the queue that drives the stream (tready high)
         returned = self.egr_pipe[3]
-        self.egr_pipe = [(self.send_ptr, egr_sym) if egr_grant else None,
+        egr_last = egr_grant and self.egr_index == self.nr - 1
+        self.egr_pipe = [((self.send_ptr, egr_sym), egr_last) if egr_grant else None,
                          self.egr_pipe[0],
-                         None if egr_read is None else egr_value,
+                         egr_value,
                          self.egr_pipe[2]]
+        leaving = self.egr_queue.pop(0) if self.egr_tvalid else None
         if returned is not None:
-            self.current_out.append(returned)
-            self.egr_returned += 1
-        last_word = returned is not None and self.egr_returned == self.nr
-        if last_word:
-            self.last_words.append(self.cycle)
-            self.repair_out.append(self.current_out)
-            self.current_out = []
+            self.egr_queue.append(returned)
+        self.egr_tvalid = bool(self.egr_queue)
+        self.egr_reserved += int(egr_grant) - int(leaving is not None)
+        if leaving is not None:
+            self.current_out.append(leaving[0])
+            if leaving[1]:
+                self.last_words.append(self.cycle)
+                self.repair_out.append(self.current_out)
+                self.current_out = []
 
         # register updates
         self.result_wb1 = self.result_wb
@@ -430,8 +466,6 @@ class Replay:
         # slot control
         fill_done = self.ing_done
         send_done = self.egr_done
-        slot_free = self.state[self.fill_ptr] == FREE
-        slot_ready = self.state[self.send_ptr] == DONE
         if done:
             self.active = False
             self.state[slot] = DONE
@@ -463,17 +497,24 @@ class Replay:
             self.ing_index = 0
             self._new_slice()
 
-        # egress stand-in: always ready
+        # egress: reads NR words, then frees the slot once no read is in flight
         self.egr_done = False
-        if egr_grant:
-            self.egr_index += 1
-        if self.egr_on and last_word:
-            self.egr_on = False
-            self.egr_done = True
-        elif not self.egr_on and not send_done and slot_ready:
-            self.egr_on = True
-            self.egr_index = 0
-            self.egr_returned = 0
+        if self.egr_state == EGR_IDLE:
+            if slot_ready:
+                self.egr_state = EGR_READ
+                self.egr_index = 0
+        elif self.egr_state == EGR_READ:
+            if egr_grant:
+                self.egr_index += 1
+                if self.egr_index == self.nr:
+                    self.egr_state = EGR_DRAIN
+        elif self.egr_state == EGR_DRAIN:
+            if not egr_in_flight:
+                self.egr_done = True
+                self.egr_state = EGR_DONE
+        else:
+            self.egr_state = EGR_IDLE
+        self.egr_on = self.egr_state == EGR_READ
 
         self.cycle += 1
 
@@ -491,10 +532,10 @@ class Replay:
         return self
 
 
-def measure(ops, depth, k, nr=N_REPAIR, slices=4, check_values=True, words=None):
+def measure(ops, depth, k, nr=N_REPAIR, slices=4, check_values=True, words=None, passed_limit=None):
     p = rfc5053.params(k)
     source_base = p["S"] + p["H"]
-    engine = Replay(words or pack_schedule(ops), depth, k, nr, source_base)
+    engine = Replay(words or pack_schedule(ops), depth, k, nr, source_base, passed_limit=passed_limit)
     engine.run(slices)
     if engine.errors:
         raise AssertionError("; ".join(engine.errors[:5]))
@@ -513,6 +554,7 @@ def measure(ops, depth, k, nr=N_REPAIR, slices=4, check_values=True, words=None)
         "slice_interval": max(intervals),
         "first_slice": engine.last_words[0],
         "last_words": engine.last_words,
+        "longest_wait": engine.longest_wait,
     }
 
 
@@ -547,25 +589,32 @@ def main():
     parser.add_argument("--depth", type=int, default=16, help="depth for --bench")
     parser.add_argument("--every-k", action="store_true",
                         help="largest slice interval over K = 4 to 256 at each depth, solver stream")
+    parser.add_argument("--passed-limit", type=int, nargs="?", const=PASSED_LIMIT,
+                        help=f"apply ECO 1's pass limit (default {PASSED_LIMIT})")
     args = parser.parse_args()
+    limit = args.passed_limit
 
     low, _, high = args.depths.partition("-")
     depths = range(int(low), int(high or low) + 1)
 
     if args.every_k:
         worst = {depth: (0, 0) for depth in depths}
+        longest = {depth: (0, 0) for depth in depths}
         for k in range(rfc5053.K_MIN, rfc5053.K_MAX + 1):
             stream = solver_stream(k)
             if stream is None:
                 raise SystemExit("the solver model is missing")
             ops, words = stream
             for depth in depths:
-                interval = measure(ops, depth, k, args.nr, args.slices, words=words)["slice_interval"]
-                if interval > worst[depth][1]:
-                    worst[depth] = (k, interval)
-        print(f"{'depth':>5} {'worst K':>7} {'interval':>8}")
+                result = measure(ops, depth, k, args.nr, args.slices, words=words, passed_limit=limit)
+                if result["slice_interval"] > worst[depth][1]:
+                    worst[depth] = (k, result["slice_interval"])
+                if result["longest_wait"] > longest[depth][1]:
+                    longest[depth] = (k, result["longest_wait"])
+        print(f"{'depth':>5} {'worst K':>7} {'interval':>8} {'wait K':>6} {'wait':>5}")
         for depth in depths:
-            print(f"{depth:>5} {worst[depth][0]:>7} {worst[depth][1]:>8}")
+            print(f"{depth:>5} {worst[depth][0]:>7} {worst[depth][1]:>8} {longest[depth][0]:>6} "
+                  f"{longest[depth][1]:>5}")
         return
 
     stream = None if args.synthetic else solver_stream(args.k)
@@ -578,18 +627,20 @@ def main():
         name = "solver"
     if args.bench:
         write_bench_files(ops, words, args.k, args.nr, args.bench)
-        result = measure(ops, args.depth, args.k, args.nr, args.slices, words=words)
+        result = measure(ops, args.depth, args.k, args.nr, args.slices, words=words, passed_limit=limit)
         with open(os.path.join(args.bench, "expected.txt"), "w") as handle:
             handle.write(" ".join(str(c) for c in result["last_words"]) + "\n")
         print(f"bench files in {args.bench}: {name} stream, depth {args.depth}, last repair words at "
               f"{result['last_words']}")
         return
 
-    print(f"K = {args.k}, {args.nr} repair, {name} stream of {len(ops)} ops, {args.slices} slices")
-    print(f"{'depth':>5} {'ops/cycle':>9} {'replay':>7} {'interval':>8}")
+    rule = "base rule" if limit is None else f"pass limit {limit}"
+    print(f"K = {args.k}, {args.nr} repair, {name} stream of {len(ops)} ops, {args.slices} slices, {rule}")
+    print(f"{'depth':>5} {'ops/cycle':>9} {'replay':>7} {'interval':>8} {'wait':>5}")
     for depth in depths:
-        result = measure(ops, depth, args.k, args.nr, args.slices, words=words)
-        print(f"{depth:>5} {result['rate']:>9.3f} {result['replay_cycles']:>7} {result['slice_interval']:>8}")
+        result = measure(ops, depth, args.k, args.nr, args.slices, words=words, passed_limit=limit)
+        print(f"{depth:>5} {result['rate']:>9.3f} {result['replay_cycles']:>7} {result['slice_interval']:>8} "
+              f"{result['longest_wait']:>5}")
 
 
 if __name__ == "__main__":

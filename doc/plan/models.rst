@@ -1,12 +1,13 @@
 Protocol models
 ===============
 
-Two parts of the encoder are mainly ordering and replay rules: the command crossing between ``pclk`` and
-``clk``, and the replay window with its pipeline. Each has a Murphi model in ``model/murphi/``, checked with
-Rumur before the RTL. ``make model`` runs ``model/murphi/run.sh``, which builds every model in
-``/var/cache/tonlesap/murphi`` (or ``$BUILD``), compiles the verifier with ``-O2 -mcx16`` on two threads, and
-exits non-zero when a model does not give its expected result or gives none within five minutes. Each model
-also has variants with a known fault, which must fail, so we see every check fire.
+Two parts of the encoder are mainly ordering and replay rules: the command crossing between ``pclk`` and ``clk``,
+and the replay window with its pipeline. Each has a Murphi model in ``model/murphi/``, checked with Rumur before
+the RTL, and the window has a second one for ECO 1's bound on the wait of its oldest entry. ``make model`` runs
+``model/murphi/run.sh``, which builds every model in ``/var/cache/tonlesap/murphi`` (or ``$BUILD``), compiles the
+verifier with ``-O2 -mcx16`` on two threads, and exits non-zero when a model does not give its expected result or
+gives none within five minutes. Each model also has variants with a known fault, which must fail, so we see every
+check fire.
 
 Command crossing
 ----------------
@@ -95,7 +96,7 @@ check. A slice of four ops keeps the state count within the five minutes: a stre
 finished after 3.6 million states and four and a half minutes, even when cut to eight edges deep. The model therefore leaves out
 states with more than four ops between the window and the write-back, two ops fetched in one edge, ingress
 and egress in the same edge, and schedules that cross a slice boundary without draining. It has no ECO 1
-counter, and it does not model schedule words or the prefetch FIFO.
+counter (``issue_wait.m`` below has it), and it does not model schedule words or the prefetch FIFO.
 
 What it found, and the decisions the RTL must follow:
 
@@ -117,18 +118,184 @@ Counterexamples as bench cases
 
 ``model/find_cases.py`` runs the cycle model on the solver's schedule for each K and reports the first K that
 contains each pattern, with the cycle and the ops (positions in the schedule). The faulty readiness of O2 is
-checked with the cycle model's readiness replaced by read-after-write only. With the solver as it stands,
-K = 4 contains every pattern, and K = 256 contains them all as well:
+checked with the cycle model's readiness replaced by read-after-write only. With the solver as it stands and
+16 entries (the script's default), K = 4 contains every pattern but the refused grant, which first appears at
+K = 5. K = 256 contains them all as well:
 
-=========================================  ===========================================================
-pattern                                    K = 4 (K = 256)
-=========================================  ===========================================================
-forward from EX, issued 1 cycle after      #1 XOR 13 <- 12 gets #0 (#5 XOR 48 <- 279 gets #4)
-forward from WB, issued 2 cycles after     #5 COPY 1 <- 13 gets #1 (#4 XOR 279 <- 273 gets #3)
-forward from WB+1, issued 3 cycles after   #7 COPY 14 <- 13 gets #1 (#32 XOR 189 <- 48 gets #31)
-ingress or egress refused by 2 write-backs writers #52 and #54, cycle 257 (writers #2 and #3, cycle 268)
-O2, younger result forwarded               #11 XOR 6 <- 14 gets #15 (#741 XOR 32 <- 296 gets #747)
-=========================================  ===========================================================
+==========================================  =====================================  ==============================
+pattern                                     K = 4 or 5                             K = 256
+==========================================  =====================================  ==============================
+forward from EX, issued 1 cycle after       #1 XOR 13 <- 12 gets #0                #4 XOR 279 <- 273 gets #3
+forward from WB, issued 2 cycles after      #5 COPY 1 <- 13 gets #1                #12 XOR 111 <- 44 gets #11
+forward from WB+1, issued 3 cycles after    #7 COPY 14 <- 13 gets #1               #26 XOR 289 <- 219 gets #25
+ingress or egress refused by 2 write-backs  K = 5, writers #33 and #36, cycle 246  writers #30 and #38, cycle 290
+O2, younger result forwarded                #11 XOR 6 <- 14 gets #15               #741 XOR 32 <- 296 gets #747
+==========================================  =====================================  ==============================
 
 The top-level bench runs these K with its usual checks, and the crossing's findings are covered by its
 reset tests (each reset alone and both together in every cycle of a command transfer).
+
+Wait of the oldest entry
+------------------------
+
+The picker prefers a pair to a single op, so younger entries can issue while the oldest one waits for a port,
+and their write-backs can keep its banks full. ECO 1 bounds that wait with a 3-bit counter,
+``oldest_passed``, which belongs to window position 0. It is registered, and its next value follows the pick of
+the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``oldest_passed`` after the edge
+   * - the oldest entry issues (``sel0[0]``)
+     - 0
+   * - a younger entry issues and the oldest does not (``pick_valid[0]`` without ``sel0[0]``)
+     - one more, saturating at ``PASSED_LIMIT`` (4)
+   * - nothing issues
+     - unchanged
+   * - reset
+     - 0
+
+While the registered counter equals the limit, an entry at position 1 or above is not ready if its bank set meets
+the oldest entry's. The bank set of an entry is its read banks (``need1``) together with its destination bank,
+so a COPY also counts the bank it writes. Position 0 is never masked, and ingress and egress keep their port
+slots.
+
+``issue_wait.m`` checks the rule on a stream without end. It keeps the window, the readiness rule and the picker
+of ``replay_pipeline.m`` and drops the values, so its state holds only what decides the ports: the reads of the
+last group, the banks written by the groups in flight, the ingress or egress slot and the counter. A second
+counter, ``wait``, counts the edges at which the entry at position 0 does not issue, and an invariant holds it
+to ``WAIT_BOUND``.
+
+======================  ==============================================================
+item                    model
+======================  ==============================================================
+window                  3 entries, oldest first
+symbols, banks          3 symbols in 2 banks of 1 port (bank = symbol mod 2)
+ops                     XOR and COPY (10 kinds, an XOR never reads one bank twice)
+issue                   2 lanes, oldest ready pair that fits, else oldest ready op
+fetch                   0 or 1 op an edge, without end
+ingress and egress      1 slot at most every other edge, for either bank
+======================  ==============================================================
+
+We give each bank one port so that a single write-back fills it, as a pair of write-backs does in the design.
+With two ports, starving the oldest entry takes two write-backs into one bank at every edge, so three symbols in
+a bank and two ops fetched an edge, which is far beyond five minutes. One port also means that the two ops of a
+pair must write two banks. The ingress and egress slot comes at most every other edge, a quarter of the port
+slots as in the design, where ingress and egress take 2 of 8. Because each stream steps through the four banks,
+the design never gives them one bank at every cycle.
+
+The bound follows from the ports alone, because the oldest entry is always ready. It waits only where its banks
+are full at its read edge, by a write-back of an op picked three edges before or by the ingress or egress slot.
+A run of edges in which nothing issues is therefore at most R = 4 edges long: after three such edges no
+write-back is due, and a slot at one edge means none at the next. Before the counter reaches L = 4 at most L
+edges issue a younger op, each after at most R empty edges, so the limit is reached within L (R + 1) edges. From
+then on no younger op that touches the oldest entry's banks issues. The write-backs already picked are done
+three edges later, and at most one more edge has the slot, so the oldest entry issues by the fifth edge. The
+wait is at most L (R + 1) + 4 = 24 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (``run.sh`` name)
+     - expected
+     - result
+   * - ECO 1 rule, ``WAIT_BOUND`` 24 (``issue_wait``)
+     - pass
+     - passes, 166,594 states, 23 s
+   * - ECO 1 rule, ``WAIT_BOUND`` 11 (``issue_wait_exact``)
+     - fail
+     - fails at a wait of 12 edges
+   * - base rule, ``PASSED_LIMIT`` 0 (``issue_wait_base``)
+     - fail
+     - fails, the wait has no bound
+
+The longest wait with the rule is exactly 12 edges (2L + 4). In the worst case the oldest entry is XOR 0 ^= 1,
+and a younger COPY 2 = 1, which reads bank 1 and writes bank 0, passes it at every other edge. Bank 0 is full at
+every edge, by the write-backs of these COPYs and by the slot in turn, and after the fourth pass four more edges
+of write-backs and slots follow. With the base rule the oldest entry can wait for ever. In the counterexample the
+oldest entry is XOR 1 ^= 2, which needs a port of bank 1 and one of bank 0, and behind it wait an XOR 1 ^= 2 that
+depends on it and a COPY 0 = 2. From the eighth edge on the same two edges repeat:
+
+* Even edge: the COPY reads symbol 2 and so needs only bank 0, which is free, and it issues. Bank 1 has the slot
+  at the next edge, so the oldest entry does not fit. A new COPY 0 = 2 is fetched at the odd edge.
+* Odd edge: the COPY picked three edges before writes symbol 0 at the next edge, so bank 0 is full and nothing
+  issues.
+
+In the design, with two ports a bank, the oldest entry is held the same way by younger pairs that write two
+symbols of one of its read banks at every cycle while reading other banks. The bench cannot load a schedule of
+its own, so this case is not a bench test.
+
+Rumur's liveness check shows that the window can always drain, and its deadlock check (on by default) finds no
+state whose every move leaves it unchanged, so the rule brings no deadlock. The invariant says more: on every path
+the oldest entry issues within 24 edges. The model leaves out the values (the rule only withholds readiness, so the
+order of conflicting ops is kept, and the cycle model checks the data under the rule), two ports a bank, four
+banks, two ops fetched in one edge, and ingress and egress in one edge.
+
+Slice interval in the cycle model and the bench
+-----------------------------------------------
+
+``model/replay_model.py`` follows ``fec_replay``, ``fec_sched_fetch``, ``fec_issue`` and ``fec_lanes`` register
+for register, and follows ``fec_ingress`` and ``fec_egress`` for streams that are always valid and always ready.
+Ingress writes one word a cycle from the cycle after the fill slot is free, and pulses ``ing_fill_done`` the
+cycle after its last grant. Egress reads one repair word a cycle from the cycle after the send slot is done. A
+word returns four cycles after its grant into the egress queue and leaves on ``m_axis`` at the next edge. After
+the last grant egress waits until no read is in flight, which it sees the cycle after the last word returns, and
+pulses ``egr_send_done`` a cycle later, so the slot is freed two cycles after the last word returns. (An earlier
+version of the model freed it a cycle sooner. The next slice's ingress writes then met the replay a cycle
+earlier, and the model gave 2,299 cycles at K = 256 against the bench's 2,296.) ``--passed-limit`` applies ECO
+1's rule, and the model reports the longest wait of any oldest entry, from the cycle in which it reaches
+position 0 to the cycle in which it issues.
+
+The slice interval is the number of ``clk`` cycles between the TLAST transfers of two consecutive slices on
+``m_axis`` (``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` high at a rising edge). A case sends its
+slices back to back, and the figure is the largest of the intervals between them. The bench counts rising edges
+of ``clk``, and the model counts the cycle of its own stream transfer, so both measure the same thing.
+
+``model/gen_vectors.py`` writes the cases into ``tests/cases/slice_cycles.hex`` with the solver model's schedule
+(bit-exact with the RTL solver, whose op count the bench checks in ``SOLVE_INFO``) at the RTL's window depth, 15.
+Each case has 64 repair symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - slices
+     - interval, base
+     - interval, ECO 1
+     - longest wait, base
+     - longest wait, ECO 1
+   * - 256
+     - 10
+     - 2,296
+     - 2,308
+     - 18
+     - 7
+   * - 10
+     - 4
+     - 263
+     - 264
+     - 10
+     - 7
+   * - 255
+     - 4
+     - 2,807
+     - 2,806
+     - 18
+     - 7
+
+The bench's workload run takes the three cases in turn and fails on any difference from the base figure. ``+eco1``
+takes the ECO 1 figure instead, and ``+k=N`` runs one case alone. The bench cannot see the window, so it prints the
+model's wait without checking it. In a trial run with the TLAST cycles printed, every one matched the model, not
+only the largest interval. At K = 256 the replay takes 2,295 cycles from start to done and the next one starts a
+cycle later, so each slice takes 2,296 cycles. In a trial run on the RTL with ECO 1's patch and ``+eco1``, the
+three cases gave 2,308, 264 and 2,806 cycles as the model, and a probe on the window measured a longest wait at K =
+256 of 18 cycles without the patch and 7 with it, again as the model. The check also catches the mutant that holds
+the ingress grant's port B flag of bank 1 at 1, which costs cycles and no data (2,297 cycles at K = 256 and 2,799
+at K = 255).
+
+Over every K at 15 entries with three slices (``replay_model.py --every-k --depths 15 --slices 3``, and
+``--passed-limit`` for ECO 1), the longest interval is 2,807 cycles at K = 255 with the base rule, as
+``check_all_k.py --replay`` also gives, and 2,808 at K = 250 with ECO 1's. The longest wait of an oldest entry is
+27 cycles with the base rule (K = 237) and 11 with ECO 1's (K = 200).

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build and check the Murphi models of the command crossing and the replay pipeline
+# Build and check the Murphi models of the command crossing, the replay pipeline and the issue wait
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -84,6 +84,9 @@ check replay_pipeline replay_pipeline.m pass
 check replay_raw_only replay_pipeline.m fail O2_FAULT true
 check replay_forward_two replay_pipeline.m fail FORWARD_DEPTH 2
 check replay_steal_ignores_writes replay_pipeline.m fail O5_FAULT true
+check issue_wait issue_wait.m pass
+check issue_wait_base issue_wait.m fail PASSED_LIMIT 0
+check issue_wait_exact issue_wait.m fail WAIT_BOUND 11
 
 if [ $failures -ne 0 ]; then
   echo "model: $failures check(s) failed"
