@@ -184,5 +184,6 @@ early: $(RESULTS)/3_place.odb
 include flow/ci.mk
 include flow/views.mk
 include flow/eco/layout.mk
+include eco/eco.mk
 include model/model.mk
 include signoff/scripts/ownchecks.mk

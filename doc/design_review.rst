@@ -216,3 +216,74 @@ Later changes to the plan
      - The window has 15 entries, which brings the block to 30,631 cells. The slice interval grows from 2,286 to
        2,297 cycles at K = 256, well inside 3,400.
      - runs syn-01 and syn-02; bench run ``workload`` (``FIGURE slice_cycles``)
+
+Late changes
+------------
+
+The plan's section on ECO 1 and ECO 2 was reviewed against the design as built at the RTL freeze, in the same
+way. Each case is covered in the revision that carries the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ECO 2's flop, placed in the south band, joins the nearest leaf, which is on the solver's gated clock. The
+       abort sets it while that clock runs; the solver then idles, a write of 1 to clear finds no edge, and the
+       next read still returns 1. ECO 1's counter could likewise land on an ungated leaf while its RTL clocks it
+       from the engine clock, and a flop near the crossing could join chain 7 on ``pclk``.
+     - high
+     - A new flop joins the nearest leaf with fewer than 8 sinks of the clock that clocks it in the patched RTL
+       (the engine clock for the counter, ``clk`` for the status bit), never a leaf of another root, and the
+       nearest of chains 0 to 6.
+     - ECO 2 bench: clear after the solver's clock has stopped, on the patched RTL and the eco2 netlist;
+       equivalence of each step (sign-off and the equivalence tool); scan shift simulation of each step
+   * - E2
+     - ECO 1 changes every ready bit, which feeds the pair select, the close-up and about 750 registers of
+       ``fec_issue``. Copying their fan-in cones from a new synthesis replaces about 8,000 placed and repaired
+       cells while the moved-cell figure stays near zero, and the loop loses the slack that placement repair gave
+       it.
+     - high
+     - The ready nets are found in the routed netlist by their function, and only the counter, its limit decode,
+       the oldest entry's bank set and one masking gate per younger entry are inserted, then the changed nets are
+       repaired by sizing and buffering alone. Removed cells count against the 150.
+     - the eco1 step's ``[frozen]`` figures (cells added, removed, moved) and its record with the issue loop's
+       slack before and after (``runs/eco-ready.rst``, ECO step records)
+   * - E3
+     - The base reports an overflow of the 600-word row store with the same result code as a need for more than
+       64 inactivated columns. V0 all ones at K = 64 ends with that code and no inactive column, so a bit set from
+       the result code alone reports an overflow that never happened.
+     - medium
+     - The bit is set only when the aborted solve ends with all 64 columns inactivated.
+     - ECO 2 bench: a row-store overflow leaves the bit clear, an inactivation overflow sets it
+   * - E4
+     - At K = 256 the bench measured 2,296 cycles and the cycle model 2,299, so an exact comparison of revision B
+       fails before the new rule ever acts.
+     - medium
+     - The model's egress follows the RTL's state machine (``send_done`` two cycles after the last return, not
+       one), so both agree by construction. The bench compares the interval exactly with the model at K = 256, 10
+       and 255, on the base and on revision B.
+     - bench run ``workload`` on base and eco2 (``tests/cases/slice_cycles.hex``)
+   * - E5
+     - The window's bank needs record reads only, and a COPY reads only its source. With the counter at the limit
+       and the oldest XOR 46 ^= 50 (bank 2, both ports) blocked by an ingress write, a younger pair of COPYs into
+       bank 2 from bank 1 is not masked and issues, and its write-backs take both ports of bank 2 four edges later.
+     - medium
+     - The mask compares banks read or written on both sides. The destination bank of each entry is decoded from
+       its registered destination id, which the entry already holds, rather than kept in a second register: the
+       function is the same, the mask still uses registered state only, and the ECO adds no 60 flops to the
+       engine clock's full leaves (P3).
+     - RTL assertion ``oldest_banks_held`` in the patched issue window; Murphi model ``issue_wait``
+   * - P3
+     - The plan keeps a registered destination-bank vector in each of the 15 entries, which shifts with the
+       close-up. In the routed base, 138 of the engine clock's 204 leaves are full, the rest have 103 free sink
+       places in all, and the vector would add 60 flops and their shift multiplexers to the ECO.
+     - low
+     - Decoded from the entry's destination id bits (``dst_q[k][1:0]``), which are registered and shift with the
+       entry already.
+     - equivalence of the eco1 netlist with its patched RTL

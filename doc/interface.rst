@@ -6,6 +6,11 @@ another. Software sets it up over APB3: it loads the random-number tables of RFC
 with its systematic index J(K) (section 5.7) and the repair count NR, and then leaves the encoder to run. This
 page describes what can be seen at the ports and in the registers. It is the reference for the testbench.
 
+Revision B carries two functional changes on top of the base. ECO 1 changes only the order in which the replay
+engine issues its ops, so it is seen at the ports as a slightly different slice interval and nowhere else. ECO 2
+adds the inactive-overflow bit to ``STATUS`` and lets software write ``STATUS``. Where revision B behaves
+differently, this page says so next to the base behaviour.
+
 Ports
 -----
 
@@ -151,7 +156,8 @@ register map lives on both sides of a command crossing. ``pclk`` holds the APB s
      - Keeps
    * - ``rst_n`` alone
      - The whole ``clk`` domain: K, J, NR, the schedule valid flag, the tables-loaded flag, the last solve result,
-       both counters, ingress, replay and egress with every slice in flight, and both ends of the command crossing
+       the inactive-overflow bit of revision B, both counters, ingress, replay and egress with every slice in
+       flight, and both ends of the command crossing
      - ``TABLE_V0`` and the APB slave, which goes on answering
    * - ``presetn`` alone
      - The APB slave, ``TABLE_V0`` and both ends of the command crossing
@@ -240,9 +246,9 @@ are ignored on write.
    * - 0x00C
      - ``STATUS``
      - core
-     - RO
+     - RO (bit 6 W1C in revision B)
      - [0] schedule valid, [1] solve busy, [2] tables loaded, [3] engine busy (a slice in flight), [5:4] result
-       of the last solve. Reset 0.
+       of the last solve, [6] inactive overflow (revision B only, 0 in the base). Reset 0.
    * - 0x010
      - ``SOLVE_INFO``
      - core
@@ -289,13 +295,25 @@ are ignored on write.
    * - 0
      - Schedule built, schedule valid set
    * - 1
-     - Aborted, more than 64 inactivated columns
+     - Aborted, more than 64 inactivated columns, or the LT rows of K overflow the solver's row store (then
+       ``SOLVE_INFO`` shows 0 inactivated columns)
    * - 2
      - Aborted, more than 6,144 ops
    * - 3
      - Aborted, dense core without a pivot (wrong J or a corrupt table)
 
 The result and ``SOLVE_INFO`` are updated when a solve ends and keep their values until the next one ends.
+
+Inactive overflow (revision B)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``STATUS[6]`` keeps a record of a solve that needed more inactivated columns than the dense core holds, so that
+software which missed the result of that solve still sees it. The bit is set when a solve ends with result 1 and
+64 inactivated columns in ``SOLVE_INFO``. A row-store overflow also ends with result 1, but with 0 inactivated
+columns, and leaves the bit as it is. Later solves, good or not, leave it set.
+
+Software clears the bit by writing ``STATUS`` with bit 6 set. A write with bit 6 clear leaves it, and the other
+bits of a ``STATUS`` write are ignored. Only ``rst_n`` clears the bit otherwise, and ``presetn`` alone keeps it.
 
 Register access
 ---------------
@@ -308,7 +326,8 @@ the most that can be seen.
 
 The core answers ``apb_pslverr`` with read data 0 for a refused write (see below), a write to a read-only register
 (``STATUS``, ``SOLVE_INFO``, ``DROP_COUNT``, ``SLICE_COUNT``) and a read of ``TABLE_V1``. None of these changes
-anything. The APB slave answers ``apb_pslverr`` at once, with no wait state and read data 0, in these cases:
+anything. In revision B a ``STATUS`` write is not refused (see the acceptance rules). The APB slave answers
+``apb_pslverr`` at once, with no wait state and read data 0, in these cases:
 
 * an address with no register, or a write to ``ID``,
 * a core register access that starts while the core or the ``clk`` end of the crossing is in reset,
@@ -319,10 +338,11 @@ In the last case the command may already have reached the core, but a core reset
 Acceptance rules
 ----------------
 
-Reads of core registers are always answered, whatever the encoder is doing. A write to ``CONFIG``, ``REPAIR``,
-``TABLE_INDEX`` or ``TABLE_V1`` is accepted only while the encoder is idle, which means no solve is running and
-no slice is in flight (ingress holds no partial slice and no slot is being filled, replayed or sent). A refused
-write completes with ``apb_pslverr`` and changes nothing.
+Reads of core registers are always answered, whatever the encoder is doing. So is a ``STATUS`` write in revision B,
+which is accepted in any state. A write to ``CONFIG``, ``REPAIR``, ``TABLE_INDEX`` or ``TABLE_V1`` is accepted only
+while the encoder is idle, which means no solve is running and no slice is in flight (ingress holds no partial
+slice and no slot is being filled, replayed or sent). A refused write completes with ``apb_pslverr`` and changes
+nothing.
 
 The core decides every command one ``clk`` cycle after it arrives, and holds ``s_axis_tready`` low in that cycle
 so that no slice can start while a write is decided. A transfer accepted in the arrival cycle itself counts as a
@@ -349,6 +369,9 @@ slice in flight, so a write arriving in that cycle is refused.
      -
      - the word is written, the index increments, schedule valid clears. ``CONFIG`` must be written again before
        traffic can resume.
+   * - ``STATUS`` (revision B)
+     - never, not even while the encoder is busy
+     - bit 6 of the written value set clears the inactive-overflow bit, nothing else changes
 
 Solve busy already reads 1 when an accepted ``CONFIG`` write completes. A solve ends with schedule valid set and
 result 0, or with schedule valid clear and the abort cause in ``STATUS[5:4]``. Software polls ``STATUS`` until
@@ -417,6 +440,14 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - Core register read during a solve or during traffic
      - Answered, with the state of the cycle in which the core decides it. A read in the cycle where a solve ends
        may show either the old or the new state.
+   * - ``STATUS`` write while a solve runs or a slice is in flight (revision B)
+     - Accepted. Bit 6 of the written value clears the inactive-overflow bit at once, and the solve or the slice
+       goes on undisturbed.
+   * - Solve that sets the inactive-overflow bit ends in the cycle in which a ``STATUS`` write with bit 6 set is
+       decided (revision B)
+     - The set wins and the bit reads 1 afterwards. A clear decided one cycle later clears it.
+   * - ``STATUS`` write with bit 6 set in the first cycle after ``presetn`` rises (revision B)
+     - Refused with ``apb_pslverr`` while the crossing is down, so the inactive-overflow bit stays set
    * - Ingress write, egress read and replay access on one bank port in one cycle
      - The replay engine's write-backs have priority. Ingress and egress wait for a free port slot, and the order
        of their words is kept.

@@ -107,6 +107,193 @@ The RTL is frozen at commit 64b1514, the RTL of the whole sign-off run signoff-0
 changes that follow the freeze are made as scripts on the routed database, with their RTL as patches in ``eco/``,
 and leave this RTL as it is.
 
+Revision B
+----------
+
+Revision B is the base with two functional changes, ECO 1 in the replay engine and ECO 2 in the core registers.
+Each is made by a script on the routed base database, and that netlist is proved equal, register by register, to
+the base RTL with the ECO's patch applied. ``eco/eco1.patch`` holds the RTL and testbench changes of ECO 1, and
+``eco/eco2.patch`` those of ECO 2 on top of it. ``make eco-src`` (``eco/eco.mk``) copies ``rtl/`` and ``tb/`` to
+``build/eco1/src`` and ``build/eco2/src``, applies ECO 1's patch to both and ECO 2's to the second, and writes a
+``design.json`` for each copy. A patch that does not apply exactly, with no fuzz, stops the build and leaves no
+copy. Revision eco1 has ECO 1 alone, and eco2 has both, which is revision B. Each has its own sign-off
+configuration, ``signoff/tonlesap_fec_eco1.toml`` and ``signoff/tonlesap_fec_eco2.toml``, with the base's limits.
+
+Held oldest entry (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, younger pairs can issue past the oldest window entry for as long as they fit the ports (see the issue
+policy), which gives the oldest entry up to 18 cycles of wait in the workload. ECO 1 bounds how often it is passed
+over. ``fec_issue`` counts in ``oldest_passed`` the cycles in which lane 0 issues an op while the oldest entry
+stays. The count clears when the oldest entry issues and stops at ``PASSED_LIMIT``, which is 4 until the operator
+approves another value. While the count is at the limit, an entry other than the oldest is not ready when its bank
+set meets the oldest entry's.
+
+The bank set of an entry is the banks it reads (``need1_q``) plus the bank of its destination, which a COPY writes
+without reading. The destination bank is decoded from the entry's destination id, so the only new flops are the
+three of the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Next state or value
+   * - ``oldest_passed``
+     - 0 on ``rst_n``. Then 0 when the oldest entry issues (``sel0[0]``), else one more when position 0 is valid,
+       lane 0 issues (``pick_valid[0]``) and the count is not at ``PASSED_LIMIT``, else held.
+   * - ``entry_banks[k]``
+     - ``need1_q[k] | (4'b0001 << dst_q[k][1:0])``
+   * - ``blocked[k]``, k >= 1
+     - count at ``PASSED_LIMIT`` and ``entry_banks[k] & entry_banks[0]`` not zero
+   * - ``ready[k]``
+     - as in the base, and for k >= 1 also not ``blocked[k]``
+
+For example, take an oldest entry ``34 ^= 39`` (banks 2 and 3) that younger pairs have passed in four cycles.
+``101 ^= 120`` (banks 1 and 0) can still issue, but ``COPY 42 <- 8`` cannot, because it writes bank 2 even though
+it only reads bank 0.
+
+The cycle model carries the same rule (``passed_limit`` in ``model/replay_model.py``). Its figures, with ingress
+always valid and egress always ready, are in ``tests/cases/slice_cycles.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - slices
+     - slice interval, base
+     - slice interval, ECO 1
+     - longest wait of the oldest entry, base
+     - longest wait, ECO 1
+   * - 256
+     - 10
+     - 2,296
+     - 2,308
+     - 18
+     - 7
+   * - 10
+     - 4
+     - 263
+     - 264
+     - 10
+     - 7
+   * - 255
+     - 4
+     - 2,807
+     - 2,806
+     - 18
+     - 7
+
+The 2,308 cycles at K = 256 stay well within the 3,400 of the specification. The wait is in cycles of the gated
+engine clock, from the cycle an entry reaches position 0 to the cycle in which it issues.
+
+Inactive-overflow bit (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds ``inactive_overflow`` to ``fec_core_regs``, read as ``STATUS[6]``. The software view is in the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Effect
+   * - ``rst_n``
+     - cleared. ``presetn`` does not reach the core registers, so it leaves the bit.
+   * - ``solve_done`` with ``solve_result`` 1 and ``solve_inactive`` 64
+     - set. This is the abort for needing more than 64 inactivated columns. A row-store overflow ends with result 1
+       and 0 inactivated columns, and leaves the bit.
+   * - accepted ``STATUS`` write with ``cmd_wdata[6]`` set
+     - cleared, unless a set comes in the same cycle, which wins
+   * - any other cycle
+     - held
+
+``STATUS`` writes are accepted in every state (``write_ok`` is 1 for ``STATUS``), where the base refuses them with
+``apb_pslverr``. The other ``STATUS`` bits stay read-only, so a write changes nothing else.
+
+Testbench of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command takes at most twelve runs, and the base bench uses all of them, so the patches add their
+checks to existing runs. ECO 1's patch adds ``tb/eco1_tests.svh`` and ECO 2's adds ``tb/eco2_tests.svh``. Both are
+included by the top-level testbench and called when a run has finished. The ``design.json`` of each copy adds
+``+eco1`` to the workload run, which then compares its intervals with the model's ECO 1 column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run (revision)
+     - What it checks
+   * - every run (eco1, eco2)
+     - Assertion ``oldest_banks_held`` in the patched ``fec_issue``: while the count is at the limit, no younger op
+       whose source or destination bank is a bank of the oldest entry issues. It takes the banks from the symbol
+       ids, not from the entry's bank set, so a COPY's destination is checked too.
+   * - ``test=workload +eco1`` (eco1, eco2)
+     - Every interval case equals the model's ECO 1 figure, and the run prints ``FIGURE slice_cycles`` for
+       K = 256. It also prints ``FIGURE oldest_wait``, the model's longest wait at K = 256, because the bench
+       cannot see the window. A run without ``+eco1`` fails.
+   * - ``test=config_errors`` (eco2)
+     - A ``STATUS`` write is accepted
+   * - ``test=solve_abort`` (eco2)
+     - After the base's aborts: the bit kept over a good solve and by writes of 0 and of every other bit, cleared
+       by writing 1, a ``STATUS`` write accepted with a slice in flight, no set by a row-store overflow (V0 all
+       ones, V1 zero, K = 64) or by a missing pivot after exactly 64 inactivated columns (table words 0 to 200
+       zeroed, K = 56), set by the corrupt table at K = 64, kept over a ``REPAIR`` write of 64, a clear accepted
+       during a solve with the abort unchanged, a clear after the solver clock has stopped, a set and a clear in
+       one cycle, kept over ``presetn`` alone with a refused clear in the first cycle after it, and cleared by
+       ``rst_n`` alone with a ``STATUS`` read in the first cycle after it
+
+The set and the clear in one cycle need a ``STATUS`` write decided in exactly the cycle of ``solve_done``. A
+command is decided a fixed number of ``clk`` edges after the first edge that follows its request toggle, and the
+toggle flips three ``pclk`` edges after the edge from which the bench starts the access. The bench knows the times
+of both clocks' edges, so it can start a ``CONFIG`` write and a later ``STATUS`` access a chosen number of core
+cycles apart, and it checks on every access that the crossing took the predicted edge. With the all-zero table at
+K = 46, which aborts after about 4,000 cycles, reads placed by bisection find the last cycle in which ``STATUS``
+still shows solve busy, which is the cycle of ``solve_done``. Writes of bit 6 placed one cycle before it, in it
+and one cycle after must leave the bit at 1, 1 and 0.
+
+Each check was seen to fail on a changed copy of the patched RTL, built outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Seen
+   * - ECO 1 bank set without the destination bank
+     - ``oldest_banks_held`` fails in eight runs, not in ``workload``, whose intervals stay equal to the model's
+   * - ``blocked`` always 0
+     - ``oldest_banks_held`` fails in every run
+   * - count never cleared, count not stopped at the limit, limit 5
+     - ``workload`` fails on the interval (3,194, 2,307 and 2,299 cycles against 2,308 at K = 256)
+   * - clear before set in priority
+     - ``solve_abort`` fails on the clear in the cycle of the set
+   * - set without the inactivated-column term, or without the result term
+     - ``solve_abort`` fails on the row-store overflow, or on the missing pivot after 64 columns
+   * - set without ``solve_done``
+     - ``solve_abort`` fails on the clear after the solve
+   * - clear without the ``STATUS`` term, without ``cmd_wdata[6]``, or without ``accept``
+     - ``solve_abort`` fails (a table write clears the bit, a write of 0 clears it, the held command clears it
+       again after the set)
+   * - ``STATUS`` write refused as in the base
+     - ``config_errors`` and ``solve_abort`` fail on ``apb_pslverr``
+   * - bit without its reset
+     - ``solve_abort`` fails after ``rst_n`` alone
+
+The function-level sign-off runs of the two copies (``--only lock,design,bench`` for eco1, and with coverage and
+mutants for eco2) pass every check. Both print ``FIGURE slice_cycles 2308`` and ``FIGURE oldest_wait 7``. The eco2
+run reaches 98.23% of lines and 96.52% of branches, and catches 29 of 30 mutants over all modules and 18 of 20 in
+control logic. The three survivors are the base's own (``u_replay.port_busy`` without its reset, the read enable
+of ``u_rng`` stuck at 1, and the solver's start stuck at 1 in the cone of ``solve_result``), which the testbench
+section explains. The draw picked no mutant in the ECO logic, so the changed copies above stand in for it.
+
+A change that drops the destination bank from the bank set is caught only by ``oldest_banks_held``, which the
+mutant runs and the netlist simulations leave out, because the three interval cases keep their intervals. At
+K = 11 with four slices and NR = 64 the RTL's interval moves from 304 to 303 cycles, and the cycle model gives 304,
+so an interval case there would show it at the ports. It is not in ``slice_cycles.hex`` yet.
+
 .. include:: plan/solver.rst
 
 .. include:: plan/replay.rst
@@ -149,6 +336,8 @@ buffer and packetizer trees. The core clock's insertion delay is at most 2.7 ns 
 sink, macro clock pins included.
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/eco.rst
 
 .. include:: plan/bench.rst
 

@@ -221,12 +221,14 @@ the logic. A version that also registered each entry's ready-and-fits bit a cycl
 Measured rate and slice interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from ``python3 model/replay_model.py --slices 4`` at K = 256 with 64 repair symbols, on the solver
-model's schedule (3,972 ops at K = 256), with ingress always valid and egress always ready. Ingress writes one
-symbol a cycle from the cycle after it sees a free slot and pulses ``ing_fill_done`` the cycle after its last
-grant. Egress requests one repair symbol a cycle while the slot is done and pulses ``egr_send_done`` the cycle
-after the last word returns. The rate is ops over the cycles from replay start to replay done. The slice interval
-is the largest number of cycles between the last repair words of consecutive slices.
+The figures come from ``python3 model/replay_model.py --depths 8-24 --slices 4`` at K = 256 with 64 repair
+symbols, on the solver model's schedule (3,972 ops at K = 256), with ingress always valid and egress always
+ready. Ingress writes one symbol a cycle from the cycle after it sees a free slot and pulses ``ing_fill_done`` the
+cycle after its last grant. Egress follows ``fec_egress`` state for state: it requests one repair symbol a cycle
+while the slot is done, and pulses ``egr_send_done`` two cycles after the last word returns (one cycle to see no
+read in flight, one for the registered pulse). The rate is ops over the cycles from replay start to replay done.
+The slice interval is the largest number of cycles between the TLAST transfers of consecutive slices on
+``m_axis``, which the bench measures the same way and compares exactly (bench section of the specification).
 
 .. list-table::
    :header-rows: 1
@@ -244,53 +246,53 @@ is the largest number of cycles between the last repair words of consecutive sli
      - 2,388
      - 2,389
    * - 10
-     - 1.675
-     - 2,372
-     - 2,373
+     - 1.672
+     - 2,376
+     - 2,377
    * - 11
-     - 1.681
-     - 2,363
+     - 1.680
      - 2,364
+     - 2,365
    * - 12
      - 1.697
-     - 2,340
      - 2,341
+     - 2,342
    * - 13
-     - 1.709
-     - 2,324
-     - 2,325
+     - 1.711
+     - 2,322
+     - 2,323
    * - 14
      - 1.731
      - 2,294
      - 2,295
    * - 15
-     - 1.728
-     - 2,298
-     - 2,299
+     - 1.731
+     - 2,295
+     - 2,296
    * - 16
-     - 1.738
-     - 2,285
-     - 2,286
+     - 1.741
+     - 2,282
+     - 2,283
    * - 17
      - 1.744
      - 2,278
      - 2,279
    * - 18
-     - 1.735
+     - 1.736
+     - 2,288
      - 2,289
-     - 2,290
    * - 19
-     - 1.763
-     - 2,253
-     - 2,254
+     - 1.760
+     - 2,257
+     - 2,258
    * - 20
-     - 1.769
-     - 2,245
-     - 2,246
+     - 1.761
+     - 2,255
+     - 2,256
    * - 21
-     - 1.772
-     - 2,241
-     - 2,242
+     - 1.770
+     - 2,244
+     - 2,245
    * - 22
      - 1.788
      - 2,221
@@ -301,8 +303,8 @@ is the largest number of cycles between the last repair words of consecutive sli
      - 2,233
    * - 24
      - 1.780
-     - 2,231
      - 2,232
+     - 2,233
 
 Every depth meets the specification's 3,400-cycle slice interval, and every depth from 9 up meets the rate of 1.65
 ops a cycle. In a trial run of the model with the port limits lifted, the same stream issues 1.98 ops a cycle at 16
@@ -311,11 +313,12 @@ order spreads consecutive ops over the banks. The model's stand-in stream (``--s
 one source) gives 1.838 ops a cycle and a 2,821-cycle interval at 16 entries.
 
 Over every K from 4 to 256 (``--every-k --slices 3``), the largest slice interval is 2,770 cycles at 16 entries (K
-= 250), 2,802 at 15 and 2,843 at 12 entries (both K = 255).
+= 250) and 2,843 at 12 entries (K = 255), from the model before its egress followed the RTL exactly, and 2,807
+at 15 entries (K = 255) from the exact model.
 
 The design uses 15 entries. Synthesis at depths 12, 14, 15 and 16 gave 27,991, 29,739, 30,631 and 32,170 cells
 without buffers and ties, and 15 comes nearest the specification's 31,000 (run record ``runs/syn-01-depth.rst``).
-At 15 entries the slice interval is 2,299 cycles at K = 256 and 2,802 at worst (K = 255), against 2,286 and 2,770
+At 15 entries the slice interval is 2,296 cycles at K = 256 and 2,807 at worst (K = 255), against 2,283 at K = 256
 at 16.
 
 Checks run

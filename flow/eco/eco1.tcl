@@ -93,7 +93,7 @@ set valid0 [issue_register valid_q\[0\]]
 set here [eco_center $valid0]
 set counter {}
 for {set bit 0} {$bit < 3} {incr bit} {
-  set flop [eco_cell "u_replay.u_issue.oldest_passed\[$bit\]\$_DFF_PN0_" sg13g2_sdfrbpq_1 $here \
+  set flop [eco_cell [eco_reference_register "u_replay.u_issue.oldest_passed\[$bit\]"] sg13g2_sdfrbpq_1 $here \
               [list RESET_B [eco_tap [eco_pin_net $valid0 RESET_B] $here]]]
   lappend counter $flop
   [$flop findITerm Q] connect [odb::dbNet_create $block "${prefix}_oldest_passed_$bit"]

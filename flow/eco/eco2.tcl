@@ -34,9 +34,9 @@ proc out {inst} {
 }
 
 # Registers that the change reads or rewires
-set result_flop [eco_register u_regs.cmd_rdata\[6\]]
-set error_flop [eco_register u_regs.cmd_error]
-set pending_flop [eco_register u_regs.ingress_hold]
+set result_flop [eco_register u_regs.rdata_q\[6\]]
+set error_flop [eco_register u_regs.error_q]
+set pending_flop [eco_register u_regs.pending]
 set here [eco_center $result_flop]
 proc tap {name} {
   return [eco_tap [q $name] $::here]
@@ -46,19 +46,19 @@ remove_fillers
 global_route -start_incremental
 
 # Status flop
-set flop [eco_cell "u_regs.inactive_overflow\$_DFF_PN0_" sg13g2_sdfrbpq_1 $here \
+set flop [eco_cell [eco_reference_register u_regs.inactive_overflow] sg13g2_sdfrbpq_1 $here \
             [list RESET_B [eco_tap [eco_pin_net $result_flop RESET_B] $here]]]
 [$flop findITerm Q] connect [odb::dbNet_create $block "${prefix}_inactive_overflow"]
 set overflow [eco_pin_net $flop Q]
 lappend changed_nets $overflow [eco_pin_net $flop RESET_B]
 
 # STATUS command in its decision cycle: register index 2, a write or a read
-set reg_one [out [add status_reg1_n sg13g2_inv_1 $here [list A [tap u_cdc.c_cmd_reg\[1\]] Y ${prefix}_status_reg1_n_y]]]
-set is_status [out [add is_status sg13g2_nor4_1 $here [list A [tap u_cdc.c_cmd_reg\[3\]] B [tap u_cdc.c_cmd_reg\[2\]] \
-                                                      C $reg_one D [tap u_cdc.c_cmd_reg\[0\]] Y ${prefix}_is_status_y]]]
-set reading [out [add reading sg13g2_inv_1 $here [list A [tap u_cdc.c_cmd_write] Y ${prefix}_reading_y]]]
+set reg_one [out [add status_reg1_n sg13g2_inv_1 $here [list A [tap u_cdc.c_reg\[1\]] Y ${prefix}_status_reg1_n_y]]]
+set is_status [out [add is_status sg13g2_nor4_1 $here [list A [tap u_cdc.c_reg\[3\]] B [tap u_cdc.c_reg\[2\]] \
+                                                      C $reg_one D [tap u_cdc.c_reg\[0\]] Y ${prefix}_is_status_y]]]
+set reading [out [add reading sg13g2_inv_1 $here [list A [tap u_cdc.c_write] Y ${prefix}_reading_y]]]
 set status_write [out [add status_write sg13g2_and3_1 $here [list A [eco_tap [eco_pin_net $pending_flop Q] $here] \
-                                                             B [tap u_cdc.c_cmd_write] C $is_status X ${prefix}_status_write_y]]]
+                                                             B [tap u_cdc.c_write] C $is_status X ${prefix}_status_write_y]]]
 set status_read [out [add status_read sg13g2_and3_1 $here [list A [eco_tap [eco_pin_net $pending_flop Q] $here] \
                                                            B $reading C $is_status X ${prefix}_status_read_y]]]
 
@@ -75,7 +75,7 @@ set mid_zero [out [add mid_zero sg13g2_nor3_1 $here [list A [tap u_solver.solve_
 set all_inactive [out [add all_inactive sg13g2_and4_1 $here [list A [tap u_solver.solve_inactive\[6\]] B $low_zero \
                                                            C $mid_zero D $result_one X ${prefix}_all_inactive_y]]]
 set set_bit [out [add set sg13g2_and2_1 $here [list A [tap u_solver.solve_done] B $all_inactive X ${prefix}_set_y]]]
-set keep [out [add keep sg13g2_nand2_1 $here [list A $status_write B [tap u_cdc.c_cmd_wdata\[6\]] Y ${prefix}_keep_y]]]
+set keep [out [add keep sg13g2_nand2_1 $here [list A $status_write B [tap u_cdc.c_wdata\[6\]] Y ${prefix}_keep_y]]]
 set next [add next sg13g2_a21o_1 $here [list A1 $overflow A2 $keep B1 $set_bit X ${prefix}_next_y]]
 [$flop findITerm D] connect [out $next]
 

@@ -247,6 +247,12 @@ proc eco_legalize {start_positions} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # A free site on each side of a new cell gives the router room to reach its pins next to locked neighbours
+  set added {}
+  foreach inst [eco_added $start_positions] {
+    lappend added [$inst getName]
+  }
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
   detailed_placement
   dict for {inst placement} $status {
     $inst setPlacementStatus $placement
@@ -342,20 +348,32 @@ proc eco_gated_root {wrapper} {
 # Slew, capacitance, fanout, setup and hold repaired by sizing and buffering on the changed nets alone: every
 # other cell and net of the start database is kept as it is
 proc eco_repair {changed_nets} {
+  set marked_cells {}
   foreach inst [[eco_block] getInsts] {
-    if {[lsearch -exact $::eco_new_cells $inst] < 0} {
-      set_dont_touch [get_cells [$inst getName]]
+    if {[lsearch -exact $::eco_new_cells $inst] < 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend marked_cells $inst
     }
   }
+  set marked_nets {}
   foreach net [[eco_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $changed_nets $net] < 0} {
-      set_dont_touch [get_nets [$net getName]]
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $changed_nets $net] < 0 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked_nets $net
     }
   }
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin 0.1
   repair_timing -hold -hold_margin 0.05
+
+  # The marks are kept in the database, and the next step must be free to connect to these nets
+  foreach inst $marked_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $marked_nets {
+    $net setDoNotTouch 0
+  }
 }
 
 # Names of the nets on every cell that the start database did not have, with those already changed; repair may
@@ -389,4 +407,18 @@ proc eco_added {start_positions} {
     }
   }
   return $added
+}
+
+# Name of a new register as the step's own synthesis of the patched RTL wrote it (name$_DFF..., with the
+# database's escaped brackets), so that the equivalence checks pair it with the reference
+proc eco_reference_register {name} {
+  set handle [open $::env(ECO_REFERENCE)]
+  set text [read $handle]
+  close $handle
+  set pattern {\\}
+  append pattern [string map {. \\. [ \\[ ] \\] $ \\$} $name] {\$(_[A-Z0-9_]+)}
+  if {![regexp $pattern $text -> suffix]} {
+    utl::error ECO 7 "register $name is not in $::env(ECO_REFERENCE)"
+  }
+  return "[string map {[ \\[ ] \\]} $name]\$$suffix"
 }

@@ -56,11 +56,11 @@ $(ECO_BUILD)/base/ready.txt: $(call eco_results,base)/6_final.odb $(call eco_spe
 define eco_step
 $(call eco_results,$(1))/6_1_fill.odb: $(call eco_results,$(eco_start_$(1)))/6_final.odb \
     $(call eco_spef,$(eco_start_$(1)),slow_1p08V_125C) $(eco_points_$(1)) \
-    flow/eco/$(1).tcl $(ECO_COMMON)
+    build/$(1)/syn/$(DESIGN).v flow/eco/$(1).tcl $(ECO_COMMON)
 	mkdir -p $$(@D) $(call eco_reports,$(1)) $(ECO_BUILD)/$(1)
 	ECO_START_ODB=$$< ECO_SPEF_SLOW=$(call eco_spef,$(eco_start_$(1)),slow_1p08V_125C) \
 	ECO_SPEF_FAST=$(call eco_spef,$(eco_start_$(1)),fast_1p32V_m40C) \
-	ECO_POINTS=$(eco_points_$(1)) ECO_RESULT_ODB=$$@.new \
+	ECO_POINTS=$(eco_points_$(1)) ECO_REFERENCE=build/$(1)/syn/$(DESIGN).v ECO_RESULT_ODB=$$@.new \
 	ECO_REPORTS=$(call eco_reports,$(1)) $(ECO_ENV) $(ECO_RUN) flow/eco/$(1).tcl > $(ECO_BUILD)/$(1)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/$(1)/eco.log; exit 1; }
 	python3 flow/route_check.py --detail-log $(ECO_BUILD)/$(1)/eco.log --drc $(call eco_reports,$(1))/route_drc.rpt

@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Write the design.json of a patched copy: RTL and testbench paths point into the copy, the rest stays."""
+
+import argparse
+import json
+
+COPIED = ("rtl/", "tb/")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", required=True, help="folder of the copy, from the repository root")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    def moved(path):
+        return f"{args.root}/{path}" if path.startswith(COPIED) else path
+
+    with open("design.json") as handle:
+        design = json.load(handle)
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+
+    # The patches add testbench files that the testbench includes. The workload compares the cycle model's
+    # figures with the pass limit of ECO 1, which both revisions have.
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench["inc"]] + [f"{args.root}/tb"]
+    bench["plusargs"] = [f"{run} +eco1" if "+test=workload" in run.split() else run for run in bench["plusargs"]]
+
+    with open(args.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
