@@ -173,12 +173,23 @@ for {set k 1} {$k < $depth} {incr k} {
 
 # Counter next state: clear when the oldest entry issues, count while it is passed over, saturate at the limit.
 # The oldest entry's select and the issue flag come late in the cycle, so each enters through the last gate.
+# Synthesis built the select in several places; a root copy, one that no buffer or inverter of another copy
+# drives, is taken, the nearest with room for a load.
 set here [eco_center $valid0]
 set best_distance inf
+set copies {}
+foreach point $::eco_points(oldest_issue) {
+  lappend copies [lindex $point 0]
+}
 foreach point $::eco_points(oldest_issue) {
   set net [$block findNet [lindex $point 0]]
   set driver [eco_driver $net]
   if {$driver eq "NULL" || [llength [eco_loads $net]] >= 8} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+      && [lsearch -exact $copies [[[$inst findITerm A] getNet] getName]] >= 0} {
     continue
   }
   set distance [eco_distance [eco_center [$driver getInst]] $here]

@@ -69,6 +69,7 @@ $(call eco_results,$(1))/6_1_fill.odb: $(call eco_results,$(eco_start_$(1)))/6_f
 
 build/$(1)/final/$(DESIGN).gds: $(call eco_results,$(1))/6_1_fill.odb
 	$(call orfs_variant,$(1)) do-6_report
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$(call orfs_variant,$(1)) do-gds
 	mkdir -p $$(@D)
 	cp $(call eco_results,$(1))/6_final.def $$(@D)/$(DESIGN).def
