@@ -264,25 +264,75 @@ both resets were still low; it is now checked at the clock edge under reset.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage and mutant checks in the whole run signoff-01 (commit 64b1514) give 97.98% of lines
-and 96.20% of branches, 27 of 30 mutants over all modules and 18 of 20 in control logic caught.
-Five mutants survive. Four of them change nothing that a test at the ports can see, and one changes only the
-cycle count:
+The whole run signoff-01 (commit 64b1514) gave 97.98% of lines and 96.20% of branches, and caught 27 of 30
+mutants over all modules and 18 of 20 in control logic. Two of its five survivors are now caught by the bench, and
+the other three are proved to change no output. Run alone on the bench as it stands (``--only coverage`` and
+``--only mutants`` of the sign-off command), coverage is unchanged at 97.98% of lines and 96.20% of branches, and
+29 of 30 and 18 of 20 mutants are caught. The three left are the proved ones.
 
-* the first stage of the ``rst_n`` synchronizer in the ``pclk`` domain without its reset. Its output still asserts
-  at once, and the release comes one ``pclk`` edge early, which only moves the first cycle in which a core register
-  access can succeed. The interface specification gives no exact cycle for that, so the bench does not test it.
-* the read enable of ``u_rng`` stuck at 1. Table writes happen only while the solver is idle, and read data during
-  a write is never used.
-* ``u_replay.port_busy`` without its reset. The register is loaded on every clock, so only the first cycle after
-  reset differs, when the window is still empty.
-* the write-back flag of bank 1, port B stuck at 1 in the ingress grant (run signoff-01). Ingress then waits more
-  often for that port, which only costs cycles. The bench reports the slice interval but does not compare it with
-  the cycle model cycle for cycle, so this survivor stays. A check of the exact interval against the cycle model
-  would catch it and is the next test to add.
-* the start condition of the solver stuck at 1 in the cone of ``solve_result``. The solver's clock runs in its idle
-  state only for table writes and the cycle after ``solve_done``, and ``fec_core_regs`` takes the result in the
-  cycle of ``solve_done``, so the cleared value is never read.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Mutant
+     - Outcome
+     - Effect
+   * - ``u_rst_core_pclk.meta_n`` never reset (``fec_reset_sync``, line 11)
+     - caught by ``core_reset``
+     - pclk end of the crossing up one ``pclk`` edge early
+   * - ``wb_ahead[3]`` stuck at 1 in the ingress grant (``fec_replay``, line 135)
+     - caught by ``workload``
+     - slice interval off the cycle model's figure
+   * - ``u_replay.port_busy`` never reset (``fec_replay``, line 152)
+     - survives, proved
+     - none at any output
+   * - ``men && !wen`` stuck at 1 at the read enable of ``u_rng`` (``fec_sram_1p_256x64``, line 18)
+     - survives, proved
+     - none at any output
+   * - ``solve_start`` stuck at 1 in the cone of ``solve_result`` (``fec_solver``, line 532)
+     - survives, proved
+     - none at any output
+
+Without the reset of its first stage, the ``rst_n`` synchronizer in the ``pclk`` domain releases at the first
+``pclk`` edge after ``rst_n`` rises instead of the second, so the pclk end of the crossing sees the clk end up one
+edge sooner. At the end of ``core_reset`` the bench releases ``rst_n`` 5 ns after a ``pclk`` edge, which brings the
+clk end up before the second edge, and reads ``STATUS`` with its setup phase ending at the fourth edge. The design
+leaves reset at the second edge and needs two more to see the clk end, so it refuses that read at once with
+``apb_pslverr``. The mutant serves it after 6 wait states and the run fails. Note that the interface specification
+gives the two-edge release and an upper bound of 120 ns, but not the first edge at which a core register answers,
+so this check holds the RTL to its own timing. The unmutated design serves a read at the fifth edge.
+
+The write-back mutant only costs cycles. ``workload`` now compares the slice interval with the cycle model exactly,
+and the mutant gives 2,297 cycles against 2,296 at K = 256 and 2,799 against 2,807 at K = 255.
+
+We proved the three survivors with Yosys 0.69 and its ABC, each on the original RTL against a mutated copy with
+shared inputs. As in the sign-off command's own proofs, the registers start at zero and the resets are free inputs.
+The miters and scripts are not yet in the repository.
+
+* ``port_busy`` without its reset keeps its last value from the moment ``core_rst_n`` falls to the next ``clk``
+  edge, and at that edge loads ``port_next`` as before. Its only loads are the issue registers ``iss_read_sel``,
+  ``iss_src_port`` and ``iss_dst_port``, which ``core_rst_n`` clears asynchronously, so the stale value reaches
+  nothing. A SAT check on the flattened RTL with every register free shows that ``port_next`` is 0 whenever
+  ``core_rst_n`` is low, and the synchronizer keeps ``core_rst_n`` low over at least one ``clk`` edge. Both designs
+  therefore leave reset with ``port_busy`` at 0. The same check with ``core_rst_n`` high finds a counterexample.
+* With ``A_REN`` always high the table macro writes through, so after a table write its output shows the written
+  word where the original keeps the last read. The row generator uses table data only in its capture stage, three
+  solver cycles after its own read. The proof covers the core registers, the solver, the tuple generator and the
+  table, with the table's contents and the other memories' read data free, the solver clock modelled as an enable
+  on ``clk``, and the command spacing that the crossing gives ``fec_core_regs`` assumed. ABC's ``pdr`` first proves
+  (119 s) that a table write never meets a row read, since the row generator is then out of its read state with no
+  read issued or in flight. Given that, k-induction over two frames (45 s) shows that the pair never differs at an
+  output, with the invariant that every register is equal except the macro's output register, which may differ
+  only while no row read is in flight, and the table's read register, which may differ only while the capture
+  stage is empty. Without the first exception the miter fails in 4 frames, at the first table write.
+* The mutant clears ``solve_result`` in every cycle the solver spends idle, where the original keeps the last abort
+  cause until the next ``solve_start``. ``fec_core_regs`` reads ``solve_result`` only in the cycle of
+  ``solve_done``, the first idle cycle, before the clear takes effect. ABC's ``pdr`` proves (31 s) that the solver
+  and its mutant give the same outputs in every cycle, ``solve_result`` counting only while ``solve_done`` is high.
+  The invariant is that every other register is equal and ``solve_result`` differs only in ``S_IDLE`` with
+  ``solve_done`` low. It is inductive over two frames on its own, so it holds from any start in which both copies
+  agree. The same miter with an added claim that the solver never leaves ``S_IDLE`` fails in 1 frame, which shows
+  that the invariant reads the solvers' own registers.
 
 Not checked: ``DROP_COUNT`` saturation and ``SLICE_COUNT`` wrapping, which need 65,536 slices, a ``CONFIG`` write
 landing in exactly the cycle of an ingress transfer, and the throughput target, which the bench only reports.
