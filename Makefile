@@ -187,3 +187,4 @@ include flow/eco/layout.mk
 include eco/eco.mk
 include model/model.mk
 include signoff/scripts/ownchecks.mk
+include tb/proofs/proofs.mk

@@ -307,7 +307,8 @@ and the mutant gives 2,297 cycles against 2,296 at K = 256 and 2,799 against 2,8
 
 We proved the three survivors with Yosys 0.69 and its ABC, each on the original RTL against a mutated copy with
 shared inputs. As in the sign-off command's own proofs, the registers start at zero and the resets are free inputs.
-The miters and scripts are not yet in the repository.
+The scripts are in ``tb/proofs/``, and ``make mutant-proofs`` reruns every proof and its negative check, with the
+miters and logs written to ``build/proofs/``.
 
 * ``port_busy`` without its reset keeps its last value from the moment ``core_rst_n`` falls to the next ``clk``
   edge, and at that edge loads ``port_next`` as before. Its only loads are the issue registers ``iss_read_sel``,
