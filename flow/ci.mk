@@ -1,18 +1,22 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage; model over every K; flow through placement and its checks;
+#   make ci    sign-off lock, design, bench, mutants and coverage, and revision B's design and bench; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
-#   make signoff    the layout to GDS, the whole sign-off run and the project's own checks (outside CI)
+#   make signoff    base, eco1 and eco2 to GDS, their whole sign-off runs and the project's own checks (outside CI)
 
 CI_DIR = build/ci
 PLACED_NETLIST = $(PNR_DIR)/placed.v
 
-.PHONY: ci ci-signoff ci-model ci-placed equiv-placed
+.PHONY: ci ci-signoff ci-eco ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-model ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
 	signoff run signoff/tonlesap_fec.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+
+# Revision B's design and bench checks on its patched copy, beside the base's
+ci-eco: build/eco2/src/design.json
+	signoff run signoff/tonlesap_fec_eco2.toml --only lock,design,bench --out $(CI_DIR)/eco2
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
@@ -29,19 +33,38 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
-# Whole sign-off from the sources: the layout, the sign-off command, then the project's own checks on the final
-# layout with the command's extracted parasitics. Every part runs; the target fails if any part failed.
-SIGNOFF_DIR = build/signoff/full
-FINAL_DEF = build/$(VARIANT)/final/tonlesap_fec.def
+# Whole sign-off from the sources, level by level: the base layout and its sign-off run, then each ECO step's
+# layout on the level before it, the synthesis of its patched RTL and its sign-off run, and last the project's
+# own checks on every level with that level's extracted parasitics. The sign-off runs go one after the other.
+# Every part runs; the target fails if any part failed.
+SIGNOFF_DIR = build/signoff
+SIGNOFF_LEVELS = base eco1 eco2
+SIGNOFF_PARTS = signoff-base eco1 eco1-synth signoff-eco1 eco2 eco2-synth signoff-eco2
+signoff_config_base = signoff/tonlesap_fec.toml
+signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
+signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
+signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,moved-cells equiv-$(1))
 
-.PHONY: signoff
+.PHONY: signoff $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
+
 signoff: $(FINAL_DIR)/$(DESIGN).gds
-	status=0; \
-	signoff run signoff/tonlesap_fec.toml --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(FINAL_DEF) OWNCHECKS_DIR=build/ownchecks/final || status=1; \
-	$(MAKE) --no-print-directory xcheck OWNCHECKS_DIR=build/ownchecks/rtl || status=1; \
-	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(FINAL_DEF) OWNCHECKS_DIR=build/ownchecks/final \
-	  CLOCK_SPEF="slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef" \
-	  || status=1; \
-	$(MAKE) --no-print-directory check || status=1; \
-	exit $$status
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS) $(SIGNOFF_LEVELS:%=ownchecks-%); do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+$(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
+	signoff run $(signoff_config_$*) --out $(SIGNOFF_DIR)/$*
+
+# Own checks of one level, each run even when another failed
+$(SIGNOFF_LEVELS:%=ownchecks-%): ownchecks-%:
+	@failed=""; \
+	for check in $(call signoff_checks,$*); do \
+	  echo "== $* $$check"; \
+	  $(MAKE) --no-print-directory $$check LEVEL=$* CLOCK_PARASITICS=$(SIGNOFF_DIR)/$*/parasitics \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of $* failed:$$failed"; exit 1; fi

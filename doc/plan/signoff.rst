@@ -1,10 +1,18 @@
 Checks of our own
 -----------------
 
-The sign-off command judges most of the design. Three short scripts in ``signoff/scripts/`` cover what it does not:
-the scan chains, unknown control outputs after reset, and the clock tree targets. Each prints one verdict line and
-exits non-zero on a miss or when it cannot run. They are make targets of ``signoff/scripts/ownchecks.mk`` and write
-into ``build/ownchecks/``.
+The sign-off command judges most of the design. Short scripts in ``signoff/scripts/`` cover what it does not: the
+scan chains, unknown control outputs after reset, the clock tree targets, and the cells that an ECO step moved.
+Each prints one verdict line and exits non-zero on a miss or when it cannot run. They are make targets of
+``signoff/scripts/ownchecks.mk``.
+
+Each check runs on one layout level, given as ``LEVEL`` (``base``, ``eco1`` or ``eco2``), and writes into
+``build/ownchecks/LEVEL``. A level sets every input below: the final DEF in ``build/LEVEL/final``, the RTL of its
+``design.json`` (``design.json`` for the base, the patched copy in ``build/LEVEL/src`` for an ECO step), and the
+parasitics of its whole sign-off run in ``build/signoff/LEVEL/parasitics`` (``CLOCK_PARASITICS``). Without a level
+the checks read the placed design and write into ``build/ownchecks``. ``make signoff`` runs every check on every
+level, and each ECO level also gets ``moved-cells`` and the equivalence proof of its final netlist against its
+patched RTL (``make equiv-eco1``, ``make equiv-eco2``).
 
 .. list-table::
    :header-rows: 1
@@ -15,13 +23,17 @@ into ``build/ownchecks/``.
      - Checks
    * - ``scan-sim``
      - ``SCAN_DEF``, ``build/pnr/placed.def``, or a netlist as ``SCAN_NETLIST``
-     - every chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]`` in exactly its length
+     - every chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]`` in exactly its length, and the flops
+       that an ECO step added are on their chains
    * - ``xcheck``
-     - the RTL of ``design.json``
+     - the RTL of ``OWNCHECKS_DESIGN``, ``design.json``
      - the control outputs are never unknown after reset, idle and during an APB read
    * - ``clock-check``
      - ``CLOCK_DEF``, ``build/pnr/placed.def``; ``CLOCK_SPEF`` as ``corner=file``; ``CLOCK_CORNERS``, ``slow fast``
      - insertion delay, skew, and skew between each SRAM and its capture registers
+   * - ``moved-cells``
+     - ``LEVEL`` (``eco1`` or ``eco2``), whose sign-off configuration names the start layout; ``MOVED_DEF``
+     - cells of the start layout moved or removed, and the SRAMs
 
 Scan shift
 ~~~~~~~~~~
@@ -33,6 +45,12 @@ chains 0 to 6 is not clocked from ``clk`` (``pclk`` for chain 7). It then simula
 ``shift``: both resets, then ``scan_en`` = 1 and both clocks at 50 ns, with ``pclk`` 10 ns behind ``clk``. Each
 chain shifts its own pseudo-random sequence, and every one of 256 bits must appear at ``scan_out`` exactly its
 chain's length of edges after it went in, with the traced polarity. Unknown bits count as misses.
+
+The flops that an ECO step adds are named with the chains they may join, as ``--expect NAMES CHAINS COUNT``
+(``SCAN_EXPECT_eco1`` and ``SCAN_EXPECT_eco2`` in the make part). Exactly ``COUNT`` flops must match the name
+pattern, and each must be on one of the chains. ECO 1 adds the three flops of ``u_replay.u_issue.oldest_passed`` to
+chain 3, and ECO 2 adds ``u_regs.inactive_overflow`` to one of chains 0 to 6. The eco2 level checks both, since it
+is built on eco1. The check prints each of these flops with its chain and its position from ``scan_in``.
 
 The cell models are built at run time by Yosys from the kit's typical Liberty, and the clock gate, whose function
 Liberty does not give, has a model of ours (``scan_clock_gate.v``). We do not use the kit's own Verilog cell models
@@ -92,13 +110,26 @@ A macro clocked earlier than its capture registers is fine. Sinks left on the po
 built, an SRAM port without a capture register and a capture register outside the macro's wrapper are misses too.
 
 Both ends of every skew are late arrivals, so the derate acts on each path alike and there is no early and late
-pairing or common-path credit. ``pclk`` is not judged. The SPEF input has not been run yet, since no extracted
-parasitics exist.
+pairing or common-path credit. ``pclk`` is not judged. On a level, the SPEF is that of the level's whole sign-off
+run, so the figures follow the same extraction as the sign-off timing.
+
+Moved cells
+~~~~~~~~~~~
+
+An ECO step may move at most 150 cells of the layout it starts from, and never an SRAM. ``moved_cells.py`` takes
+the start layout and the limit from the step's sign-off configuration (``[frozen] start`` and the ``cells_moved``
+goal) and compares the components of the two DEFs. Every component of the start, fill cells (``sg13g2_fill*``)
+excepted, must still exist with the same origin and orientation. The others count as moved or removed, and their
+sum must stay within the limit. A cell that kept its place but changed its master is listed as resized and does
+not count. Any SRAM (``RM_IHPSG13_*``) moved or removed fails the check on its own. Added cells are counted and
+printed. The names of the moved and removed cells go to ``moved_cells.txt`` in the level's folder. A component
+that cannot be read, a count that differs from the section's header and a change of DEF units fail the check.
 
 Seen to fail
 ~~~~~~~~~~~~
 
-Each check was run once on a bad input, made outside the repository from the placed design or the RTL.
+Each check was run once on a bad input, made outside the repository from the placed design, a routed level or
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -113,12 +144,31 @@ Each check was run once on a bad input, made outside the repository from the pla
    * - ``scan-sim``
      - placed netlist with the second flop of chain 5 fed from ``scan_in[5]``, so that the first is skipped
      - 1 scan flop on no chain
+   * - ``scan-sim``
+     - eco1 netlist with ``SCD`` of ``oldest_passed[0]`` moved to the net of ``oldest_passed[1]``, which then
+       drops out of chain 3
+     - 1 scan flop on no chain, ``oldest_passed[1]``
+   * - ``scan-sim``
+     - base netlist with the flops expected of eco1, and the eco1 netlist expected on chains 4 to 6
+     - 0 flops match ``u_replay.u_issue.oldest_passed*``; ``oldest_passed[0]`` is on chain 3
    * - ``xcheck``
      - copy of ``fec_apb_regs`` without the reset of ``pready_q``
      - 210 unknown samples of ``apb_pready``
+   * - ``xcheck``
+     - eco2 copy of ``fec_core_regs`` without the reset of ``inactive_overflow``
+     - ``STATUS`` read data ``000000X0``, 1 unknown sample
    * - ``clock-check``
      - placed design with a trial tree from OpenROAD's ``clock_tree_synthesis`` at stock settings
      - slow corner: insertion 3.582 ns, skew 1.059 ns, ``u_sched1`` clocked 0.790 ns after its capture register
+   * - ``clock-check``
+     - eco1 with ``CLOCK_PARASITICS`` naming a folder without SPEF
+     - missing ``slow_1p08V_125C.spef``
+   * - ``moved-cells``
+     - eco1 DEF with ``u_bank0.u_macro`` shifted by 0.38 um
+     - SRAM ``u_bank0.u_macro`` moved
+   * - ``moved-cells``
+     - eco1 DEF with 151 standard cells shifted by one site
+     - 151 cells moved or removed, limit 150
 
 Checks of the placed design in CI
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

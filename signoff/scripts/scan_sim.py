@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain of a gate-level netlist."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -99,12 +100,44 @@ def trace_chains(cells, drivers):
             inverted ^= step_inverted
         if net != f"scan_in[{chain}]":
             fail(f"chain {chain} starts at net {net}, not at scan_in[{chain}]")
-        chains.append((len(members), inverted))
+        chains.append((members[::-1], inverted))
     scan_flops = {name for name, (cell, _) in cells.items() if cell.startswith("sg13g2_sdf")}
     left_out = sorted(scan_flops - on_chain)
     if left_out:
         fail(f"{len(left_out)} scan flops on no chain, such as {left_out[0]}")
     return chains
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def chain_set(text):
+    chains = set()
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        chains.update(range(int(first), int(last or first) + 1))
+    return chains
+
+
+# Flops that a layout step added must sit on the chains named for them
+def check_expected(expected, cells, chains):
+    places = {}
+    for chain, (members, _) in enumerate(chains):
+        for position, flop in enumerate(members, 1):
+            places[flop] = (chain, position, len(members))
+    for pattern, allowed, count in expected:
+        flops = sorted(name for name, (cell, _) in cells.items()
+                       if "df" in cell and fnmatch.fnmatchcase(plain(name), pattern))
+        if len(flops) != int(count):
+            fail(f"{len(flops)} flops match {pattern}, expected {count}")
+        for flop in flops:
+            if flop not in places:
+                fail(f"{plain(flop)} ({cells[flop][0]}) is on no chain")
+            chain, position, length = places[flop]
+            if chain not in chain_set(allowed):
+                fail(f"{plain(flop)} is on chain {chain}, expected {allowed}")
+            print(f"{plain(flop)}: chain {chain}, position {position} of {length} from scan_in")
 
 
 def run(command, log):
@@ -119,6 +152,8 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--liberty", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--expect", nargs=3, action="append", default=[], metavar=("NAMES", "CHAINS", "COUNT"),
+                        help="COUNT flops matching NAMES must be on the chains CHAINS (such as 3 or 0-6)")
     args = parser.parse_args()
 
     for tool in ("yosys", "iverilog", "vvp"):
@@ -133,6 +168,7 @@ def main():
     # Chains
     cells, drivers = read_netlist(args.netlist)
     chains = trace_chains(cells, drivers)
+    check_expected(args.expect, cells, chains)
 
     # Cell models from the kit's Liberty, SRAM models from the kit's Verilog
     models = args.work / "cells.v"
@@ -151,8 +187,8 @@ def main():
          str(here / "scan_shift_tb.sv"), str(here / "scan_clock_gate.v"), str(models),
          *map(str, sram_files), str(args.netlist)], args.work / "compile.log")
     plusargs = []
-    for chain, (length, inverted) in enumerate(chains):
-        plusargs += [f"+length{chain}={length}", f"+invert{chain}={int(inverted)}"]
+    for chain, (members, inverted) in enumerate(chains):
+        plusargs += [f"+length{chain}={len(members)}", f"+invert{chain}={int(inverted)}"]
     log = args.work / "scan_shift.log"
     run(["vvp", "-n", str(image), *plusargs], log)
 
@@ -161,7 +197,7 @@ def main():
         if line.startswith("chain "):
             print(line)
     verdict = [line for line in lines if line.startswith(("SCAN PASS", "SCAN FAIL"))]
-    lengths = " ".join(str(length) for length, _ in chains)
+    lengths = " ".join(str(len(members)) for members, _ in chains)
     if len(verdict) != 1:
         fail(f"no verdict in {log}")
     if not verdict[0].startswith("SCAN PASS"):
