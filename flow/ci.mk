@@ -33,19 +33,21 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
-# Whole sign-off from the sources, level by level: the base layout and its sign-off run, then each ECO step's
-# layout on the level before it, the synthesis of its patched RTL and its sign-off run, and last the project's
-# own checks on every level with that level's extracted parasitics. The sign-off runs go one after the other.
-# Every part runs; the target fails if any part failed.
+# Whole sign-off from the sources: the base layout, each ECO step's layout on the level before it and the
+# synthesis of its patched RTL, then the three sign-off runs side by side (each about 8 GB, and together about
+# an hour on this machine against three in a row), and last the project's own checks on every level with that
+# level's extracted parasitics. Every part runs; the target fails if any part failed. SIGNOFF_ARGS passes
+# options such as --release to every run.
 SIGNOFF_DIR = build/signoff
+SIGNOFF_ARGS =
 SIGNOFF_LEVELS = base eco1 eco2
-SIGNOFF_PARTS = signoff-base eco1 eco1-synth signoff-eco1 eco2 eco2-synth signoff-eco2
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
 signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,moved-cells equiv-$(1))
 
-.PHONY: signoff $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
+.PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 
 signoff: $(FINAL_DIR)/$(DESIGN).gds
 	@failed=""; \
@@ -56,8 +58,16 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
+# The three runs at once, each with its own log; the verdict lines are printed at the end
+signoff-runs:
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_LEVELS:%=signoff-%) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.log; done; \
+	exit $$status
+
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
-	signoff run $(signoff_config_$*) --out $(SIGNOFF_DIR)/$*
+	signoff run $(signoff_config_$*) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1
 
 # Own checks of one level, each run even when another failed
 $(SIGNOFF_LEVELS:%=ownchecks-%): ownchecks-%:
