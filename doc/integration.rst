@@ -15,6 +15,59 @@ those straps.
 
 Each copy loads its own random-number tables over its own APB port. The two copies share nothing.
 
+Revisions
+---------
+
+Two revisions are delivered in the same outline, with the same pins, SRAM places and supply straps, so either
+drops into the same slot of the chip floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - What differs at the ports and registers
+   * - A, ``base``
+     - ``build/base/final``, made by ``make final``
+     - as the interface specification describes the base
+   * - B, ``eco2``
+     - ``build/eco2/final``, made from the routed base by ``make eco1`` and then ``make eco2``
+     - ``STATUS[6]``, the inactive-overflow bit (write 1 to clear), and ``STATUS`` writes accepted at any time;
+       the issue order of the replay engine, seen only as the slice interval
+
+ECO 1 bounds how long the oldest op of the issue window can be passed over. Once younger ops have issued past it
+in 4 cycles (a cycle in which nothing issues does not count, and the count starts again when it issues), no younger op that reads or writes one of its banks may issue until it has. The limit is one
+constant, ``PASSED_LIMIT`` in the patch of ECO 1 (``eco/eco1.patch``), set to 4 until the operator approves a
+value. To change it, the chip team edits that constant and reruns ``make eco1 eco2`` and the sign-off of both
+steps, which redoes revision B from the routed base. The cycle model gives the effect of a limit before that
+(``python3 model/replay_model.py --k 256 --depths 15 --passed-limit N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Slice interval, K = 256, 64 repair (cycles)
+     - Longest wait of an oldest op in that workload (cycles)
+   * - none (base)
+     - 2,296
+     - 18
+   * - 2
+     - 2,346
+     - 5
+   * - 4 (revision B)
+     - 2,308
+     - 7
+   * - 6
+     - 2,305
+     - 9
+
+The jitter figure for the operator is therefore 7 cycles of the core clock (69 ns) at the delivered limit, against
+18 cycles without it, in the K = 256 workload; over every K from 4 to 256 the longest is 11 cycles with the limit
+(K = 200) and 27 without (K = 237). These are the cycle model's figures; the bench matches the model's slice
+interval cycle for cycle at K = 256, 10 and 255 on both revisions, but it cannot see the window, so it prints the
+wait without measuring it. The Murphi model of the window (reduced to one port a bank) bounds the wait at 24 edges
+whatever the stream, and finds no bound without the rule.
+
 Clocks and timing budgets
 -------------------------
 
@@ -47,7 +100,8 @@ Scan
 ----
 
 Eight chains are stitched by location: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, from ``scan_in[i]`` to
-``scan_out[i]``. ``scan_en`` selects shift and opens the clock gates. The reset synchronizer flops and the crossing's
+``scan_out[i]``. In the base, chains 0 to 5 hold 666 flops, chain 6 holds 660 and chain 7 holds 147. Revision B adds
+the three flops of ECO 1's counter to chain 3 (669) and ECO 2's status flop to chain 1 (667). ``scan_en`` selects shift and opens the clock gates. The reset synchronizer flops and the crossing's
 synchronizer flops are not on a chain. Hold both resets high during shift.
 
 Power
@@ -70,8 +124,8 @@ violation; wires that the chip adds across the block's pins are the chip's to ch
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block under ``build/base/views/`` (``build/VARIANT/views/``
-for another layout variant). It follows ``make final`` and reads the routed database and the final GDS, DEF and
+``make views`` writes the hand-off views of the routed block under ``build/base/views/``, and
+``make views VARIANT=eco2`` those of revision B under ``build/eco2/views/``. It follows ``make final`` and reads the routed database and the final GDS, DEF and
 netlist without changing them.
 
 .. list-table::
@@ -97,8 +151,8 @@ netlist without changing them.
 
 Each timing view is written in a session with only its own corner loaded, because a session with several
 corners gives the fast view the slow corner's clock-to-output and hides hold misses at the chip. The late
-insertion delay of ``clk`` is 1.81 ns in the slow view, 1.16 ns at typ and 0.79 ns in the fast view, and the
-chip balances the trees of the packet buffer and the packetizer against the view of each corner. The views leave
+insertion delay of ``clk`` is 1.81 ns in the slow view, 1.16 ns at typ and 0.79 ns in the fast view (revision B:
+1.823, 1.169 and 0.793 ns, run views-eco2), and the chip balances the trees of the packet buffer and the packetizer against the view of each corner. The views leave
 out the input drivers of the constraints (the SDC skips them when ``TIMING_VIEWS`` is set) and the block's
 on-chip variation derates, so the chip applies its own. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
 so it has no arcs in either view and the chip must hold it the same way in each mode. Exceptions that end on a

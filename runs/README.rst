@@ -138,3 +138,73 @@ stage did not produce the figure.
      - 0 (deck)
      - 30,558 cells
      - ``signoff-01.rst``
+   * - eco-ready
+     - c1ed4b6
+     - readiness figures of the routed base for the ECO steps
+     - +1.134 (issue window)
+     - 0
+     - +0.138 (issue window)
+     - -
+     - -
+     - -
+     - ``eco-ready.rst``
+   * - base-rec
+     - e0e598c
+     - whole sign-off of base with the locked outline, recorded: SIGNOFF PASS
+     - +1.135
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 30,558 cells, 5.25 mm2 die
+     - ``signoff-03.rst``
+   * - eco1-01
+     - 0cc796b
+     - ECO 1 on the routed base to GDS
+     - +0.807 flow
+     - 0
+     - +0.102 flow
+     - 0
+     - 0 (router)
+     - 253 cells added, 0 moved
+     - ``eco1-01.rst``
+   * - eco1-rec
+     - e0e598c
+     - whole sign-off of eco1, recorded: SIGNOFF PASS
+     - +0.467
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 30,501 cells
+     - ``eco1-01.rst``
+   * - eco2-01
+     - 0cc796b
+     - ECO 2 on the routed eco1 to GDS
+     - +0.769 flow
+     - 0
+     - +0.102 flow
+     - 0
+     - 0 (router)
+     - 20 cells added, 0 moved
+     - ``eco2-01.rst``
+   * - eco2-rec
+     - e0e598c
+     - whole sign-off of eco2 (revision B), recorded: SIGNOFF PASS
+     - +0.467
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 30,559 cells
+     - ``eco2-01.rst``
+   * - views-eco2
+     - 0cc796b
+     - hand-off views of revision B (17 files): PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff-03.rst``

@@ -8,8 +8,38 @@ tonlesap_fec-base,exceptions,7
 tonlesap_fec-base,hold_slack_ns,0.080008
 tonlesap_fec-base,max_delays_ns,59.876
 tonlesap_fec-base,period_ns,9.876
-tonlesap_fec-base,power_mw,21.5872
+tonlesap_fec-base,power_mw,20.9646
 tonlesap_fec-base,setup_slack_ns,1.13491
 tonlesap_fec-base,synth_cells,32736
 tonlesap_fec-base,timed_endpoints,27390
 tonlesap_fec-base,wire_length_um,3.11494e+06
+tonlesap_fec_eco1-eco1,bench_oldest_wait,7
+tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
+tonlesap_fec_eco1-eco1,cell_area_um2,637709
+tonlesap_fec_eco1-eco1,core_area_um2,5.146e+06
+tonlesap_fec_eco1-eco1,die_area_um2,5.25225e+06
+tonlesap_fec_eco1-eco1,excepted_endpoints,452
+tonlesap_fec_eco1-eco1,exceptions,7
+tonlesap_fec_eco1-eco1,hold_slack_ns,0.080008
+tonlesap_fec_eco1-eco1,max_delays_ns,59.876
+tonlesap_fec_eco1-eco1,period_ns,9.876
+tonlesap_fec_eco1-eco1,power_mw,20.9807
+tonlesap_fec_eco1-eco1,setup_slack_ns,0.467441
+tonlesap_fec_eco1-eco1,synth_cells,32737
+tonlesap_fec_eco1-eco1,timed_endpoints,27408
+tonlesap_fec_eco1-eco1,wire_length_um,3.15328e+06
+tonlesap_fec_eco2-eco2,bench_oldest_wait,7
+tonlesap_fec_eco2-eco2,bench_slice_cycles,2308
+tonlesap_fec_eco2-eco2,cell_area_um2,637950
+tonlesap_fec_eco2-eco2,core_area_um2,5.146e+06
+tonlesap_fec_eco2-eco2,die_area_um2,5.25225e+06
+tonlesap_fec_eco2-eco2,excepted_endpoints,452
+tonlesap_fec_eco2-eco2,exceptions,7
+tonlesap_fec_eco2-eco2,hold_slack_ns,0.080008
+tonlesap_fec_eco2-eco2,max_delays_ns,59.876
+tonlesap_fec_eco2-eco2,period_ns,9.876
+tonlesap_fec_eco2-eco2,power_mw,20.9869
+tonlesap_fec_eco2-eco2,setup_slack_ns,0.467442
+tonlesap_fec_eco2-eco2,synth_cells,32784
+tonlesap_fec_eco2-eco2,timed_endpoints,27414
+tonlesap_fec_eco2-eco2,wire_length_um,3.15587e+06

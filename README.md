@@ -10,44 +10,54 @@ block is then streamed in, replayed through four SRAM symbol banks and streamed 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review of the plan is
 `doc/design_review.rst`, and the chip team's notes are `doc/integration.rst`.
 
-## Status
+## Revisions and status
 
-The base revision is routed to GDS and signed off: the whole sign-off run signoff-02 on the layout and RTL of
-commit 64b1514 ends in SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable), and the
-project's own checks (scan shift, four-state, clock) pass on the same layout. `make signoff` from a clean checkout
-(release-01) rebuilt the layout, gave SIGNOFF PASS and passed the own checks. The RTL is frozen at commit 64b1514.
-The two functional ECOs have not been started, so the ECO revisions and their sign-off do not exist yet.
+Two revisions are delivered in the same outline. Revision A (`base`) is the frozen RTL of commit 64b1514, laid out
+by `make final`. Revision B (`eco2`) adds two late changes as scripts on the routed base: ECO 1 bounds how long the
+oldest op of the issue window can be passed over (`make eco1`, on the routed base), and ECO 2 adds the sticky
+inactive-overflow bit `STATUS[6]` (`make eco2`, on the routed eco1). The RTL of each change is a patch in `eco/`.
 
-| Target | Specification | Measured | Run (commit) |
-|---|---|---|---|
-| Core clock, setup at the slow corner | 101.25 MHz (9.876 ns) | +1.135 ns worst slack (issue window) | signoff-02 (d2611eb) |
-| Hold, fast corner | no negative slack | +0.080 ns | signoff-02 (d2611eb) |
-| Issue loop, setup at the slow corner | at least 1.0 ns kept for ECO 1 | +1.135 ns | signoff-02 (d2611eb) |
-| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 cycles (window depth 15) | signoff-02 (d2611eb), bench `workload` |
-| Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
-| Inactivated columns, every K | at most 64 | 50 at K = 255 | `model/check_all_k.py`, commit e38a8dc |
-| Core insertion delay | at most 2.7 ns | 1.99 ns (sign-off); 2.20 ns with the port's driver counted, extracted wires | signoff-02 (d2611eb); release-01 clock check (6c38a7c) |
-| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns (sign-off); 0.295 ns, extracted wires | signoff-02 (d2611eb); release-01 clock check (6c38a7c) |
-| SRAM clock against its capture registers | at most 0.2 ns late | every macro clocked early or within 0.031 ns | release-01 clock check (6c38a7c) |
-| Static IR drop | at most 3% per rail | 0.044% at 21.6 mW, fed at every TopMetal1 pin | signoff-02 (d2611eb) |
-| Outline | 1.5:1 at 46% starting utilization | 2,807.04 x 1,871.10 um, 5.25 mm2 | final-02 (64b1514) |
-| Cells | about 31,000 (limit 62,000) | 30,558 without buffers and ties, 32,736 in all | signoff-02 (d2611eb) |
-| DRC, LVS | clean | 0 markers, LVS clean | signoff-02 (d2611eb) |
-| Coverage, mutants | 90% lines and branches; bars of the sign-off command | 97.98% / 96.20%; 27 of 30 and 18 of 20 | signoff-02 (d2611eb) |
+All three levels are signed off: the whole sign-off runs base-rec, eco1-rec and eco2-rec (configuration of commit
+e0e598c, layouts from the scripts of commit 0cc796b, base layout identical to release-01) each end in SIGNOFF PASS,
+and the project's own checks pass on each level. Release 1.0 is recorded in `runs/README.rst` (see below).
 
-The drop figure feeds the grid at every TopMetal1 pin, as the chip grid on TopMetal2 will, and leaves out the chip
-grid's own drop. The SRAMs are the kit's views, with slow, typical and fast Liberty.
+| Target | Specification | base | eco1 | eco2 (revision B) |
+|---|---|---|---|---|
+| Setup at the slow corner, 9.876 ns | no negative slack | +1.135 ns | +0.467 ns | +0.467 ns |
+| Issue loop kept for ECO 1 | at least 1.0 ns in the base | +1.135 ns | used 0.67 ns | - |
+| Hold, fast corner | no negative slack | +0.080 ns | +0.080 ns | +0.080 ns |
+| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 | 2,308 | 2,308 |
+| Bench interval against the cycle model | equal at K = 256, 10, 255 | equal | equal | equal |
+| Longest wait of the oldest op, K = 256 | ECO 1 limit of 4 passes | 18 cycles (model) | 7 (model) | 7 (model) |
+| Core insertion delay | at most 2.7 ns | 1.99 ns; 2.20 ns own check | 1.99; 2.21 | 1.99; 2.21 |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns; 0.295 ns own check | 0.166; 0.305 | 0.166; 0.305 |
+| Static IR drop | at most 3% per rail | 0.044% at 20.96 mW | 0.044% at 20.98 mW | 0.044% at 20.99 mW |
+| Outline | 1.5:1, 46%; die at most 5,252,253 um2 | 2,807.04 x 1,871.10 um, 5,252,252.544 um2 | same | same |
+| Cells moved or removed by the step | at most 150 | - | 0 (253 added) | 0 (20 added) |
+| Equivalence with the (patched) RTL | proved | sign-off equiv and rtl | both, and the tool's two-step proof | both, and the tool's two-step proof |
+| Cells | about 31,000 (limit 62,000) | 30,558 (32,736 all) | 30,501 | 30,559 |
+| DRC, LVS | clean | 0, clean | 0, clean | 0, clean |
+| Coverage | 90% lines and branches | 97.98% / 96.20% | 97.99% / 96.22% | 98.23% / 96.52% |
+| Mutants, all and control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 |
+| Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 (`model/check_all_k.py`) | same | same |
 
-Layout and RTL of every sign-off figure are those of commit 64b1514; the commit in the table is the configuration
-that the run read. Still open, each also in `signoff/pending`:
+Sign-off figures come from the runs named in the header line above; the own-check figures (second clock figure,
+moved cells, equivalence tool) from the runs in `runs/eco1-01.rst` and `runs/eco2-01.rst`. The drop figure feeds
+the grid at every TopMetal1 pin and leaves out the chip grid's own drop. The longest wait is the cycle model's: the
+bench matches the model's slice interval cycle for cycle but cannot see the window.
 
-- ECO 1 and ECO 2: not started, so no ECO revision, script, patch or sign-off configuration exists.
-- The strict antenna deck and the kit's density rules were not run on the GDS.
-- The drop figure leaves out the chip grid's own drop (see above).
-- Hold margin is thin: +80 ps at the fast corner.
-- Five mutants survive (the bench section of the specification says why); one of them, a write-back flag stuck at
-  1 in the ingress grant, only costs cycles and needs a bench check of the exact slice interval, which is not written.
-- Metastability is not modelled in any simulation.
+Still open or weak:
+
+- ECO 1 took 0.67 ns of the issue loop's 1.0 ns reserve, more than the one gate level that the plan counted on,
+  because the oldest entry's bank set has to reach all 14 younger entries (`runs/eco1-01.rst`).
+- Hold margin is thin: +80 ps at the fast corner, on an SRAM data input, on every level.
+- The equivalence tool proves each ECO step in two steps (the patched RTL's own synthesis, then the final netlist
+  against it); the direct proof of the final netlist against the patched RTL ended with no answer.
+- The mutants that survive the sign-off's draw (1 of 30, and 2 of 20 in control logic) are the three that are
+  proved to change no output (`make mutant-proofs`); the proofs' assumptions are listed in the bench section of
+  the specification.
+- Metastability is not modelled in any simulation. The block's GDS was not run against the density rules, which
+  the chip team runs after its fill (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -55,14 +65,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the model check over every K,
-synthesis and the flow through global placement with the placed-design, floorplan and scan checks, equivalence of
-the placed netlist to the RTL, and the early sign-off on the placed design. About five minutes on this machine.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base and its lock, design
+and bench checks on revision B, the model check over every K, synthesis and the flow through global placement with
+the placed-design, floorplan and scan checks, equivalence of the placed netlist to the RTL, and the early sign-off
+on the placed design. About six minutes on this machine.
 
-Outside CI: `make final` takes the design to GDS (a few minutes), `make signoff` runs the whole sign-off and the
-project's own checks (scan shift through every chain, a four-state check of the control outputs after reset, clock
-insertion and skew on the final layout), `make views` writes the hand-off views (GDS, LEF, Liberty at three
-corners, netlist, SPEF and SDC), and `make model` runs the Murphi models (Debian package rumur).
+Outside CI: `make final` takes the base to GDS (a few minutes), `make eco1` and `make eco2` apply the two ECO
+steps to the routed database (a few minutes each), and `make signoff` rebuilds all three levels, runs the sign-off
+command on each and the project's own checks (scan shift through every chain, a four-state check of the control
+outputs after reset, clock insertion and skew on the final layout, and for the ECO steps the moved-cell check and
+the equivalence tool's proof). `make views` and `make views VARIANT=eco2` write the hand-off views (GDS, LEF,
+Liberty at three corners, netlist, SPEF and SDC), `make model` runs the Murphi models (Debian package rumur), and
+`make mutant-proofs` reruns the proofs that the surviving mutants change no output.
 
 Tools the project needs: the `signoff` command (sign-off), OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2
 platform, the IHP SG13G2 kit, Verilator, Yosys, Python 3 with NumPy, and the synthesis, place-and-route, simulation
@@ -76,8 +90,9 @@ and equivalence tools listed in `tools/README.rst`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference encoder, solver model, replay cycle model, vector generator, Murphi models |
 | `tests/` | `fixtures/` tables of RFC 5053; `cases/` vectors written by `model/gen_vectors.py` |
-| `flow/` | constraints by mode, floorplan, power grid, placement, scan, clock tree, routing and view scripts |
+| `flow/` | constraints by mode, floorplan, power grid, placement, scan, clock tree, routing, ECO and view scripts |
 | `tools/` | synthesis script and the tool-specific parts of the flow |
-| `signoff/` | sign-off configuration, the specification's limits, the project's own checks |
+| `eco/` | the two late changes as patches to the frozen RTL and testbench |
+| `signoff/` | sign-off configurations of the three levels, the specification's limits, the project's own checks |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and the sign-off figures |
