@@ -34,8 +34,8 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
 # Whole sign-off from the sources: the base layout, each ECO step's layout on the level before it and the
-# synthesis of its patched RTL, then the three sign-off runs side by side (each about 8 GB, and together about
-# an hour on this machine against three in a row), and last the project's own checks on every level with that
+# synthesis of its patched RTL, then the three sign-off runs side by side (together about an hour on this
+# machine against three in a row; one run peaks near 7.5 GB, and six at once ran out of the 47 GB), and last the project's own checks on every level with that
 # level's extracted parasitics. Every part runs; the target fails if any part failed. SIGNOFF_ARGS passes
 # options such as --release to every run.
 SIGNOFF_DIR = build/signoff
