@@ -208,3 +208,33 @@ stage did not produce the figure.
      - -
      - -
      - ``signoff-03.rst``
+   * - release-02
+     - e0be5c0
+     - make signoff from a clean checkout: base and eco1 SIGNOFF PASS, own checks pass on all three levels; the eco2 run killed for memory, repeated as release-02b
+     - +1.135, +0.467
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - DEFs identical to base-rec, eco1-rec, eco2-rec
+     - ``release-1.0.rst``
+   * - release-1.0
+     - e0be5c0
+     - --release on base, eco1 and eco2: SIGNOFF PASS on each
+     - +1.135, +0.467, +0.467
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 30,558 / 30,501 / 30,559 cells
+     - ``release-1.0.rst``
+   * - release-02b
+     - e0be5c0
+     - make signoff-eco2 in the clean clone of release-02, repeating the killed run: SIGNOFF PASS
+     - +0.467
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 30,559 cells
+     - ``release-1.0.rst``

@@ -17,9 +17,12 @@ by `make final`. Revision B (`eco2`) adds two late changes as scripts on the rou
 oldest op of the issue window can be passed over (`make eco1`, on the routed base), and ECO 2 adds the sticky
 inactive-overflow bit `STATUS[6]` (`make eco2`, on the routed eco1). The RTL of each change is a patch in `eco/`.
 
-All three levels are signed off: the whole sign-off runs base-rec, eco1-rec and eco2-rec (configuration of commit
-e0e598c, layouts from the scripts of commit 0cc796b, base layout identical to release-01) each end in SIGNOFF PASS,
-and the project's own checks pass on each level. Release 1.0 is recorded in `runs/README.rst` (see below).
+All three levels are signed off. **Release 1.0 is commit e0be5c0**: `signoff run --release` gives SIGNOFF PASS on
+base, eco1 and eco2 (run release-1.0), and `make signoff` from a clean checkout of that commit (release-02) rebuilt
+all three layouts identical to the signed-off ones, gave SIGNOFF PASS on each sign-off run and passed the own
+checks on every level; its eco2 run, killed for memory while six runs shared the machine, was repeated in the
+same clone (release-02b, `runs/release-1.0.rst`). The figures below come from base-rec, eco1-rec and eco2-rec
+(configurations as in e0be5c0, layouts of the scripts of commit 0cc796b), which the release runs repeat.
 
 | Target | Specification | base | eco1 | eco2 (revision B) |
 |---|---|---|---|---|
