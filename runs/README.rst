@@ -168,6 +168,26 @@ stage did not produce the figure.
      - 0 (router)
      - 253 cells added, 0 moved
      - ``eco1-01.rst``
+   * - eco1-q
+     - 263c1c3 to 0cc796b
+     - quick sign-off runs (--only) on the first eco1 layouts: FAIL on parasitics (unescaped flop names), then equiv and rtl (unpaired counter, then a wrong select copy)
+     - +0.74 flow
+     - 0
+     - +0.102 flow
+     - 0
+     - 0
+     - -
+     - ``eco1-01.rst``
+   * - equiv-eco1-direct
+     - 0cc796b
+     - equivalence tool, eco1 and eco2 final netlists straight against the patched RTL: no answer (exit 2), replaced by the two-step proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco1-01.rst``
    * - eco1-rec
      - e0e598c
      - whole sign-off of eco1, recorded: SIGNOFF PASS

@@ -13,7 +13,7 @@ identical, byte for byte, to those of base-rec, eco1-rec and eco2-rec.
   scan-sim PASS: 8 chains of 666 667 666 669 666 666 660 147 flops shift at 50 ns (eco2)
   clock-check PASS (eco2): slow insertion 2.206 ns, skew 0.305 ns; fast 0.927 ns, 0.140 ns
   moved-cells PASS: 0 of at most 150 cells moved or removed, 9 SRAMs in place (eco1 and eco2)
-  eqcheck Verdict: EQUIVALENT (exit 0), both proofs of each step
+  equivalence tool: EQUIVALENT (exit 0), both proofs of each step
 
 The eco2 run of release-02 did not finish: it was killed by the kernel for lack of memory, together with the eco2
 run of the release runs below, while six whole runs shared the machine (each peaks near 7.5 GB). That was our

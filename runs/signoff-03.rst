@@ -15,7 +15,8 @@ together, DRC being most of each (about 3,200 s).
 
 ``runs/signoff.csv`` holds the figures of the three runs. The base's power figure moved from 21.59 to 20.96 mW,
 because the workload run now measures three blocks (K = 256, 10 and 255) against the cycle model, so its activity
-window is longer; its other figures did not move. Before these runs, ``--only`` runs on the ECO levels found the
+window is longer; its other figures did not move. For the same reason the bench's time-out for that run went from 6 to 10 ms of
+simulated time; no check or bound of the bench was taken out. Before these runs, ``--only`` runs on the ECO levels found the
 faults that ``runs/eco1-01.rst`` lists, each fixed in the scripts.
 
 The hand-off views of revision B (``make views VARIANT=eco2``, run views-eco2) passed their check for all 17

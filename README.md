@@ -24,33 +24,34 @@ checks on every level; its eco2 run, killed for memory while six runs shared the
 same clone (release-02b, `runs/release-1.0.rst`). The figures below come from base-rec, eco1-rec and eco2-rec
 (configurations as in e0be5c0, layouts of the scripts of commit 0cc796b), which the release runs repeat.
 
-| Target | Specification | base | eco1 | eco2 (revision B) |
-|---|---|---|---|---|
-| Setup at the slow corner, 9.876 ns | no negative slack | +1.135 ns | +0.467 ns | +0.467 ns |
-| Issue loop kept for ECO 1 | at least 1.0 ns in the base | +1.135 ns | used 0.67 ns | - |
-| Hold, fast corner | no negative slack | +0.080 ns | +0.080 ns | +0.080 ns |
-| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 | 2,308 | 2,308 |
-| Bench interval against the cycle model | equal at K = 256, 10, 255 | equal | equal | equal |
-| Longest wait of the oldest op, K = 256 | ECO 1 limit of 4 passes | 18 cycles (model) | 7 (model) | 7 (model) |
-| Core insertion delay | at most 2.7 ns | 1.99 ns; 2.20 ns own check | 1.99; 2.21 | 1.99; 2.21 |
-| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns; 0.295 ns own check | 0.166; 0.305 | 0.166; 0.305 |
-| Static IR drop | at most 3% per rail | 0.044% at 20.96 mW | 0.044% at 20.98 mW | 0.044% at 20.99 mW |
-| Outline | 1.5:1, 46%; die at most 5,252,253 um2 | 2,807.04 x 1,871.10 um, 5,252,252.544 um2 | same | same |
-| Cells moved or removed by the step | at most 150 | - | 0 (253 added) | 0 (20 added) |
-| Equivalence with the (patched) RTL | proved | sign-off equiv and rtl | both, and the tool's two-step proof | both, and the tool's two-step proof |
-| Cells | about 31,000 (limit 62,000) | 30,558 (32,736 all) | 30,501 | 30,559 |
-| DRC, LVS | clean | 0, clean | 0, clean | 0, clean |
-| Coverage | 90% lines and branches | 97.98% / 96.20% | 97.99% / 96.22% | 98.23% / 96.52% |
-| Mutants, all and control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 |
-| Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 (`model/check_all_k.py`) | same | same |
+| Target | Specification | base | eco1 | eco2 (revision B) | Run (commit) |
+|---|---|---|---|---|---|
+| Setup at the slow corner, 9.876 ns | no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Issue-loop slack kept for ECO 1 | at least 1.0 ns in the base | +1.135 ns | 0.67 ns of it used | - | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Hold, fast corner | no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 | 2,308 | 2,308 | bench `workload` in base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Bench interval against the cycle model | equal at K = 256, 10, 255 | equal | equal | equal | bench `workload` in base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Longest wait of the oldest op, K = 256 | bounded by ECO 1 (limit 4) | 18 cycles | 7 | 7 | cycle model, not measured by the bench (de9442e) |
+| Core insertion delay | at most 2.7 ns | 1.99 ns; 2.196 ns own check | 1.99; 2.206 | 1.99; 2.206 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0); own check in release-02 (e0be5c0) |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns; 0.295 ns own check | 0.166; 0.305 | 0.166; 0.305 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0); own check in release-02 (e0be5c0) |
+| Static IR drop | at most 3% per rail | 0.044% at 20.96 mW | 0.044% at 20.98 mW | 0.044% at 20.99 mW | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Outline | 1.5:1, 46%; die at most 5,252,253 um2 | 2,807.04 x 1,871.10 um, 5,252,252.544 um2 | same | same | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Cells moved or removed by the step | at most 150 | - | 0 (253 added) | 0 (20 added) | eco1-rec, eco2-rec `[frozen]`; own check in release-02 (e0be5c0) |
+| Equivalence with the (patched) RTL | proved | sign-off equiv and rtl | same, and the equivalence tool in two steps | same, and the tool in two steps | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0); tool in release-02 (e0be5c0) |
+| Cells without buffers and ties | about 31,000 (limit 62,000) | 30,558 (32,736 all) | 30,501 | 30,559 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| DRC, LVS | clean | 0, clean | 0, clean | 0, clean | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Coverage, lines / branches | 90% | 97.98% / 96.20% | 97.99% / 96.22% | 98.23% / 96.52% | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | same | same | `model/check_all_k.py` in CI (e0be5c0) |
 
-Sign-off figures come from the runs named in the header line above; the own-check figures (second clock figure,
-moved cells, equivalence tool) from the runs in `runs/eco1-01.rst` and `runs/eco2-01.rst`. The drop figure feeds
-the grid at every TopMetal1 pin and leaves out the chip grid's own drop. The longest wait is the cycle model's: the
-bench matches the model's slice interval cycle for cycle but cannot see the window.
+Every target of the table is met in the run named; nothing fails, so `signoff/pending` and `tb/pending` are empty. The drop figure feeds the grid at
+every TopMetal1 pin and leaves out the chip grid's own drop. The longest wait is the cycle model's: the bench
+matches the model's slice interval cycle for cycle but cannot see the window, so it prints the model's figure.
 
 Still open or weak:
 
+- The longest wait of the oldest op is the cycle model's figure; the bench prints it (`FIGURE oldest_wait`)
+  but does not measure it, because the sign-off's design check refuses a bench that reaches inside the design.
 - ECO 1 took 0.67 ns of the issue loop's 1.0 ns reserve, more than the one gate level that the plan counted on,
   because the oldest entry's bank set has to reach all 14 younger entries (`runs/eco1-01.rst`).
 - Hold margin is thin: +80 ps at the fast corner, on an SRAM data input, on every level.
@@ -71,7 +72,8 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base and its lock, design
 and bench checks on revision B, the model check over every K, synthesis and the flow through global placement with
 the placed-design, floorplan and scan checks, equivalence of the placed netlist to the RTL, and the early sign-off
-on the placed design. About six minutes on this machine.
+on the placed design. It took 16 minutes 48 seconds from a fresh clone while three sign-off runs shared the
+machine (release-02); the base part alone took about six minutes on an idle machine.
 
 Outside CI: `make final` takes the base to GDS (a few minutes), `make eco1` and `make eco2` apply the two ECO
 steps to the routed database (a few minutes each), and `make signoff` rebuilds all three levels, runs the sign-off
