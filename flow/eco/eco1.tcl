@@ -25,25 +25,6 @@ proc issue_q {name} {
   return [eco_pin_net [issue_register $name] Q]
 }
 
-proc add {name master point connections} {
-  global prefix changed_nets
-  set inst [eco_cell "${prefix}_$name" $master $point $connections]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [lsearch -exact $changed_nets [$iterm getNet]] < 0} {
-      lappend changed_nets [$iterm getNet]
-    }
-  }
-  return $inst
-}
-
-proc out {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
-
 # Root of each patch point: the candidate that no buffer or inverter of another candidate drives
 proc root_of {key} {
   set block [eco_block]
@@ -115,28 +96,28 @@ foreach half {low high} first {1 8} last {7 14} {
 }
 
 # Limit decode
-set nc2 [add limit_nc2 sg13g2_inv_1 $here [list A $c2 Y ${prefix}_limit_nc2_y]]
+set nc2 [eco_add limit_nc2 sg13g2_inv_1 $here [list A $c2 Y ${prefix}_limit_nc2_y]]
 foreach half {low high} {
-  set limit($half) [out [add limit_$half sg13g2_nor3_1 $middle($half) \
-                           [list A [out $nc2] B $c1 C $c0 Y ${prefix}_limit_${half}_y]]]
+  set limit($half) [eco_output [eco_add limit_$half sg13g2_nor3_1 $middle($half) \
+                           [list A [eco_output $nc2] B $c1 C $c0 Y ${prefix}_limit_${half}_y]]]
 }
 
 # Oldest entry's bank set: the banks it reads, and its destination bank
 set d0 [issue_q dst_q\[0\]\[0\]]
 set d1 [issue_q dst_q\[0\]\[1\]]
 set here [eco_center [issue_register need1_q\[0\]\[0\]]]
-set nd0 [out [add oldest_nd0 sg13g2_inv_1 $here [list A [eco_tap $d0 $here] Y ${prefix}_oldest_nd0_y]]]
-set nd1 [out [add oldest_nd1 sg13g2_inv_1 $here [list A [eco_tap $d1 $here] Y ${prefix}_oldest_nd1_y]]]
-set decode(0) [out [add oldest_dec0 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] Y ${prefix}_oldest_dec0_y]]]
-set decode(1) [out [add oldest_dec1 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B $nd0 Y ${prefix}_oldest_dec1_y]]]
-set decode(2) [out [add oldest_dec2 sg13g2_nor2_1 $here [list A $nd1 B [eco_tap $d0 $here] Y ${prefix}_oldest_dec2_y]]]
-set decode(3) [out [add oldest_dec3 sg13g2_and2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] X ${prefix}_oldest_dec3_y]]]
+set nd0 [eco_output [eco_add oldest_nd0 sg13g2_inv_1 $here [list A [eco_tap $d0 $here] Y ${prefix}_oldest_nd0_y]]]
+set nd1 [eco_output [eco_add oldest_nd1 sg13g2_inv_1 $here [list A [eco_tap $d1 $here] Y ${prefix}_oldest_nd1_y]]]
+set decode(0) [eco_output [eco_add oldest_dec0 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] Y ${prefix}_oldest_dec0_y]]]
+set decode(1) [eco_output [eco_add oldest_dec1 sg13g2_nor2_1 $here [list A [eco_tap $d1 $here] B $nd0 Y ${prefix}_oldest_dec1_y]]]
+set decode(2) [eco_output [eco_add oldest_dec2 sg13g2_nor2_1 $here [list A $nd1 B [eco_tap $d0 $here] Y ${prefix}_oldest_dec2_y]]]
+set decode(3) [eco_output [eco_add oldest_dec3 sg13g2_and2_1 $here [list A [eco_tap $d1 $here] B [eco_tap $d0 $here] X ${prefix}_oldest_dec3_y]]]
 foreach half {low high} {
   for {set bank 0} {$bank < 4} {incr bank} {
     set need [eco_tap [issue_q need1_q\[0\]\[$bank\]] $here]
-    set not_bank($half,$bank) [out [add oldest_nbank_${half}_$bank sg13g2_nor2_1 $middle($half) \
+    set not_bank($half,$bank) [eco_output [eco_add oldest_nbank_${half}_$bank sg13g2_nor2_1 $middle($half) \
                                       [list A $need B $decode($bank) Y ${prefix}_oldest_nbank_${half}_${bank}_y]]]
-    set bank_of($half,$bank) [out [add oldest_bank_${half}_$bank sg13g2_inv_1 $middle($half) \
+    set bank_of($half,$bank) [eco_output [eco_add oldest_bank_${half}_$bank sg13g2_inv_1 $middle($half) \
                                      [list A $not_bank($half,$bank) Y ${prefix}_oldest_bank_${half}_${bank}_y]]]
   }
 }
@@ -151,22 +132,22 @@ for {set k 1} {$k < $depth} {incr k} {
   for {set bank 0} {$bank < 4} {incr bank} {
     lappend need [eco_tap [issue_q need1_q\[$k\]\[$bank\]] $here]
   }
-  set t1 [add e${k}_reads_low sg13g2_a22oi_1 $here [list A1 [lindex $need 0] A2 $bank_of($half,0) \
+  set t1 [eco_add e${k}_reads_low sg13g2_a22oi_1 $here [list A1 [lindex $need 0] A2 $bank_of($half,0) \
             B1 [lindex $need 1] B2 $bank_of($half,1) Y ${prefix}_e${k}_reads_low_y]]
-  set t2 [add e${k}_reads_high sg13g2_a22oi_1 $here [list A1 [lindex $need 2] A2 $bank_of($half,2) \
+  set t2 [eco_add e${k}_reads_high sg13g2_a22oi_1 $here [list A1 [lindex $need 2] A2 $bank_of($half,2) \
             B1 [lindex $need 3] B2 $bank_of($half,3) Y ${prefix}_e${k}_reads_high_y]]
-  set nm [add e${k}_writes sg13g2_mux4_1 $here [list A0 $not_bank($half,0) A1 $not_bank($half,1) \
+  set nm [eco_add e${k}_writes sg13g2_mux4_1 $here [list A0 $not_bank($half,0) A1 $not_bank($half,1) \
             A2 $not_bank($half,2) A3 $not_bank($half,3) S0 [eco_tap [issue_q dst_q\[$k\]\[0\]] $here] \
             S1 [eco_tap [issue_q dst_q\[$k\]\[1\]] $here] X ${prefix}_e${k}_writes_n_y]]
-  set conflict [add e${k}_conflict sg13g2_nand3_1 $here [list A [out $t1] B [out $t2] C [out $nm] \
+  set conflict [eco_add e${k}_conflict sg13g2_nand3_1 $here [list A [eco_output $t1] B [eco_output $t2] C [eco_output $nm] \
                   Y ${prefix}_e${k}_conflict_y]]
-  set free [add e${k}_free sg13g2_nand2_1 $here [list A $limit($half) B [out $conflict] Y ${prefix}_e${k}_free_y]]
+  set free [eco_add e${k}_free sg13g2_nand2_1 $here [list A $limit($half) B [eco_output $conflict] Y ${prefix}_e${k}_free_y]]
   set masked [odb::dbNet_create $block "${prefix}_ready_$k"]
   eco_move_loads $ready $masked
   if {$polarity eq "true"} {
-    add e${k}_ready sg13g2_and2_1 $here [list A $ready B [out $free] X $masked]
+    eco_add e${k}_ready sg13g2_and2_1 $here [list A $ready B [eco_output $free] X $masked]
   } else {
-    add e${k}_ready sg13g2_nand2b_1 $here [list A_N $ready B [out $free] Y $masked]
+    eco_add e${k}_ready sg13g2_nand2b_1 $here [list A_N $ready B [eco_output $free] Y $masked]
   }
   lappend changed_nets $ready
 }
@@ -201,23 +182,23 @@ foreach point $::eco_points(oldest_issue) {
 }
 utl::info ECO 25 "oldest entry's select taken from [$oldest getName] ($polarity)"
 set any_issue [eco_tap [eco_pin_net [issue_register iss_valid\[0\]] D] $here]
-set below [out [add below_limit sg13g2_inv_1 $here [list A $limit(low) Y ${prefix}_below_limit_y]]]
-set may_count [out [add may_count sg13g2_and2_1 $here [list A [eco_tap [eco_pin_net $valid0 Q] $here] B $below \
+set below [eco_output [eco_add below_limit sg13g2_inv_1 $here [list A $limit(low) Y ${prefix}_below_limit_y]]]
+set may_count [eco_output [eco_add may_count sg13g2_and2_1 $here [list A [eco_tap [eco_pin_net $valid0 Q] $here] B $below \
                                                      X ${prefix}_may_count_y]]]
-set plus(0) [out [add plus0 sg13g2_inv_1 $here [list A $c0 Y ${prefix}_plus0_y]]]
-set plus(1) [out [add plus1 sg13g2_xor2_1 $here [list A $c1 B $c0 X ${prefix}_plus1_y]]]
-set carry [out [add carry1 sg13g2_and2_1 $here [list A $c1 B $c0 X ${prefix}_carry1_y]]]
-set plus(2) [out [add plus2 sg13g2_xor2_1 $here [list A $c2 B $carry X ${prefix}_plus2_y]]]
+set plus(0) [eco_output [eco_add plus0 sg13g2_inv_1 $here [list A $c0 Y ${prefix}_plus0_y]]]
+set plus(1) [eco_output [eco_add plus1 sg13g2_xor2_1 $here [list A $c1 B $c0 X ${prefix}_plus1_y]]]
+set carry [eco_output [eco_add carry1 sg13g2_and2_1 $here [list A $c1 B $c0 X ${prefix}_carry1_y]]]
+set plus(2) [eco_output [eco_add plus2 sg13g2_xor2_1 $here [list A $c2 B $carry X ${prefix}_plus2_y]]]
 foreach bit {0 1 2} current [list $c0 $c1 $c2] {
-  set counted [out [add counted$bit sg13g2_mux2_1 $here [list A0 $current A1 $plus($bit) S $may_count \
+  set counted [eco_output [eco_add counted$bit sg13g2_mux2_1 $here [list A0 $current A1 $plus($bit) S $may_count \
                                                           X ${prefix}_counted${bit}_y]]]
-  set step [out [add step$bit sg13g2_mux2_1 $here [list A0 $current A1 $counted S $any_issue X ${prefix}_step${bit}_y]]]
+  set step [eco_output [eco_add step$bit sg13g2_mux2_1 $here [list A0 $current A1 $counted S $any_issue X ${prefix}_step${bit}_y]]]
   if {$polarity eq "true"} {
-    set next [add next$bit sg13g2_nor2b_1 $here [list A $oldest B_N $step Y ${prefix}_next${bit}_y]]
+    set next [eco_add next$bit sg13g2_nor2b_1 $here [list A $oldest B_N $step Y ${prefix}_next${bit}_y]]
   } else {
-    set next [add next$bit sg13g2_and2_1 $here [list A $oldest B $step X ${prefix}_next${bit}_y]]
+    set next [eco_add next$bit sg13g2_and2_1 $here [list A $oldest B $step X ${prefix}_next${bit}_y]]
   }
-  [[lindex $counter $bit] findITerm D] connect [out $next]
+  [[lindex $counter $bit] findITerm D] connect [eco_output $next]
 }
 
 # Clock and scan of the counter: the nearest engine-clock leaf with room, the nearest of chains 0 to 6

@@ -422,3 +422,24 @@ proc eco_reference_register {name} {
   }
   return "[string map {[ \\[ ] \\]} $name]\$$suffix"
 }
+
+# New gate of a step, named after the step's prefix; the nets on its pins join the step's changed nets. Both
+# variables are the step script's own.
+proc eco_add {name master point connections} {
+  global prefix changed_nets
+  set inst [eco_cell "${prefix}_$name" $master $point $connections]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [lsearch -exact $changed_nets [$iterm getNet]] < 0} {
+      lappend changed_nets [$iterm getNet]
+    }
+  }
+  return $inst
+}
+
+proc eco_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
