@@ -1,8 +1,18 @@
 # Tonlesap-FEC build: synthesis and the layout through GDS, with each stage's database and DEF under build/
 
+VARIANT ?= base
+
+# Revision C is laid out from its own synthesis and flow settings, in its own folders
+ifeq ($(VARIANT),revc)
+NETLIST ?= build/revc/syn/tonlesap_fec.v
+PNR_DIR ?= build/revc/pnr
+FLOW_CONFIG ?= flow/config_revc.mk
+FLOORPLAN_ARGS ?= --any-utilization
+endif
+
 NETLIST ?= build/syn/tonlesap_fec.v
 PNR_DIR ?= build/pnr
-VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
 
 include tools/pnr.mk
 
@@ -14,11 +24,18 @@ DESIGN = tonlesap_fec
 RESULTS = $(PNR_DIR)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS = $(PNR_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 PNR_LOGS = $(PNR_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
-FINAL_DIR = build/$(VARIANT)/final
-CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
+FINAL_DIR ?= build/$(VARIANT)/final
+# Revision C's functional constraints sit beside the others and are used by its own variant only
+REVC_SDC = flow/constraints/tonlesap_fec_revc_func.sdc
+CONSTRAINTS = $(filter-out $(REVC_SDC),$(wildcard flow/constraints/*.sdc))
+SYN_SDC_ALL = $(CONSTRAINTS)
+ifeq ($(VARIANT),revc)
+CONSTRAINTS += $(REVC_SDC)
+REVC_PIN_DEF = build/base/final/tonlesap_fec.def
+endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
        FLOW_VARIANT=$(VARIANT) \
        WORK_HOME=$(abspath $(PNR_DIR)) \
        NETLIST=$(abspath $(NETLIST)) \
@@ -42,23 +59,27 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-FLOORPLAN_INPUTS = flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
+# Revision C's own settings and scripts join every stage's inputs
+REVC_INPUTS = $(if $(filter revc,$(VARIANT)),flow/config_revc.mk flow/pins_from_def.tcl flow/reset_tree.tcl \
+                flow/reset_report.tcl flow/dout_report.tcl \
+                flow/macro_clock.tcl)
+FLOORPLAN_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
-PLACE_INPUTS = flow/config.mk tools/pnr.mk flow/place_global.tcl flow/capture_place.tcl flow/capture_registers.tcl \
+PLACE_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/place_global.tcl flow/capture_place.tcl flow/capture_registers.tcl \
                flow/scan_stitch.tcl flow/place_detail.tcl flow/issue_padding.tcl flow/place_report.tcl
-CTS_INPUTS = flow/config.mk tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl flow/issue_padding.tcl \
+CTS_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl flow/issue_padding.tcl \
              flow/clock_report.tcl flow/capture_registers.tcl flow/stage_report.tcl $(CONSTRAINTS)
-GRT_INPUTS = flow/config.mk tools/pnr.mk flow/grt_pre.tcl flow/grt_post.tcl flow/fastroute.tcl \
+GRT_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/grt_pre.tcl flow/grt_post.tcl flow/fastroute.tcl \
              flow/issue_padding.tcl flow/stage_report.tcl flow/route_check.py
-ROUTE_INPUTS = flow/config.mk tools/pnr.mk flow/route_pre.tcl flow/route_post.tcl flow/route_check.py
-FINAL_INPUTS = flow/config.mk tools/pnr.mk flow/final_post.tcl flow/clock_report.tcl flow/stage_report.tcl
+ROUTE_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/route_pre.tcl flow/route_post.tcl flow/route_check.py
+FINAL_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/final_post.tcl flow/clock_report.tcl flow/stage_report.tcl
 
 $(PNR_DIR)/synth.sha: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(CONSTRAINTS))
 
-$(PNR_DIR)/floorplan.sha: $(PNR_DIR)/synth.sha FORCE
-	$(call stamp,$@,$< $(FLOORPLAN_INPUTS))
+$(PNR_DIR)/floorplan.sha: $(PNR_DIR)/synth.sha $(REVC_PIN_DEF) FORCE
+	$(call stamp,$@,$< $(FLOORPLAN_INPUTS) $(REVC_PIN_DEF))
 
 $(PNR_DIR)/place.sha: $(PNR_DIR)/floorplan.sha FORCE
 	$(call stamp,$@,$< $(PLACE_INPUTS))
@@ -188,3 +209,5 @@ include eco/eco.mk
 include model/model.mk
 include signoff/scripts/ownchecks.mk
 include tb/proofs/proofs.mk
+include flow/revc.mk
+include tb/revc/revc.mk

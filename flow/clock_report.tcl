@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/capture_registers.tcl
 set insertion_limit 2.7
 set skew_limit 0.6
 set macro_late_limit 0.2
+if {[info exists ::env(MACRO_LATE_LIMIT)]} {
+  set macro_late_limit $::env(MACRO_LATE_LIMIT)
+}
 
 # Midway arrival of the rising edge at a clock pin, or "" if the clock does not reach it
 proc clock_arrival {pin clock scene} {
@@ -57,6 +60,14 @@ foreach scene [sta::scenes] {
       continue
     }
     set sorted [lsort -real -index 0 $arrivals]
+    set flop_times {}
+    foreach item $arrivals {
+      if {[string match */CLK [lindex $item 1]]} {
+        lappend flop_times [lindex $item 0]
+      }
+    }
+    set flop_times [lsort -real $flop_times]
+    set flop_spread($clock,$corner) [expr {[lindex $flop_times end] - [lindex $flop_times 0]}]
     lassign [lindex $sorted 0] earliest earliest_pin
     lassign [lindex $sorted end] latest latest_pin
     set sum 0.0
@@ -102,12 +113,19 @@ foreach scene [sta::scenes] {
       if {$late > $macro_late_limit} {
         lappend missed [format "%s/%s_CLK late by %.3f ns at %s" [$macro getName] $port $late $corner]
       }
+
+      # A macro clocked early may use only what the skew limit leaves over the spread at the flops
+      set early_limit [expr {$skew_limit - $flop_spread(clk,$corner)}]
+      if {[info exists ::env(MACRO_EARLY_BOUND)] && -$late > $early_limit} {
+        lappend missed [format "%s/%s_CLK early by %.3f ns at %s, over %.3f ns" [$macro getName] $port [expr {-$late}] \
+          $corner $early_limit]
+      }
     }
   }
 }
 
 if {[llength $missed] == 0} {
-  puts $out "limits met: insertion at most $insertion_limit ns, skew at most $skew_limit ns, SRAM late by at most $macro_late_limit ns"
+  puts $out "limits met: insertion at most $insertion_limit ns, skew at most $skew_limit ns, SRAM late by at most $macro_late_limit ns[expr {[info exists ::env(MACRO_EARLY_BOUND)] ? {, SRAM early by at most the skew limit less the spread at the flops} : {}}]"
 } else {
   puts $out "limits missed: [join $missed {; }]"
 }

@@ -82,16 +82,18 @@ foreach {unit x y orientation} $placement {
 
 # Issue window
 # The part of the channel between the schedule macros is kept at lower density, to leave room for the
-# issue-loop change after netlist freeze.
-set issue_density $::env(ISSUE_WINDOW_DENSITY)
-set box0 [$macro(u_sched0) getBBox]
-set box1 [$macro(u_sched1) getBBox]
-set issue_region [list \
-  [expr {[$box0 xMin] / double($dbu)}] \
-  [expr {[$box1 yMax] / double($dbu) + $halo}] \
-  [expr {[$box0 xMax] / double($dbu)}] \
-  [expr {[$box0 yMin] / double($dbu) - $halo}]]
-create_blockage -region $issue_region -max_density $issue_density
+# issue-loop change after netlist freeze, or for routing alone in a revision without that reserve.
+if {[info exists ::env(ISSUE_WINDOW_DENSITY)]} {
+  set issue_density $::env(ISSUE_WINDOW_DENSITY)
+  set box0 [$macro(u_sched0) getBBox]
+  set box1 [$macro(u_sched1) getBBox]
+  set issue_region [list \
+    [expr {[$box0 xMin] / double($dbu)}] \
+    [expr {[$box1 yMax] / double($dbu) + $halo}] \
+    [expr {[$box0 xMax] / double($dbu)}] \
+    [expr {[$box0 yMin] / double($dbu) - $halo}]]
+  create_blockage -region $issue_region -max_density $issue_density
+}
 
 # Bank channel and channel mouths
 # The lanes and crossbar between the bank pin rows, and the traffic between them, the issue and fetch logic

@@ -11,8 +11,9 @@ foreach blockage [$block getBlockages] {
     incr windows
   }
 }
-if {$windows != 4} {
-  utl::error FLW 930 "expected four partial blockages, over the issue window, the bank channel and the channel mouths, found $windows"
+set expected [expr {[info exists ::env(ISSUE_WINDOW_DENSITY)] ? 4 : 3}]
+if {$windows != $expected} {
+  utl::error FLW 930 "expected $expected partial blockages, over the issue window, the bank channel and the channel mouths, found $windows"
 }
 
 source $::env(FLOW_DIR)/issue_padding.tcl

@@ -51,4 +51,7 @@ set_dont_touch [get_cells $port_buffers]
 utl::info FLW 943 "[llength $port_buffers] port buffers kept"
 
 source $::env(FLOW_DIR)/capture_place.tcl
+if {[info exists ::env(RESET_TREE_DRIVER)]} {
+  source $::env(FLOW_DIR)/reset_tree.tcl
+}
 source $::env(FLOW_DIR)/scan_stitch.tcl

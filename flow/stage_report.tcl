@@ -15,3 +15,14 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout c
   >> $::env(REPORTS_DIR)/${stage_name}_summary.txt
 report_checks -path_delay min -corner fast -group_path_count 3 \
   >> $::env(REPORTS_DIR)/${stage_name}_summary.txt
+
+# A revision with a planned reset tree reports it, with its recovery and removal
+if {[info exists ::env(RESET_TREE_DRIVER)]} {
+  source $::env(FLOW_DIR)/reset_report.tcl
+}
+
+# A revision with a DOUT budget reports its SRAM read data against it
+if {[info exists ::env(DOUT_BUDGET)]} {
+  source $::env(FLOW_DIR)/capture_registers.tcl
+  source $::env(FLOW_DIR)/dout_report.tcl
+}

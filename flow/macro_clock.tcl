@@ -1,0 +1,59 @@
+# SRAM clock leaves: the tree builder gives each macro a leaf buffer of its own, at the same depth as the
+# capture registers' leaves, so that a macro is clocked up to 20 ps after its earliest capture register at
+# the fast corner. Each such leaf buffer is fed one level higher up the tree, from a net with room for one more
+# load, which clocks the macro about one buffer delay early, well within what the skew limit leaves.
+
+set block [ord::get_db_block]
+set max_fanout 8
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [net_driver [$iterm getNet]]
+    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      utl::error FLW 970 "[$inst getName]/[[$iterm getMTerm] getName] has no leaf buffer"
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isOutputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        utl::error FLW 972 "leaf [$leaf getName] of [$inst getName] also clocks [[$load getInst] getName]"
+      }
+    }
+    if {[$leaf getName] in $moved} {
+      continue
+    }
+
+    # One level up: the net that feeds the buffer which feeds this leaf
+    set leaf_input [$leaf findITerm A]
+    set parent [net_driver [$leaf_input getNet]]
+    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+      utl::error FLW 973 "leaf [$leaf getName] of [$inst getName] is not fed by a tree buffer"
+    }
+    set upper [[$parent findITerm A] getNet]
+    if {[net_loads $upper] >= $max_fanout} {
+      utl::error FLW 974 "net [$upper getName] above leaf [$leaf getName] has no room for another load"
+    }
+    $leaf_input disconnect
+    $leaf_input connect $upper
+    lappend moved [$leaf getName]
+  }
+}
+utl::info FLW 971 "[llength $moved] SRAM clock leaves fed one level up the tree"
