@@ -9,7 +9,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins_from_def.tcl
 export PIN_DEF ?= $(abspath build/base/final/tonlesap_fec.def)
 
 # No issue-window reserve: the loop is synthesized with ECO 1, so its cells get no padding. The window's part
-# of the channel keeps the base density limit for routing alone, since without one the first layout overflowed by
+# of the channel keeps the base density limit for routing alone, since without one a trial layout overflowed by
 # 9 tracks there (Metal3 and Metal5, x 2,023 to 2,066 um), and at 65% by 23 tracks at the channel's east mouth.
 export ISSUE_WINDOW_PADDING = 0
 export ISSUE_WINDOW_DENSITY = 55

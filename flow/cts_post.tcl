@@ -2,12 +2,12 @@
 
 # Port budgets count from the mean clock arrival, so the constraints are read again on the built tree
 set ::clock_tree_built 1
-if {[info exists ::env(MACRO_EARLY_BOUND)]} {
-  source $::env(FLOW_DIR)/macro_clock.tcl
-}
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(MACRO_EARLY_BOUND)]} {
+  source $::env(FLOW_DIR)/macro_clock.tcl
+}
 
 # Setup and hold at every corner, sizing and buffering only
 repair_timing_helper

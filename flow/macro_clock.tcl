@@ -1,7 +1,40 @@
 # SRAM clock leaves: the tree builder gives each macro a leaf buffer of its own, at the same depth as the
-# capture registers' leaves, so that a macro is clocked up to 20 ps after its earliest capture register at
-# the fast corner. Each such leaf buffer is fed one level higher up the tree, from a net with room for one more
-# load, which clocks the macro about one buffer delay early, well within what the skew limit leaves.
+# capture registers' leaves, so that a macro can be clocked up to 20 ps after its earliest capture register.
+# Such a leaf buffer, where the macro comes within 20 ps of its first capture register at a corner, is fed one
+# level higher up the tree, from a net with room for one more load. That clocks the macro about one buffer delay
+# early, which the skew limit leaves room for, while the others keep their place.
+
+source $::env(FLOW_DIR)/capture_registers.tcl
+set margin 0.02
+
+proc midway_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    utl::error FLW 975 "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Leaves whose macro comes too near its capture registers at some corner
+set near {}
+foreach macro [sram_macros] {
+  foreach pair [sram_captures $macro] {
+    lassign $pair dout flop
+    set port [lindex [split [[$dout getMTerm] getName] _] 0]
+    lappend captures([$macro getName],$port) [get_pins "[$flop getName]/CLK"]
+  }
+}
+foreach key [array names captures] {
+  lassign [split $key ,] name port
+  foreach scene [sta::scenes] {
+    set macro_time [midway_arrival [get_pins $name/${port}_CLK] $scene]
+    set first [tcl::mathfunc::min {*}[lmap pin $captures($key) {midway_arrival $pin $scene}]]
+    if {$macro_time > $first - $margin} {
+      lappend near "$name/${port}_CLK"
+    }
+  }
+}
 
 set block [ord::get_db_block]
 set max_fanout 8
@@ -37,7 +70,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 972 "leaf [$leaf getName] of [$inst getName] also clocks [[$load getInst] getName]"
       }
     }
-    if {[$leaf getName] in $moved} {
+    if {[$leaf getName] in $moved || "[$inst getName]/[[$iterm getMTerm] getName]" ni $near} {
       continue
     }
 
@@ -56,4 +89,5 @@ foreach inst [$block getInsts] {
     lappend moved [$leaf getName]
   }
 }
-utl::info FLW 971 "[llength $moved] SRAM clock leaves fed one level up the tree"
+utl::info FLW 971 "[llength $moved] SRAM clock leaves fed one level up the tree: $moved"
+estimate_parasitics -placement
