@@ -11,6 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True, help="folder of the copy, from the repository root")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--clk-period-ns", type=float, help="period and target of clk, if not those of the base")
     args = parser.parse_args()
 
     def moved(path):
@@ -20,9 +21,14 @@ def main():
         design = json.load(handle)
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design["inc"]]
+    if args.clk_period_ns is not None:
+        for clock in design["clocks"]:
+            if clock["port"] == "clk":
+                clock["period_ns"] = args.clk_period_ns
+                clock["target_ns"] = args.clk_period_ns
 
     # The patches add testbench files that the testbench includes. The workload compares the cycle model's
-    # figures with the pass limit of ECO 1, which both revisions have.
+    # figures with the pass limit of ECO 1, which every revision has.
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]] + [f"{args.root}/tb"]
