@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--root", required=True, help="folder of the copy, from the repository root")
     parser.add_argument("--output", required=True)
     parser.add_argument("--clk-period-ns", type=float, help="period and target of clk, if not those of the base")
+    parser.add_argument("--flow-config", help="layout flow settings, if not those of the base")
+    parser.add_argument("--flow-sdc", nargs="+", help="functional constraints, if not those of the base")
     args = parser.parse_args()
 
     def moved(path):
@@ -26,6 +28,10 @@ def main():
             if clock["port"] == "clk":
                 clock["period_ns"] = args.clk_period_ns
                 clock["target_ns"] = args.clk_period_ns
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
 
     # The patches add testbench files that the testbench includes. The workload compares the cycle model's
     # figures with the pass limit of ECO 1, which every revision has.

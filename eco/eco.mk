@@ -9,7 +9,8 @@ COPY_REVISIONS = $(ECO_REVISIONS) revc
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PATCHES_revc = eco/eco1.patch eco/eco2.patch eco/revc.patch
-ECO_COPY_ARGS_revc = --clk-period-ns 9.259
+ECO_COPY_ARGS_revc = --clk-period-ns 9.259 --flow-config flow/config_revc.mk \
+                     --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json eco/eco.mk eco/design_copy.py
 
 .PHONY: eco-src eco-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE

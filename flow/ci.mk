@@ -1,14 +1,14 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, and revision B's design and bench; model over every K; flow through placement and its checks;
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's and revision C's design and bench; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
-#   make signoff    base, eco1 and eco2 to GDS, their whole sign-off runs and the project's own checks (outside CI)
+#   make signoff    base, eco1, eco2 and revc to GDS, their whole sign-off runs and the project's own checks (outside CI)
 
 CI_DIR = build/ci
 PLACED_NETLIST = $(PNR_DIR)/placed.v
 
-.PHONY: ci ci-signoff ci-eco ci-model ci-placed equiv-placed
+.PHONY: ci ci-signoff ci-eco ci-revc ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-eco ci-model ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-revc ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
@@ -17,6 +17,10 @@ ci-signoff:
 # Revision B's design and bench checks on its patched copy, beside the base's
 ci-eco: build/eco2/src/design.json
 	signoff run signoff/tonlesap_fec_eco2.toml --only lock,design,bench --out $(CI_DIR)/eco2
+
+# Revision C's lock, design and bench checks on its patched copy
+ci-revc: build/revc/src/design.json
+	signoff run signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
@@ -34,18 +38,19 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
 # Whole sign-off from the sources: the base layout, each ECO step's layout on the level before it and the
-# synthesis of its patched RTL, then the three sign-off runs side by side (together about an hour on this
-# machine against three in a row; one run peaks near 7.5 GB, and six at once ran out of the 47 GB), and last the project's own checks on every level with that
-# level's extracted parasitics. Every part runs; the target fails if any part failed. SIGNOFF_ARGS passes
-# options such as --release to every run.
+# synthesis of its patched RTL, revision C's synthesis and layout, then the four sign-off runs side by side (one
+# run peaks near 7.5 GB, so four take about 30 of the machine's 47 GB; six at once ran out), and last the
+# project's own checks on every level with that level's extracted parasitics. Every part runs; the target fails
+# if any part failed. SIGNOFF_ARGS passes options such as --release to every run.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_ARGS =
-SIGNOFF_LEVELS = base eco1 eco2
-SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth signoff-runs
+SIGNOFF_LEVELS = base eco1 eco2 revc
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
-signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,moved-cells equiv-$(1))
+signoff_config_revc = signoff/tonlesap_fec_revc.toml
+signoff_checks = scan-sim xcheck clock-check $(if $(filter base revc,$(1)),check,moved-cells equiv-$(1))
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 
@@ -62,7 +67,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds
 signoff-runs:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_LEVELS:%=signoff-%) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 $(SIGNOFF_LEVELS:%=signoff-%) || status=1; \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.log; done; \
 	exit $$status
 
