@@ -32,6 +32,7 @@ SYN_SDC_ALL = $(CONSTRAINTS)
 ifeq ($(VARIANT),revc)
 CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
+VIEWS_SDC_func = $(REVC_SDC)
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -29,15 +29,58 @@ class Report:
             self.failures += 1
 
 
-def read_settings(paths):
-    settings = {}
+def read_settings(paths, settings=None):
+    """Exported settings of the make files in order, later ones over earlier ones. An include of a file beside
+    the including one is followed, and undefine removes a setting."""
+    settings = {} if settings is None else settings
     for path in paths:
         text = Path(path).read_text().replace("\\\n", " ")
         for line in text.splitlines():
             match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
             if match:
                 settings[match.group(1)] = " ".join(match.group(2).split())
+            match = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if match:
+                read_settings([Path(path).parent / match.group(1)], settings)
+            match = re.match(r"\s*undefine\s+(\w+)\s*$", line)
+            if match:
+                settings.pop(match.group(1), None)
     return settings
+
+
+def read_pin_shapes(path):
+    """Every pin of a DEF in DEF units: its direction and use, and each port's shapes, place and orientation."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pins = {}
+    number = r"(-?\d+)"
+    for statement in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
+        if not name:
+            continue
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        ports = []
+        for port in re.split(r"\+\s+PORT\b", statement)[1:] or [statement]:
+            shapes = tuple(sorted((layer, tuple(map(int, box))) for layer, *box in re.findall(
+                rf"\+\s+LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+SPACING\s+\d+|\s+DESIGNRULEWIDTH\s+\d+)?"
+                rf"\s+\(\s*{number}\s+{number}\s*\)\s+\(\s*{number}\s+{number}\s*\)", port)))
+            if len(re.findall(r"\+\s+(?:LAYER|POLYGON|VIA)\b", port)) != len(shapes):
+                sys.exit(f"pin {name.group(1)} of {path} has a shape that this check does not read")
+            place = re.search(rf"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*{number}\s+{number}\s*\)\s+(\w+)", port)
+            ports.append((shapes, (int(place.group(1)), int(place.group(2))) if place else None,
+                          place.group(3) if place else None))
+        pins[name.group(1).replace("\\", "")] = {
+            "direction": direction.group(1) if direction else None, "use": use.group(1) if use else "SIGNAL",
+            "ports": sorted(ports, key=repr)}
+    return units, pins
+
+
+def describe_port(port):
+    shapes, at, orient = port
+    where = f"at {at} {orient}" if at else "unplaced"
+    return f"{where}, " + ", ".join(f"{layer} {box}" for layer, box in shapes[:2]) + (
+        f" and {len(shapes) - 2} more" if len(shapes) > 2 else "")
 
 
 def read_lef(paths):
@@ -118,12 +161,16 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", required=True, nargs="+", help="the flow's settings, config.mk or a variant's")
     parser.add_argument("--sizes", required=True, help="the make include written by floorplan.py")
     parser.add_argument("--lef", nargs="*", help="LEFs of cells and macros; default the platform's and the kit's SRAMs")
+    parser.add_argument("--pins-from", help="DEF whose pins every pin must equal in layer, place and shape")
+    parser.add_argument("--any-utilization", action="store_true",
+                        help="report the starting utilization without holding it to the outline's target, for a "
+                             "later revision in the same outline")
     args = parser.parse_args()
 
-    settings = read_settings([args.config, args.sizes])
+    settings = read_settings([*args.config, args.sizes])
     lefs = args.lef or (
         [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
         + sorted(str(p) for p in Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")).glob("*.lef")))
@@ -165,7 +212,10 @@ def main():
 
     start = (float(settings["FLOORPLAN_CELL_AREA"]) + float(settings["FLOORPLAN_MACRO_AREA"])) / (core_w * core_h)
     placed = (cell_area + macro_area) / (core_w * core_h)
-    report.check(abs(start - target) <= 0.005, f"starting utilization {start:.3f} against {target}")
+    if args.any_utilization:
+        print(f"note  starting utilization {start:.3f}, not held to {target} in this outline")
+    else:
+        report.check(abs(start - target) <= 0.005, f"starting utilization {start:.3f} against {target}")
     report.check(placed < target + 0.12, f"placed utilization {placed:.3f} (cells {cell_area:.0f} um2, "
                                          f"macros {macro_area:.0f} um2)")
 
@@ -222,8 +272,11 @@ def main():
 
     # Issue window at lower density
     # The blockage that holds it down is removed after global placement, so the cells are counted instead.
+    # Each of the two settings is checked only where the flow sets it, as the layout scripts do.
+    if "ISSUE_WINDOW_DENSITY" not in settings:
+        print("note  ISSUE_WINDOW_DENSITY is not set: no issue-window density to check")
     window = (macros["u_sched0"][0], macros["u_sched1"][3] + halo, macros["u_sched0"][2], macros["u_sched0"][1] - halo)
-    if cells:
+    if cells and "ISSUE_WINDOW_DENSITY" in settings:
         x0, y0, x1, y1 = window
         overlap = (np.clip(np.minimum(boxes[:, 2], x1) - np.maximum(boxes[:, 0], x0), 0, None)
                    * np.clip(np.minimum(boxes[:, 3], y1) - np.maximum(boxes[:, 1], y0), 0, None))
@@ -232,7 +285,10 @@ def main():
         report.check(0.05 < used <= issue_window_density,
                      f"cell density in the issue window {used:.2f} (at most {issue_window_density:.2f})")
 
-    # Issue cells keep a free site on each side
+    # Issue cells keep a free site on each side, unless ISSUE_WINDOW_PADDING is 0
+    padded = settings.get("ISSUE_WINDOW_PADDING", "1") != "0"
+    if not padded:
+        print("note  ISSUE_WINDOW_PADDING is 0: issue cells are not padded, so their free sites are not checked")
     by_row = {}
     for x0, y0, x1, y1, name in cells:
         by_row.setdefault(round(y0, 2), []).append((x0, x1, name))
@@ -246,8 +302,9 @@ def main():
             issue_cells += 1
             if (k > 0 and row[k - 1][1] > x0 - 0.01) or (k + 1 < len(row) and row[k + 1][0] < x1 + 0.01):
                 abutting += 1
-    report.check(issue_cells > 0 and abutting <= 0.01 * issue_cells,
-                 f"issue cells with a free site on each side: {issue_cells - abutting} of {issue_cells}")
+    if padded:
+        report.check(issue_cells > 0 and abutting <= 0.01 * issue_cells,
+                     f"issue cells with a free site on each side: {issue_cells - abutting} of {issue_cells}")
 
     # Pins
     for name, shapes in sorted(pins.items()):
@@ -267,6 +324,36 @@ def main():
     report.check(True, "signal pins: s_axis_* west, m_axis_* east, the rest south")
     supply_layers = {s["layer"] for shapes in pins.values() for s in shapes if s["use"] in ("POWER", "GROUND")}
     report.check(supply_layers == {"TopMetal1"}, f"supply pins on {sorted(supply_layers)}")
+
+    # Pins against the reference DEF, exactly in DEF units
+    if args.pins_from:
+        units, own = read_pin_shapes(args.def_file)
+        reference_units, reference = read_pin_shapes(args.pins_from)
+        report.check(units == reference_units, f"DEF units {units} per um, reference {reference_units}")
+        missing = sorted(set(reference) - set(own))
+        extra = sorted(set(own) - set(reference))
+        report.check(not missing and not extra, f"{len(own)} pins, {len(reference)} in {args.pins_from}"
+                     + (f", missing {missing[:5]}" if missing else "") + (f", extra {extra[:5]}" if extra else ""))
+        compared = 0
+        differing = []
+        for name in sorted(set(own) & set(reference)):
+            compared += 1
+            mine, theirs = own[name], reference[name]
+            if (mine["direction"], mine["use"]) != (theirs["direction"], theirs["use"]):
+                differing.append(f"{name} is {mine['direction']} {mine['use']}, "
+                                 f"reference {theirs['direction']} {theirs['use']}")
+            elif mine["ports"] != theirs["ports"]:
+                if len(mine["ports"]) != len(theirs["ports"]):
+                    differing.append(f"{name} has {len(mine['ports'])} ports, reference {len(theirs['ports'])}")
+                else:
+                    port, other = next((a, b) for a, b in zip(mine["ports"], theirs["ports"]) if a != b)
+                    differing.append(f"{name} {describe_port(port)}; reference {describe_port(other)}")
+        for text in differing[:10]:
+            print(f"        {text}")
+        shapes = sum(len(port[0]) for pin in own.values() for port in pin["ports"])
+        report.check(compared > 0 and not differing,
+                     f"{compared - len(differing)} of {compared} pins ({shapes} shapes) equal to the reference "
+                     f"in direction, layer, place, orientation and shape")
 
     # Layers
     report.check(settings.get("MIN_ROUTING_LAYER") == "Metal1" and settings.get("MAX_ROUTING_LAYER") == "TopMetal1",

@@ -50,7 +50,7 @@ signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
 signoff_config_revc = signoff/tonlesap_fec_revc.toml
-signoff_checks = scan-sim xcheck clock-check $(if $(filter base revc,$(1)),check,moved-cells equiv-$(1))
+signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc,$(1)),floorplan-revc,moved-cells equiv-$(1)))
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 

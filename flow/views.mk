@@ -68,11 +68,14 @@ $(VIEWS_DIR)/spef/$(DESIGN)_%.spef: $(FINAL_DIR)/$(DESIGN).gds flow/views_spef.t
 # Timing views, one session for each mode and corner
 # With several corners loaded, the fast view would get the slow corner's clock-to-output and hide hold misses
 # at the chip. TIMING_VIEWS leaves out the input drivers, which the view would otherwise count into every arc.
+# Constraints of a mode; a revision with constraints of its own names them in VIEWS_SDC_MODE
+views_mode_sdc = $(or $(VIEWS_SDC_$(1)),flow/constraints/$(DESIGN)_$(1).sdc)
+
 define views_timing_rule
 $(VIEWS_DIR)/lib/$(DESIGN)_$(1)_%.lib: $(VIEWS_DIR)/spef/$(DESIGN)_%.spef flow/views_timing.tcl $(CONSTRAINTS)
 	mkdir -p $$(@D) $(VIEWS_DIR)/logs
 	TIMING_VIEWS=1 VIEWS_LIBERTY='$$(call views_liberty,$$*)' VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$$< \
-	  VIEWS_SDC=flow/constraints/$(DESIGN)_$(1).sdc VIEWS_LIBRARY=$(DESIGN)_$(1)_$$* VIEWS_CELL=$(DESIGN) \
+	  VIEWS_SDC=$(call views_mode_sdc,$(1)) VIEWS_LIBRARY=$(DESIGN)_$(1)_$$* VIEWS_CELL=$(DESIGN) \
 	  VIEWS_TIMING_MODEL=$$@ $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_DIR)/logs/timing_$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/timing_$(1)_$$*.log; exit 1; }
 
@@ -80,7 +83,7 @@ $(VIEWS_DIR)/lib/$(DESIGN)_$(1)_%.lib: $(VIEWS_DIR)/spef/$(DESIGN)_%.spef flow/v
 $(VIEWS_DIR)/sdc/$(DESIGN)_$(1)_flat.sdc: $(VIEWS_DIR)/spef/$(DESIGN)_slow.spef flow/views_sdc.tcl $(CONSTRAINTS)
 	mkdir -p $$(@D) $(VIEWS_DIR)/logs
 	VIEWS_LIBERTY='$$(call views_liberty,slow)' VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$$< \
-	  VIEWS_SDC=flow/constraints/$(DESIGN)_$(1).sdc VIEWS_FLAT_SDC=$$@ \
+	  VIEWS_SDC=$(call views_mode_sdc,$(1)) VIEWS_FLAT_SDC=$$@ \
 	  $(VIEWS_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/logs/sdc_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/sdc_$(1).log; exit 1; }
 endef

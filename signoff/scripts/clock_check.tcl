@@ -1,5 +1,6 @@
 # Core clock insertion delay and skew, and skew between each SRAM and the capture registers of its DOUT,
-# at one corner and mode. Prints one line a figure for clock_check.py.
+# at one corner and mode; or, with CLOCK_MEASURE=ports, the clock arrival at the registers of the stream
+# ports. Prints one line a figure for clock_check.py.
 
 foreach lef $::env(CLOCK_LEFS) {
   read_lef $lef
@@ -9,6 +10,7 @@ foreach lib $::env(CLOCK_LIBS) {
 }
 read_def $::env(CLOCK_DEF)
 set block [ord::get_db_block]
+set measure [expr {[info exists ::env(CLOCK_MEASURE)] ? $::env(CLOCK_MEASURE) : "tree"}]
 
 # Tree or not
 # Before clock tree synthesis every sink hangs on the clock's root net, the port's net or the output of a
@@ -46,9 +48,15 @@ foreach iterm [$root getITerms] {
 }
 set ::clock_tree_built [expr {$buffers > 0}]
 
+# Constraints
+# The port figures are taken as the timing views give them: the SDC is read with TIMING_VIEWS set, so the
+# clock port has no driver, and the block's derates are removed.
 source $::env(CLOCK_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {$measure eq "ports"} {
+  unset_timing_derate
 }
 
 # Parasitics
@@ -69,23 +77,102 @@ proc arrival {pin} {
 
 puts "tree [expr {$::clock_tree_built ? "propagated" : "ideal"}] $direct"
 
-# Every sink of clk, macro clock pins included
+# Every sink of clk, macro clock pins included, and the flops alone
 set latest -1e9
 set earliest 1e9
+set flop_latest -1e9
+set flop_earliest 1e9
 set count 0
+set flops 0
+set clock_pins {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] 1
+  }
+}
 foreach pin [all_registers -clock clk -clock_pins] {
   set time [arrival $pin]
+  set name [get_full_name $pin]
+  dict lappend clock_pins [get_full_name [$pin instance]] $pin
   if {$time > $latest} {
     set latest $time
-    set latest_pin [get_full_name $pin]
+    set latest_pin $name
   }
   if {$time < $earliest} {
     set earliest $time
-    set earliest_pin [get_full_name $pin]
+    set earliest_pin $name
   }
   incr count
+  if {[dict exists $macros [get_full_name [$pin instance]]]} {
+    continue
+  }
+  if {$time > $flop_latest} {
+    set flop_latest $time
+    set flop_latest_pin $name
+  }
+  if {$time < $flop_earliest} {
+    set flop_earliest $time
+    set flop_earliest_pin $name
+  }
+  incr flops
 }
 puts "sinks $count $latest $latest_pin $earliest $earliest_pin"
+if {$flops > 0} {
+  puts "flops $flops $flop_latest $flop_latest_pin $flop_earliest $flop_earliest_pin"
+}
+
+# Port registers
+# Registers reached from an s_axis_ or m_axis_ input through combinational logic, and registers that reach
+# an s_axis_ or m_axis_ output through combinational logic, in the timing graph with the mode's case
+# analysis applied. Any other endpoint or startpoint is printed as such and fails the check.
+if {$measure eq "ports"} {
+  set inputs [get_ports -quiet -filter "direction == input" {s_axis_* m_axis_*}]
+  set outputs [get_ports -quiet -filter "direction == output" {s_axis_* m_axis_*}]
+  puts "ports [llength $inputs] [llength $outputs]"
+  set found {}
+  foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$end is_top_level_port]} {
+      puts "port_through [get_full_name $end]"
+      continue
+    }
+    set instance [get_full_name [$end instance]]
+    set candidates [expr {[dict exists $clock_pins $instance] ? [dict get $clock_pins $instance] : {}}]
+    if {[llength $candidates] > 1} {
+      # Two-port macro: the clock of the port whose pin is reached
+      set prefix [lindex [split [$end port_name] _] 0]
+      set candidates [lmap pin $candidates {expr {[$pin port_name] eq "${prefix}_CLK" ? $pin : [continue]}}]
+    }
+    if {[llength $candidates] != 1} {
+      puts "port_other [get_full_name $end]"
+      continue
+    }
+    set pin [lindex $candidates 0]
+    dict set found [get_full_name $pin] pin $pin
+    dict set found [get_full_name $pin] capture 1
+  }
+  foreach start [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[$start is_top_level_port]} {
+      puts "port_through [get_full_name $start]"
+      continue
+    }
+    set instance [get_full_name [$start instance]]
+    set name [get_full_name $start]
+    if {![dict exists $clock_pins $instance]
+        || $name ni [lmap pin [dict get $clock_pins $instance] {get_full_name $pin}]} {
+      puts "port_other $name"
+      continue
+    }
+    dict set found $name pin $start
+    dict set found $name launch 1
+  }
+  dict for {name roles} $found {
+    set pin [dict get $roles pin]
+    set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
+    set kinds [lsort [lsearch -all -inline -not -exact [dict keys $roles] pin]]
+    puts "port_register $name [arrival $pin] $master [join $kinds +]"
+  }
+}
 
 # Registers whose D is driven from the macro's DOUT pins, through buffers and inverters that repair may add
 proc captures {net} {
@@ -109,11 +196,9 @@ proc captures {net} {
   return $found
 }
 
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set macro [$inst getName]
+# Each macro clock pin with the earliest and latest of its capture registers
+foreach macro [expr {$measure eq "tree" ? [dict keys $macros] : {}}] {
+  set inst [$block findInst $macro]
   set wrapper [lindex [split $macro .] 0]
   foreach port {A B} {
     set clock_iterm [$inst findITerm ${port}_CLK]
@@ -135,15 +220,22 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    set worst -1e9
-    set worst_register "-"
+    set first 1e9
+    set first_register "-"
+    set last -1e9
+    set last_register "-"
     foreach register [lsort -unique $registers] {
-      set skew [expr {$macro_time - [arrival [get_pins $register/CLK]]}]
-      if {$skew > $worst} {
-        set worst $skew
-        set worst_register $register
+      set time [arrival [get_pins $register/CLK]]
+      if {$time < $first} {
+        set first $time
+        set first_register $register
+      }
+      if {$time > $last} {
+        set last $time
+        set last_register $register
       }
     }
-    puts "sram $macro ${port}_CLK [llength [lsort -unique $registers]] $outside $worst $worst_register"
+    puts "sram $macro ${port}_CLK [llength [lsort -unique $registers]] $outside $macro_time\
+          $first $first_register $last $last_register"
   }
 }

@@ -1,14 +1,32 @@
-# The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, and the
-# cells and function of each ECO step
+# The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
+# cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1 or eco2; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2 or revc; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
+level_spef = slow=$(1)/slow_1p08V_125C.spef $(if $(2),typ=$(1)/typ_1p20V_25C.spef) fast=$(1)/fast_1p32V_m40C.spef
 
 # Flops that each ECO step adds, and the chains they join
 SCAN_EXPECT_eco1 = --expect 'u_replay.u_issue.oldest_passed*' 3 3
 SCAN_EXPECT_eco2 = $(SCAN_EXPECT_eco1) --expect 'u_regs.inactive_overflow*' 0-6 1
+
+# Revision C: its own constraints, three corners, the tighter SRAM bounds, and the port registers' mean clock
+# arrival against the base's, measured in the same run.
+# A DEF other than the final one (CLOCK_DEF=build/revc/pnr/results/ihp-sg13g2/tonlesap_fec/revc/4_cts.def)
+# has estimated wires unless CLOCK_SPEF is given, and is then compared with the base's tree at the same stage,
+# also estimated. Estimated wires put the base's port registers about 0.4 ns later than its extraction does.
+CLOCK_SDC_revc = func=flow/constraints/tonlesap_fec_revc_func.sdc
+CLOCK_CORNERS_revc = slow typ fast
+CLOCK_BOUNDS_revc = --max-sram-skew 0.0 --sram-early-within-cap
+CLOCK_REFERENCE_PARASITICS ?= build/signoff/base/parasitics
+CLOCK_REFERENCE_STAGE_DEF ?= build/pnr/results/ihp-sg13g2/$(DESIGN)/base/4_cts.def
+CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.json \
+  --reference-sdc flow/constraints/tonlesap_fec_func.sdc \
+  $(if $(strip $(CLOCK_SPEF)), \
+    --reference-def $(call level_def,base) \
+    $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
+    --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
 ifneq ($(LEVEL),)
 OWNCHECKS_DIR    ?= build/ownchecks/$(LEVEL)
@@ -17,7 +35,14 @@ SCAN_DEF         ?= $(call level_def,$(LEVEL))
 SCAN_EXPECT      ?= $(SCAN_EXPECT_$(LEVEL))
 CLOCK_DEF        ?= $(call level_def,$(LEVEL))
 CLOCK_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
-CLOCK_SPEF       ?= slow=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef fast=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
+ifeq ($(LEVEL),revc)
+CLOCK_SPEF       ?= $(if $(filter $(call level_def,revc),$(CLOCK_DEF)),$(call level_spef,$(CLOCK_PARASITICS),typ))
+else
+CLOCK_SPEF       ?= $(call level_spef,$(CLOCK_PARASITICS))
+endif
+CLOCK_CORNERS    ?= $(or $(CLOCK_CORNERS_$(LEVEL)),slow fast)
+CLOCK_SDC        ?= $(CLOCK_SDC_$(LEVEL))
+CLOCK_ARGS       ?= $(CLOCK_BOUNDS_$(LEVEL)) $(CLOCK_BALANCE_$(LEVEL))
 endif
 
 OWNCHECKS_DIR    ?= build/ownchecks
@@ -28,6 +53,8 @@ SCAN_EXPECT      ?=
 CLOCK_DEF        ?= build/pnr/placed.def
 CLOCK_SPEF       ?=
 CLOCK_CORNERS    ?= slow fast
+CLOCK_SDC        ?=
+CLOCK_ARGS       ?=
 
 OWNCHECKS_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 OWNCHECKS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -37,9 +64,10 @@ OWNCHECKS_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_st
 
 ECO_LEVELS = eco1 eco2
 
-.PHONY: scan-sim xcheck clock-check moved-cells ownchecks $(ECO_LEVELS:%=equiv-%) FORCE
+.PHONY: scan-sim xcheck clock-check floorplan-revc moved-cells ownchecks $(ECO_LEVELS:%=equiv-%) FORCE
 
-ownchecks: scan-sim xcheck clock-check $(if $(filter $(ECO_LEVELS),$(LEVEL)),moved-cells equiv-$(LEVEL))
+ownchecks: scan-sim xcheck clock-check $(if $(filter $(ECO_LEVELS),$(LEVEL)),moved-cells equiv-$(LEVEL)) \
+           $(if $(filter revc,$(LEVEL)),floorplan-revc)
 
 # Netlist of the placed or routed DEF
 $(OWNCHECKS_DIR)/scan_netlist.v: $(SCAN_DEF) FORCE
@@ -57,7 +85,18 @@ xcheck: $(OWNCHECKS_DESIGN)
 
 clock-check: $(CLOCK_DEF)
 	python3 signoff/scripts/clock_check.py --def $(CLOCK_DEF) $(addprefix --spef ,$(CLOCK_SPEF)) \
-	  --corners $(CLOCK_CORNERS) --design $(OWNCHECKS_DESIGN) --work $(OWNCHECKS_DIR)/clock
+	  $(addprefix --sdc ,$(CLOCK_SDC)) --corners $(CLOCK_CORNERS) --design $(OWNCHECKS_DESIGN) \
+	  --work $(OWNCHECKS_DIR)/clock $(CLOCK_ARGS)
+
+# Floorplan, pins and scan of revision C's layout, each pin exactly as in the base's final DEF
+FLOORPLAN_DEF    ?= $(call level_def,revc)
+FLOORPLAN_CONFIG ?= flow/config_revc.mk
+FLOORPLAN_SIZES  ?= build/revc/pnr/floorplan.mk
+FLOORPLAN_PINS   ?= $(call level_def,base)
+
+floorplan-revc: $(FLOORPLAN_DEF) $(FLOORPLAN_PINS)
+	python3 flow/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOORPLAN_CONFIG) \
+	  --sizes $(FLOORPLAN_SIZES) --pins-from $(FLOORPLAN_PINS) --any-utilization --lef $(OWNCHECKS_LEFS)
 
 # Start layout and limit come from the step's sign-off configuration
 moved-cells:
