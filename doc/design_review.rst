@@ -287,3 +287,62 @@ way. Each case is covered in the revision that carries the change.
      - Decoded from the entry's destination id bits (``dst_q[k][1:0]``), which are registered and shift with the
        entry already.
      - equivalence of the eco1 netlist with its patched RTL
+
+The plan's section on revision C at 108 MHz was reviewed against revisions A and B as released, in the same way.
+Rows S1 to S4 are the faults found in the plan; S5 and S6 were found while laying out revision C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The operator approves a limit of 6. The cycle model gives 2,305 cycles at K = 256, but the testbench
+       compares with the limit-4 column (2,308), so revision C fails, and regenerating that column breaks revision
+       B, which reads the same file. A limit of 8 wraps the 3-bit constant to 0 and masks every younger op on the
+       oldest entry's banks from the first cycle.
+     - high
+     - Revision C is built at limit 4 and matches revision B cycle for cycle. Another limit is a later change
+       with a counter sized for it, intervals from the model at that limit and its own review.
+     - testbench on revision C (exact intervals at K = 256, 10, 255); equivalence of revision C with revision B
+   * - S2
+     - The pin script spaces the 35 ingress and egress pins between ``u_bank2``'s top and ``u_bank0``'s bottom,
+       and the south pins from ``u_dense``'s east edge, so any macro move moves pins and revision C no longer fits
+       revision A's slot.
+     - medium
+     - Revision C's pins are copied from revision A's final DEF whatever the macros do.
+     - floorplan check of revision C against every pin of revision A's final DEF
+   * - S3
+     - At a 0.19 ns clock slew and 10 fF the bank's DOUT delay is 7.87 ns derated, which leaves 1.09 ns, while
+       the base allows 1.0 ns of wire and setup plus 0.2 ns of macro lateness. A macro clocked 0.3 ns early
+       against a spread of 0.305 ns gives 0.605 ns of skew.
+     - medium
+     - No macro later than its capture registers, wire and setup within 0.9 ns, early clocking only within what
+       the 0.6 ns limit leaves over the spread.
+     - clock report of every stage and the project's clock check of revision C; DOUT report of every stage
+   * - S4
+     - The chip balances its trees against revision A's insertion. A tree for revision C that is 0.31 ns later
+       makes packet-buffer data change before revision C's mean clock, a hold case that revision C's own
+       sign-off never sees, and the packetizer loses 0.31 ns of its 4.4 ns.
+     - low
+     - Revision C's mean arrival at the port registers is held within 0.1 ns of revision A's at each corner, or
+       the integration notes give the new figures and require the chip to re-balance.
+     - the project's clock check of revision C against revision A at three corners
+   * - S5
+     - Without the issue window's padding and density limit, a layout of revision B's sources at 9.259 ns
+       overflowed global routing by 9 tracks in the window's part of the channel, and with a 65% limit there by
+       23 tracks at the channel's east mouth.
+     - medium
+     - The window keeps the base's 55% density limit for routing alone, without the padding.
+     - global-route check of every revision C layout
+   * - S6
+     - The registered oldest-entry copies reset to an empty window's values, but the simulator resets a flop
+       of the gated engine clock only at an edge of ``rst_n``, so a run that starts with ``rst_n`` low can leave
+       them unreset for a cycle.
+     - low
+     - ``oldest_copies`` is checked from the second edge after reset; the proofs start from reset.
+     - assertion ``oldest_copies``; sequential proof of the issue window

@@ -68,6 +68,43 @@ interval cycle for cycle at K = 256, 10 and 255 on both revisions, but it cannot
 wait without measuring it. The Murphi model of the window (reduced to one port a bank) bounds the wait at 24 edges
 whatever the stream, and finds no bound without the rule.
 
+Revision C
+~~~~~~~~~~
+
+Revision C (``revc``) is revision B's function synthesized and laid out anew for a core clock of 108 MHz
+(9.259 ns), in the same outline, pins and supply straps (``make revc``, layout in ``build/revc/final``, views by
+``make views VARIANT=revc``). Its ports and registers behave as revision B's, cycle for cycle, with the ECO 1
+limit at 4. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+     - Revision C
+   * - Core clock
+     - 9.876 ns
+     - 9.259 ns; the APB clock, scan shift and every port budget in ns are unchanged
+   * - Pins
+     - as placed by the base's pin script
+     - copied from revision A's final DEF, layer, shape and place (checked pin for pin)
+   * - Late insertion of ``clk`` in the timing views, slow / typ / fast
+     - 1.823 / 1.169 / 0.793 ns (revision A 1.814 / 1.164 / 0.790)
+     - 1.918 / 1.218 / 0.816 ns (views-revc): 0.104, 0.054 and 0.026 ns later than revision A's
+   * - Scan chains
+     - 666 x 6, 660 and 147 flops
+     - 667 x 6, 663 and 147 flops (``clk`` chains 0 to 6, ``pclk`` chain 7)
+   * - Core reset
+     - timing repair's buffer chains, up to 22 deep
+     - a planned tree four buffers deep; recovery +6.83 ns, removal +0.27 ns (flow report)
+
+The chip balances the packet buffer's and the packetizer's trees against revision A's insertion. The mean clock
+arrival at revision C's 464 port registers is 1.916, 1.196 and 0.785 ns at the slow, typical and fast corners,
+0.087, 0.046 and 0.013 ns later than revision A's (1.829, 1.150 and 0.772 ns, the same check with the sign-off
+parasitics of each), so the balance holds within the 0.1 ns allowed. The views' figure is the latest sink of the
+whole tree rather than that mean, and it moves by 0.104 ns at the slow corner. A chip that balances against the
+views' figure should take revision C's views.
+
 Clocks and timing budgets
 -------------------------
 

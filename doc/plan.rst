@@ -300,6 +300,102 @@ so an interval case there would show it at the ports. It is not in ``slice_cycle
 
 .. include:: plan/models.rst
 
+Revision C
+----------
+
+Revision C is the next stepping at 108 MHz (9.259 ns), four times the 27 MHz transport reference. It carries
+revision B's function in RTL and is synthesized and laid out anew, in the outline, pins and supply straps of
+revisions A and B, so that it drops into the same slot of the chip. Its sources are the frozen RTL with
+``eco/eco1.patch``, ``eco/eco2.patch`` and its own ``eco/revc.patch`` applied (``make revc-src``, into
+``build/revc/src``), its constraints are ``flow/constraints/tonlesap_fec_revc_func.sdc`` with the shared ones, and
+its sign-off configuration is ``signoff/tonlesap_fec_revc.toml``. The limit of ECO 1 stays 4, so revision C's
+ports behave as revision B's, cycle for cycle. Another limit would need a counter sized for it and bench
+intervals taken from the model at that limit, which is a later change with a review of its own.
+
+Why 108 MHz
+~~~~~~~~~~~
+
+The grade above it, 121.5 MHz (8.230 ns), cannot be met with these SRAMs. At the slow corner the 2P bank's
+clock-to-DOUT is about 7.50 ns at a 0.19 ns clock slew and 10 fF, 7.87 ns with the 5% late derate. With 0.30 ns
+of uncertainty, 8.230 ns leaves about 0.06 ns for the DOUT wire, the capture setup and any lateness of the macro
+clock. At 9.259 ns that budget is 1.09 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Path
+     - at 101.25 MHz
+     - at 108 MHz
+   * - base, worst (``bank_half`` to the forward selects)
+     - +1.135 ns
+     - about +0.52 ns in the same layout
+   * - issue loop with ECO 1 as a patch (revision B)
+     - +0.467 ns
+     - about -0.15 ns
+   * - SRAM DOUT to capture register: wire, setup, macro lateness
+     - 1.71 ns budget
+     - 1.09 ns budget
+   * - core reset recovery
+     - +4.35 ns
+     - about +3.7 ns
+
+Registered oldest entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the oldest entry's bank set and the limit flag are decoded from registers in the same cycle and
+broadcast to 14 entries, which took 0.67 ns of the issue loop. In revision C both are flops of their own,
+``oldest_banks`` and ``at_limit``, loaded at every edge from the window's next state (``entry_d[0]`` and the
+next count), so the mask of each younger entry is one gate level on flops. They reset to the values of an empty
+window (flag clear, bank set of symbol 0). The assertion ``oldest_copies`` checks from the second edge after
+reset that they equal revision B's decoded values in every cycle.
+
+The egress queue's last flags are a packed vector in revision C, so synthesis and the sign-off command's RTL reader
+name each flag alike, and revision C's configuration has no ``[[retimed]]`` entry.
+
+``fec_issue`` also counts, in simulation only, the edges at which a valid entry 0 is not picked
+(``oldest_wait``), and the assertion ``oldest_wait_bound`` holds it to ``WAIT_BOUND`` = L (R + 1) + 4 = 24 edges
+with L = ``PASSED_LIMIT`` = 4 and R = 4 (see Wait of the oldest entry). Every bench run of revision C checks it.
+
+Layout at 9.259 ns
+~~~~~~~~~~~~~~~~~~
+
+The flow variant ``revc`` (``make revc``, ``flow/config_revc.mk``) differs from the base in these settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Revision C
+   * - Pins
+     - Every signal pin is copied, layer, shape and place, from revision A's routed DEF
+       (``flow/pins_from_def.tcl``), since the base's pin script spaces pins between macro edges.
+   * - SRAMs
+     - The base's places. No timing report has called for a move.
+   * - Issue window
+     - No padding for a change after freeze. The window's part of the channel keeps the base's 55% density
+       limit for routing alone (run revc-01).
+   * - Capture registers
+     - At each macro's DOUT edge, as in the base. DOUT wire and capture setup are held to 0.9 ns and reported
+       at every stage (``flow/dout_report.tcl``).
+   * - SRAM clocks
+     - No macro clock pin later than its capture registers. A macro leaf that comes within 20 ps of its
+       first capture register at a corner is fed one level up the tree (``flow/macro_clock.tcl``), and a macro may
+       be early only by what the 0.6 ns skew limit leaves over the spread at the flops.
+   * - Core reset
+     - A planned buffer tree from the synchronizer ``u_rst_core``, built by location after global placement
+       (``flow/reset_tree.tcl``): groups of at most eight loads by bisection, ``sg13g2_buf_4`` at the leaves,
+       ``sg13g2_buf_8`` and ``sg13g2_buf_16`` above, and a root buffer beside the synchronizer. About 3,340 loads
+       sit four buffers deep, where timing repair had built chains of up to 22 buffers in the base. The tree's
+       cells and nets are kept from repair. Recovery and removal are reported at every stage
+       (``flow/reset_report.tcl``).
+
+The chip balances the packet buffer's and packetizer's trees against revision A's insertion at the port registers
+(1.81, 1.16 and 0.79 ns at the slow, typical and fast corners in revision A's timing views). Revision C's mean
+arrival there is held within 0.1 ns of those figures, which the project's clock check measures. Where that cannot
+be met, the integration notes give revision C's figures and the chip must re-balance.
+
 Clocks, resets and modes
 ------------------------
 

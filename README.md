@@ -48,7 +48,7 @@ Every target of the table is met in the run named; nothing fails, so `signoff/pe
 every TopMetal1 pin and leaves out the chip grid's own drop. The longest wait is the cycle model's: the bench
 matches the model's slice interval cycle for cycle but cannot see the window, so it prints the model's figure.
 
-Still open or weak:
+Still open or weak (revisions A and B):
 
 - The longest wait of the oldest op is the cycle model's figure; the bench prints it (`FIGURE oldest_wait`)
   but does not measure it, because the sign-off's design check refuses a bench that reaches inside the design.
@@ -62,6 +62,47 @@ Still open or weak:
   the specification.
 - Metastability is not modelled in any simulation. The block's GDS was not run against the density rules, which
   the chip team runs after its fill (`doc/integration.rst`).
+
+## Revision C at 108 MHz (open)
+
+Revision C (`revc`) is revision B's function in RTL (`eco/revc.patch` on the two ECO patches) at 9.259 ns, laid out
+anew in the same outline and pins (`make revc`, `signoff/tonlesap_fec_revc.toml`). Its layout of commit d0ad08f
+(sources of 389ef35) and the whole sign-off run revc-01 give the figures below (`runs/revc-01.rst`). Revision C
+is **not signed off**: one locked test fails at its clock, and release 1.1 has not been made.
+
+![Routed layout of revision C](doc/layout_revc.png)
+
+| Target | Specification | revc | Run (commit) |
+|---|---|---|---|
+| Setup at the slow corner, 9.259 ns | no negative slack | +0.292 ns | revc-01 (d0ad08f) |
+| Hold, fast corner | no negative slack | +0.034 ns | revc-01 (d0ad08f) |
+| Issue loop, slow corner, sign-off parasitics | - | +0.29 ns (revision B: +0.47 at 9.876 ns, -0.15 at 9.259 ns) | revc-01 (d0ad08f) |
+| SRAM DOUT wire and capture setup | at most 0.9 ns | 0.33 ns on the banks, 0.44 ns worst | revc-01 (d0ad08f) |
+| Core insertion, skew over every sink | at most 2.7 ns, 0.6 ns | sign-off clocks check passes; own check 2.218 ns, 0.316 ns (slow) | revc-01 (d0ad08f), own clock check (7845379) |
+| SRAM clock against its capture registers | never later; early within 0.6 ns less the spread | met at every corner | own clock check, revc-01 (7845379) |
+| Mean arrival at the port registers against revision A | within 0.1 ns at each corner | +0.087, +0.046, +0.013 ns (slow, typ, fast) | own clock check, revc-01 (7845379) |
+| Core reset | planned tree, recovery and removal reported | 4 buffers deep, +6.83 / +0.27 ns | revc-01 (d0ad08f) |
+| Slice interval, K = 256, 10, 255 | equal to revision B | 2,308, 264, 2,806 | revc-01 bench (389ef35) |
+| Equivalence with revision B | proved | top without the issue window by matched registers (12,471 points); the issue window by k-induction from reset | `make revc-equiv` (389ef35) |
+| Oldest-op wait, RTL assertion | at most 24 edges | longest 7 in the workload; the assertion fails at a bound of 6 | revc-01 bench, `make revc-wait-negative` (389ef35) |
+| Pins against revision A | identical | 174 of 174 pins, 394 shapes | own floorplan check (7845379) |
+| Scan shift | every chain | 667 x 6, 663, 147 flops | own scan check (7845379) |
+| IR drop, DRC, LVS | 3%, clean | REVC_PHYS | revc-01 (d0ad08f) |
+| Cells at synthesis | reported against revision B | 33,128 (30,917 without buffers and ties) against 32,793 (30,568) | revc-01 (389ef35) |
+| Coverage, mutants | bars of the sign-off command | not produced: their reference runs include the failing test | revc-01 |
+| Sign-off verdict | SIGNOFF PASS | REVC_VERDICT | revc-01 |
+
+Open on revision C:
+
+- The locked test `solve_abort` fails at revision C's clock. The simulator runs the 9.259 ns clock at 9.260 ns
+  (1 ps steps), and at that ratio to `pclk` the test's search finds no edge that lands a command on its core
+  cycle. Revision B's sources fail the same way at that clock, and revision C passes all 16 bench runs at
+  9.258 ns. The test is part of the locked bench, so it is listed in `tb/pending` with the coverage, mutant and
+  netlist-simulation checks that run it.
+- The clock balance with the chip holds by the project's check (mean at the 464 port registers, +0.087 ns at the
+  slow corner), but the timing views' insertion figure, the latest sink of the whole tree, moves by 0.104 ns at
+  that corner; the integration notes say so.
+- Release 1.1 (`make signoff` from a clean checkout and `--release` on four levels) has not been run.
 
 ## Building and testing
 
