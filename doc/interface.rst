@@ -11,6 +11,10 @@ engine issues its ops, so it is seen at the ports as a slightly different slice 
 adds the inactive-overflow bit to ``STATUS`` and lets software write ``STATUS``. Where revision B behaves
 differently, this page says so next to the base behaviour.
 
+Revision C runs the core clock at 9.259 ns (108 MHz) and otherwise behaves at its ports and in its registers
+exactly as revision B, cycle for cycle, with the ECO 1 limit at 4. Everything this page says of revision B holds
+for revision C, counted in cycles of its own clock. The APB clock and every port budget in ns are unchanged.
+
 Ports
 -----
 

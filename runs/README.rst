@@ -258,3 +258,14 @@ stage did not produce the figure.
      - 0
      - 30,559 cells
      - ``release-1.0.rst``
+   * - revc-01
+     - d0ad08f (sources 389ef35)
+     - revision C at 9.259 ns to GDS; whole sign-off run: every check passes but the listed ``solve_abort`` test and
+       the coverage, mutant and netlist runs that include it
+     - +0.292
+     - 0
+     - +0.034
+     - 0
+     - see ``revc-01.rst``
+     - 33,128 cells at synthesis
+     - ``revc-01.rst``
