@@ -101,7 +101,7 @@ Sign-off
 
 The whole run passed lock, design, size, structure, placement, antenna, grid, crossings, parasitics, electrical,
 slack, corners, equiv, clocks, constrained, exceptions, sdc, macros, power, routing, rtl (with no ``[[retimed]]``
-entry), ir and lvs. Setup slack is +0.292 ns at the slow corner and hold slack +0.034 ns at the fast corner (the
+entry), ir, lvs and drc (2,785 s). Setup slack is +0.292 ns at the slow corner and hold slack +0.034 ns at the fast corner (the
 flow's own final report read +0.510 and +0.060 ns). Power at the workload is 22.3 mW, and the static drop 0.05%.
 
 The bench failed in one run, ``solve_abort``: the simulator runs the 9.259 ns clock at 9.260 ns, and at that ratio
@@ -141,4 +141,9 @@ The equivalence tool proves revision C's synthesis equal to its RTL (``make equi
 and stages, verdict EQUIVALENT, exit 0). ``make views VARIANT=revc`` writes and checks 18 files; the views' late
 insertion of ``clk`` is 1.918, 1.218 and 0.816 ns (revision A: 1.814, 1.164 and 0.790).
 
-Not run: ``--release``, and a whole ``make signoff`` from a clean checkout with revision C in it.
+The verdict was SIGNOFF FAIL: 25 checks passed, and bench, gatesim, coverage, mutants and record failed. The
+first four fail on ``solve_abort`` alone (the two netlist items were listed after the run), and record because
+``runs/signoff.csv`` has no row for revision C, since no ``--record`` run has been made.
+
+Not run: ``--record`` and ``--release`` on revision C, and a whole ``make signoff`` from a clean checkout with
+revision C in it.

@@ -60,6 +60,18 @@ Still open or weak (revisions A and B):
 - The mutants that survive the sign-off's draw (1 of 30, and 2 of 20 in control logic) are the three that are
   proved to change no output (`make mutant-proofs`); the proofs' assumptions are listed in the bench section of
   the specification.
+- The core reset of revisions A and B reaches its flops through timing repair's buffer chains (up to 22 deep).
+  Their recovery slack is +4.35 ns and their removal is met in the released runs, and the reset deasserts from its
+  synchronizer on a clock edge, so the chains cost only slack; the released layouts keep them. Revision C has a
+  planned tree.
+- Revisions A and B keep their `[[retimed]]` entry on the egress last flags, whose names pair crosswise in the
+  register-by-register check (`runs/syn-03-registers.rst`). Revision C declares the flags as a packed vector, and its
+  configuration passes that check with no such entry (revc-01).
+- Where the sign-off register-by-register check settles compare points by random simulation rather than proof
+  (8 points, `u_cdc.c_rdata` from bit 26, on the released levels; the check of revc-01 prints no such note), the
+  equivalence tool's proof of each synthesized netlist against its RTL covers every
+  register, those included (`make equiv`, the ECO steps' `equiv-eco1` and `equiv-eco2`, and for revision C the
+  run in revc-01), and the sign-off equivalence check proves each final netlist against that synthesis.
 - Metastability is not modelled in any simulation. The block's GDS was not run against the density rules, which
   the chip team runs after its fill (`doc/integration.rst`).
 
@@ -87,10 +99,10 @@ is **not signed off**: one locked test fails at its clock, and release 1.1 has n
 | Oldest-op wait, RTL assertion | at most 24 edges | longest 7 in the workload; the assertion fails at a bound of 6 | revc-01 bench, `make revc-wait-negative` (389ef35) |
 | Pins against revision A | identical | 174 of 174 pins, 394 shapes | own floorplan check (7845379) |
 | Scan shift | every chain | 667 x 6, 663, 147 flops | own scan check (7845379) |
-| IR drop, DRC, LVS | 3%, clean | REVC_PHYS | revc-01 (d0ad08f) |
+| IR drop, DRC, LVS | 3%, clean | 0.05% at 22.3 mW; DRC clean; LVS clean | revc-01 (d0ad08f) |
 | Cells at synthesis | reported against revision B | 33,128 (30,917 without buffers and ties) against 32,793 (30,568) | revc-01 (389ef35) |
 | Coverage, mutants | bars of the sign-off command | not produced: their reference runs include the failing test | revc-01 |
-| Sign-off verdict | SIGNOFF PASS | REVC_VERDICT | revc-01 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; bench, gatesim, coverage and mutants fail on the `solve_abort` test (now listed), and record has no `--record` row for revc yet | revc-01 (d0ad08f) |
 
 Open on revision C:
 
@@ -111,10 +123,10 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base and its lock, design
-and bench checks on revision B, the model check over every K, synthesis and the flow through global placement with
+and bench checks on revisions B and C (revision C's bench is open on its listed test), the model check over every K, synthesis and the flow through global placement with
 the placed-design, floorplan and scan checks, equivalence of the placed netlist to the RTL, and the early sign-off
-on the placed design. It took 16 minutes 48 seconds from a fresh clone while three sign-off runs shared the
-machine (release-02); the base part alone took about six minutes on an idle machine.
+on the placed design. It took 6 minutes 52 seconds from a fresh clone of commit 7845379 while one sign-off run
+shared the machine.
 
 Outside CI: `make final` takes the base to GDS (a few minutes), `make eco1` and `make eco2` apply the two ECO
 steps to the routed database (a few minutes each), and `make signoff` rebuilds all three levels, runs the sign-off
