@@ -147,3 +147,11 @@ first four fail on ``solve_abort`` alone (the two netlist items were listed afte
 
 Not run: ``--record`` and ``--release`` on revision C, and a whole ``make signoff`` from a clean checkout with
 revision C in it.
+
+Released levels
+---------------
+
+With the flow scripts of this record, ``make final`` rebuilt the base into a separate folder with a final DEF
+byte-identical to the signed-off one, and ``make eco2`` rebuilt eco1 and eco2 from the new source copies (which
+now also carry ``tb/pending`` and ``tb/revc``) with byte-identical final DEFs. Their sign-off runs were not
+repeated.
