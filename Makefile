@@ -7,7 +7,6 @@ ifeq ($(VARIANT),revc)
 NETLIST ?= build/revc/syn/tonlesap_fec.v
 PNR_DIR ?= build/revc/pnr
 FLOW_CONFIG ?= flow/config_revc.mk
-FLOORPLAN_ARGS ?= --any-utilization
 endif
 
 NETLIST ?= build/syn/tonlesap_fec.v

@@ -165,9 +165,6 @@ def main():
     parser.add_argument("--sizes", required=True, help="the make include written by floorplan.py")
     parser.add_argument("--lef", nargs="*", help="LEFs of cells and macros; default the platform's and the kit's SRAMs")
     parser.add_argument("--pins-from", help="DEF whose pins every pin must equal in layer, place and shape")
-    parser.add_argument("--any-utilization", action="store_true",
-                        help="report the starting utilization without holding it to the outline's target, for a "
-                             "later revision in the same outline")
     args = parser.parse_args()
 
     settings = read_settings([*args.config, args.sizes])
@@ -212,10 +209,7 @@ def main():
 
     start = (float(settings["FLOORPLAN_CELL_AREA"]) + float(settings["FLOORPLAN_MACRO_AREA"])) / (core_w * core_h)
     placed = (cell_area + macro_area) / (core_w * core_h)
-    if args.any_utilization:
-        print(f"note  starting utilization {start:.3f}, not held to {target} in this outline")
-    else:
-        report.check(abs(start - target) <= 0.005, f"starting utilization {start:.3f} against {target}")
+    report.check(abs(start - target) <= 0.005, f"starting utilization {start:.3f} against {target}")
     report.check(placed < target + 0.12, f"placed utilization {placed:.3f} (cells {cell_area:.0f} um2, "
                                          f"macros {macro_area:.0f} um2)")
 

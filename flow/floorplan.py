@@ -85,9 +85,6 @@ def main():
     parser.add_argument("--gap", type=float, default=80.0)
     parser.add_argument("--cell-area", type=float,
                         help="standard-cell area in um2 in place of the netlist's, for a netlist with units missing")
-    parser.add_argument("--any-utilization", action="store_true",
-                        help="report the utilization without holding it to the outline's starting figure, for a "
-                             "later revision that is placed in the same outline")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -134,7 +131,7 @@ def main():
     core_width = round(die_width - 2 * margin_x, 2)
     core_height = round(die_height - 2 * margin_y, 2)
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE and not args.any_utilization:
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         sys.exit(f"floorplan: the netlist gives {utilization:.4f} utilization on the frozen core, "
                  f"not {UTILIZATION} within {UTILIZATION_TOLERANCE}")
 

@@ -269,3 +269,45 @@ stage did not produce the figure.
      - see ``revc-01.rst``
      - 33,128 cells at synthesis
      - ``revc-01.rst``
+   * - revc-trial-1 to 4
+     - 49bcf7b
+     - revision B's sources at 9.259 ns, to global route: each stopped on overflow (9, 23, 7 and 39 tracks)
+     - +0.735, +0.641, +0.746, +0.797 (estimate)
+     - 0
+     - -
+     - 9 / 23 / 7 / 39
+     - -
+     - -
+     - ``revc-01.rst``
+   * - revc-equiv
+     - 389ef35
+     - equivalence of revision C with revision B (top by matched registers, issue window by induction), and the
+       negative runs: proved; each mutant fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,471 points
+     - ``revc-01.rst``
+   * - revc-own
+     - 7845379
+     - own checks on revc-01: scan shift, pins against revision A, clock check with the balance (+0.087 ns at slow),
+       views (18 files): all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-01.rst``
+   * - rebuild-c
+     - d0ad08f (base), 0f002d6 (eco1, eco2)
+     - base, eco1 and eco2 rebuilt with this range's scripts: final DEFs byte-identical; sign-off not repeated
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-01.rst``

@@ -148,6 +148,32 @@ first four fail on ``solve_abort`` alone (the two netlist items were listed afte
 Not run: ``--record`` and ``--release`` on revision C, and a whole ``make signoff`` from a clean checkout with
 revision C in it.
 
+Equivalence with revision B and the wait assertion
+--------------------------------------------------
+
+``make revc-equiv`` (commit 389ef35): the top with ``fec_issue``, the SRAMs and the clock gates as black boxes,
+registers matched by name and the egress flags renumbered, ends with::
+
+      Of those cells 12471 are proven and 0 are unproven.
+      Equivalence successfully proven!
+
+in 31 s. ``fec_issue`` of both revisions in one miter (equal outputs, equal window registers, and the registered
+copies equal to revision B's values), k-induction from reset at depth 2 with smtbmc and yices::
+
+    SBY 15:10:30 [issue_prove] DONE (PASS, rc=0)
+
+in 562 s. A second engine (abc pdr) had no answer after about 18 minutes, was stopped, and is not part of the
+target. ``make revc-equiv-negative`` ran the same proofs on three mutated copies and each failed as it must: the
+egress flags numbered from the other end (10 points unproven), ``bank_full`` wired from ``bank_half`` (4
+unproven), and the limit flag loaded from the current count (the miter's ``limit_copy`` assertion fails at step 6 of
+a bounded run, since an induction failure alone would read as no answer).
+
+``make revc-wait-negative`` runs the workload on a copy with the wait bound at 6, and passes only because that run
+stops on ``oldest_wait_bound``. In every bench run of revision C the longest wait is 7 edges (``FIGURE
+oldest_wait_rtl 7``), equal to the cycle model. The bound of 24 comes from a model with one port a bank; in the
+design ingress and egress can take both ports of one bank in a cycle, so the design's worst case has not been
+shown to stay within 24. No bench run comes near it.
+
 Released levels
 ---------------
 

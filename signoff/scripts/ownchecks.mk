@@ -96,7 +96,7 @@ FLOORPLAN_PINS   ?= $(call level_def,base)
 
 floorplan-revc: $(FLOORPLAN_DEF) $(FLOORPLAN_PINS)
 	python3 flow/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOORPLAN_CONFIG) \
-	  --sizes $(FLOORPLAN_SIZES) --pins-from $(FLOORPLAN_PINS) --any-utilization --lef $(OWNCHECKS_LEFS)
+	  --sizes $(FLOORPLAN_SIZES) --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS)
 
 # Start layout and limit come from the step's sign-off configuration
 moved-cells:

@@ -44,7 +44,7 @@ same clone (release-02b, `runs/release-1.0.rst`). The figures below come from ba
 | Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
 | Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | same | same | `model/check_all_k.py` in CI (e0be5c0) |
 
-Every target of the table is met in the run named; nothing fails, so `signoff/pending` and `tb/pending` are empty. The drop figure feeds the grid at
+Every target of the table is met in the run named, and nothing of revisions A and B is listed as pending; `tb/pending` lists only revision C's items (below). The drop figure feeds the grid at
 every TopMetal1 pin and leaves out the chip grid's own drop. The longest wait is the cycle model's: the bench
 matches the model's slice interval cycle for cycle but cannot see the window, so it prints the model's figure.
 
@@ -80,7 +80,7 @@ Still open or weak (revisions A and B):
 Revision C (`revc`) is revision B's function in RTL (`eco/revc.patch` on the two ECO patches) at 9.259 ns, laid out
 anew in the same outline and pins (`make revc`, `signoff/tonlesap_fec_revc.toml`). Its layout of commit d0ad08f
 (sources of 389ef35) and the whole sign-off run revc-01 give the figures below (`runs/revc-01.rst`). Revision C
-is **not signed off**: one locked test fails at its clock, and release 1.1 has not been made.
+is **not signed off**: one test of the specification's testbench fails at its clock, and release 1.1 has not been made.
 
 ![Routed layout of revision C](doc/layout_revc.png)
 
@@ -106,11 +106,18 @@ is **not signed off**: one locked test fails at its clock, and release 1.1 has n
 
 Open on revision C:
 
-- The locked test `solve_abort` fails at revision C's clock. The simulator runs the 9.259 ns clock at 9.260 ns
+- The testbench's test `solve_abort` fails at revision C's clock. The simulator runs the 9.259 ns clock at 9.260 ns
   (1 ps steps), and at that ratio to `pclk` the test's search finds no edge that lands a command on its core
   cycle. Revision B's sources fail the same way at that clock, and revision C passes all 16 bench runs at
-  9.258 ns. The test is part of the locked bench, so it is listed in `tb/pending` with the coverage, mutant and
+  9.258 ns. The testbench is the specification's, so the test is listed in `tb/pending` with the coverage, mutant and
   netlist-simulation checks that run it.
+- The sign-off record has no row for revision C: revc-01 ran without `--record` (listed in `tb/pending`).
+- Hold slack on revision C is +0.034 ns at the fast corner, thinner than the released levels' +0.080 ns.
+- The wait bound of 24 edges comes from a model with one port a bank; in the design ingress and egress can take
+  both ports of one bank in a cycle, so the design's worst case is not shown to stay within it (the bench's
+  longest is 7).
+- Duplication left: the issue-window miter (`tb/revc/issue_miter.sv`) repeats the window's port list for each
+  revision and the replay engine's instance of it.
 - The clock balance with the chip holds by the project's check (mean at the 464 port registers, +0.087 ns at the
   slow corner), but the timing views' insertion figure, the latest sink of the whole tree, moves by 0.104 ns at
   that corner; the integration notes say so.
