@@ -249,7 +249,17 @@ The set and the clear in one cycle need a ``STATUS`` write decided in exactly th
 command is decided a fixed number of ``clk`` edges after the first edge that follows its request toggle, and the
 toggle flips three ``pclk`` edges after the edge from which the bench starts the access. The bench knows the times
 of both clocks' edges, so it can start a ``CONFIG`` write and a later ``STATUS`` access a chosen number of core
-cycles apart, and it checks on every access that the crossing took the predicted edge. With the all-zero table at
+cycles apart, and it checks on every access that the crossing took the predicted edge.
+
+Whole ``pclk`` periods alone cannot reach every cycle. Two accesses started c ``pclk`` periods apart (period p)
+cross floor(x + c p / T) core cycles apart for a start phase x, so with p / T above 2 some counts are never met.
+The bench's ``pclk`` is 19.994 ns with seed 1, and at ``clk`` 9.260 ns (the 9.259 ns clock in 1 ps steps) 7.4% of
+the counts up to 5,000 are out of reach, 3,974 among them. The bench therefore stretches one low phase of ``pclk``
+between the two accesses, by less than one ``pclk`` period, as a free-running clock drifts against ``clk``. The
+stretch puts the ``STATUS`` toggle in the middle of the core period that ends on the chosen edge.
+``make placement-reach`` shows that this reaches every count from 1 to 5,000 for each seed's ``pclk`` at seven
+core periods from 8 to 12 ns, and that the launch-edge search alone misses some. Counts below the length of the
+``CONFIG`` transfer cannot be placed by one APB master, and the bench stops if asked for one. With the all-zero table at
 K = 46, which aborts after about 4,000 cycles, reads placed by bisection find the last cycle in which ``STATUS``
 still shows solve busy, which is the cycle of ``solve_done``. Writes of bit 6 placed one cycle before it, in it
 and one cycle after must leave the bit at 1, 1 and 0.
@@ -269,7 +279,8 @@ Each check was seen to fail on a changed copy of the patched RTL, built outside 
    * - count never cleared, count not stopped at the limit, limit 5
      - ``workload`` fails on the interval (3,194, 2,307 and 2,299 cycles against 2,308 at K = 256)
    * - clear before set in priority
-     - ``solve_abort`` fails on the clear in the cycle of the set
+     - ``solve_abort`` fails on the clear in the cycle of the set (also with the stretched ``pclk`` phase, on
+       eco2 and revc, ``make clear-wins-negative``)
    * - set without the inactivated-column term, or without the result term
      - ``solve_abort`` fails on the row-store overflow, or on the missing pivot after 64 columns
    * - set without ``solve_done``

@@ -38,3 +38,40 @@ eco-func: $(ECO_REVISIONS:%=%-func)
 
 $(ECO_REVISIONS:%=%-func): %-func: build/%/src/design.json
 	signoff run signoff/tonlesap_fec_$*.toml --only lock,design,bench,mutants,coverage --out build/$*/func
+
+# The set-and-clear test of ECO 2
+#   make placement-reach       its STATUS access is placed on every core cycle up to 5,000 at every bench clock,
+#                              which the launch-edge search of release 1.0 does not do
+#   make clear-wins-negative   the test stops on copies of eco2 and revc in which a clearing write beats the set
+PLACEMENT_LOG = build/placement-reach
+
+.PHONY: placement-reach clear-wins-negative
+
+placement-reach:
+	mkdir -p $(PLACEMENT_LOG)
+	python3 eco/placement_reach.py
+	if python3 eco/placement_reach.py --method launch-edge --clk-ns 9.259 9.876 --show 3961 3974 3987 \
+	     > $(PLACEMENT_LOG)/launch-edge.log; then echo "the launch-edge search met every offset"; exit 1; fi
+	grep -q 'clk 9.260 ns pclk 19.994 ns (seed class 1): .* 3974:missed' $(PLACEMENT_LOG)/launch-edge.log
+	@tail -1 $(PLACEMENT_LOG)/launch-edge.log
+	@echo "the launch-edge search misses offset 3974 at 9.260 ns, as revc-01 saw"
+
+CLEAR_WINS = build/clear-wins-negative
+
+clear-wins-negative: build/eco2/src/design.json build/revc/src/design.json
+	rm -rf $(CLEAR_WINS)
+	for level in eco2 revc; do \
+	  mkdir -p $(CLEAR_WINS)/$$level && cp -r build/$$level/src $(CLEAR_WINS)/$$level/src && \
+	  python3 tb/revc/mutate.py $(CLEAR_WINS)/$$level/src/rtl/fec_core_regs.sv \
+	    'end else if (solve_done && solve_result == 2'"'"'d1 && solve_inactive == 7'"'"'d64) begin' \
+	    'end else if (solve_done && solve_result == 2'"'"'d1 && solve_inactive == 7'"'"'d64 && !(accept && cmd_reg == REG_STATUS && cmd_wdata[6])) begin' && \
+	  python3 tb/revc/negative_config.py --design build/$$level/src/design.json \
+	    --config signoff/tonlesap_fec_$$level.toml --root $(CLEAR_WINS)/$$level/src --test solve_abort \
+	    --out $(CLEAR_WINS)/$$level || exit 1; \
+	  signoff run $(CLEAR_WINS)/$$level/signoff.toml --only bench --out $(CLEAR_WINS)/$$level/run \
+	    > $(CLEAR_WINS)/$$level/run.log 2>&1; \
+	  grep -q '^FAIL  bench' $(CLEAR_WINS)/$$level/run.log || { echo "$$level: bench passed on the mutant"; exit 1; }; \
+	  grep -q 'set must win' $(CLEAR_WINS)/$$level/run/bench/*.log \
+	    || { echo "$$level: the bench failed, but not on the set and clear in one cycle"; exit 1; }; \
+	  echo "$$level: solve_abort fails when the clear wins in the cycle of the set"; \
+	done
