@@ -278,7 +278,8 @@ way. Each case is covered in the revision that carries the change.
        its registered destination id, which the entry already holds, rather than kept in a second register: the
        function is the same, the mask still uses registered state only, and the ECO adds no 60 flops to the
        engine clock's full leaves (P3).
-     - RTL assertion ``oldest_banks_held`` in the patched issue window; Murphi model ``issue_wait``
+     - RTL assertion ``oldest_banks_held`` in the patched issue window; Murphi model ``issue_wait``, whose
+       variant with the mask on read banks alone must fail
    * - P3
      - The plan keeps a registered destination-bank vector in each of the 15 entries, which shifts with the
        close-up. In the routed base, 138 of the engine clock's 204 leaves are full, the rest have 103 free sink

@@ -65,8 +65,9 @@ The jitter figure for the operator is therefore 7 cycles of the core clock (69 n
 18 cycles without it, in the K = 256 workload; over every K from 4 to 256 the longest is 11 cycles with the limit
 (K = 200) and 27 without (K = 237). These are the cycle model's figures; the bench matches the model's slice
 interval cycle for cycle at K = 256, 10 and 255 on both revisions, but it cannot see the window, so it prints the
-wait without measuring it. The Murphi model of the window (reduced to one port a bank) bounds the wait at 24 edges
-whatever the stream, and finds no bound without the rule.
+wait without measuring it. Whatever the schedule and the stream traffic, the wait is at most 49 cycles with the
+limit at 4 (specification, Wait of the oldest entry), and the Murphi model of the window finds no bound without
+the rule.
 
 Revision C
 ~~~~~~~~~~

@@ -365,8 +365,8 @@ The egress queue's last flags are a packed vector in revision C, so synthesis an
 name each flag alike, and revision C's configuration has no ``[[retimed]]`` entry.
 
 ``fec_issue`` also counts, in simulation only, the edges at which a valid entry 0 is not picked
-(``oldest_wait``), and the assertion ``oldest_wait_bound`` holds it to ``WAIT_BOUND`` = L (R + 1) + 4 = 24 edges
-with L = ``PASSED_LIMIT`` = 4 and R = 4 (see Wait of the oldest entry). Every bench run of revision C checks it.
+(``oldest_wait``), and the assertion ``oldest_wait_bound`` holds it to ``WAIT_BOUND``, 49 edges, derived from
+``PASSED_LIMIT`` and ``IDLE_RUN`` = 9 as in Wait of the oldest entry. Every bench run of revision C checks it.
 
 Layout at 9.259 ns
 ~~~~~~~~~~~~~~~~~~

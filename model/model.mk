@@ -1,5 +1,5 @@
 # Model checks outside CI: the Murphi models of the command crossing, the replay pipeline and the issue wait
-#   make model    every model passes and every fault variant fails (about five and a half minutes)
+#   make model    every model passes and every fault variant fails (about seven and a half minutes)
 
 .PHONY: model model-check
 

@@ -162,38 +162,67 @@ the oldest entry's. The bank set of an entry is its read banks (``need1``) toget
 so a COPY also counts the bank it writes. Position 0 is never masked, and ingress and egress keep their port
 slots.
 
-``issue_wait.m`` checks the rule on a stream without end. It keeps the window, the readiness rule and the picker
-of ``replay_pipeline.m`` and drops the values, so its state holds only what decides the ports: the reads of the
-last group, the banks written by the groups in flight, the ingress or egress slot and the counter. A second
-counter, ``wait``, counts the edges at which the entry at position 0 does not issue, and an invariant holds it
-to ``WAIT_BOUND``.
+Each bank has two ports. At an edge a port serves a read of the group issued at the edge before, a write-back
+of an op picked three edges earlier, an ingress write or an egress read. The picker sees the write-backs and
+stream ports of its read edge through ``bank_full`` and ``bank_half``, which are registered from the same port
+vector that the ingress and egress grants use (``port_next`` in ``fec_replay``). An op that reads one word of a
+bank (``need1``) is held only where both ports of that bank are taken, by two write-backs or by a write-back and
+a stream. An XOR whose two operands lie in one bank (``need2``) needs both ports and is held by any single access.
+
+Ingress writes word *i* of a slice to symbol ``source_base`` + *i*, and egress reads symbols 320 + *j*, so both
+step to the next bank with every grant. Egress therefore comes back to a bank four edges later at the earliest.
+Ingress starts again at word 0 after a dropped slice, so a source that ends every slice with TLAST on word 1 (K
+above 2) has ingress write the bank of word 0 at every other cycle. The four-entry queue fills with such words
+while write-backs refuse its head, and then empties at one grant an edge while a new word arrives every other
+cycle, which gives at most six grants in a row to one bank. The two streams never run together while the window
+holds an op. The slot being replayed is one of the two, and the other is being sent, waiting or being filled, so
+``ing_slot_free`` and ``egr_slot_ready`` are never high together during a replay. The slot is also freed only after
+the last egress read has returned, so ingress cannot follow egress at the next edge. While the window holds an op,
+a stream port therefore stays on one bank for at most S = 6 edges in a row, and at most one stream port is taken at
+an edge.
+
+The oldest entry is always ready, so it waits only where its banks are taken at its read edge, or where the
+picker prefers a younger pair. Take a run of edges at which nothing issues. From its fourth edge on no write-back
+is due, so a ``need1`` op fits, and a ``need2`` op is held only by a stream on its bank, for at most S edges. A
+run of edges in which nothing issues is therefore at most R = 3 + S = 9 edges long. Before the counter reaches
+L = ``PASSED_LIMIT`` = 4, at most L edges issue a younger op, each after at most R empty edges, so the limit is
+reached within L (R + 1) edges. From then on no younger op that touches the oldest entry's banks issues, and a
+younger op on other banks does not take its place, because the oldest entry pairs with it. The write-backs
+already picked are done within three edges, and a stream leaves the bank within S more, so the oldest entry
+issues within another R edges. The wait is at most
+
+   ``WAIT_BOUND`` = L (R + 1) + R = 4 (9 + 1) + 9 = 49 edges.
+
+Revision C asserts this bound in simulation (``oldest_wait_bound``, with ``IDLE_RUN`` = R). With egress alone S
+would be 1, which gives R = 4 and 24 edges. Ingress after dropped slices is what makes S = 6.
+
+``issue_wait.m`` checks the rule on a stream without end. It keeps the window, the readiness rule and the picker of
+``replay_pipeline.m`` and drops the values, so its state holds only what decides the ports: the write-backs of the
+groups in flight, the stream ports and the counter. A second counter, ``wait``, counts the edges at which the entry
+at position 0 does not issue, and an invariant holds it to ``WAIT_BOUND``. The model has the oldest entry's bank
+with its two ports and three symbols, so that a younger op can write the bank while the oldest entry reads or
+writes the other two. A fourth symbol lies in another bank and is only read. It gives the ops that read another
+bank and write this one, which the mask must hold back by their destination (Design review, item E5). A bank that
+is only read never fills, so the ports of that bank are left out.
 
 ======================  ==============================================================
 item                    model
 ======================  ==============================================================
 window                  3 entries, oldest first
-symbols, banks          3 symbols in 2 banks of 1 port (bank = symbol mod 2)
-ops                     XOR and COPY (10 kinds, an XOR never reads one bank twice)
+symbols, banks          3 symbols in one bank of 2 ports, 1 read-only symbol elsewhere
+ops                     XOR and COPY (18 kinds, the read-only symbol as a source only)
 issue                   2 lanes, oldest ready pair that fits, else oldest ready op
 fetch                   0 or 1 op an edge, without end
-ingress and egress      1 slot at most every other edge, for either bank
+ingress                 the bank at any edge, at most 6 edges in a row
+egress                  the bank at most every fourth edge
+both streams            one port an edge, none at the edge after the other's grant
 ======================  ==============================================================
 
-We give each bank one port so that a single write-back fills it, as a pair of write-backs does in the design.
-With two ports, starving the oldest entry takes two write-backs into one bank at every edge, so three symbols in
-a bank and two ops fetched an edge, which is far beyond five minutes. One port also means that the two ops of a
-pair must write two banks. The ingress and egress slot comes at most every other edge, a quarter of the port
-slots as in the design, where ingress and egress take 2 of 8. Because each stream steps through the four banks,
-the design never gives them one bank at every cycle.
-
-The bound follows from the ports alone, because the oldest entry is always ready. It waits only where its banks
-are full at its read edge, by a write-back of an op picked three edges before or by the ingress or egress slot.
-A run of edges in which nothing issues is therefore at most R = 4 edges long: after three such edges no
-write-back is due, and a slot at one edge means none at the next. Before the counter reaches L = 4 at most L
-edges issue a younger op, each after at most R empty edges, so the limit is reached within L (R + 1) edges. From
-then on no younger op that touches the oldest entry's banks issues. The write-backs already picked are done
-three edges later, and at most one more edge has the slot, so the oldest entry issues by the fifth edge. The
-wait is at most L (R + 1) + 4 = 24 edges.
+We model one bank of two ports rather than two banks of one port. A bank of one port is held by a single stream
+access, so a stream at every edge, which the design has, would hold any XOR that reads two banks for ever. Two
+banks of two ports with enough symbols to write them are beyond five minutes: a trial with four symbols in two
+banks had not finished its search after 2.8 million states and four minutes. The three symbols of the bank are a
+scalarset, so Rumur merges states that differ only in the names of the symbols.
 
 .. list-table::
    :header-rows: 1
@@ -201,37 +230,41 @@ wait is at most L (R + 1) + 4 = 24 edges.
    * - check (``run.sh`` name)
      - expected
      - result
-   * - ECO 1 rule, ``WAIT_BOUND`` 24 (``issue_wait``)
+   * - ECO 1 rule, ``WAIT_BOUND`` 49 (``issue_wait``)
      - pass
-     - passes, 166,594 states, 23 s
-   * - ECO 1 rule, ``WAIT_BOUND`` 11 (``issue_wait_exact``)
-     - fail
-     - fails at a wait of 12 edges
+     - passes, 1,142,384 states, 82 s
    * - base rule, ``PASSED_LIMIT`` 0 (``issue_wait_base``)
      - fail
-     - fails, the wait has no bound
+     - fails, the wait has no bound (453,578 states, 14 s)
+   * - mask by read banks alone, ``MASK_READS_ONLY`` (``issue_wait_reads_only``)
+     - fail
+     - fails, the wait has no bound (1,422,961 states, 40 s)
+   * - ECO 1 rule, ``WAIT_BOUND`` 36 (``issue_wait_exact``)
+     - fail
+     - fails at a wait of 37 edges (1,059,992 states, 29 s)
 
-The longest wait with the rule is exactly 12 edges (2L + 4). In the worst case the oldest entry is XOR 0 ^= 1,
-and a younger COPY 2 = 1, which reads bank 1 and writes bank 0, passes it at every other edge. Bank 0 is full at
-every edge, by the write-backs of these COPYs and by the slot in turn, and after the fourth pass four more edges
-of write-backs and slots follow. With the base rule the oldest entry can wait for ever. In the counterexample the
-oldest entry is XOR 1 ^= 2, which needs a port of bank 1 and one of bank 0, and behind it wait an XOR 1 ^= 2 that
-depends on it and a COPY 0 = 2. From the eighth edge on the same two edges repeat:
+The failing checks stop at the first trace found, so their state counts change a little from run to run. The
+longest wait with the rule is exactly 37 edges. In the worst case the oldest entry is XOR 2 ^= 0, which needs
+both ports, with a COPY 2 = 0 behind it that depends on it. Ingress holds the bank for six edges in a row and
+leaves the seventh free. At the fourth edge of each run a younger COPY 1 = 0 issues past the oldest entry (it
+needs one port, and ingress leaves one), and its write-back lands on the free edge three edges later. Four such
+passes take 28 edges, and the last write-back and one more run of ingress add nine. The runs of empty edges are
+six edges long rather than R, because three write-back edges in a row would need three passes in a row.
 
-* Even edge: the COPY reads symbol 2 and so needs only bank 0, which is free, and it issues. Bank 1 has the slot
-  at the next edge, so the oldest entry does not fit. A new COPY 0 = 2 is fetched at the odd edge.
-* Odd edge: the COPY picked three edges before writes symbol 0 at the next edge, so bank 0 is full and nothing
-  issues.
-
-In the design, with two ports a bank, the oldest entry is held the same way by younger pairs that write two
-symbols of one of its read banks at every cycle while reading other banks. The bench cannot load a schedule of
-its own, so this case is not a bench test.
+With the base rule the oldest entry can wait for ever. In the counterexample it is XOR 1 ^= 2 with a COPY 2 = 1
+behind it, and an XOR 0 ^= (read-only symbol) fetched at every other edge issues past it at the next edge. Its
+write-backs take every other edge, and ingress and egress take the edges between. With the mask on read banks alone
+the same happens after the limit with COPY 1 = (read-only symbol), which reads only the other bank.
 
 Rumur's liveness check shows that the window can always drain, and its deadlock check (on by default) finds no
 state whose every move leaves it unchanged, so the rule brings no deadlock. The invariant says more: on every path
-the oldest entry issues within 24 edges. The model leaves out the values (the rule only withholds readiness, so the
-order of conflicting ops is kept, and the cycle model checks the data under the rule), two ports a bank, four
-banks, two ops fetched in one edge, and ingress and egress in one edge.
+the oldest entry issues within 49 edges. The model leaves out the values (the rule only withholds readiness, so
+the order of conflicting ops is kept, and the cycle model checks the data under the rule), the other banks but
+for the read-only symbol (younger ops that write other banks, and an oldest entry held on two banks by turns),
+two ops fetched in one edge and the window's 15 entries. It also lets the streams do more than the design does.
+Ingress may hold the bank for six edges again after a single free edge, where the design's queue needs new
+refusals first, and ingress and egress may take turns with one free edge between them. The 37 edges are
+therefore the model's figure and not the design's, which lies at or below the bound of 49.
 
 Slice interval in the cycle model and the bench
 -----------------------------------------------

@@ -4,37 +4,36 @@
 const PASSED_LIMIT: 4;
 
 -- edges the oldest entry may wait, as derived in the specification (Protocol models, Wait of the oldest entry)
-const WAIT_BOUND: 24;
+const WAIT_BOUND: 49;
+
+-- edges in a row at which ingress can hold a port of one bank, by writing word 0 again after dropped slices
+const INGRESS_RUN: 6;
+
+-- true holds back younger entries only by the banks they read, the mask that design review item E5 corrected
+const MASK_READS_ONLY: false;
 
 const WINDOW: 3;
+-- The oldest entry's bank, with two ports and three symbols, so that a younger op can write it while the
+-- oldest entry reads or writes the other two. A fourth symbol lies in another bank and is only read,
+-- which never fills that bank, so its ports are left out.
 const SYMBOLS: 3;
-const BANKS: 2;
--- One port a bank, so that one write-back fills a bank as two do in the design. An XOR with both
--- operands in one bank never fits and is left out of the stream, and the two ops of a pair write two
--- banks.
-const PORTS: 1;
+const PORTS: 2;
 const LANES: 2;
--- op codes: kind, destination and source, with source != destination
-const OPS: 2 * SYMBOLS * (SYMBOLS - 1);
-const NO_OP: OPS;
 
 type
-  sym_t: 0..SYMBOLS-1;
-  bank_t: 0..BANKS-1;
-  lane_t: 0..LANES-1;
+  sym_t: scalarset(SYMBOLS);
   slot_t: 0..WINDOW-1;
   count_t: 0..WINDOW;
-  ports_t: 0..PORTS;
-  code_t: 0..OPS;
+  lane_t: 0..LANES-1;
   kind_t: enum { XOR, COPY };
-  -- a bank, or BANKS for none
-  request_t: 0..BANKS;
   -- groups issued one to four edges back
   age_t: 1..4;
 
+  -- src is undefined where the source is the symbol of the other bank
   entry_t: record
     kind: kind_t;
     dst: sym_t;
+    other_src: boolean;
     src: sym_t;
   end;
 
@@ -43,41 +42,35 @@ var
   window: array [slot_t] of entry_t;
   fill: count_t;
 
-  -- ports read at this edge by the last group, and the banks each group in flight writes
-  reads: array [bank_t] of ports_t;
-  writes: array [age_t] of array [lane_t] of request_t;
+  -- write-backs of each group in flight
+  writes: array [age_t] of 0..LANES;
 
-  -- bank of the ingress or egress slot granted for the next edge
-  granted: request_t;
+  -- ports held by ingress and egress at the next edge, the edges in a row ingress has held one, and the
+  -- edges before egress reaches the bank again
+  ingress: boolean;
+  ingress_run: 0..INGRESS_RUN;
+  egress: boolean;
+  egress_away: 0..4;
 
   -- ECO 1 counter, and the edges the oldest entry has waited so far
   passed: 0..PASSED_LIMIT;
   wait: 0..WAIT_BOUND + 1;
 
 
-function bank_of(s: sym_t): bank_t;
-begin
-  return s % BANKS;
-end;
-
 function window_reads(i: slot_t; s: sym_t): boolean;
 begin
-  return window[i].src = s | (window[i].kind = XOR & window[i].dst = s);
-end;
-
-function uses_bank(i: slot_t; b: bank_t): boolean;
-begin
-  return bank_of(window[i].src) = b | bank_of(window[i].dst) = b;
-end;
-
-function shares_bank(i: slot_t; k: slot_t): boolean;
-begin
-  for b: bank_t do
-    if uses_bank(i, b) & uses_bank(k, b) then
-      return true;
-    end;
+  if window[i].kind = XOR & window[i].dst = s then
+    return true;
   end;
-  return false;
+  if window[i].other_src then
+    return false;
+  end;
+  return window[i].src = s;
+end;
+
+function uses_bank(i: slot_t): boolean;
+begin
+  return !MASK_READS_ONLY | window[i].kind = XOR | !window[i].other_src;
 end;
 
 function ready(i: slot_t): boolean;
@@ -90,79 +83,44 @@ begin
     end;
   end;
   if PASSED_LIMIT > 0 & i > 0 & passed = PASSED_LIMIT then
-    if shares_bank(i, 0) then
+    if (uses_bank(i) & uses_bank(0)) | (window[i].other_src & window[0].other_src) then
       return false;
     end;
   end;
   return true;
 end;
 
-function writes_due(age: age_t; b: bank_t): 0..LANES;
+function stream_ports(): 0..2;
 var
-  n: 0..LANES;
+  n: 0..2;
 begin
   n := 0;
-  for l: lane_t do
-    if writes[age][l] = b then
+  if ingress then
+    n := n + 1;
+  end;
+  if egress then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+-- ports that entries i and k (k = i for one op) take at their read edge, a word read by both once
+function group_reads(i: slot_t; k: slot_t): 0..4;
+var
+  n: 0..4;
+begin
+  n := 0;
+  for s: sym_t do
+    if window_reads(i, s) | window_reads(k, s) then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function grant_ports(b: bank_t): ports_t;
-begin
-  if granted = b then
-    return 1;
-  end;
-  return 0;
-end;
-
--- window entries i and k (k = i for one op) fit the ports left at their read edge, sharing a word
--- that both read
 function group_fits(i: slot_t; k: slot_t): boolean;
-var
-  n: 0..PORTS + LANES;
 begin
-  if PORTS = 1 & i != k & bank_of(window[i].dst) = bank_of(window[k].dst) then
-    return false;
-  end;
-  for b: bank_t do
-    n := writes_due(4, b) + grant_ports(b);
-    for s: sym_t do
-      if bank_of(s) = b & (window_reads(i, s) | window_reads(k, s)) then
-        if n >= PORTS then
-          return false;
-        end;
-        n := n + 1;
-      end;
-    end;
-  end;
-  return true;
-end;
-
-function decode(code: code_t): entry_t;
-var
-  e: entry_t;
-  rest: 0..OPS;
-begin
-  if code < OPS / 2 then
-    e.kind := XOR;
-  else
-    e.kind := COPY;
-  end;
-  rest := code % (OPS / 2);
-  e.dst := rest / (SYMBOLS - 1);
-  e.src := (e.dst + 1 + rest % (SYMBOLS - 1)) % SYMBOLS;
-  return e;
-end;
-
-function fits_ports(code: code_t): boolean;
-var
-  e: entry_t;
-begin
-  e := decode(code);
-  return PORTS > 1 | e.kind = COPY | bank_of(e.dst) != bank_of(e.src);
+  return writes[4] + stream_ports() + group_reads(i, k) <= PORTS;
 end;
 
 function drained(): boolean;
@@ -171,11 +129,133 @@ begin
     return false;
   end;
   for age: age_t do
-    for l: lane_t do
-      if writes[age][l] != BANKS then
-        return false;
+    if writes[age] != 0 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- One clock edge. Fetch brings in the op given or none. Ingress and egress ask for a port of the bank at
+-- the next edge and get it where the write-backs due there leave one.
+procedure edge(fetching: boolean; op: entry_t; ingress_ask: boolean; egress_ask: boolean);
+var
+  ready_mask: array [slot_t] of boolean;
+  pick: array [lane_t] of slot_t;
+  picked: 0..2;
+  kept: count_t;
+begin
+  -- pipeline advance
+  writes[4] := writes[3];
+  writes[3] := writes[2];
+  writes[2] := writes[1];
+
+  -- ingress and egress slots at the next edge
+  if ingress_ask & writes[4] < PORTS then
+    if ingress then
+      ingress_run := ingress_run + 1;
+    else
+      ingress_run := 1;
+    end;
+    ingress := true;
+  else
+    ingress := false;
+    ingress_run := 0;
+  end;
+  if egress_away > 0 then
+    egress_away := egress_away - 1;
+  end;
+  egress := egress_ask & writes[4] + (ingress ? 1 : 0) < PORTS;
+  if egress then
+    egress_away := 4;
+  end;
+
+  -- picker: oldest ready pair that fits, else oldest ready op that fits
+  for i: slot_t do
+    ready_mask[i] := false;
+    if i < fill then
+      ready_mask[i] := ready(i);
+    end;
+  end;
+  picked := 0;
+  for i: slot_t do
+    for k: slot_t do
+      if picked = 0 & i < k & k < fill then
+        if ready_mask[i] & ready_mask[k] & group_fits(i, k) then
+          pick[0] := i;
+          pick[1] := k;
+          picked := 2;
+        end;
       end;
     end;
+  end;
+  for i: slot_t do
+    if picked = 0 & i < fill then
+      if ready_mask[i] & group_fits(i, i) then
+        pick[0] := i;
+        pick[1] := i;
+        picked := 1;
+      end;
+    end;
+  end;
+  if picked >= 1 then
+    assert writes[4] + stream_ports() + group_reads(pick[0], pick[1]) <= PORTS "bank port used twice in an edge";
+  end;
+  writes[1] := picked;
+
+  -- wait of the oldest entry, and the pass counter
+  if fill > 0 then
+    if picked >= 1 & pick[0] = 0 then
+      wait := 0;
+    elsif wait <= WAIT_BOUND then
+      wait := wait + 1;
+    end;
+  end;
+  if PASSED_LIMIT > 0 & picked >= 1 then
+    if pick[0] = 0 then
+      passed := 0;
+    elsif passed < PASSED_LIMIT then
+      passed := passed + 1;
+    end;
+  end;
+
+  -- window update, the fetched op joins behind the remaining ones
+  kept := 0;
+  for i: slot_t do
+    if i < fill & !((picked >= 1 & pick[0] = i) | (picked = 2 & pick[1] = i)) then
+      window[kept] := window[i];
+      kept := kept + 1;
+    end;
+  end;
+  fill := kept;
+  for i: slot_t do
+    if i >= fill then
+      undefine window[i];
+    end;
+  end;
+  if fetching then
+    window[fill] := op;
+    fill := fill + 1;
+  end;
+end;
+
+-- At most one stream asks at an edge, and neither asks at the edge after the other's grant, because the
+-- slot control never runs both while the window holds an op. Ingress holds the bank at most INGRESS_RUN
+-- edges in a row. Egress steps to the next of the four banks with every read, so it comes back to the
+-- bank four edges later at the earliest.
+function asks_allowed(ingress_ask: boolean; egress_ask: boolean): boolean;
+begin
+  if ingress_ask & (egress_ask | egress) then
+    return false;
+  end;
+  if egress_ask & ingress then
+    return false;
+  end;
+  if ingress_ask & ingress & ingress_run >= INGRESS_RUN then
+    return false;
+  end;
+  if egress_ask & egress_away > 1 then
+    return false;
   end;
   return true;
 end;
@@ -187,129 +267,57 @@ begin
   for i: slot_t do
     undefine window[i];
   end;
-  for b: bank_t do
-    reads[b] := 0;
-  end;
   for age: age_t do
-    for l: lane_t do
-      writes[age][l] := BANKS;
-    end;
+    writes[age] := 0;
   end;
-  granted := BANKS;
+  ingress := false;
+  ingress_run := 0;
+  egress := false;
+  egress_away := 0;
   passed := 0;
   wait := 0;
 end;
 
 
--- Fetch brings in one op or none. Ingress and egress ask for a bank or none, and get a slot at most every
--- other edge, a quarter of the slots as in the design.
-ruleset fetch_code: code_t; steal: request_t do
-  rule "clk edge"
-    (fetch_code = NO_OP | (fill < WINDOW & fits_ports(fetch_code))) & (steal = BANKS | granted = BANKS)
+ruleset kind: kind_t; dst: sym_t; src: sym_t; ingress_ask: boolean; egress_ask: boolean do
+  rule "clk edge, one op fetched"
+    fill < WINDOW & dst != src & asks_allowed(ingress_ask, egress_ask)
   ==>
   var
-    ready_mask: array [slot_t] of boolean;
-    pick: array [lane_t] of slot_t;
-    picked: 0..2;
-    kept: count_t;
+    op: entry_t;
   begin
-    for b: bank_t do
-      assert reads[b] + writes_due(4, b) + grant_ports(b) <= PORTS "bank port used twice in an edge";
-    end;
+    op.kind := kind;
+    op.dst := dst;
+    op.other_src := false;
+    op.src := src;
+    edge(true, op, ingress_ask, egress_ask);
+  end;
+end;
 
-    -- pipeline advance
-    writes[4] := writes[3];
-    writes[3] := writes[2];
-    writes[2] := writes[1];
+ruleset kind: kind_t; dst: sym_t; ingress_ask: boolean; egress_ask: boolean do
+  rule "clk edge, one op from the other bank fetched"
+    fill < WINDOW & asks_allowed(ingress_ask, egress_ask)
+  ==>
+  var
+    op: entry_t;
+  begin
+    op.kind := kind;
+    op.dst := dst;
+    op.other_src := true;
+    undefine op.src;
+    edge(true, op, ingress_ask, egress_ask);
+  end;
+end;
 
-    -- ingress or egress slot at the next edge, where the write-backs due there leave one free
-    granted := BANKS;
-    if steal < BANKS then
-      if writes_due(4, steal) < PORTS then
-        granted := steal;
-      end;
-    end;
-
-    -- picker: oldest ready pair that fits, else oldest ready op that fits
-    for i: slot_t do
-      ready_mask[i] := false;
-      if i < fill then
-        ready_mask[i] := ready(i);
-      end;
-    end;
-    picked := 0;
-    for i: slot_t do
-      for k: slot_t do
-        if picked = 0 & i < k & k < fill then
-          if ready_mask[i] & ready_mask[k] & group_fits(i, k) then
-            pick[0] := i;
-            pick[1] := k;
-            picked := 2;
-          end;
-        end;
-      end;
-    end;
-    for i: slot_t do
-      if picked = 0 & i < fill then
-        if ready_mask[i] & group_fits(i, i) then
-          pick[0] := i;
-          picked := 1;
-        end;
-      end;
-    end;
-
-    -- ports the group reads at the next edge, and the banks it writes
-    for b: bank_t do
-      reads[b] := 0;
-      for s: sym_t do
-        if bank_of(s) = b then
-          if (picked >= 1 & window_reads(pick[0], s)) | (picked = 2 & window_reads(pick[1], s)) then
-            reads[b] := reads[b] + 1;
-          end;
-        end;
-      end;
-    end;
-    for l: lane_t do
-      writes[1][l] := BANKS;
-      if l < picked then
-        writes[1][l] := bank_of(window[pick[l]].dst);
-      end;
-    end;
-
-    -- wait of the oldest entry, and the pass counter
-    if fill > 0 then
-      if picked >= 1 & pick[0] = 0 then
-        wait := 0;
-      elsif wait <= WAIT_BOUND then
-        wait := wait + 1;
-      end;
-    end;
-    if PASSED_LIMIT > 0 & picked >= 1 then
-      if pick[0] = 0 then
-        passed := 0;
-      elsif passed < PASSED_LIMIT then
-        passed := passed + 1;
-      end;
-    end;
-
-    -- window update, the fetched op joins behind the remaining ones
-    kept := 0;
-    for i: slot_t do
-      if i < fill & !((picked >= 1 & pick[0] = i) | (picked = 2 & pick[1] = i)) then
-        window[kept] := window[i];
-        kept := kept + 1;
-      end;
-    end;
-    fill := kept;
-    for i: slot_t do
-      if i >= fill then
-        undefine window[i];
-      end;
-    end;
-    if fetch_code != NO_OP then
-      window[fill] := decode(fetch_code);
-      fill := fill + 1;
-    end;
+ruleset ingress_ask: boolean; egress_ask: boolean do
+  rule "clk edge, nothing fetched"
+    asks_allowed(ingress_ask, egress_ask)
+  ==>
+  var
+    op: entry_t;
+  begin
+    undefine op;
+    edge(false, op, ingress_ask, egress_ask);
   end;
 end;
 
@@ -320,3 +328,4 @@ liveness "the window drains" drained();
 
 cover "pass limit reached" passed = PASSED_LIMIT;
 cover "oldest entry waits" wait >= 4;
+cover "ingress holds the bank for its longest run" ingress_run = INGRESS_RUN;

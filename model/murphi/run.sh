@@ -86,7 +86,8 @@ check replay_forward_two replay_pipeline.m fail FORWARD_DEPTH 2
 check replay_steal_ignores_writes replay_pipeline.m fail O5_FAULT true
 check issue_wait issue_wait.m pass
 check issue_wait_base issue_wait.m fail PASSED_LIMIT 0
-check issue_wait_exact issue_wait.m fail WAIT_BOUND 11
+check issue_wait_reads_only issue_wait.m fail MASK_READS_ONLY true
+check issue_wait_exact issue_wait.m fail WAIT_BOUND 36
 
 if [ $failures -ne 0 ]; then
   echo "model: $failures check(s) failed"

@@ -96,7 +96,7 @@ revc-wait-negative: build/revc/src/design.json
 	rm -rf $(REVC_WAIT) && mkdir -p $(REVC_WAIT)
 	cp -r $(REVC_SRC) $(REVC_WAIT)/src
 	python3 tb/revc/mutate.py $(REVC_WAIT)/src/rtl/fec_issue.sv \
-	  'localparam int WAIT_BOUND = int'"'"'(PASSED_LIMIT) * (IDLE_RUN + 1) + 4;' 'localparam int WAIT_BOUND = 6;'
+	  'localparam int WAIT_BOUND = int'"'"'(PASSED_LIMIT) * (IDLE_RUN + 1) + IDLE_RUN;' 'localparam int WAIT_BOUND = 6;'
 	python3 tb/revc/negative_config.py --design $(REVC_SRC)/design.json --config signoff/tonlesap_fec_revc.toml \
 	  --root $(REVC_WAIT)/src --test workload --out $(REVC_WAIT)
 	signoff run $(REVC_WAIT)/signoff.toml --only bench --out $(REVC_WAIT)/run > $(REVC_WAIT)/run.log 2>&1; true
