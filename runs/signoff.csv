@@ -13,6 +13,22 @@ tonlesap_fec-base,setup_slack_ns,1.13491
 tonlesap_fec-base,synth_cells,32736
 tonlesap_fec-base,timed_endpoints,27390
 tonlesap_fec-base,wire_length_um,3.11494e+06
+tonlesap_fec-revc,bench_oldest_wait,7
+tonlesap_fec-revc,bench_oldest_wait_rtl,7
+tonlesap_fec-revc,bench_slice_cycles,2308
+tonlesap_fec-revc,cell_area_um2,640734
+tonlesap_fec-revc,core_area_um2,5.146e+06
+tonlesap_fec-revc,die_area_um2,5.25225e+06
+tonlesap_fec-revc,excepted_endpoints,452
+tonlesap_fec-revc,exceptions,7
+tonlesap_fec-revc,hold_slack_ns,0.033764
+tonlesap_fec-revc,max_delays_ns,59.259
+tonlesap_fec-revc,period_ns,9.259
+tonlesap_fec-revc,power_mw,22.2709
+tonlesap_fec-revc,setup_slack_ns,0.292049
+tonlesap_fec-revc,synth_cells,33119
+tonlesap_fec-revc,timed_endpoints,27444
+tonlesap_fec-revc,wire_length_um,3.15949e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709
