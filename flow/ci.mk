@@ -1,5 +1,6 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's and revision C's design and bench; model over every K; flow through placement and its checks;
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's and revision C's design and bench; the placement
+#              of the set-and-clear test; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
 #   make signoff    base, eco1, eco2 and revc to GDS, their whole sign-off runs and the project's own checks (outside CI)
 
@@ -8,7 +9,7 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 
 .PHONY: ci ci-signoff ci-eco ci-revc ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-eco ci-revc ci-model ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-revc placement-reach ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
