@@ -207,6 +207,7 @@ include flow/views.mk
 include flow/eco/layout.mk
 include eco/eco.mk
 include model/model.mk
+include model/streams/streams.mk
 include signoff/scripts/ownchecks.mk
 include tb/proofs/proofs.mk
 include flow/revc.mk

@@ -290,7 +290,8 @@ way. Each case is covered in the revision that carries the change.
      - equivalence of the eco1 netlist with its patched RTL
 
 The plan's section on revision C at 108 MHz was reviewed against revisions A and B as released, in the same way.
-Rows S1 to S4 are the faults found in the plan; S5 and S6 were found while laying out revision C.
+Rows S1 to S4 are the faults found in the plan; S5 and S6 were found while laying out revision C, and S7 and S8
+while signing it off.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +348,21 @@ Rows S1 to S4 are the faults found in the plan; S5 and S6 were found while layin
      - low
      - ``oldest_copies`` is checked from the second edge after reset; the proofs start from reset.
      - assertion ``oldest_copies``; sequential proof of the issue window
+   * - S7
+     - The oldest entry's wait bound of 24 edges took one ingress or egress slot at most every other edge. After
+       a dropped slice ingress starts again at word 0 and can take one bank at six edges in a row, so a run of
+       edges with nothing issued can last 9 edges, not 4.
+     - medium
+     - The bound is re-derived with the two streams as the design has them: L (R + 1) + R = 49 edges with R = 9.
+       Revision C asserts 49. The ECO 1 rule and its limit are unchanged.
+     - Murphi model ``issue_wait`` with both streams (the exact longest wait, 37, fails at 36); assertion
+       ``oldest_wait_bound``, which fails at a bound of 6
+   * - S8
+     - The set-and-clear test started both of its accesses from ``pclk`` edges, so with ``pclk`` above twice
+       the core period some core cycles could not be reached. At 9.260 ns, the simulated 9.259 ns clock, the
+       cycle of ``solve_done`` (3,974) was one of them, and ``solve_abort`` failed.
+     - high
+     - The testbench stretches one low phase of ``pclk`` between the two accesses by less than a ``pclk``
+       period. Only the bench hunks of ECO 2's patch change.
+     - ``make placement-reach`` (every cycle up to 5,000 at seven core periods and every seed's ``pclk``);
+       ``make clear-wins-negative``

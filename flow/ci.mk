@@ -1,6 +1,6 @@
 # Continuous integration: what every landing must pass
 #   make ci    sign-off lock, design, bench, mutants and coverage, revision B's and revision C's design and bench; the placement
-#              of the set-and-clear test; model over every K; flow through placement and its checks;
+#              of the set-and-clear test; the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
 #   make signoff    base, eco1, eco2 and revc to GDS, their whole sign-off runs and the project's own checks (outside CI)
 
@@ -9,7 +9,7 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 
 .PHONY: ci ci-signoff ci-eco ci-revc ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-eco ci-revc placement-reach ci-model ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-revc placement-reach stream-proofs ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
@@ -39,11 +39,13 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
 # Whole sign-off from the sources: the base layout, each ECO step's layout on the level before it and the
-# synthesis of its patched RTL, revision C's synthesis and layout, then the four sign-off runs side by side (one
-# run peaks near 7.5 GB, so four take about 30 of the machine's 47 GB; six at once ran out), and last the
-# project's own checks on every level with that level's extracted parasitics. Every part runs; the target fails
-# if any part failed. SIGNOFF_ARGS passes options such as --release to every run.
+# synthesis of its patched RTL, revision C's synthesis and layout, then the four sign-off runs, three at a time,
+# and last the project's own checks on every level with that level's extracted parasitics. Every part runs; the
+# target fails if any part failed. SIGNOFF_ARGS passes options such as --release to every run.
+# A run with its design-rule decks peaks near 12 GB (the runner near 7 GB and the decks' processes the rest), so
+# four at once ran out of the machine's 47 GB and two were killed.
 SIGNOFF_DIR = build/signoff
+SIGNOFF_JOBS = 3
 SIGNOFF_ARGS =
 SIGNOFF_LEVELS = base eco1 eco2 revc
 SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc signoff-runs
@@ -64,11 +66,11 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# The three runs at once, each with its own log; the verdict lines are printed at the end
+# The runs side by side, each with its own log; the verdict lines are printed at the end
 signoff-runs:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j4 $(SIGNOFF_LEVELS:%=signoff-%) || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_LEVELS:%=signoff-%) || status=1; \
 	for level in $(SIGNOFF_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.log; done; \
 	exit $$status
 

@@ -181,6 +181,21 @@ the last egress read has returned, so ingress cannot follow egress at the next e
 a stream port therefore stays on one bank for at most S = 6 edges in a row, and at most one stream port is taken at
 an edge.
 
+``make stream-proofs`` (``model/streams/streams.mk``) proves these facts on the RTL with SymbiYosys and ABC's
+PDR, and reaches each limit with a cover. Ingress grants to one bank come at most six edges in a row and egress
+grants to one bank are at least four edges apart, for any stream, sink and refusal of the bank ports and for any
+K. The checks of both streams together connect ingress, egress and ``fec_replay`` as the top level does, with
+``fec_lanes`` as a black box whose outputs are free. With ``fec_issue`` a black box as well, no two grants of
+different streams fall in two neighbouring cycles in which the fetch unit is active. With the real ``fec_issue``,
+the window holds an op only in a cycle in which the fetch unit is active and was active in the cycle before, which
+is the step from the window to the fetch unit that the argument above takes. K, NR and ``source_base`` are held
+from reset, since their registers change only while the engine is idle, and the engine's flip-flops load with the
+enable of its clock gate. Each check fails as it must on a bad input: a run limit of five, a gap of five, a send
+slot that is ready before its replay is done, and a replay that ends before the window is empty. The proofs also
+show that the late release of the send slot is not the only thing that keeps ingress off the edge after an egress
+grant. Ingress takes words only for a free slot, so its queue is empty when the slot is released, and a variant
+fails only with both changed. The run takes about a minute, and revision C's sources pass it too.
+
 The oldest entry is always ready, so it waits only where its banks are taken at its read edge, or where the
 picker prefers a younger pair. Take a run of edges at which nothing issues. From its fourth edge on no write-back
 is due, so a ``need1`` op fits, and a ``need2`` op is held only by a stream on its bank, for at most S edges. A
