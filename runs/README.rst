@@ -311,3 +311,83 @@ stage did not produce the figure.
      - -
      - -
      - ``revc-01.rst``
+   * - placement-reach
+     - 4e0e4dc
+     - make placement-reach: stretched placement meets every offset 1 to 5,000 at 7 core periods and 11 pclk periods; the launch-edge search misses 3,974 at 9.260 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - clear-wins-negative
+     - 4e0e4dc
+     - solve_abort fails on eco2 and revc copies where a clearing write wins in the cycle of the set
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - model-wait
+     - 174fbe4
+     - make model with both streams: issue_wait passes at 49, fails at 36 (exact 37), base rule and read-bank mask fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - stream-proofs
+     - 6a483da
+     - make stream-proofs: ingress run 6, egress gap 4, one stream at a time, window needs an active fetch unit; every proof, cover and negative as expected (73 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - revc-rec
+     - a897f39 (layout d0ad08f, sources 4e0e4dc)
+     - whole sign-off of revision C with --record: SIGNOFF PASS, 29 passed
+     - +0.292
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 33,119 cells at synthesis (sign-off count)
+     - ``revc-02.rst``
+   * - release-03
+     - b5832bb
+     - make signoff from a clean checkout: four layouts rebuilt, DEFs identical to release 1.0 and revc-rec; base and revc SIGNOFF PASS; own checks pass on all four levels; eco1 and eco2 runs killed for memory, repeated as release-03b
+     - +1.135, +0.292
+     - 0
+     - +0.080, +0.034
+     - 0
+     - 0
+     - DEFs identical
+     - ``release-1.1.rst``
+   * - release-03b
+     - b5832bb
+     - eco1 and eco2 sign-off runs repeated in the clone of release-03: SIGNOFF PASS on each
+     - +0.467
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - -
+     - ``release-1.1.rst``
+   * - release-1.1
+     - b5832bb
+     - --release on base, eco1, eco2 and revc: SIGNOFF PASS on each
+     - +1.135, +0.467, +0.467, +0.292
+     - 0
+     - +0.080, +0.034
+     - 0
+     - 0
+     - -
+     - ``release-1.1.rst``

@@ -12,39 +12,43 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 ## Revisions and status
 
-Two revisions are delivered in the same outline. Revision A (`base`) is the frozen RTL of commit 64b1514, laid out
-by `make final`. Revision B (`eco2`) adds two late changes as scripts on the routed base: ECO 1 bounds how long the
-oldest op of the issue window can be passed over (`make eco1`, on the routed base), and ECO 2 adds the sticky
+Three revisions are delivered in the same outline. Revision A (`base`) is the frozen RTL of commit 64b1514, laid
+out by `make final`. Revision B (`eco2`) adds two late changes as scripts on the routed base: ECO 1 bounds how long
+the oldest op of the issue window can be passed over (`make eco1`, on the routed base), and ECO 2 adds the sticky
 inactive-overflow bit `STATUS[6]` (`make eco2`, on the routed eco1). The RTL of each change is a patch in `eco/`.
+Revision C (`revc`) is revision B's function laid out anew at 108 MHz (below).
 
-All three levels are signed off. **Release 1.0 is commit e0be5c0**: `signoff run --release` gives SIGNOFF PASS on
-base, eco1 and eco2 (run release-1.0), and `make signoff` from a clean checkout of that commit (release-02) rebuilt
-all three layouts identical to the signed-off ones, gave SIGNOFF PASS on each sign-off run and passed the own
-checks on every level; its eco2 run, killed for memory while six runs shared the machine, was repeated in the
-same clone (release-02b, `runs/release-1.0.rst`). The figures below come from base-rec, eco1-rec and eco2-rec
-(configurations as in e0be5c0, layouts of the scripts of commit 0cc796b), which the release runs repeat.
+All four levels are signed off. **Release 1.1 is commit b5832bb** (`runs/release-1.1.rst`). `make signoff` from a
+clean checkout of it (release-03) rebuilt all four layouts, base, eco1 and eco2 byte-identical to release 1.0's
+and revc to the recorded revc-rec, and passed every own check on every level; its base and revc runs gave SIGNOFF
+PASS, and its eco1 and eco2 runs, killed for memory while four runs shared the machine, were repeated in the same
+clone (release-03b, SIGNOFF PASS). `signoff run --release` then gave SIGNOFF PASS on all four levels (release-1.1).
+Release 1.1 changes only the testbench hunks of ECO 2's patch for revisions A and B, so their figures below are
+release 1.0's: base-rec, eco1-rec and eco2-rec (configurations as in e0be5c0, layouts of the scripts of commit
+0cc796b), which the release runs of both releases repeat. Release 1.0 is commit e0be5c0 (`runs/release-1.0.rst`).
 
 | Target | Specification | base | eco1 | eco2 (revision B) | Run (commit) |
 |---|---|---|---|---|---|
-| Setup at the slow corner, 9.876 ns | no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Issue-loop slack kept for ECO 1 | at least 1.0 ns in the base | +1.135 ns | 0.67 ns of it used | - | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Hold, fast corner | no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 | 2,308 | 2,308 | bench `workload` in base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Bench interval against the cycle model | equal at K = 256, 10, 255 | equal | equal | equal | bench `workload` in base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Setup at the slow corner, 9.876 ns | no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Issue-loop slack kept for ECO 1 | at least 1.0 ns in the base | +1.135 ns | 0.67 ns of it used | - | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Hold, fast corner | no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Slice interval, K = 256, 64 repair | at most 3,400 cycles | 2,296 | 2,308 | 2,308 | bench `workload` in base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Bench interval against the cycle model | equal at K = 256, 10, 255 | equal | equal | equal | bench `workload` in base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
 | Longest wait of the oldest op, K = 256 | bounded by ECO 1 (limit 4) | 18 cycles | 7 | 7 | cycle model, not measured by the bench (de9442e) |
-| Core insertion delay | at most 2.7 ns | 1.99 ns; 2.196 ns own check | 1.99; 2.206 | 1.99; 2.206 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0); own check in release-02 (e0be5c0) |
-| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns; 0.295 ns own check | 0.166; 0.305 | 0.166; 0.305 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0); own check in release-02 (e0be5c0) |
-| Static IR drop | at most 3% per rail | 0.044% at 20.96 mW | 0.044% at 20.98 mW | 0.044% at 20.99 mW | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Outline | 1.5:1, 46%; die at most 5,252,253 um2 | 2,807.04 x 1,871.10 um, 5,252,252.544 um2 | same | same | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Cells moved or removed by the step | at most 150 | - | 0 (253 added) | 0 (20 added) | eco1-rec, eco2-rec `[frozen]`; own check in release-02 (e0be5c0) |
-| Equivalence with the (patched) RTL | proved | sign-off equiv and rtl | same, and the equivalence tool in two steps | same, and the tool in two steps | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0); tool in release-02 (e0be5c0) |
-| Cells without buffers and ties | about 31,000 (limit 62,000) | 30,558 (32,736 all) | 30,501 | 30,559 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| DRC, LVS | clean | 0, clean | 0, clean | 0, clean | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Coverage, lines / branches | 90% | 97.98% / 96.20% | 97.99% / 96.22% | 98.23% / 96.52% | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
-| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0) |
+| Bound on that wait, any schedule and stream | derived and checked | none | 49 edges | 49 edges | `make model` and `make stream-proofs` (6a483da) |
+| Core insertion delay | at most 2.7 ns | 1.99 ns; 2.196 ns own check | 1.99; 2.206 | 1.99; 2.206 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb); own check in release-02 (e0be5c0), release-03 (b5832bb) |
+| Core skew, macro clock pins included | at most 0.6 ns | 0.156 ns; 0.295 ns own check | 0.166; 0.305 | 0.166; 0.305 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb); own check in release-02 (e0be5c0), release-03 (b5832bb) |
+| Static IR drop | at most 3% per rail | 0.044% at 20.96 mW | 0.044% at 20.98 mW | 0.044% at 20.99 mW | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Outline | 1.5:1, 46%; die at most 5,252,253 um2 | 2,807.04 x 1,871.10 um, 5,252,252.544 um2 | same | same | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Cells moved or removed by the step | at most 150 | - | 0 (253 added) | 0 (20 added) | eco1-rec, eco2-rec `[frozen]`; own check in release-02 (e0be5c0), release-03 (b5832bb) |
+| Equivalence with the (patched) RTL | proved | sign-off equiv and rtl | same, and the equivalence tool in two steps | same, and the tool in two steps | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb); tool in release-02 (e0be5c0), release-03 (b5832bb) |
+| Cells without buffers and ties | about 31,000 (limit 62,000) | 30,558 (32,736 all) | 30,501 | 30,559 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| DRC, LVS | clean | 0, clean | 0, clean | 0, clean | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Coverage, lines / branches | 90% | 97.98% / 96.20% | 97.99% / 96.22% | 98.23% / 96.52% | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
+| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | base-rec, eco1-rec, eco2-rec (e0e598c); release-1.0 (e0be5c0), release-1.1 (b5832bb) |
 | Schedule size, every K | at most 6,144 op slots | 4,664 at K = 255 | same | same | `model/check_all_k.py` in CI (e0be5c0) |
 
-Every target of the table is met in the run named, and nothing of revisions A and B is listed as pending; `tb/pending` lists only revision C's items (below). The drop figure feeds the grid at
+Every target of the table is met in the run named, and `tb/pending` is empty. The drop figure feeds the grid at
 every TopMetal1 pin and leaves out the chip grid's own drop. The longest wait is the cycle model's: the bench
 matches the model's slice interval cycle for cycle but cannot see the window, so it prints the model's figure.
 
@@ -75,53 +79,47 @@ Still open or weak (revisions A and B):
 - Metastability is not modelled in any simulation. The block's GDS was not run against the density rules, which
   the chip team runs after its fill (`doc/integration.rst`).
 
-## Revision C at 108 MHz (open)
+## Revision C at 108 MHz
 
 Revision C (`revc`) is revision B's function in RTL (`eco/revc.patch` on the two ECO patches) at 9.259 ns, laid out
-anew in the same outline and pins (`make revc`, `signoff/tonlesap_fec_revc.toml`). Its layout of commit d0ad08f
-(sources of 389ef35) and the whole sign-off run revc-01 give the figures below (`runs/revc-01.rst`). Revision C
-is **not signed off**: one test of the specification's testbench fails at its clock, and release 1.1 has not been made.
+anew in the same outline and pins (`make revc`, `signoff/tonlesap_fec_revc.toml`). It is **signed off**: revc-rec
+gives SIGNOFF PASS with `--record` (29 checks passed, `runs/revc-02.rst`) on the layout of the scripts of commit
+d0ad08f, whose final DEF the clean build of release 1.1 (b5832bb) reproduced byte for byte.
 
 ![Routed layout of revision C](doc/layout_revc.png)
 
 | Target | Specification | revc | Run (commit) |
 |---|---|---|---|
-| Setup at the slow corner, 9.259 ns | no negative slack | +0.292 ns | revc-01 (d0ad08f) |
-| Hold, fast corner | no negative slack | +0.034 ns | revc-01 (d0ad08f) |
+| Setup at the slow corner, 9.259 ns | no negative slack | +0.292 ns | revc-rec (a897f39); release-1.1 (b5832bb) |
+| Hold, fast corner | no negative slack | +0.034 ns | revc-rec (a897f39); release-1.1 (b5832bb) |
 | Issue loop, slow corner, sign-off parasitics | - | +0.29 ns (revision B: +0.47 at 9.876 ns, -0.15 at 9.259 ns) | revc-01 (d0ad08f) |
 | SRAM DOUT wire and capture setup | at most 0.9 ns | 0.33 ns on the banks, 0.44 ns worst | revc-01 (d0ad08f) |
-| Core insertion, skew over every sink | at most 2.7 ns, 0.6 ns | sign-off clocks check passes; own check 2.218 ns, 0.316 ns (slow) | revc-01 (d0ad08f), own clock check (7845379) |
-| SRAM clock against its capture registers | never later; early within 0.6 ns less the spread | met at every corner | own clock check, revc-01 (7845379) |
-| Mean arrival at the port registers against revision A | within 0.1 ns at each corner | +0.087, +0.046, +0.013 ns (slow, typ, fast) | own clock check, revc-01 (7845379) |
+| Core insertion, skew over every sink | at most 2.7 ns, 0.6 ns | sign-off clocks check passes; own check 2.218 ns, 0.316 ns (slow) | revc-rec (a897f39); own clock check in release-03 (b5832bb) |
+| SRAM clock against its capture registers | never later; early within 0.6 ns less the spread | met at every corner; worst macro -0.058 ns (earlier than its registers), most early 0.240 ns against 0.448 ns at slow | own clock check in release-03 (b5832bb) |
+| Mean arrival at the port registers against revision A | within 0.1 ns at each corner | +0.087, +0.046, +0.013 ns (slow, typ, fast) | own clock check in release-03 (b5832bb) |
 | Core reset | planned tree, recovery and removal reported | 4 buffers deep, +6.83 / +0.27 ns | revc-01 (d0ad08f) |
-| Slice interval, K = 256, 10, 255 | equal to revision B | 2,308, 264, 2,806 | revc-01 bench (389ef35) |
+| Slice interval, K = 256, 10, 255 | equal to revision B | 2,308, 264, 2,806 | revc-rec bench (a897f39) |
 | Equivalence with revision B | proved | top without the issue window by matched registers (12,471 points); the issue window by k-induction from reset | `make revc-equiv` (389ef35) |
-| Oldest-op wait, RTL assertion | at most 24 edges | longest 7 in the workload; the assertion fails at a bound of 6 | revc-01 bench, `make revc-wait-negative` (389ef35) |
-| Pins against revision A | identical | 174 of 174 pins, 394 shapes | own floorplan check (7845379) |
-| Scan shift | every chain | 667 x 6, 663, 147 flops | own scan check (7845379) |
-| IR drop, DRC, LVS | 3%, clean | 0.05% at 22.3 mW; DRC clean; LVS clean | revc-01 (d0ad08f) |
+| Oldest-op wait, RTL assertion | at most 49 edges (L (R + 1) + R with both streams) | longest 7 in the workload; the assertion fails at a bound of 6 | revc-rec bench, `make revc-wait-negative` (174fbe4) |
+| Set and clear of `STATUS[6]` in one cycle | the set wins | `solve_abort` passes at 9.259 ns; fails on a copy where the clear wins | revc-rec bench, `make clear-wins-negative` (4e0e4dc) |
+| Pins against revision A | identical | 174 of 174 pins equal | own floorplan check in release-03 (b5832bb) |
+| Scan shift | every chain | 667 x 6, 663, 147 flops | own scan check in release-03 (b5832bb) |
+| IR drop, DRC, LVS | 3%, clean | 0.05% at 22.27 mW; DRC clean; LVS clean | revc-rec (a897f39); release-1.1 (b5832bb) |
 | Cells at synthesis | reported against revision B | 33,128 (30,917 without buffers and ties) against 32,793 (30,568) | revc-01 (389ef35) |
-| Coverage, mutants | bars of the sign-off command | not produced: their reference runs include the failing test | revc-01 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; bench, gatesim, coverage and mutants fail on the `solve_abort` test (now listed), and record has no `--record` row for revc yet | revc-01 (d0ad08f) |
+| Coverage, lines / branches | 90% | 98.25% / 96.55% | revc-rec (a897f39) |
+| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 (survivors proved on revision C's sources) | revc-rec (a897f39), `make mutant-proofs` (4e0e4dc) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 passed with --record, 30 with --release | revc-rec (a897f39); release-1.1 (b5832bb) |
 
-Open on revision C:
+Open or weak on revision C:
 
-- The testbench's test `solve_abort` fails at revision C's clock. The simulator runs the 9.259 ns clock at 9.260 ns
-  (1 ps steps), and at that ratio to `pclk` the test's search finds no edge that lands a command on its core
-  cycle. Revision B's sources fail the same way at that clock, and revision C passes all 16 bench runs at
-  9.258 ns. The testbench is the specification's, so the test is listed in `tb/pending` with the coverage, mutant and
-  netlist-simulation checks that run it.
-- The sign-off record has no row for revision C: revc-01 ran without `--record` (listed in `tb/pending`).
 - Hold slack on revision C is +0.034 ns at the fast corner, thinner than the released levels' +0.080 ns.
-- The wait bound of 24 edges comes from a model with one port a bank; in the design ingress and egress can take
-  both ports of one bank in a cycle, so the design's worst case is not shown to stay within it (the bench's
-  longest is 7).
+- The wait bound of 49 edges rests on three facts about the stream grants, proved on the RTL by `make
+  stream-proofs`; the Murphi model's exact longest wait (37) is the model's, and the bench's longest is 7.
 - Duplication left: the issue-window miter (`tb/revc/issue_miter.sv`) repeats the window's port list for each
   revision and the replay engine's instance of it.
-- The clock balance with the chip holds by the project's check (mean at the 464 port registers, +0.087 ns at the
-  slow corner), but the timing views' insertion figure, the latest sink of the whole tree, moves by 0.104 ns at
-  that corner; the integration notes say so.
-- Release 1.1 (`make signoff` from a clean checkout and `--release` on four levels) has not been run.
+- The clock balance with the chip holds by the project's check (mean at the port registers), but the timing
+  views' insertion figure, the latest sink of the whole tree, moves by 0.104 ns at the slow corner; the
+  integration notes say so.
 
 ## Building and testing
 
@@ -130,18 +128,21 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base and its lock, design
-and bench checks on revisions B and C (revision C's bench is open on its listed test), the model check over every K, synthesis and the flow through global placement with
-the placed-design, floorplan and scan checks, equivalence of the placed netlist to the RTL, and the early sign-off
-on the placed design. It took 6 minutes 52 seconds from a fresh clone of commit 7845379 while one sign-off run
-shared the machine.
+and bench checks on revisions B and C, the placement check of the set-and-clear test (`make placement-reach`),
+the stream proofs behind the wait bound (`make stream-proofs`), the model check over every K, synthesis and the
+flow through global placement with the placed-design, floorplan and scan checks, equivalence of the placed
+netlist to the RTL, and the early sign-off on the placed design. CI_LINE
 
 Outside CI: `make final` takes the base to GDS (a few minutes), `make eco1` and `make eco2` apply the two ECO
-steps to the routed database (a few minutes each), and `make signoff` rebuilds all three levels, runs the sign-off
-command on each and the project's own checks (scan shift through every chain, a four-state check of the control
-outputs after reset, clock insertion and skew on the final layout, and for the ECO steps the moved-cell check and
-the equivalence tool's proof). `make views` and `make views VARIANT=eco2` write the hand-off views (GDS, LEF,
-Liberty at three corners, netlist, SPEF and SDC), `make model` runs the Murphi models (Debian package rumur), and
-`make mutant-proofs` reruns the proofs that the surviving mutants change no output.
+steps to the routed database (a few minutes each), `make revc` synthesizes and lays out revision C, and `make
+signoff` rebuilds all four levels, runs the sign-off command on each, three at a time, and the project's own
+checks (scan shift through every chain, a four-state check of the control outputs after reset, clock insertion
+and skew on the final layout, for the ECO steps the moved-cell check and the equivalence tool's proof, and for
+revision C the clock balance against revision A and the floorplan check with revision A's pins). `make views`,
+`make views VARIANT=eco2` and `make views VARIANT=revc` write the hand-off views (GDS, LEF, Liberty at three
+corners, netlist, SPEF and SDC), `make model` runs the Murphi models (Debian package rumur), `make
+mutant-proofs` reruns the proofs that the surviving mutants change no output, and `make revc-equiv`,
+`make clear-wins-negative` and `make revc-wait-negative` are revision C's equivalence and negative checks.
 
 Tools the project needs: the `signoff` command (sign-off), OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2
 platform, the IHP SG13G2 kit, Verilator, Yosys, Python 3 with NumPy, and the synthesis, place-and-route, simulation
