@@ -391,3 +391,93 @@ stage did not produce the figure.
      - 0
      - -
      - ``release-1.1.rst``
+   * - revc-func-early
+     - 4e0e4dc (sources), pending rows still listed
+     - --only bench,coverage,mutants,gatesim on revision C after the test fix: every item passes, and the verdict is SIGNOFF FAIL only because the pending rows of those items no longer fail; the rows were removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - coverage 98.25% / 96.55%, mutants 29/30, 18/20
+     - ``revc-02.rst``
+   * - eco2-func-early
+     - 4e0e4dc
+     - --only lock,design,bench,mutants,coverage on revision B with the fixed test: PASS, coverage and mutants as in release 1.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - coverage 98.23% / 96.52%
+     - ``revc-02.rst``
+   * - solve-abort-seeds
+     - 4e0e4dc
+     - one-off bench of solve_abort at other seeds and clocks: 7 of 8 pass; the run at 8.0 ns stops on the base testbench's wait-state window before the ECO 2 tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - proofs-revc
+     - 4e0e4dc
+     - make mutant-proofs with revision C's sources: the three survivors proved to change no output
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - revc-bench49
+     - a897f39
+     - --only lock,design,bench on revision C with WAIT_BOUND 49: 16 of 16 runs pass, same figures
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``
+   * - views-revc
+     - 4e0e4dc
+     - make views VARIANT=revc: 18 files, 6 timing views, check PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.1.rst``
+   * - release-03-start
+     - b5832bb
+     - first start of release-03 in a clone outside the project's parent folder, where the lock comparison has no locked files; stopped during the base layout and started again in a clone beside the project
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.1.rst``
+   * - ci-ad26d21
+     - ad26d21
+     - make ci through .ci/run from a fresh clone with an empty HOME: passed in 489 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README
+   * - revc-equiv-2
+     - 2c2d8cc
+     - make revc-equiv on the final sources: top 12,471 points proved, 0 unproven (20 s); fec_issue by k-induction PASS (513 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revc-02.rst``

@@ -5,7 +5,9 @@ Release 1.1 is commit b5832bb. It adds revision C to the three levels of release
 test of ECO 2 fixed and the wait bound re-derived (``revc-02.rst``). For revisions A and B only the testbench
 hunks of ``eco/eco2.patch`` changed.
 
-release-03 is ``make signoff`` in a fresh clone of b5832bb with an empty build folder (81 minutes). It
+release-03 is ``make signoff`` in a fresh clone of b5832bb with an empty build folder (81 minutes). A first start
+in a clone outside the project's parent folder was stopped during the base layout, because the lock comparison
+would have found no locked files there; the clone used lies beside the project. It
 synthesized and laid out the base, applied ECO 1 and ECO 2 to the routed databases, synthesized both patched
 copies, synthesized and laid out revision C, ran the four sign-off runs side by side and then the own checks of
 every level. All four final DEFs are identical, byte for byte, to those signed off before:

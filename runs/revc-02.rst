@@ -137,6 +137,16 @@ record check wrote revision C's 16 figures to ``runs/signoff.csv``. The wait-bou
 changes only simulation-only lines, and the bench of the committed sources (``--only lock,design,bench``) passes
 16 of 16 with the same figures.
 
+``make revc-equiv`` on the final sources (revc-equiv-2, sources of 2c2d8cc) proves revision C equal to revision B
+again: the top without the issue window, 12,471 points proved and 0 unproven in 20 s, and the issue window by
+k-induction from reset, PASS in 513 s.
+
+Before the recorded run, ``--only bench,coverage,mutants,gatesim`` on revision C (revc-func-early) passed every
+item, and its verdict was SIGNOFF FAIL only because the ``tb/pending`` rows of those items no longer failed; the
+rows were removed one by one as each item was seen to pass. Revision B's function checks with the fixed test
+(eco2-func-early, ``--only lock,design,bench,mutants,coverage``) passed with coverage 98.23% / 96.52% and mutants
+29 of 30 and 18 of 20, as in release 1.0.
+
 The diff of ``eco/eco2.patch`` against release 1.0 (commit e0be5c0)::
 
   diff --git a/eco/eco2.patch b/eco/eco2.patch

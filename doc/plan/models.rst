@@ -194,7 +194,8 @@ enable of its clock gate. Each check fails as it must on a bad input: a run limi
 slot that is ready before its replay is done, and a replay that ends before the window is empty. The proofs also
 show that the late release of the send slot is not the only thing that keeps ingress off the edge after an egress
 grant. Ingress takes words only for a free slot, so its queue is empty when the slot is released, and a variant
-fails only with both changed. The run takes about a minute, and revision C's sources pass it too.
+fails only with both changed. The run takes about a minute, and revision C's sources pass it too. The harness of the two streams wires the units by hand as
+``tonlesap_fec`` does and is not checked against it.
 
 The oldest entry is always ready, so it waits only where its banks are taken at its read edge, or where the
 picker prefers a younger pair. Take a run of edges at which nothing issues. From its fourth edge on no write-back

@@ -99,7 +99,7 @@ d0ad08f, whose final DEF the clean build of release 1.1 (b5832bb) reproduced byt
 | Mean arrival at the port registers against revision A | within 0.1 ns at each corner | +0.087, +0.046, +0.013 ns (slow, typ, fast) | own clock check in release-03 (b5832bb) |
 | Core reset | planned tree, recovery and removal reported | 4 buffers deep, +6.83 / +0.27 ns | revc-01 (d0ad08f) |
 | Slice interval, K = 256, 10, 255 | equal to revision B | 2,308, 264, 2,806 | revc-rec bench (a897f39) |
-| Equivalence with revision B | proved | top without the issue window by matched registers (12,471 points); the issue window by k-induction from reset | `make revc-equiv` (389ef35) |
+| Equivalence with revision B | proved | top without the issue window by matched registers (12,471 points); the issue window by k-induction from reset | `make revc-equiv` (389ef35; repeated on the sources of 2c2d8cc, revc-equiv-2) |
 | Oldest-op wait, RTL assertion | at most 49 edges (L (R + 1) + R with both streams) | longest 7 in the workload; the assertion fails at a bound of 6 | revc-rec bench, `make revc-wait-negative` (174fbe4) |
 | Set and clear of `STATUS[6]` in one cycle | the set wins | `solve_abort` passes at 9.259 ns; fails on a copy where the clear wins | revc-rec bench, `make clear-wins-negative` (4e0e4dc) |
 | Pins against revision A | identical | 174 of 174 pins equal | own floorplan check in release-03 (b5832bb) |
@@ -117,6 +117,8 @@ Open or weak on revision C:
   stream-proofs`; the Murphi model's exact longest wait (37) is the model's, and the bench's longest is 7.
 - Duplication left: the issue-window miter (`tb/revc/issue_miter.sv`) repeats the window's port list for each
   revision and the replay engine's instance of it.
+- The stream proofs' harness (`model/streams/streams_top.sv`) wires ingress, egress and the replay engine by hand
+  as the top does; it is not checked against `rtl/tonlesap_fec.sv`, as with the table proof's `tb/proofs/rng_core.sv`.
 - The clock balance with the chip holds by the project's check (mean at the port registers), but the timing
   views' insertion figure, the latest sink of the whole tree, moves by 0.104 ns at the slow corner; the
   integration notes say so.
