@@ -2,15 +2,22 @@
 #   make eco-src     both copies, rebuilt when the content of a frozen source or a patch changes
 #   make eco-func    the sign-off command's function checks on both revisions (eco1-func, eco2-func alone)
 #   make revc-src    the copy of revision C, built the same way, with clk at 108 MHz
-# eco2 is eco1 with a second patch on top, and revc is eco2 with a third.
+#   make revd-src    revision D, revision C with its own ID; make revd1-src, revision D with ECO 3
+# eco2 is eco1 with a second patch on top, revc is eco2 with a third, revd is revc with a fourth and revd1 is revd
+# with ECO 3.
 
 ECO_REVISIONS = eco1 eco2
-COPY_REVISIONS = $(ECO_REVISIONS) revc
+COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PATCHES_revc = eco/eco1.patch eco/eco2.patch eco/revc.patch
+ECO_PATCHES_revd = $(ECO_PATCHES_revc) eco/revd.patch
+ECO_PATCHES_revd1 = $(ECO_PATCHES_revd) eco/eco3.patch
 ECO_COPY_ARGS_revc = --clk-period-ns 9.259 --flow-config flow/config_revc.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
+ECO_COPY_ARGS_revd = --clk-period-ns 9.259 --flow-config flow/config_revd.mk \
+                     --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
+ECO_COPY_ARGS_revd1 = $(ECO_COPY_ARGS_revd)
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json eco/eco.mk eco/design_copy.py
 
 .PHONY: eco-src eco-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE
