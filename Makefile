@@ -2,11 +2,11 @@
 
 VARIANT ?= base
 
-# Revision C is laid out from its own synthesis and flow settings, in its own folders
-ifeq ($(VARIANT),revc)
-NETLIST ?= build/revc/syn/tonlesap_fec.v
-PNR_DIR ?= build/revc/pnr
-FLOW_CONFIG ?= flow/config_revc.mk
+# Revisions C and D are laid out from their own synthesis and flow settings, in their own folders
+ifneq ($(filter revc revd,$(VARIANT)),)
+NETLIST ?= build/$(VARIANT)/syn/tonlesap_fec.v
+PNR_DIR ?= build/$(VARIANT)/pnr
+FLOW_CONFIG ?= flow/config_$(VARIANT).mk
 endif
 
 NETLIST ?= build/syn/tonlesap_fec.v
@@ -28,7 +28,7 @@ FINAL_DIR ?= build/$(VARIANT)/final
 REVC_SDC = flow/constraints/tonlesap_fec_revc_func.sdc
 CONSTRAINTS = $(filter-out $(REVC_SDC),$(wildcard flow/constraints/*.sdc))
 SYN_SDC_ALL = $(CONSTRAINTS)
-ifeq ($(VARIANT),revc)
+ifneq ($(filter revc revd,$(VARIANT)),)
 CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
@@ -59,10 +59,11 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-# Revision C's own settings and scripts join every stage's inputs
-REVC_INPUTS = $(if $(filter revc,$(VARIANT)),flow/config_revc.mk flow/pins_from_def.tcl flow/reset_tree.tcl \
+# Revision C's own settings and scripts join every stage's inputs, and revision D's spares after them
+REVC_INPUTS = $(if $(filter revc revd,$(VARIANT)),flow/config_revc.mk flow/pins_from_def.tcl flow/reset_tree.tcl \
                 flow/reset_report.tcl flow/dout_report.tcl \
-                flow/macro_clock.tcl)
+                flow/macro_clock.tcl) \
+              $(if $(filter revd,$(VARIANT)),flow/config_revd.mk flow/spares.tcl flow/sram_hold.tcl)
 FLOORPLAN_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
@@ -211,4 +212,5 @@ include model/streams/streams.mk
 include signoff/scripts/ownchecks.mk
 include tb/proofs/proofs.mk
 include flow/revc.mk
+include flow/revd.mk
 include tb/revc/revc.mk

@@ -158,6 +158,79 @@ def read_def(path):
     return die, components, pins, nets, blockages, special_layers, rows
 
 
+SPARE_CLUSTER = {"sg13g2_inv_2": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_and2_1": 3, "sg13g2_or2_1": 1,
+                 "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+                 "sg13g2_buf_4": 1, "sg13g2_sdfrbp_1": 1, "sg13g2_tielo": 1, "sg13g2_tiehi": 1}
+
+
+def check_spares(report, settings, components, masters, macros, cells, core, halo, window):
+    """Spare clusters against the grid rule, worked out here again: one complete cluster near each grid point
+    outside every macro and its halo, none in a halo, counted by region."""
+    pitch = float(settings["SPARE_PITCH"])
+    columns = max(1, round((core[2] - core[0]) / pitch))
+    lines = max(1, round((core[3] - core[1]) / pitch))
+    step_x, step_y = (core[2] - core[0]) / columns, (core[3] - core[1]) / lines
+    keepouts = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1, *_ in macros.values()]
+    points = []
+    for line in range(lines):
+        for column in range(columns):
+            x, y = core[0] + (column + 0.5) * step_x, core[1] + (line + 0.5) * step_y
+            if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in keepouts):
+                points.append((x, y))
+
+    clusters = {}
+    for name, (master, _, x, y, _) in components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            width, height = masters[master]["size"]
+            clusters.setdefault(int(match.group(1)), []).append((master, x, y, x + width, y + height, name))
+    spare_cells = sum(len(members) for members in clusters.values())
+    logic_cells = sum(1 for *_, name in cells if not re.match(r"spare_\d+_", name)
+                      and not components[name][0].startswith(("sg13g2_tap", "sg13g2_antenna")))
+    report.check(len(clusters) == len(points), f"{len(clusters)} spare clusters, {len(points)} grid points of "
+                 f"{columns} x {lines} outside the macros and halos")
+    incomplete = [index for index, members in clusters.items()
+                  if sorted(m[0] for m in members) != sorted(c for c, n in SPARE_CLUSTER.items() for _ in range(n))]
+    report.check(not incomplete, f"every cluster holds its 18 cells {incomplete[:5] if incomplete else ''}")
+
+    in_halo = [m[5] for members in clusters.values() for m in members
+               if any(m[1] < x1 and m[3] > x0 and m[2] < y1 and m[4] > y0 for x0, y0, x1, y1 in keepouts)]
+    report.check(not in_halo, f"no spare cell in a macro or halo" + (f" ({len(in_halo)}, first {in_halo[0]})"
+                                                                     if in_halo else ""))
+    far = []
+    centres = {}
+    for index, members in clusters.items():
+        x = sum((m[1] + m[3]) / 2 for m in members) / len(members)
+        y = sum((m[2] + m[4]) / 2 for m in members) / len(members)
+        centres[index] = (x, y)
+        nearest = min(np.hypot(x - px, y - py) for px, py in points) if points else float("inf")
+        if nearest > 0.25 * pitch:
+            far.append(f"spare_{index} {nearest:.0f} um")
+    report.check(not far, f"every cluster within {0.25 * pitch:.0f} um of its grid point {far[:3] if far else ''}")
+    report.check(0.01 <= spare_cells / max(logic_cells, 1) <= 0.03,
+                 f"{spare_cells} spare cells, {100.0 * spare_cells / max(logic_cells, 1):.2f}% of "
+                 f"{logic_cells} other standard cells")
+
+    # Regions of the floorplan, from the macro rows
+    south_top = max(macros[u][3] for u in SOUTH_ROW) + halo
+    north_bottom = min(macros[u][1] for u in NORTH_ROW) - halo
+    solver_top = max(macros[u][3] for u in SOLVER_ROW) + halo
+    east_edge = macros["u_sched0"][2] + halo
+    regions = {"issue window": 0, "bank channel": 0, "east strip": 0, "solver band": 0, "other": 0}
+    for x, y in centres.values():
+        if window[0] <= x <= window[2] and window[1] <= y <= window[3]:
+            regions["issue window"] += 1
+        elif south_top <= y <= north_bottom and x < window[0]:
+            regions["bank channel"] += 1
+        elif x > east_edge:
+            regions["east strip"] += 1
+        elif y < south_top - halo and y > 0:
+            regions["solver band"] += 1
+        else:
+            regions["other"] += 1
+    print("note  spare clusters by region: " + ", ".join(f"{name} {count}" for name, count in regions.items()))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -165,6 +238,7 @@ def main():
     parser.add_argument("--sizes", required=True, help="the make include written by floorplan.py")
     parser.add_argument("--lef", nargs="*", help="LEFs of cells and macros; default the platform's and the kit's SRAMs")
     parser.add_argument("--pins-from", help="DEF whose pins every pin must equal in layer, place and shape")
+    parser.add_argument("--spares", action="store_true", help="check the spare clusters against SPARE_PITCH")
     args = parser.parse_args()
 
     settings = read_settings([*args.config, args.sizes])
@@ -299,6 +373,10 @@ def main():
     if padded:
         report.check(issue_cells > 0 and abutting <= 0.01 * issue_cells,
                      f"issue cells with a free site on each side: {issue_cells - abutting} of {issue_cells}")
+
+    # Spare clusters
+    if args.spares:
+        check_spares(report, settings, components, masters, macros, cells, core, halo, window)
 
     # Pins
     for name, shapes in sorted(pins.items()):

@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
 # cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1, eco2 or revc; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2, revc, revd or revd1; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
@@ -28,6 +28,12 @@ CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.j
     $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
     --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
+# Revisions D and D1 keep revision C's speed grade, bounds and balance with revision A
+REVC_LEVELS = revc revd revd1
+$(foreach level,revd revd1,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
+  $(eval CLOCK_CORNERS_$(level) = $(CLOCK_CORNERS_revc)) $(eval CLOCK_BOUNDS_$(level) = $(CLOCK_BOUNDS_revc)) \
+  $(eval CLOCK_BALANCE_$(level) = $$(CLOCK_BALANCE_revc)))
+
 ifneq ($(LEVEL),)
 OWNCHECKS_DIR    ?= build/ownchecks/$(LEVEL)
 OWNCHECKS_DESIGN ?= $(call level_design,$(LEVEL))
@@ -35,8 +41,8 @@ SCAN_DEF         ?= $(call level_def,$(LEVEL))
 SCAN_EXPECT      ?= $(SCAN_EXPECT_$(LEVEL))
 CLOCK_DEF        ?= $(call level_def,$(LEVEL))
 CLOCK_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
-ifeq ($(LEVEL),revc)
-CLOCK_SPEF       ?= $(if $(filter $(call level_def,revc),$(CLOCK_DEF)),$(call level_spef,$(CLOCK_PARASITICS),typ))
+ifneq ($(filter $(REVC_LEVELS),$(LEVEL)),)
+CLOCK_SPEF       ?= $(if $(filter $(call level_def,$(LEVEL)),$(CLOCK_DEF)),$(call level_spef,$(CLOCK_PARASITICS),typ))
 else
 CLOCK_SPEF       ?= $(call level_spef,$(CLOCK_PARASITICS))
 endif
@@ -64,10 +70,11 @@ OWNCHECKS_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_st
 
 ECO_LEVELS = eco1 eco2
 
-.PHONY: scan-sim xcheck clock-check floorplan-revc moved-cells ownchecks $(ECO_LEVELS:%=equiv-%) FORCE
+.PHONY: scan-sim xcheck clock-check floorplan-revc floorplan-revd floorplan-revd1 floorplan-revd-negative moved-cells \
+        ownchecks $(ECO_LEVELS:%=equiv-%) FORCE
 
 ownchecks: scan-sim xcheck clock-check $(if $(filter $(ECO_LEVELS),$(LEVEL)),moved-cells equiv-$(LEVEL)) \
-           $(if $(filter revc,$(LEVEL)),floorplan-revc)
+           $(if $(filter $(REVC_LEVELS),$(LEVEL)),floorplan-$(LEVEL))
 
 # Netlist of the placed or routed DEF
 $(OWNCHECKS_DIR)/scan_netlist.v: $(SCAN_DEF) FORCE
@@ -97,6 +104,26 @@ FLOORPLAN_PINS   ?= $(call level_def,base)
 floorplan-revc: $(FLOORPLAN_DEF) $(FLOORPLAN_PINS)
 	python3 flow/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOORPLAN_CONFIG) \
 	  --sizes $(FLOORPLAN_SIZES) --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS)
+
+# Revisions D and D1 also have their spare clusters checked against the grid rule. D1 keeps every cell of D,
+# so it is checked with D's settings and floorplan.
+floorplan-revd floorplan-revd1: floorplan-%: $(call level_def,%) $(FLOORPLAN_PINS)
+	python3 flow/check_floorplan.py --def $(call level_def,$*) --config flow/config_revd.mk \
+	  --sizes build/revd/pnr/floorplan.mk --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS) --spares
+
+# The spare check fails on a copy of revision D's DEF with one spare cell moved into a macro's halo
+SPARE_NEGATIVE = build/ownchecks/floorplan-revd-negative
+
+floorplan-revd-negative: $(call level_def,revd)
+	mkdir -p $(SPARE_NEGATIVE)
+	python3 flow/spare_misplace.py --def $< --output $(SPARE_NEGATIVE)/misplaced.def
+	if python3 flow/check_floorplan.py --def $(SPARE_NEGATIVE)/misplaced.def --config flow/config_revd.mk \
+	     --sizes build/revd/pnr/floorplan.mk --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS) --spares \
+	     > $(SPARE_NEGATIVE)/check.log 2>&1; then echo "the floorplan check passed a spare cell in a halo"; exit 1; fi
+	grep -q '^FAIL.*no spare cell in a macro or halo' $(SPARE_NEGATIVE)/check.log \
+	  || { echo "the floorplan check failed, but not on the spare cell in a halo"; tail $(SPARE_NEGATIVE)/check.log; exit 1; }
+	@grep '^FAIL' $(SPARE_NEGATIVE)/check.log
+	@echo "floorplan-revd fails with a spare cell moved into a halo"
 
 # Start layout and limit come from the step's sign-off configuration
 moved-cells:
