@@ -214,3 +214,4 @@ include tb/proofs/proofs.mk
 include flow/revc.mk
 include flow/revd.mk
 include tb/revc/revc.mk
+include eco/eco3.mk

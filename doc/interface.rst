@@ -15,6 +15,10 @@ Revision C runs the core clock at 9.259 ns (108 MHz) and otherwise behaves at it
 exactly as revision B, cycle for cycle, with the ECO 1 limit at 4. Everything this page says of revision B holds
 for revision C, counted in cycles of its own clock. The APB clock and every port budget in ns are unchanged.
 
+Revision D is revision C on a new base-layer stepping and differs from it at the ports and registers only in
+``ID``. Revision D1 is revision D with ECO 3, which lets software clear ``DROP_COUNT`` by writing it. Where
+revision D1 behaves differently, this page says so as it does for revision B.
+
 Ports
 -----
 
@@ -236,7 +240,7 @@ are ignored on write.
      - ``ID``
      - pclk
      - RO
-     - Constant 0x5246_0100 ("RF", version 1.0)
+     - Constant, one value for each revision (see `ID values`_)
    * - 0x004
      - ``CONFIG``
      - core
@@ -261,7 +265,7 @@ are ignored on write.
    * - 0x014
      - ``DROP_COUNT``
      - core
-     - RO
+     - RO (write clears in revision D1)
      - [15:0] slices dropped for a misplaced TLAST, saturating at 0xFFFF. Reset 0.
    * - 0x018
      - ``SLICE_COUNT``
@@ -308,6 +312,25 @@ are ignored on write.
 
 The result and ``SOLVE_INFO`` are updated when a solve ends and keep their values until the next one ends.
 
+ID values
+^^^^^^^^^
+
+``ID`` reads "RF" (0x52, 0x46) in its upper two bytes. Byte 1 is the base-layer stepping and byte 0 the metal
+revision, so a change on the metal masks alone raises byte 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision
+     - ``ID``
+   * - A, B and C
+     - 0x5246_0100
+   * - D
+     - 0x5246_0200
+   * - D1
+     - 0x5246_0201
+
 Inactive overflow (revision B)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -318,6 +341,17 @@ columns, and leaves the bit as it is. Later solves, good or not, leave it set.
 
 Software clears the bit by writing ``STATUS`` with bit 6 set. A write with bit 6 clear leaves it, and the other
 bits of a ``STATUS`` write are ignored. Only ``rst_n`` clears the bit otherwise, and ``presetn`` alone keeps it.
+
+Drop count clear (revision D1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A write of any value to ``DROP_COUNT`` clears it. The write is accepted in every state, a solve or a slice in
+flight included, and completes without ``apb_pslverr``.
+
+The count is cleared in the ``clk`` cycle in which the core decides the write. A slice dropped in that same cycle
+is counted after the clear, so ``DROP_COUNT`` then reads 1. A slice dropped one cycle earlier is cleared with the
+count. The saturated count behaves alike, so a clear at 0xFFFF gives 0, or 1 with a drop in the cycle of the
+clear.
 
 Register access
 ---------------
@@ -330,8 +364,9 @@ the most that can be seen.
 
 The core answers ``apb_pslverr`` with read data 0 for a refused write (see below), a write to a read-only register
 (``STATUS``, ``SOLVE_INFO``, ``DROP_COUNT``, ``SLICE_COUNT``) and a read of ``TABLE_V1``. None of these changes
-anything. In revision B a ``STATUS`` write is not refused (see the acceptance rules). The APB slave answers
-``apb_pslverr`` at once, with no wait state and read data 0, in these cases:
+anything. In revision B a ``STATUS`` write is not refused, nor a ``DROP_COUNT`` write in revision D1 (see the
+acceptance rules). The APB slave answers ``apb_pslverr`` at once, with no wait state and read data 0, in these
+cases:
 
 * an address with no register, or a write to ``ID``,
 * a core register access that starts while the core or the ``clk`` end of the crossing is in reset,
@@ -342,11 +377,11 @@ In the last case the command may already have reached the core, but a core reset
 Acceptance rules
 ----------------
 
-Reads of core registers are always answered, whatever the encoder is doing. So is a ``STATUS`` write in revision B,
-which is accepted in any state. A write to ``CONFIG``, ``REPAIR``, ``TABLE_INDEX`` or ``TABLE_V1`` is accepted only
-while the encoder is idle, which means no solve is running and no slice is in flight (ingress holds no partial
-slice and no slot is being filled, replayed or sent). A refused write completes with ``apb_pslverr`` and changes
-nothing.
+Reads of core registers are always answered, whatever the encoder is doing. So are a ``STATUS`` write in revision
+B and a ``DROP_COUNT`` write in revision D1, which are accepted in any state. A write to ``CONFIG``, ``REPAIR``,
+``TABLE_INDEX`` or ``TABLE_V1`` is accepted only while the encoder is idle, which means no solve is running and no
+slice is in flight (ingress holds no partial slice and no slot is being filled, replayed or sent). A refused write
+completes with ``apb_pslverr`` and changes nothing.
 
 The core decides every command one ``clk`` cycle after it arrives, and holds ``s_axis_tready`` low in that cycle
 so that no slice can start while a write is decided. A transfer accepted in the arrival cycle itself counts as a
@@ -376,6 +411,9 @@ slice in flight, so a write arriving in that cycle is refused.
    * - ``STATUS`` (revision B)
      - never, not even while the encoder is busy
      - bit 6 of the written value set clears the inactive-overflow bit, nothing else changes
+   * - ``DROP_COUNT`` (revision D1)
+     - never, not even while the encoder is busy
+     - the count clears, and a slice dropped in the cycle of the decision counts as 1. Nothing else changes.
 
 Solve busy already reads 1 when an accepted ``CONFIG`` write completes. A solve ends with schedule valid set and
 result 0, or with schedule valid clear and the abort cause in ``STATUS[5:4]``. Software polls ``STATUS`` until
@@ -450,6 +488,10 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - Solve that sets the inactive-overflow bit ends in the cycle in which a ``STATUS`` write with bit 6 set is
        decided (revision B)
      - The set wins and the bit reads 1 afterwards. A clear decided one cycle later clears it.
+   * - ``DROP_COUNT`` write while a solve runs or a slice is in flight (revision D1)
+     - Accepted. The count clears at once, and the solve or the slice goes on undisturbed.
+   * - Slice dropped in the cycle in which a ``DROP_COUNT`` write is decided (revision D1)
+     - The drop counts after the clear, so ``DROP_COUNT`` reads 1, also after a clear at 0xFFFF
    * - ``STATUS`` write with bit 6 set in the first cycle after ``presetn`` rises (revision B)
      - Refused with ``apb_pslverr`` while the crossing is down, so the inactive-overflow bit stays set
    * - Ingress write, egress read and replay access on one bank port in one cycle

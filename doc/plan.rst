@@ -407,6 +407,107 @@ The chip balances the packet buffer's and packetizer's trees against revision A'
 arrival there is held within 0.1 ns of those figures, which the project's clock check measures. Where that cannot
 be met, the integration notes give revision C's figures and the chip must re-balance.
 
+Revision D1
+-----------
+
+Revision D carries revision C's function on a new base-layer stepping. It is laid out anew with a reserve of
+spare cells, in revision C's outline, macro places and pins, and its sources are revision C's with
+``eco/revd.patch``, which changes only the ``ID`` constant (``make revd-src``). Revision D1 is revision D with
+ECO 3, made on revision D's routed layout on the metal and via masks alone, so every cell keeps its place and the
+new logic is mapped onto spare cells. Its sources are revision D's with ``eco/eco3.patch`` (``make revd1-src``,
+into ``build/revd1/src``), and its sign-off configuration is ``signoff/tonlesap_fec_revd1.toml``. The ``ID``
+value of each revision is given in the interface specification (Register map, ID values).
+
+Drop count clear (ECO 3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 lets software clear ``DROP_COUNT`` by writing it, and sets ``ID`` to 0x5246_0201. It adds no flop and no
+port, because it must fit the spare cells, and it changes nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Revision D1
+   * - ``write_ok``
+     - 1 for ``REG_DROP_COUNT``, as for ``REG_STATUS``. A ``DROP_COUNT`` write then raises ``accept``, and
+       ``error_q`` loads 0.
+   * - ``drop_count``
+     - ``{15'd0, slice_dropped}`` when ``accept`` is high and ``cmd_reg`` is ``REG_DROP_COUNT``, else as in
+       revision D (one more on ``slice_dropped`` below 0xFFFF, else held)
+   * - ``ID_VALUE`` in ``fec_apb_regs``
+     - 32'h5246_0201
+
+The clear is therefore ``pending && cmd_write && cmd_reg == REG_DROP_COUNT``, and it takes effect at the ``clk``
+edge that ends the cycle in which ``pending`` is high, the cycle in which the core decides the command. Counted
+from the first ``clk`` edge after the request toggle flips, which starts cycle 1, ``cmd_valid`` is high in
+cycle 3 and ``pending`` in cycle 4. ``ingress_hold`` keeps ``s_axis_tready`` low in cycle 4, but a TLAST taken
+at the edge that starts it raises ``slice_dropped`` in cycle 4, so a drop and a clear can meet. The new count is
+then 1, also from 0xFFFF.
+
+Testbench of revision D1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3's patch raises the testbench's ``ID`` value, turns the base's refused ``DROP_COUNT`` write in
+``test=config_errors`` into an accepted one that leaves the count at 0, and adds ``tb/eco3_tests.svh``, which
+runs at the end of ``test=config_errors``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - What is seen
+   * - ``ID``
+     - 0x5246_0201
+   * - counted drops
+     - five and then three drops, each cleared by a write (of 0, of all ones) without ``apb_pslverr``, and a
+       write at 0 leaves 0
+   * - drop and clear in one cycle
+     - With ingress idle, ``s_axis_tready`` is low only in the cycle of the decision, which the bench finds as
+       cycle 4. Drops placed in cycles 3, 4 and 6 then leave 0, 1 and 1, with two earlier drops cleared each
+       time. Cycle 5 cannot take a word, because ingress is held in cycle 4.
+   * - saturation
+     - 65,535 one-word slices with TLAST, one a cycle, and one more leave 0xFFFF, and a clear gives 0. After
+       0xFFFF again, a clear with a drop in its cycle gives 1.
+   * - clear with a slice in flight
+     - clears decided while a slice of K = 40 is in ingress, in replay and in egress, each checked against the
+       times of the slice's first and last words at both ports. Every slice comes out right and
+       ``SLICE_COUNT`` counts it.
+   * - clear during a solve
+     - a clear while K = 5 solves, with solve busy still read after it and the schedule and ``SOLVE_INFO`` as
+       without it
+
+The drop, unlike the ``solve_done`` of the set-and-clear test, comes from the bench, which can put it on any
+``clk`` edge. The bench starts the ``DROP_COUNT`` write from a ``pclk`` edge whose toggle is clear of the ``clk``
+edges, as that test does, takes the first ``clk`` edge after the toggle, and queues a one-word slice with TLAST so
+that the driver offers it two edges before the chosen cycle. No ``pclk`` stretch is needed. The bench numbers the
+cycles from that first edge, checks that the decision came in cycle 4, and prints both numbers, for example
+``drop in the cycle of the clear: slice dropped in core cycle 4, DROP_COUNT clear decided in core cycle 4,
+DROP_COUNT 1``.
+
+The two saturating runs of drops take about 131,000 cycles, 1.2 ms of simulated time. ``test=config_errors`` grows
+from 3.2 ms to 4.6 ms of its 6 ms watchdog, and the twelve runs together from 24.0 ms to 25.4 ms. Saturation is
+therefore checked at the ports, where the sign-off's netlist simulations repeat it, rather than by a proof on the
+RTL alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change (``make eco3-negative``)
+     - Seen
+   * - the clear loads 0 and loses the drop of its cycle
+     - ``config_errors`` fails on the drop in the cycle of the clear
+   * - ``DROP_COUNT`` write refused as in revision D
+     - ``config_errors`` fails on ``apb_pslverr`` of the write to ``DROP_COUNT``
+
+The function-level sign-off run of revision D1 (``--only lock,design,bench,coverage,mutants``) passes every
+check, with 98.34% of lines and 96.70% of branches, and catches 29 of 30 mutants over all modules and 18 of 20
+in control logic. The survivors are the three of revision B, and the draw picked no mutant in the ECO 3 logic,
+so the changed copies above stand in for it.
+
 Clocks, resets and modes
 ------------------------
 

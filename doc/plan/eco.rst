@@ -44,6 +44,12 @@ ECO 2 inserts the status flop, its set term (``solve_done``, result 1 and all 64
 clear term (an accepted STATUS write with bit 6 set), an AND-OR in front of ``rdata_q[6]``, and a gate in front
 of ``error_q`` that stops a STATUS write from being refused.
 
+ECO 3 (revision D1) is made on revision D's routed layout with the metal and via masks alone, so it adds no
+flop and takes its gates from the spare cells. It needs the clear term from ``u_regs.pending``, ``u_cdc.c_write``
+and ``u_cdc.c_reg``, a gate in front of each of the 16 ``u_regs.drop_count`` flops that loads
+``{15'd0, slice_dropped}`` on the clear, the ``DROP_COUNT`` term in the write decode that feeds ``error_q`` and
+the accept term, and bit 0 of the ``ID`` constant in the next state of ``u_apb.prdata_q[0]``.
+
 Clock, scan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
