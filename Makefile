@@ -2,11 +2,13 @@
 
 VARIANT ?= base
 
-# Revisions C and D are laid out from their own synthesis and flow settings, in their own folders
-ifneq ($(filter revc revd,$(VARIANT)),)
-NETLIST ?= build/$(VARIANT)/syn/tonlesap_fec.v
+# Revisions C and D are laid out from their own synthesis and flow settings, in their own folders. Revision D1 is
+# revision D's layout changed on its metal layers, so it keeps revision D's netlist and settings.
+ifneq ($(filter revc revd revd1,$(VARIANT)),)
+LAYOUT_REVISION = $(patsubst revd1,revd,$(VARIANT))
+NETLIST ?= build/$(LAYOUT_REVISION)/syn/tonlesap_fec.v
 PNR_DIR ?= build/$(VARIANT)/pnr
-FLOW_CONFIG ?= flow/config_$(VARIANT).mk
+FLOW_CONFIG ?= flow/config_$(LAYOUT_REVISION).mk
 endif
 
 NETLIST ?= build/syn/tonlesap_fec.v
@@ -28,7 +30,7 @@ FINAL_DIR ?= build/$(VARIANT)/final
 REVC_SDC = flow/constraints/tonlesap_fec_revc_func.sdc
 CONSTRAINTS = $(filter-out $(REVC_SDC),$(wildcard flow/constraints/*.sdc))
 SYN_SDC_ALL = $(CONSTRAINTS)
-ifneq ($(filter revc revd,$(VARIANT)),)
+ifneq ($(filter revc revd revd1,$(VARIANT)),)
 CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
@@ -63,7 +65,8 @@ endef
 REVC_INPUTS = $(if $(filter revc revd,$(VARIANT)),flow/config_revc.mk flow/pins_from_def.tcl flow/reset_tree.tcl \
                 flow/reset_report.tcl flow/dout_report.tcl \
                 flow/macro_clock.tcl) \
-              $(if $(filter revd,$(VARIANT)),flow/config_revd.mk flow/spares.tcl flow/sram_hold.tcl)
+              $(if $(filter revd,$(VARIANT)),flow/config_revd.mk flow/spares.tcl flow/sram_hold.tcl \
+                flow/cts_post_revd.tcl flow/clock_balance.tcl)
 FLOORPLAN_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
@@ -213,5 +216,6 @@ include signoff/scripts/ownchecks.mk
 include tb/proofs/proofs.mk
 include flow/revc.mk
 include flow/revd.mk
+include flow/eco/revd1.mk
 include tb/revc/revc.mk
 include eco/eco3.mk

@@ -1,15 +1,16 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's and revision C's design and bench; the placement
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's and D1's design and bench; the placement
 #              of the set-and-clear test; the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
-#   make signoff    base, eco1, eco2 and revc to GDS, their whole sign-off runs and the project's own checks (outside CI)
+#   make signoff    base, eco1, eco2, revc, revd and revd1 to GDS, their whole sign-off runs and the project's own checks
+#                   (outside CI)
 
 CI_DIR = build/ci
 PLACED_NETLIST = $(PNR_DIR)/placed.v
 
-.PHONY: ci ci-signoff ci-eco ci-revc ci-model ci-placed equiv-placed
+.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-eco ci-revc placement-reach stream-proofs ci-model ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 placement-reach stream-proofs ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
@@ -22,6 +23,10 @@ ci-eco: build/eco2/src/design.json
 # Revision C's lock, design and bench checks on its patched copy
 ci-revc: build/revc/src/design.json
 	signoff run signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
+
+# Revision D's and revision D1's lock, design and bench checks on their patched copies
+ci-revd ci-revd1: ci-%: build/%/src/design.json
+	signoff run signoff/tonlesap_fec_$*.toml --only lock,design,bench --out $(CI_DIR)/$*
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
@@ -39,7 +44,8 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
 # Whole sign-off from the sources: the base layout, each ECO step's layout on the level before it and the
-# synthesis of its patched RTL, revision C's synthesis and layout, then the four sign-off runs, three at a time,
+# synthesis of its patched RTL, revision C's and revision D's synthesis and layout, revision D1's metal-only step
+# on revision D and the synthesis of its RTL, then the six sign-off runs, three at a time,
 # and last the project's own checks on every level with that level's extracted parasitics. Every part runs; the
 # target fails if any part failed. SIGNOFF_ARGS passes options such as --release to every run.
 # A run with its design-rule decks peaks near 12 GB (the runner near 7 GB and the decks' processes the rest), so
@@ -47,13 +53,17 @@ equiv-placed: $(PLACED_NETLIST)
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS = 3
 SIGNOFF_ARGS =
-SIGNOFF_LEVELS = base eco1 eco2 revc
-SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc signoff-runs
+SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
 signoff_config_revc = signoff/tonlesap_fec_revc.toml
-signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc,$(1)),floorplan-revc,moved-cells equiv-$(1)))
+signoff_config_revd = signoff/tonlesap_fec_revd.toml
+signoff_config_revd1 = signoff/tonlesap_fec_revd1.toml
+signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc revd revd1,$(1)),\
+                 floorplan-$(1),moved-cells equiv-$(1))) $(if $(filter revd,$(1)),floorplan-revd-negative) \
+                 $(if $(filter revd1,$(1)),revd1-masks)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 

@@ -141,3 +141,15 @@ $(ECO_LEVELS:%=equiv-%): equiv-%: %-synth
 	  EQUIV_NAME=$*-synth SYN_RTL="$(call eco_rtl,$*)" SYN_STAGES=build/$*/syn/stages
 	$(MAKE) --no-print-directory -o build/$*/final/$(DESIGN).v -o build/$*/syn/$(DESIGN).v equiv-netlists \
 	  EQUIV_GOLDEN=build/$*/syn/$(DESIGN).v EQUIV_NETLIST=build/$*/final/$(DESIGN).v EQUIV_NAME=$*-final
+
+# Revision D1 against revision D, layer by layer: only Metal1 to Metal4 and Via1 to Via3 may differ, and every
+# placed cell stays as it was
+REVD1_MASKS = build/ownchecks/revd1/masks.txt
+
+.PHONY: revd1-masks
+
+revd1-masks: build/revd/final/$(DESIGN).gds build/revd1/final/$(DESIGN).gds flow/eco/gds_layers.py
+	mkdir -p $(dir $(REVD1_MASKS))
+	python3 flow/eco/gds_layers.py --before build/revd/final/$(DESIGN).gds \
+	  --after build/revd1/final/$(DESIGN).gds --names $(PLATFORM_DIR)/sg13g2.map --output $(REVD1_MASKS) \
+	  --allowed Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
