@@ -213,6 +213,42 @@ for {set bit 1} {$bit < 16} {incr bit} {
 }
 clear_gate error [register_of u_regs.error_q]
 
+# The clear's 17 gates are split by place into groups of at most 8, each behind a buffer of its own that the
+# NAND drives, since the sign-off holds every pin to a fanout of 8
+set loads {}
+foreach iterm [eco_loads $clear_n] {
+  lappend loads [list [lindex [eco_center [$iterm getInst]] 0] [$iterm getInst] [[$iterm getMTerm] getName]]
+}
+set loads [lsort -integer -index 0 $loads]
+set groups [expr {int(ceil([llength $loads] / 8.0))}]
+set size [expr {int(ceil([llength $loads] / double($groups)))}]
+set centres {}
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign [eco_center [lindex $member 1]] member_x member_y
+    incr x $member_x
+    incr y $member_y
+  }
+  lappend centres [list [eco_distance [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]] \
+                           [eco_center $buffer]] $group [expr {$x / [llength $members]}] \
+                     [expr {$y / [llength $members]}]]
+}
+
+# The first buffer keeps the group nearest to it, each other group takes the free buffer nearest to its gates
+foreach entry [lrange [lsort -integer -index 0 $centres] 1 end] {
+  lassign $entry distance group x y
+  set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set extra [take sg13g2_buf_4 [list $x $y]]
+  move $extra A $clear_gate_n
+  set net [drive $extra X clear_n_$group]
+  foreach member $members {
+    move [lindex $member 1] [lindex $member 2] $net
+  }
+}
+
 # ID bit 0 is set on an ID read in the access's setup cycle, where revision D loads 0
 set flop [register_of u_apb.prdata_q\[0\]]
 set here [eco_center $flop]

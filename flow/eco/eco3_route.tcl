@@ -9,4 +9,11 @@ set_routing_layers -signal Metal2-Metal4
 global_route -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $::env(ECO3_DRC) \
   -or_seed $::env(OR_SEED) -verbose 1
+# Antenna faults on the new nets are mended with metal bridges only, since no cell may be added
+if {[check_antennas -report_file $::env(ECO3_ANTENNA)]} {
+  repair_antennas -jumper_only
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $::env(ECO3_DRC) \
+    -or_seed $::env(OR_SEED) -verbose 1
+  check_antennas -report_file $::env(ECO3_ANTENNA)
+}
 write_def $::env(ECO3_ROUTED_DEF)

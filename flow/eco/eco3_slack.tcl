@@ -6,9 +6,9 @@ eco_read
 set handle [open $::env(ECO3_SLACK) w]
 set registers {}
 for {set bit 0} {$bit < 16} {incr bit} {
-  lappend registers "u_regs.drop_count\\[$bit\\]"
+  lappend registers "u_regs.drop_count\[$bit\]"
 }
-lappend registers u_regs.error_q "u_apb.prdata_q\\[0\\]"
+lappend registers u_regs.error_q "u_apb.prdata_q\[0\]"
 foreach name $registers {
   set pin [get_pins -of_objects [get_cells [[eco_register $name] getName]] -filter "lib_pin_name == D"]
   puts $handle [join [list $name [get_property $pin slack_max] [get_property $pin slack_min]] " "]

@@ -505,7 +505,7 @@ def splice(args):
         added[net] += elements
     for net, elements in added.items():
         head, existing = split_block(blocks[net])
-        blocks[net] = join_block(head, existing + elements)
+        blocks[net] = join_block(head, existing + merge_vias([Element(t) for t in existing], elements, net))
 
     # Vias that the router made for this step and the cut DEF lacks
     vias_text = ""
@@ -556,6 +556,29 @@ def check(args):
     if mine:
         raise SystemExit("route check FAIL: violations on the new connections")
     print("route check: no violation on the new connections")
+
+
+def merge_vias(existing, added, net):
+    """A joining connection lands on a pin that the net's own Via1 already reaches. Where its new Via1 would stand
+    beside that one, cuts that overlap without matching, it is left out and its Metal2 is drawn on to the old via,
+    which then carries both."""
+    old_vias = [e.points[0] for e in existing if e.kind == "via" and e.cut == "Via1"]
+    kept = []
+    for text in added:
+        element = Element(text)
+        if element.kind == "via" and element.cut == "Via1":
+            x, y = element.points[0]
+            near = [(ox, oy) for ox, oy in old_vias if abs(ox - x) + abs(oy - y) <= 400]
+            if near:
+                ox, oy = near[0]
+                if (ox, oy) != (x, y):
+                    if ox != x and oy != y:
+                        raise SystemExit(f"{net}: new Via1 at ({x}, {y}) beside the old one at ({ox}, {oy})")
+                    kept.append(f"Metal2 ( {x} {y} ) ( {ox} {oy} )")
+                print(f"{net}: new Via1 at ({x}, {y}) merged into the old one at ({ox}, {oy})")
+                continue
+        kept.append(text)
+    return kept
 
 
 def section_span(text, name):

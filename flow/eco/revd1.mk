@@ -55,6 +55,7 @@ $(REVD1_BUILD)/scratch.def: $(REVD1_BUILD)/connected.def flow/eco/eco3_wires.py 
 
 $(REVD1_BUILD)/routed.def: $(REVD1_BUILD)/scratch.def flow/eco/eco3_route.tcl
 	ECO3_SCRATCH_DEF=$< ECO3_ROUTED_DEF=$@.new ECO3_DRC=$(REVD1_BUILD)/route_drc.rpt OR_SEED=1 \
+	  ECO3_ANTENNA=$(REVD1_BUILD)/antenna.rpt \
 	  ECO3_LEFS='$(LEFS)' $(ECO_RUN) flow/eco/eco3_route.tcl > $(REVD1_BUILD)/route.log 2>&1 \
 	  || { tail -30 $(REVD1_BUILD)/route.log; exit 1; }
 	python3 flow/eco/eco3_wires.py check --drc $(REVD1_BUILD)/route_drc.rpt --routes $(REVD1_BUILD)/routes.txt \
@@ -92,3 +93,16 @@ build/revd/sram_hold.txt: build/revd/final/$(DESIGN).def $(call eco_spef,revd,sl
 	  $(ECO_RUN) flow/sram_hold_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^(SRAM input|hold )' $@.log > $@
 	cat $@
+
+# Slack at the rewired endpoints after the step, on revision D1's sign-off parasitics, beside the slack before
+REVD1_PARASITICS ?= build/signoff/revd1/parasitics
+
+$(REVD1_BUILD)/slack_after.txt: build/revd1/final/$(DESIGN).def flow/eco/eco3_slack.tcl
+	test -s $(REVD1_PARASITICS)/slow_1p08V_125C.spef || { echo "no parasitics of revision D1 in $(REVD1_PARASITICS)"; exit 1; }
+	ECO_START_ODB=$(REVD1_RESULTS)/6_final.odb ECO_SPEF_SLOW=$(REVD1_PARASITICS)/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(REVD1_PARASITICS)/fast_1p32V_m40C.spef ECO3_SLACK=$@.new $(REVD1_ENV) \
+	  $(ECO_RUN) flow/eco/eco3_slack.tcl > $(REVD1_BUILD)/slack_after.log 2>&1 \
+	  || { tail -20 $(REVD1_BUILD)/slack_after.log; exit 1; }
+	mv $@.new $@
+	paste -d' ' $(REVD1_BUILD)/slack_before.txt $@ | \
+	  awk '{printf "%-22s setup %6.3f -> %6.3f  hold %6.3f -> %6.3f\n", $$1, $$2, $$5, $$3, $$6}'
