@@ -366,3 +366,54 @@ while signing it off.
        period. Only the bench hunks of ECO 2's patch change.
      - ``make placement-reach`` (every cycle up to 5,000 at seven core periods and every seed's ``pclk``);
        ``make clear-wins-negative``
+
+The plan's section on spare cells and a metal-only change, revisions D and D1, was checked against revision C as
+released. Rows M1 to M4 are the faults found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Laying revision C out again with spares under its own name and ``ID`` (0x5246_0100) would give a chip
+       built from release 1.1's revision C metal masks for ECO 3 that connect to spare cells its base layers
+       lack, and nothing in the hand-off or in ``ID`` would tell the two layouts apart.
+     - medium
+     - The spared layout is a new stepping, revision D (``revd``, ``ID`` 0x5246_0200), and the metal change is
+       revision D1 (``revd1``, 0x5246_0201). Revision C stays as released. The integration notes say that a change
+       to revisions A, B or C needs every mask and that D1 applies to D alone.
+     - revision C's final DEF rebuilt byte for byte; the bench's ``ID`` check in both patched copies; the
+       floorplan check and views of revision D; records revd-01 and revd1-01
+   * - M2
+     - The ECO routing of revision B rebuilt every net with a moved pin from scratch. ECO 3 adds a load to
+       ``slice_dropped``, which revision D routes on ``Metal5`` across the bank row, so rerouting it below
+       ``Metal5`` would remove shapes of a held mask. The decode inputs carry the same risk.
+     - medium
+     - The wires of a touched net are kept. Wire is cut only where a pin leaves a net, back to the wiring that
+       still joins two pins, and added only on ``Metal1`` to ``Metal4``, from the new pin to the nearest pin that
+       the net's wiring reaches, in a router session in which every other shape is fixed. The step lists each
+       touched net's held-layer wiring from revision D's DEF before it routes. The tie nets of the clusters used
+       are the exception: their trunks run over the inputs that leave them, so they are routed afresh on
+       ``Metal1`` to ``Metal4``, which none of them leaves.
+     - ``[frozen]`` layers in revision D1's sign-off; ``make revd1-masks``; held-layer listing and layer table
+       in revd1-01
+   * - M3
+     - A 250 um grid over the core has 77 points. Moving the points that fall in an SRAM or its halo to the
+       nearest rows would put about 4% of the cells into spares and crowd the bank channel and the issue window,
+       whose density limit is 55%.
+     - low
+     - Points in an SRAM or halo are dropped, not moved: 48 clusters, 2.1% of the cells.
+     - ``make floorplan-revd`` (clusters per region, none in a halo, window density), which fails on a spare
+       cell moved into a halo (``make floorplan-revd-negative``)
+   * - M4
+     - The plan asks for a clear while a solve and a slice are in flight, but a ``CONFIG`` write is accepted
+       only while no slice is in flight, and ``s_axis_tready`` stays low until the solve ends, so the two never
+       overlap.
+     - low
+     - Two cases: a clear during a solve, and a clear with a slice in ingress, in replay and in egress.
+     - ECO 3's bench tests in ``test=config_errors`` (specification, Testbench of revision D1)

@@ -18,7 +18,7 @@ Each copy loads its own random-number tables over its own APB port. The two copi
 Revisions
 ---------
 
-Two revisions are delivered in the same outline, with the same pins, SRAM places and supply straps, so either
+Every revision is delivered in the same outline, with the same pins, SRAM places and supply straps, so each
 drops into the same slot of the chip floorplan.
 
 .. list-table::
@@ -105,6 +105,69 @@ arrival at revision C's 464 port registers is 1.916, 1.196 and 0.785 ns at the s
 parasitics of each), so the balance holds within the 0.1 ns allowed. The views' figure is the latest sink of the
 whole tree rather than that mean, and it moves by 0.104 ns at the slow corner. A chip that balances against the
 views' figure should take revision C's views.
+
+Revisions D and D1
+~~~~~~~~~~~~~~~~~~
+
+Revision D (``revd``) is revision C's function laid out again with a reserve of spare cells, so that a later fix
+can be made on the metal masks alone. It is a new base-layer stepping, in revision C's outline, SRAM places and
+pins, and it reads ``ID`` 0x5246_0200 (``make revd``, layout in ``build/revd/final``, views by ``make views
+VARIANT=revd``). Revision D1 (``revd1``) is revision D with ECO 3, the ``DROP_COUNT`` clear, made on the metal and
+via masks only. It reads ``ID`` 0x5246_0201 (``make revd1``, views by ``make views VARIANT=revd1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Masks
+   * - A, B, C
+     - 0x5246_0100
+     - released in 1.1; no spare cells, so any change to them needs every mask again
+   * - D
+     - 0x5246_0200
+     - every mask, base layers new
+   * - D1
+     - 0x5246_0201
+     - revision D's base layers, ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``; new ``Metal1`` to
+       ``Metal4`` and ``Via1`` to ``Via3``
+
+Revision D1's metal masks connect to spare cells that only revision D's base layers carry. They apply to wafers
+of revision D and of no other revision.
+
+The spare cells sit in clusters on a grid of 11 x 7 points over the core, about 253 x 264 um apart. A point
+that falls in an SRAM or its 40 um halo is dropped, which leaves 48 clusters and 864 cells, 2.1% of the
+standard cells. Each cluster holds the cells below, with a tie-low and a tie-high cell of its own. Gate inputs are
+tied, to the value that lets a gate pass its other inputs, and outputs are open. The spare flop is an ordinary
+sink of the ``clk`` tree with its reset on the core reset tree and D tied low, and it sits in the nearest of scan
+chains 0 to 6, which therefore hold 674 x 6 and 669 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``sg13g2_and2_1``
+     - 3
+   * - ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+
+Clusters are named ``spare_N`` and their cells ``spare_N_<cell>``, numbered row by row from the south-west
+corner. The clusters per region are 6 in the issue window, 6 in the bank channel, 14 in the east strip and 22
+in the solver band. ECO 3 took 28 gates from clusters 1, 2, 3, 4, 12, 13 and 14, which lie around the core
+registers and the APB slave, and left 692 gates and all 48 flops. Run revd1-01 lists them.
+
+Revision D keeps revision C's clock figures. Its ``clk`` tree has three buffers in front of its root, so that
+the mean clock arrival at its 464 port registers is 1.836, 1.162 and 0.792 ns at the slow, typical and fast
+corners, 0.007, 0.012 and 0.020 ns later than revision A's (run revd-01). Revision D1 keeps revision D's clock
+tree.
 
 Clocks and timing budgets
 -------------------------

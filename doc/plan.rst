@@ -503,7 +503,7 @@ RTL alone.
    * - ``DROP_COUNT`` write refused as in revision D
      - ``config_errors`` fails on ``apb_pslverr`` of the write to ``DROP_COUNT``
 
-The function-level sign-off run of revision D1 (``--only lock,design,bench,coverage,mutants``) passes every
+The function-level sign-off run of revision D1 (run eco3-func, ``--only lock,design,bench,coverage,mutants``) passes every
 check, with 98.34% of lines and 96.70% of branches, and catches 29 of 30 mutants over all modules and 18 of 20
 in control logic. The survivors are the three of revision B, and the draw picked no mutant in the ECO 3 logic,
 so the changed copies above stand in for it.

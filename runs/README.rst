@@ -481,3 +481,83 @@ stage did not produce the figure.
      - -
      - -
      - ``revc-02.rst``
+   * - revd-01a
+     - 2b4dae8
+     - revision D, first layout with the spares (48 clusters, 864 cells): whole sign-off with --record SIGNOFF PASS, 29 passed; own clock check FAIL, port registers 0.392 / 0.236 / 0.148 ns early against revision A
+     - +0.461
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 33,076 cells at synthesis
+     - ``revd-01.rst``
+   * - revd-01b
+     - bb48dd3 with target 2.039 ns
+     - revision D with 4 balance buffers in front of the clk root: own clock check FAIL, +0.140 / +0.096 / +0.077 ns; sign-off parasitics only
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``revd-01.rst``
+   * - revd-rec
+     - bb48dd3
+     - revision D, 3 balance buffers: whole sign-off with --record SIGNOFF PASS, 29 passed; own checks pass (clock balance +0.007 / +0.012 / +0.020 ns, scan, xcheck, floorplan and its negative); views pass
+     - +0.471
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 33,076 cells at synthesis; DEF 2c4932ba
+     - ``revd-01.rst``
+   * - eco3-func
+     - 8715a33
+     - revision D1's sources: lock, design, bench 16/16, coverage 98.34% / 96.70%, mutants 29/30 and 18/20; revision D's lock, design, bench; make eco3-negative catches both wrong copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - specification, Revision D1
+   * - rebuild-04
+     - 44c2513 to bb48dd3
+     - base, eco1, eco2 and revc rebuilt on a new machine with an empty build folder: final DEFs e1604c75, d4a7ed47, 7c44489e, 152ed1da, each identical to release 1.1's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEFs identical
+     - README
+   * - revd1-01
+     - def67c7
+     - revision D1, first metal-only layout: whole sign-off FAIL on antenna (4 nets), fanout (17 on the clear's buffer) and one Via1 cut short; frozen, equiv, rtl, slack, lvs and the rest pass
+     - +0.471
+     - 0
+     - +0.122
+     - 0
+     - 1
+     - 26 spares used
+     - ``revd1-01.rst``
+   * - revd1-part
+     - e2f2cdf
+     - revision D1 after the fixes: --only antenna, electrical, routing, frozen, slack, equiv: all pass; own checks pass (masks, clock, scan, xcheck, floorplan); views pass
+     - +0.471
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 28 spares used
+     - ``revd1-01.rst``
+   * - ci-e2f2cdf
+     - e2f2cdf
+     - make ci through .ci/run from a fresh clone with an empty HOME, revisions D and D1 included: passed in 603 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README

@@ -29,6 +29,22 @@ tonlesap_fec-revc,setup_slack_ns,0.292049
 tonlesap_fec-revc,synth_cells,33119
 tonlesap_fec-revc,timed_endpoints,27444
 tonlesap_fec-revc,wire_length_um,3.15949e+06
+tonlesap_fec-revd,bench_oldest_wait,7
+tonlesap_fec-revd,bench_oldest_wait_rtl,7
+tonlesap_fec-revd,bench_slice_cycles,2308
+tonlesap_fec-revd,cell_area_um2,653815
+tonlesap_fec-revd,core_area_um2,5.146e+06
+tonlesap_fec-revd,die_area_um2,5.25225e+06
+tonlesap_fec-revd,excepted_endpoints,452
+tonlesap_fec-revd,exceptions,7
+tonlesap_fec-revd,hold_slack_ns,0.121593
+tonlesap_fec-revd,max_delays_ns,59.259
+tonlesap_fec-revd,period_ns,9.259
+tonlesap_fec-revd,power_mw,22.8159
+tonlesap_fec-revd,setup_slack_ns,0.470667
+tonlesap_fec-revd,synth_cells,33076
+tonlesap_fec-revd,timed_endpoints,27636
+tonlesap_fec-revd,wire_length_um,3.24605e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709
