@@ -561,3 +561,23 @@ stage did not produce the figure.
      - -
      - -
      - README
+   * - revd1-rec
+     - e2f2cdf
+     - revision D1 after the fixes: whole sign-off with --record SIGNOFF PASS, 30 passed (frozen, equiv, rtl, gatesim, drc, lvs included); own checks pass
+     - +0.471
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 33,171 cells at synthesis; 28 spares used
+     - ``revd1-01.rst``
+   * - rebuild-05
+     - 1b12520
+     - all six levels built in a fresh clone with an empty build folder: final DEFs of base, eco1, eco2 and revc identical to release 1.1's, revd (2c4932ba) and revd1 (e3f83fbb) identical to revd-rec and revd1-rec
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEFs identical
+     - README

@@ -45,6 +45,22 @@ tonlesap_fec-revd,setup_slack_ns,0.470667
 tonlesap_fec-revd,synth_cells,33076
 tonlesap_fec-revd,timed_endpoints,27636
 tonlesap_fec-revd,wire_length_um,3.24605e+06
+tonlesap_fec-revd1,bench_oldest_wait,7
+tonlesap_fec-revd1,bench_oldest_wait_rtl,7
+tonlesap_fec-revd1,bench_slice_cycles,2308
+tonlesap_fec-revd1,cell_area_um2,653815
+tonlesap_fec-revd1,core_area_um2,5.146e+06
+tonlesap_fec-revd1,die_area_um2,5.25225e+06
+tonlesap_fec-revd1,excepted_endpoints,452
+tonlesap_fec-revd1,exceptions,7
+tonlesap_fec-revd1,hold_slack_ns,0.121593
+tonlesap_fec-revd1,max_delays_ns,59.259
+tonlesap_fec-revd1,period_ns,9.259
+tonlesap_fec-revd1,power_mw,22.8223
+tonlesap_fec-revd1,setup_slack_ns,0.470628
+tonlesap_fec-revd1,synth_cells,33171
+tonlesap_fec-revd1,timed_endpoints,27636
+tonlesap_fec-revd1,wire_length_um,3.26102e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709

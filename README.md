@@ -12,13 +12,15 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 ## Revisions and status
 
-Three revisions are delivered in the same outline. Revision A (`base`) is the frozen RTL of commit 64b1514, laid
+Five revisions are delivered in the same outline. Revision A (`base`) is the frozen RTL of commit 64b1514, laid
 out by `make final`. Revision B (`eco2`) adds two late changes as scripts on the routed base: ECO 1 bounds how long
 the oldest op of the issue window can be passed over (`make eco1`, on the routed base), and ECO 2 adds the sticky
 inactive-overflow bit `STATUS[6]` (`make eco2`, on the routed eco1). The RTL of each change is a patch in `eco/`.
-Revision C (`revc`) is revision B's function laid out anew at 108 MHz (below).
+Revision C (`revc`) is revision B's function laid out anew at 108 MHz (below). Revision D (`revd`) is revision
+C's function with a reserve of spare cells, and revision D1 (`revd1`) makes ECO 3 on it on the metal masks alone
+(below).
 
-All four levels are signed off. **Release 1.1 is commit b5832bb** (`runs/release-1.1.rst`). `make signoff` from a
+Revisions A, B and C are signed off and released. **Release 1.1 is commit b5832bb** (`runs/release-1.1.rst`). `make signoff` from a
 clean checkout of it (release-03) rebuilt all four layouts, base, eco1 and eco2 byte-identical to release 1.0's
 and revc to the recorded revc-rec, and passed every own check on every level; its base and revc runs gave SIGNOFF
 PASS, and its eco1 and eco2 runs, killed for memory while four runs shared the machine, were repeated in the same
@@ -123,6 +125,53 @@ Open or weak on revision C:
   views' insertion figure, the latest sink of the whole tree, moves by 0.104 ns at the slow corner; the
   integration notes say so.
 
+## Revisions D and D1: spare cells and a metal-only change
+
+Revision D (`revd`) is revision C's function laid out again with a reserve of spare cells, as a new base-layer
+stepping with `ID` 0x5246_0200 (`eco/revd.patch`, `make revd`, `signoff/tonlesap_fec_revd.toml`): 48 clusters of
+16 cells and two ties on an 11 x 7 grid of about 250 um, points in an SRAM or halo dropped, 864 spare cells (2.1%).
+Revision D1 (`revd1`) is ECO 3 on revision D's routed layout, on Metal1 to Metal4 and Via1 to Via3 alone: a write
+to `DROP_COUNT` clears it, and `ID` reads 0x5246_0201 (`eco/eco3.patch`, `make revd1`,
+`signoff/tonlesap_fec_revd1.toml`). Revisions A, B and C stay as released in 1.1; D1 applies to D only.
+
+![Revision D's placement with the spare cells in red](doc/layout_revd_spares.png)
+
+| Target | Specification | revd | revd1 | Run (commit) |
+|---|---|---|---|---|
+| Setup at the slow corner, 9.259 ns | no negative slack | +0.471 ns | +0.471 ns | revd-rec (bb48dd3); revd1-rec (e2f2cdf) |
+| Hold, fast corner | no negative slack | +0.122 ns (into u_bank2's SRAM; revision C +0.034 ns) | +0.122 ns (the same path) | revd-rec; revd1-rec |
+| Core insertion, skew (own check, slow) | at most 2.7 ns, 0.6 ns | 2.114 ns, 0.402 ns | 2.115 ns, 0.402 ns | revd-rec; revd1-part (e2f2cdf) |
+| SRAM clock against its capture registers | never later | worst -0.077 ns at slow | same tree | revd-rec |
+| Mean arrival at the port registers against revision A | within 0.1 ns | +0.007, +0.012, +0.020 ns | +0.007, +0.013, +0.020 ns | revd-rec; revd1-part |
+| Pins against revision A | identical | 174 of 174 | same DEF section | revd-rec; revd1-part |
+| Spare cells | about 43 clusters, about 2% | 48 clusters, 864 cells, 2.10% | 28 gates used, 692 gates and 48 flops left | revd-rec; revd1-part |
+| Masks changed by the metal-only step | Metal1 to Metal4 and Via1 to Via3 only | - | only those; every placed cell identical | revd1-part (`make revd1-masks`) and sign-off frozen check |
+| Timing of the changed paths | met at 9.259 ns | - | worst setup +3.311 ns (drop_count[15]), hold at least +0.399 ns | revd1-part |
+| Scan shift | every chain, spares included | 674 x 6, 669, 147 | same | revd-rec; revd1-part |
+| IR drop, DRC, LVS | 3%, clean | 0.054%; clean; clean | 0.054%; clean; clean | revd-rec; revd1-rec |
+| Cells at synthesis (no spares) | reported | 33,076 | 33,171 (revision D1's RTL) | revd-rec; revd1-rec |
+| Coverage, lines / branches | 90% | 98.25% / 96.55% | 98.34% / 96.70% | revd-rec; revd1-rec |
+| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | revd-rec; revd1-rec |
+| ECO 3 wrong copies | bench fails | - | fails on a clear that loses its drop and on a refused write | `make eco3-negative` (8715a33) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed with --record | SIGNOFF PASS, 30 passed with --record (frozen included) | revd-rec; revd1-rec |
+
+Revision D's record is `runs/revd-01.rst` and revision D1's `runs/revd1-01.rst`.
+
+Open or weak on revisions D and D1:
+
+- **Release 1.2 is not made.** Revisions D and D1 are signed off in the runs named above, and the clean rebuild of
+  base, eco1, eco2 and revc gave their release-1.1 DEFs, but `make signoff` and `--release` over all six levels
+  from a clean checkout have not been run.
+- ECO 3's `slice_dropped` load joins its net at a scan input 1,005 um away, because the router found no clean way
+  onto the nearer pin and joining a kept wire at a point other than a pin was refused by the router
+  (`runs/revd1-01.rst`).
+- The tie nets of the spare clusters used, and the D nets of the rewired flops, were routed afresh on Metal1 to
+  Metal4 rather than kept and cut. None had held-layer wire, so every held mask is unchanged.
+- Spares that the router could not reach cleanly are left out by name (`ECO3_AVOID` in `flow/eco/revd1.mk`); the
+  list holds for this revision D layout only.
+- Revision D's clock balance with revision A rests on a calibrated target (revision A's mean plus revision D's
+  own offset between the stage estimate and extraction, measured on an earlier layout of the same floorplan).
+
 ## Building and testing
 
 The test command, which CI runs, is
@@ -130,11 +179,11 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base and its lock, design
-and bench checks on revisions B and C, the placement check of the set-and-clear test (`make placement-reach`),
+and bench checks on revisions B, C, D and D1, the placement check of the set-and-clear test (`make placement-reach`),
 the stream proofs behind the wait bound (`make stream-proofs`), the model check over every K, synthesis and the
 flow through global placement with the placed-design, floorplan and scan checks, equivalence of the placed
-netlist to the RTL, and the early sign-off on the placed design. It took 8 minutes 9 seconds (`.ci/run` with an
-empty HOME) from a fresh clone of commit ad26d21.
+netlist to the RTL, and the early sign-off on the placed design. It took 10 minutes 3 seconds (`.ci/run` with an
+empty HOME) from a fresh clone of commit e2f2cdf (run ci-e2f2cdf).
 
 Outside CI: `make final` takes the base to GDS (a few minutes), `make eco1` and `make eco2` apply the two ECO
 steps to the routed database (a few minutes each), `make revc` synthesizes and lays out revision C, and `make
@@ -146,6 +195,11 @@ revision C the clock balance against revision A and the floorplan check with rev
 corners, netlist, SPEF and SDC), `make model` runs the Murphi models (Debian package rumur), `make
 mutant-proofs` reruns the proofs that the surviving mutants change no output, and `make revc-equiv`,
 `make clear-wins-negative` and `make revc-wait-negative` are revision C's equivalence and negative checks.
+`make revd` lays out revision D with its spare cells, and `make revd1` makes ECO 3 on revision D's routed layout
+on the metal masks alone. `make floorplan-revd` checks the spare clusters against the grid rule
+(`floorplan-revd-negative` shows it failing on a spare cell in a halo), `make revd1-masks` compares revision D1's
+GDS with revision D's layer by layer, and `make eco3-negative` shows the bench failing on two wrong versions of
+ECO 3. `make signoff` also covers revisions D and D1 but has not been run over all six levels.
 
 Tools the project needs: the `signoff` command (sign-off), OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2
 platform, the IHP SG13G2 kit, Verilator, Yosys, Python 3 with NumPy, and the synthesis, place-and-route, simulation
