@@ -106,6 +106,10 @@ spare_4_and2_1_b       and2    304              ``ID`` read term
 spare_14_or2_1         or2     228              ``prdata_q[0]``
 =====================  ======  ===============  ==========================
 
+.. image:: ../doc/layout_revd1_spares.png
+
+(Spare cells red, the 28 that ECO 3 uses yellow; ``flow/spare_map.py --used``.)
+
 Nets changed: 28 new nets (``eco3.*``); 18 D nets of the rewired flops, cut back to their drivers and routed
 anew to the spares; 11 tie nets of the clusters used, routed afresh; and 7 nets that took a new load and kept all
 their wiring (``_1523_`` pending, ``_1535_`` write, ``_1556_`` ``slice_dropped``, ``net7396``, ``u_apb._087_``,
