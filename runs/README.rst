@@ -581,3 +581,13 @@ stage did not produce the figure.
      - -
      - DEFs identical
      - README
+   * - release-04
+     - 1b12520 (layouts), 0fc064c (sign-off)
+     - make signoff SIGNOFF_ARGS=--release from a fresh clone: six layouts rebuilt, DEFs identical to release 1.1 and revd-rec / revd1-rec; SIGNOFF PASS with the release bars on all six levels; own checks pass on all six
+     - +1.135, +0.467, +0.467, +0.292, +0.471, +0.471
+     - 0
+     - +0.080, +0.080, +0.080, +0.034, +0.122, +0.122
+     - 0
+     - 0
+     - DEFs identical
+     - ``release-1.2.rst``

@@ -20,7 +20,10 @@ Revision C (`revc`) is revision B's function laid out anew at 108 MHz (below). R
 C's function with a reserve of spare cells, and revision D1 (`revd1`) makes ECO 3 on it on the metal masks alone
 (below).
 
-Revisions A, B and C are signed off and released. **Release 1.1 is commit b5832bb** (`runs/release-1.1.rst`). `make signoff` from a
+All six levels are signed off and released. **Release 1.2 is commit 0fc064c** (`runs/release-1.2.rst`): `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout rebuilt all six layouts, each final DEF identical to the one
+signed off before, gave SIGNOFF PASS with the release bars on base, eco1, eco2, revc, revd and revd1, and passed
+every own check (release-04). Release 1.1 is commit b5832bb (`runs/release-1.1.rst`). `make signoff` from a
 clean checkout of it (release-03) rebuilt all four layouts, base, eco1 and eco2 byte-identical to release 1.0's
 and revc to the recorded revc-rec, and passed every own check on every level; its base and revc runs gave SIGNOFF
 PASS, and its eco1 and eco2 runs, killed for memory while four runs shared the machine, were repeated in the same
@@ -153,15 +156,12 @@ to `DROP_COUNT` clears it, and `ID` reads 0x5246_0201 (`eco/eco3.patch`, `make r
 | Coverage, lines / branches | 90% | 98.25% / 96.55% | 98.34% / 96.70% | revd-rec; revd1-rec |
 | Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | revd-rec; revd1-rec |
 | ECO 3 wrong copies | bench fails | - | fails on a clear that loses its drop and on a refused write | `make eco3-negative` (8715a33) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed with --record | SIGNOFF PASS, 30 passed with --record (frozen included) | revd-rec; revd1-rec |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed with --record, 30 with --release | SIGNOFF PASS, 30 passed with --record (frozen included), 31 with --release | revd-rec; revd1-rec; release-04 (0fc064c) |
 
 Revision D's record is `runs/revd-01.rst` and revision D1's `runs/revd1-01.rst`.
 
 Open or weak on revisions D and D1:
 
-- **Release 1.2 is not made.** Revisions D and D1 are signed off in the runs named above, and the clean rebuild of
-  base, eco1, eco2 and revc gave their release-1.1 DEFs, but `make signoff` and `--release` over all six levels
-  from a clean checkout have not been run.
 - ECO 3's `slice_dropped` load joins its net at a scan input 1,005 um away, because the router found no clean way
   onto the nearer pin and joining a kept wire at a point other than a pin was refused by the router
   (`runs/revd1-01.rst`).
@@ -199,7 +199,7 @@ mutant-proofs` reruns the proofs that the surviving mutants change no output, an
 on the metal masks alone. `make floorplan-revd` checks the spare clusters against the grid rule
 (`floorplan-revd-negative` shows it failing on a spare cell in a halo), `make revd1-masks` compares revision D1's
 GDS with revision D's layer by layer, and `make eco3-negative` shows the bench failing on two wrong versions of
-ECO 3. `make signoff` also covers revisions D and D1 but has not been run over all six levels.
+ECO 3. `make signoff` covers all six levels (release-04, `runs/release-1.2.rst`).
 
 Tools the project needs: the `signoff` command (sign-off), OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2
 platform, the IHP SG13G2 kit, Verilator, Yosys, Python 3 with NumPy, and the synthesis, place-and-route, simulation
