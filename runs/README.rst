@@ -591,3 +591,33 @@ stage did not produce the figure.
      - 0
      - DEFs identical
      - ``release-1.2.rst``
+   * - revd1-route
+     - def67c7 to e2f2cdf
+     - scratch routing of revision D1's connections, five passes: faults on the new connections 6, 1, 1, 1, 0 as spares were left out by the fault nearest to them; a join at a point of the kept wire was tried and refused (no access point for a pin inside the core), so joins stay at pins
+     - -
+     - -
+     - -
+     - -
+     - 0 on the new connections
+     - 28 spares used
+     - ``revd1-01.rst``
+   * - views-revd
+     - bb48dd3
+     - make views VARIANT=revd and VARIANT=revd1: 18 files each, 6 timing views, checks PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revd-01.rst``, ``revd1-01.rst``
+   * - revd1-refactor
+     - after 8a1f9cc
+     - make revd1 after the three decode AND steps of flow/eco/eco3.tcl became one procedure: same pin changes and final DEF (e3f83fbb), identical to revd1-rec and release-04
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF identical
+     - README

@@ -108,6 +108,22 @@ proc found {name point} {
   return ""
 }
 
+# A found net, or else a spare AND of two found nets that make it
+proc found_or_and {name first second point} {
+  set net [found $name $point]
+  if {$net eq ""} {
+    set inputs [list [found $first $point] [found $second $point]]
+    if {"" in $inputs} {
+      utl::error ECO 32 "no net computes $name, nor both of $first and $second"
+    }
+    set gate [take sg13g2_and2_1 $point]
+    move $gate A [lindex $inputs 0]
+    move $gate B [lindex $inputs 1]
+    set net [drive $gate X $name]
+  }
+  return $net
+}
+
 proc register_of {name} {
   return [eco_register $name]
 }
@@ -117,25 +133,8 @@ set pending_flop [eco_register u_regs.pending]
 set decode_point [eco_center $pending_flop]
 
 # Clear decision: the pending command is a write to register 4
-set command [found command $decode_point]
-if {$command eq ""} {
-  set gate [take sg13g2_and2_1 $decode_point]
-  move $gate A [found pending $decode_point]
-  move $gate B [found write $decode_point]
-  set command [drive $gate X command]
-}
-set drop_reg [found drop_reg $decode_point]
-if {$drop_reg eq ""} {
-  set high [found reg_high $decode_point]
-  set low [found reg_low $decode_point]
-  if {$high eq "" || $low eq ""} {
-    utl::error ECO 32 "no nets for the DROP_COUNT decode"
-  }
-  set gate [take sg13g2_and2_1 $decode_point]
-  move $gate A $high
-  move $gate B $low
-  set drop_reg [drive $gate X drop_reg]
-}
+set command [found_or_and command pending write $decode_point]
+set drop_reg [found_or_and drop_reg reg_high reg_low $decode_point]
 set gate [take sg13g2_nand2_1 $decode_point]
 move $gate A $command
 move $gate B $drop_reg
@@ -252,13 +251,7 @@ foreach entry [lrange [lsort -integer -index 0 $centres] 1 end] {
 # ID bit 0 is set on an ID read in the access's setup cycle, where revision D loads 0
 set flop [register_of u_apb.prdata_q\[0\]]
 set here [eco_center $flop]
-set id_read [found id_read $here]
-if {$id_read eq ""} {
-  set gate [take sg13g2_and2_1 $here]
-  move $gate A [found start $here]
-  move $gate B [found id_hit_read $here]
-  set id_read [drive $gate X id_read]
-}
+set id_read [found_or_and id_read start id_hit_read $here]
 set old [eco_pin_net $flop D]
 set gate [take sg13g2_or2_1 $here]
 move $gate A $old

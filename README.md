@@ -141,24 +141,28 @@ to `DROP_COUNT` clears it, and `ID` reads 0x5246_0201 (`eco/eco3.patch`, `make r
 
 | Target | Specification | revd | revd1 | Run (commit) |
 |---|---|---|---|---|
-| Setup at the slow corner, 9.259 ns | no negative slack | +0.471 ns | +0.471 ns | revd-rec (bb48dd3); revd1-rec (e2f2cdf) |
-| Hold, fast corner | no negative slack | +0.122 ns (into u_bank2's SRAM; revision C +0.034 ns) | +0.122 ns (the same path) | revd-rec; revd1-rec |
-| Core insertion, skew (own check, slow) | at most 2.7 ns, 0.6 ns | 2.114 ns, 0.402 ns | 2.115 ns, 0.402 ns | revd-rec; revd1-part (e2f2cdf) |
-| SRAM clock against its capture registers | never later | worst -0.077 ns at slow | same tree | revd-rec |
-| Mean arrival at the port registers against revision A | within 0.1 ns | +0.007, +0.012, +0.020 ns | +0.007, +0.013, +0.020 ns | revd-rec; revd1-part |
-| Pins against revision A | identical | 174 of 174 | same DEF section | revd-rec; revd1-part |
-| Spare cells | about 43 clusters, about 2% | 48 clusters, 864 cells, 2.10% | 28 gates used, 692 gates and 48 flops left | revd-rec; revd1-part |
-| Masks changed by the metal-only step | Metal1 to Metal4 and Via1 to Via3 only | - | only those; every placed cell identical | revd1-part (`make revd1-masks`) and sign-off frozen check |
-| Timing of the changed paths | met at 9.259 ns | - | worst setup +3.311 ns (drop_count[15]), hold at least +0.399 ns | revd1-part |
-| Scan shift | every chain, spares included | 674 x 6, 669, 147 | same | revd-rec; revd1-part |
-| IR drop, DRC, LVS | 3%, clean | 0.054%; clean; clean | 0.054%; clean; clean | revd-rec; revd1-rec |
-| Cells at synthesis (no spares) | reported | 33,076 | 33,171 (revision D1's RTL) | revd-rec; revd1-rec |
-| Coverage, lines / branches | 90% | 98.25% / 96.55% | 98.34% / 96.70% | revd-rec; revd1-rec |
-| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | revd-rec; revd1-rec |
-| ECO 3 wrong copies | bench fails | - | fails on a clear that loses its drop and on a refused write | `make eco3-negative` (8715a33) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed with --record, 30 with --release | SIGNOFF PASS, 30 passed with --record (frozen included), 31 with --release | revd-rec; revd1-rec; release-04 (0fc064c) |
+| Setup at the slow corner, 9.259 ns | no negative slack | +0.471 ns | +0.471 ns | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
+| Hold, fast corner | no negative slack | +0.122 ns (into u_bank2's SRAM; revision C +0.034 ns) | +0.122 ns (the same path) | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
+| Core insertion, skew (own check, slow) | at most 2.7 ns, 0.6 ns | 2.114 ns, 0.402 ns | 2.115 ns, 0.402 ns | revd-rec (bb48dd3); revd1-part (e2f2cdf); release-04 (0fc064c) |
+| SRAM clock against its capture registers | never later | worst -0.077 ns at slow | same tree | revd-rec (bb48dd3); release-04 (0fc064c) |
+| Mean arrival at the port registers against revision A | within 0.1 ns | +0.007, +0.012, +0.020 ns | +0.007, +0.013, +0.020 ns | revd-rec (bb48dd3); revd1-part (e2f2cdf); release-04 (0fc064c) |
+| Pins against revision A | identical | 174 of 174 | same DEF section | revd-rec (bb48dd3); revd1-part (e2f2cdf); release-04 (0fc064c) |
+| Spare cells | about 43 clusters, about 2% | 48 clusters, 864 cells, 2.10% | 28 gates used, 692 gates and 48 flops left | revd-rec (bb48dd3); revd1-part (e2f2cdf); release-04 (0fc064c) |
+| Masks changed by the metal-only step | Metal1 to Metal4 and Via1 to Via3 only | - | only those; every placed cell identical | revd1-part (`make revd1-masks`) and sign-off frozen check; release-04 (0fc064c) |
+| Timing of the changed paths | met at 9.259 ns | - | worst setup +3.311 ns (drop_count[15]), hold at least +0.399 ns | revd1-part (e2f2cdf); release-04 (0fc064c) |
+| Scan shift | every chain, spares included | 674 x 6, 669, 147 | same | revd-rec (bb48dd3); revd1-part (e2f2cdf); release-04 (0fc064c) |
+| IR drop, DRC, LVS | 3%, clean | 0.054%; clean; clean | 0.054%; clean; clean | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
+| Cells at synthesis (no spares) | reported | 33,076 | 33,171 (revision D1's RTL) | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
+| Coverage, lines / branches | 90% | 98.25% / 96.55% | 98.34% / 96.70% | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
+| Mutants caught, all / control | bars of the sign-off command | 29/30, 18/20 | 29/30, 18/20 | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
+| ECO 3 wrong copies | bench fails | - | fails on a clear that loses its drop and on a refused write | `make eco3-negative` (8715a33); release-04 (0fc064c) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed with --record, 30 with --release | SIGNOFF PASS, 30 passed with --record (frozen included), 31 with --release | revd-rec (bb48dd3); revd1-rec (e2f2cdf); release-04 (0fc064c) |
 
-Revision D's record is `runs/revd-01.rst` and revision D1's `runs/revd1-01.rst`.
+Revision D's record is `runs/revd-01.rst` and revision D1's `runs/revd1-01.rst`. Release-04 repeated every
+sign-off figure of the table with the release bars and every own check on the same DEFs. Every target of the table
+is met; what follows is open or weak. The two deviations of the metal-only step from the plan are not rows of a
+pending list, because the specification's `tb/pending` is locked and the sign-off command takes one list only;
+they stand here and in `runs/revd1-01.rst`.
 
 Open or weak on revisions D and D1:
 
@@ -169,6 +173,15 @@ Open or weak on revisions D and D1:
   Metal4 rather than kept and cut. None had held-layer wire, so every held mask is unchanged.
 - Spares that the router could not reach cleanly are left out by name (`ECO3_AVOID` in `flow/eco/revd1.mk`); the
   list holds for this revision D layout only.
+- The metal-only step's own route check counts only the router's faults on the new connections: the scratch DEF's
+  fixed shapes show 442 faults of their own (a patch cut off its wire is narrower than the minimum width), which
+  the merged wiring does not have. The merged layout is judged by the sign-off's router check and design-rule
+  decks, which pass.
+- revd1-rec's log also holds the last lines of the failed revd1-01 run, which was still running in the same output
+  folder; the verdict and figures used are revd1-rec's own (`runs/revd1-01.rst`).
+- The project's SRAM-input hold report (`make build/revd/sram_hold.txt`) puts the worst SRAM input at +0.139 ns,
+  the sign-off's timing at +0.122 ns; the sign-off's figure is the one given.
+- `flow/eco/eco3_points.py` repeats the command-line and simulation set-up of `flow/eco/find_points.py`.
 - Revision D's clock balance with revision A rests on a calibrated target (revision A's mean plus revision D's
   own offset between the stage estimate and extraction, measured on an earlier layout of the same floorplan).
 
