@@ -593,7 +593,7 @@ stage did not produce the figure.
      - ``release-1.2.rst``
    * - revd1-route
      - def67c7 to e2f2cdf
-     - scratch routing of revision D1's connections, five passes: faults on the new connections 6, 1, 1, 1, 0 as spares were left out by the fault nearest to them; a join at a point of the kept wire was tried and refused (no access point for a pin inside the core), so joins stay at pins
+     - scratch routing of revision D1's connections over eight passes: 6 faults on the new connections in the first, then 1 in each until 0, as spares were left out by the fault nearest to them; a join at a point of the kept wire was tried and refused (no access point for a pin inside the core), so joins stay at pins
      - -
      - -
      - -
