@@ -3,21 +3,25 @@
 #   make eco-func    the sign-off command's function checks on both revisions (eco1-func, eco2-func alone)
 #   make revc-src    the copy of revision C, built the same way, with clk at 108 MHz
 #   make revd-src    revision D, revision C with its own ID; make revd1-src, revision D with ECO 3
+#   make reve-src    revision E, revision D1's sources with its own ID
 # eco2 is eco1 with a second patch on top, revc is eco2 with a third, revd is revc with a fourth and revd1 is revd
-# with ECO 3.
+# with ECO 3; reve is revd1 with a last patch that sets its ID.
 
 ECO_REVISIONS = eco1 eco2
-COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1
+COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1 reve
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PATCHES_revc = eco/eco1.patch eco/eco2.patch eco/revc.patch
 ECO_PATCHES_revd = $(ECO_PATCHES_revc) eco/revd.patch
 ECO_PATCHES_revd1 = $(ECO_PATCHES_revd) eco/eco3.patch
+ECO_PATCHES_reve = $(ECO_PATCHES_revd1) eco/reve.patch
 ECO_COPY_ARGS_revc = --clk-period-ns 9.259 --flow-config flow/config_revc.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_COPY_ARGS_revd = --clk-period-ns 9.259 --flow-config flow/config_revd.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_COPY_ARGS_revd1 = $(ECO_COPY_ARGS_revd)
+ECO_COPY_ARGS_reve = --clk-period-ns 9.259 --flow-config flow/config_reve.mk \
+                     --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json eco/eco.mk eco/design_copy.py
 
 .PHONY: eco-src eco-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE
@@ -44,7 +48,7 @@ $(COPY_REVISIONS:%=build/%/src/design.json): build/%/src/design.json: build/%/sr
 eco-func: $(ECO_REVISIONS:%=%-func)
 
 $(ECO_REVISIONS:%=%-func): %-func: build/%/src/design.json
-	signoff run signoff/tonlesap_fec_$*.toml --only lock,design,bench,mutants,coverage --out build/$*/func
+	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench,mutants,coverage --out build/$*/func
 
 # The set-and-clear test of ECO 2
 #   make placement-reach       its STATUS access is placed on every core cycle up to 5,000 at every bench clock,
@@ -75,7 +79,7 @@ clear-wins-negative: build/eco2/src/design.json build/revc/src/design.json
 	  python3 tb/revc/negative_config.py --design build/$$level/src/design.json \
 	    --config signoff/tonlesap_fec_$$level.toml --root $(CLEAR_WINS)/$$level/src --test solve_abort \
 	    --out $(CLEAR_WINS)/$$level || exit 1; \
-	  signoff run $(CLEAR_WINS)/$$level/signoff.toml --only bench --out $(CLEAR_WINS)/$$level/run \
+	  $(SIGNOFF_RUN) $(CLEAR_WINS)/$$level/signoff.toml --only bench --out $(CLEAR_WINS)/$$level/run \
 	    > $(CLEAR_WINS)/$$level/run.log 2>&1; \
 	  grep -q '^FAIL  bench' $(CLEAR_WINS)/$$level/run.log || { echo "$$level: bench passed on the mutant"; exit 1; }; \
 	  grep -q 'set must win' $(CLEAR_WINS)/$$level/run/bench/*.log \
