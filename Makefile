@@ -4,6 +4,14 @@ VARIANT ?= base
 
 # Revisions C and D are laid out from their own synthesis and flow settings, in their own folders. Revision D1 is
 # revision D's layout changed on its metal layers, so it keeps revision D's netlist and settings.
+# Revision E is laid out anew from its own synthesis, settings and outline, in its own folder.
+ifeq ($(VARIANT),reve)
+NETLIST ?= build/reve/syn/tonlesap_fec.v
+PNR_DIR ?= build/reve/pnr
+FLOW_CONFIG ?= flow/config_reve.mk
+FLOORPLAN_SCRIPT = flow/outline.py
+endif
+
 ifneq ($(filter revc revd revd1,$(VARIANT)),)
 LAYOUT_REVISION = $(patsubst revd1,revd,$(VARIANT))
 NETLIST ?= build/$(LAYOUT_REVISION)/syn/tonlesap_fec.v
@@ -35,6 +43,11 @@ CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
 endif
+ifeq ($(VARIANT),reve)
+CONSTRAINTS += $(REVC_SDC)
+VIEWS_SDC_func = $(REVC_SDC)
+endif
+FLOORPLAN_SCRIPT ?= flow/floorplan.py
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
@@ -66,7 +79,8 @@ REVC_INPUTS = $(if $(filter revc revd,$(VARIANT)),flow/config_revc.mk flow/pins_
                 flow/reset_report.tcl flow/dout_report.tcl \
                 flow/macro_clock.tcl) \
               $(if $(filter revd,$(VARIANT)),flow/config_revd.mk flow/spares.tcl flow/sram_hold.tcl \
-                flow/cts_post_revd.tcl flow/clock_balance.tcl)
+                flow/cts_post_revd.tcl flow/clock_balance.tcl) \
+              $(if $(filter reve,$(VARIANT)),$(REVE_INPUTS))
 FLOORPLAN_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
@@ -101,8 +115,8 @@ $(PNR_DIR)/final.sha: $(PNR_DIR)/route.sha FORCE
 	$(call stamp,$@,$< $(FINAL_INPUTS))
 
 # Die size
-$(PNR_DIR)/floorplan.mk: $(PNR_DIR)/synth.sha flow/floorplan.py
-	python3 flow/floorplan.py --netlist $(NETLIST) $(FLOORPLAN_ARGS) --output $@ \
+$(PNR_DIR)/floorplan.mk: $(PNR_DIR)/synth.sha $(FLOORPLAN_SCRIPT) flow/floorplan.py
+	python3 $(FLOORPLAN_SCRIPT) --netlist $(NETLIST) $(FLOORPLAN_ARGS) --output $@ \
 	  --lef $(LEFS) | tee $(PNR_DIR)/floorplan.txt
 
 # Netlist into the flow
@@ -172,7 +186,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.sha $(RESULTS)/5_route.odb
 final: $(FINAL_DIR)/$(DESIGN).gds
 
 signoff-only: $(FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/tonlesap_fec.toml --only slack,electrical,placement,routing --out build/signoff-quick
+	$(SIGNOFF_RUN) signoff/tonlesap_fec.toml --only slack,electrical,placement,routing --out build/signoff-quick
 
 check: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py --def $(PNR_DIR)/placed.def --config flow/config.mk \
@@ -205,7 +219,7 @@ $(PNR_DIR)/congestion.png: $(RESULTS)/5_1_grt.odb
 	  openroad -no_init -threads 4 -exit flow/congestion_picture.tcl > $(PNR_DIR)/congestion_picture.log
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/tonlesap_fec.toml --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
+	$(SIGNOFF_RUN) signoff/tonlesap_fec.toml --early $(PNR_DIR)/placed.def --out $(PNR_DIR)/early
 include flow/ci.mk
 include flow/views.mk
 include flow/eco/layout.mk
@@ -216,6 +230,7 @@ include signoff/scripts/ownchecks.mk
 include tb/proofs/proofs.mk
 include flow/revc.mk
 include flow/revd.mk
+include flow/reve.mk
 include flow/eco/revd1.mk
 include tb/revc/revc.mk
 include eco/eco3.mk

@@ -23,7 +23,7 @@ eco3-negative: build/revd1/src/design.json
 	  out=$(ECO3_NEGATIVE)/$$mutant; \
 	  python3 tb/revc/negative_config.py --design build/revd1/src/design.json \
 	    --config signoff/tonlesap_fec_revd1.toml --root $$out/src --test config_errors --out $$out || exit 1; \
-	  signoff run $$out/signoff.toml --only bench --out $$out/run > $$out/run.log 2>&1; \
+	  $(SIGNOFF_RUN) $$out/signoff.toml --only bench --out $$out/run > $$out/run.log 2>&1; \
 	  grep -q '^FAIL  bench' $$out/run.log || { echo "$$mutant: bench passed on the mutant"; exit 1; }; \
 	  caught=$$(grep -l "$$message" $$out/run/bench/run.*.log | sed 's|.*/run\.\(.*\)\.log$$|\1|' | tr '\n' ' '); \
 	  test -n "$$caught" || { echo "$$mutant: the bench failed, but not on '$$message'"; exit 1; }; \

@@ -1,32 +1,58 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's and D1's design and bench; the placement
-#              of the set-and-clear test; the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
-#              equivalence of the placed netlist; early sign-off on the placed design
-#   make signoff    base, eco1, eco2, revc, revd and revd1 to GDS, their whole sign-off runs and the project's own checks
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's and E's design and bench; the
+#              refusal of a second sign-off run into a folder in use; the placement of the set-and-clear test; the stream proofs
+#              behind the wait bound; model over every K; flow through placement and its checks; equivalence of the placed netlist;
+#              early sign-off on the placed design
+#   make signoff    base, eco1, eco2, revc, revd, revd1 and reve to GDS, their whole sign-off runs and the project's own checks
 #                   (outside CI)
 
 CI_DIR = build/ci
 PLACED_NETLIST = $(PNR_DIR)/placed.v
 
-.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-model ci-placed equiv-placed
+# Every sign-off run that make starts goes through this guard. Two runs in one output folder mix their logs and
+# reports, so a run whose folder is locked by another stops at once.
+SIGNOFF_RUN = flow/ci/signoff_run.sh
 
-ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 placement-reach stream-proofs ci-model ci-placed equiv-placed early
+.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve signoff-folder-negative ci-model ci-placed equiv-placed
+
+ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve signoff-folder-negative placement-reach stream-proofs ci-model \
+    ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
-	signoff run signoff/tonlesap_fec.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+	$(SIGNOFF_RUN) signoff/tonlesap_fec.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 # Revision B's design and bench checks on its patched copy, beside the base's
 ci-eco: build/eco2/src/design.json
-	signoff run signoff/tonlesap_fec_eco2.toml --only lock,design,bench --out $(CI_DIR)/eco2
+	$(SIGNOFF_RUN) signoff/tonlesap_fec_eco2.toml --only lock,design,bench --out $(CI_DIR)/eco2
 
 # Revision C's lock, design and bench checks on its patched copy
 ci-revc: build/revc/src/design.json
-	signoff run signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
+	$(SIGNOFF_RUN) signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
 
-# Revision D's and revision D1's lock, design and bench checks on their patched copies
-ci-revd ci-revd1: ci-%: build/%/src/design.json
-	signoff run signoff/tonlesap_fec_$*.toml --only lock,design,bench --out $(CI_DIR)/$*
+# Lock, design and bench checks of revisions D, D1 and E on their patched copies
+ci-revd ci-revd1 ci-reve: ci-%: build/%/src/design.json
+	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench --out $(CI_DIR)/$*
+
+# A run into a folder whose lock another run holds must stop before it empties the folder, and the next run in
+# that folder must start once the lock is free
+SIGNOFF_FOLDER_NEGATIVE = $(CI_DIR)/signoff-folder-negative
+
+signoff-folder-negative:
+	rm -rf $(SIGNOFF_FOLDER_NEGATIVE) $(SIGNOFF_FOLDER_NEGATIVE).lock
+	mkdir -p $(SIGNOFF_FOLDER_NEGATIVE)
+	touch $(SIGNOFF_FOLDER_NEGATIVE)/earlier-run
+	if flock $(SIGNOFF_FOLDER_NEGATIVE).lock $(SIGNOFF_RUN) signoff/tonlesap_fec.toml --only lock \
+	     --out $(SIGNOFF_FOLDER_NEGATIVE) > $(SIGNOFF_FOLDER_NEGATIVE)-second.log 2>&1; then \
+	  echo "a second run started in a folder that another run holds"; exit 1; fi
+	grep -q 'is in use by another sign-off run' $(SIGNOFF_FOLDER_NEGATIVE)-second.log \
+	  || { echo "the second run failed, but not on the held folder"; cat $(SIGNOFF_FOLDER_NEGATIVE)-second.log; exit 1; }
+	test -e $(SIGNOFF_FOLDER_NEGATIVE)/earlier-run || { echo "the refused run emptied the folder"; exit 1; }
+	@cat $(SIGNOFF_FOLDER_NEGATIVE)-second.log
+	rm $(SIGNOFF_FOLDER_NEGATIVE)/earlier-run
+	$(SIGNOFF_RUN) signoff/tonlesap_fec.toml --only lock --out $(SIGNOFF_FOLDER_NEGATIVE) \
+	  > $(SIGNOFF_FOLDER_NEGATIVE)-free.log 2>&1 || { tail -5 $(SIGNOFF_FOLDER_NEGATIVE)-free.log; exit 1; }
+	@echo "a second sign-off run into a held folder stops at once; the folder is free again after the first"
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
@@ -45,24 +71,25 @@ equiv-placed: $(PLACED_NETLIST)
 
 # Whole sign-off from the sources: the base layout, each ECO step's layout on the level before it and the
 # synthesis of its patched RTL, revision C's and revision D's synthesis and layout, revision D1's metal-only step
-# on revision D and the synthesis of its RTL, then the six sign-off runs, three at a time,
-# and last the project's own checks on every level with that level's extracted parasitics. Every part runs; the
-# target fails if any part failed. SIGNOFF_ARGS passes options such as --release to every run.
+# on revision D and the synthesis of its RTL, revision E's synthesis and layout, then the seven sign-off runs, three
+# at a time, and last the project's own checks on every level with that level's extracted parasitics. Every part
+# runs; the target fails if any part failed. SIGNOFF_ARGS passes options such as --release to every run.
 # A run with its design-rule decks peaks near 12 GB (the runner near 7 GB and the decks' processes the rest), so
 # four at once ran out of the machine's 47 GB and two were killed.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS = 3
 SIGNOFF_ARGS =
-SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1
-SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth signoff-runs
+SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
 signoff_config_revc = signoff/tonlesap_fec_revc.toml
 signoff_config_revd = signoff/tonlesap_fec_revd.toml
 signoff_config_revd1 = signoff/tonlesap_fec_revd1.toml
-signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc revd revd1,$(1)),\
-                 floorplan-$(1),moved-cells equiv-$(1))) $(if $(filter revd,$(1)),floorplan-revd-negative) \
+signoff_config_reve = signoff/tonlesap_fec_reve.toml
+signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc revd revd1 reve,$(1)),\
+                 floorplan-$(1),moved-cells equiv-$(1))) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
                  $(if $(filter revd1,$(1)),revd1-masks)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
@@ -85,7 +112,7 @@ signoff-runs:
 	exit $$status
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
-	signoff run $(signoff_config_$*) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1
+	$(SIGNOFF_RUN) $(signoff_config_$*) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1
 
 # Own checks of one level, each run even when another failed
 $(SIGNOFF_LEVELS:%=ownchecks-%): ownchecks-%:

@@ -31,7 +31,7 @@ orfs_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 # Sign-off parasitics of a routed variant, the start of the next step
 $(ECO_BUILD)/%/signoff/parasitics/slow_1p08V_125C.spef: build/%/final/$(DESIGN).gds
 	mkdir -p $(ECO_BUILD)
-	signoff run $(eco_config_$*) -D variant=$* --only parasitics --out $(ECO_BUILD)/$*/signoff \
+	$(SIGNOFF_RUN) $(eco_config_$*) -D variant=$* --only parasitics --out $(ECO_BUILD)/$*/signoff \
 	  > $(ECO_BUILD)/$*-parasitics.log 2>&1 || { tail -5 $(ECO_BUILD)/$*-parasitics.log; exit 1; }
 	test -s $@ && test -s $(call eco_spef,$*,fast_1p32V_m40C)
 

@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
 # cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1, eco2, revc, revd or revd1; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2, revc, revd, revd1 or reve; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
@@ -28,9 +28,9 @@ CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.j
     $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
     --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
-# Revisions D and D1 keep revision C's speed grade, bounds and balance with revision A
-REVC_LEVELS = revc revd revd1
-$(foreach level,revd revd1,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
+# Revisions D, D1 and E keep revision C's speed grade, bounds and balance with revision A
+REVC_LEVELS = revc revd revd1 reve
+$(foreach level,revd revd1 reve,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
   $(eval CLOCK_CORNERS_$(level) = $(CLOCK_CORNERS_revc)) $(eval CLOCK_BOUNDS_$(level) = $(CLOCK_BOUNDS_revc)) \
   $(eval CLOCK_BALANCE_$(level) = $$(CLOCK_BALANCE_revc)))
 
