@@ -18,7 +18,7 @@ Each copy loads its own random-number tables over its own APB port. The two copi
 Revisions
 ---------
 
-Every revision is delivered in the same outline, with the same pins, SRAM places and supply straps, so each
+Revisions A to D1 are delivered in the same outline, with the same pins, SRAM places and supply straps, so each
 drops into the same slot of the chip floorplan.
 
 .. list-table::
@@ -226,7 +226,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block under ``build/base/views/``, and
-``make views VARIANT=eco2`` those of revision B under ``build/eco2/views/``. It follows ``make final`` and reads the routed database and the final GDS, DEF and
+``make views VARIANT=LEVEL`` those of another level under ``build/LEVEL/views/`` (``eco2`` for revision B, ``revc``,
+``revd`` or ``revd1``). It follows ``make final`` and reads the routed database and the final GDS, DEF and
 netlist without changing them.
 
 .. list-table::

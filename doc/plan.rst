@@ -103,9 +103,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 64b1514, the RTL of the whole sign-off run signoff-01. From there on every change to
-``rtl/`` names, in its commit message, the report, review or failing test that needs it. The two functional
-changes that follow the freeze are made as scripts on the routed database, with their RTL as patches in ``eco/``,
-and leave this RTL as it is.
+``rtl/`` names, in its commit message, the report, review or failing test that needs it. Every functional
+change after the freeze is a patch in ``eco/`` and leaves this RTL as it is. ECO 1 and ECO 2 (revision B) and
+ECO 3 (revision D1) are made as scripts on a routed database, and revisions C and D are laid out anew from their
+patched copies.
 
 Revision B
 ----------
