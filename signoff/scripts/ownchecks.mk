@@ -125,6 +125,35 @@ floorplan-revd-negative: $(call level_def,revd)
 	@grep '^FAIL' $(SPARE_NEGATIVE)/check.log
 	@echo "floorplan-revd fails with a spare cell moved into a halo"
 
+# Revision E in its own outline: die and utilization as outline.py derives them, revision A's macro rows, the
+# capture rows and registers at the SRAM pins, revision A's pin edges, layers and order at this outline's
+# coordinates, the channel's densities, scan, and the spare clusters placed by logic
+REVE_FLOORPLAN_DEF ?= $(call level_def,reve)
+REVE_FLOORPLAN_ARGS = --config flow/config_reve.mk --sizes build/reve/pnr/floorplan.mk \
+  --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS)
+
+.PHONY: floorplan-reve floorplan-reve-negative
+
+floorplan-reve: $(REVE_FLOORPLAN_DEF) $(FLOORPLAN_PINS)
+	python3 flow/check_floorplan_reve.py --def $(REVE_FLOORPLAN_DEF) $(REVE_FLOORPLAN_ARGS)
+
+# The check fails on a copy of the DEF with a capture register of u_rng moved 16 rows (60.48 um) north of its
+# row and a spare cell moved into u_rng's halo
+REVE_NEGATIVE = build/ownchecks/floorplan-reve-negative
+
+floorplan-reve-negative: $(REVE_FLOORPLAN_DEF) $(FLOORPLAN_PINS)
+	mkdir -p $(REVE_NEGATIVE)
+	python3 flow/spare_misplace.py --def $(REVE_FLOORPLAN_DEF) --output $(REVE_NEGATIVE)/misplaced.def \
+	  --register 'u_rng.rdata[0]$$_DFF_P_' --register-rows 16
+	if python3 flow/check_floorplan_reve.py --def $(REVE_NEGATIVE)/misplaced.def $(REVE_FLOORPLAN_ARGS) \
+	     > $(REVE_NEGATIVE)/check.log 2>&1; then echo "the floorplan check of revision E passed a misplaced register and spare cell"; exit 1; fi
+	grep -q '^FAIL  u_rng: .* capture registers, ' $(REVE_NEGATIVE)/check.log \
+	  || { echo "the floorplan check of revision E failed, but not on the capture register far from u_rng"; tail $(REVE_NEGATIVE)/check.log; exit 1; }
+	grep -q '^FAIL.*no spare cell in a macro or halo' $(REVE_NEGATIVE)/check.log \
+	  || { echo "the floorplan check of revision E failed, but not on the spare cell in a halo"; tail $(REVE_NEGATIVE)/check.log; exit 1; }
+	@grep '^FAIL' $(REVE_NEGATIVE)/check.log
+	@echo "floorplan-reve fails with a capture register moved away from u_rng and a spare cell moved into its halo"
+
 # Start layout and limit come from the step's sign-off configuration
 moved-cells:
 	mkdir -p $(OWNCHECKS_DIR)
