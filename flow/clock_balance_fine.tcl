@@ -1,8 +1,7 @@
 # Clock balance of revision E with revision A: buffers in front of the clk tree's root until the mean clock
 # arrival at the registers, at the clock-tree stage on estimated wires, reaches the target. Whole buffers of
-# CLOCK_BALANCE_CELL go in while they stay at or below the target, then at most two of the smaller
-# CLOCK_BALANCE_FINE_CELL, each kept only if it brings the mean nearer, so that rounding stays under half a fine
-# step. Without a target the stage mean is only reported, which is how the target is derived (first pass).
+# CLOCK_BALANCE_CELL go in while they stay at or below the target, then a fine step with another cell. Without
+# a target the stage mean is only reported, which is how the target is derived (first pass).
 
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
@@ -82,20 +81,51 @@ while {$target - $mean > $delay} {
   }
 }
 
-# Fine steps
-set fine [[ord::get_db] findMaster $::env(CLOCK_BALANCE_FINE_CELL)]
-for {set step 0} {$step < 2} {incr step} {
-  set before $mean
-  set buffer [balance_buffer "clock_balance_$added" $fine]
-  set mean [mean_clock_arrival clk $corner]
-  utl::info FLW 997 [format "clock_balance_%d (%s): mean %.3f ns, %.3f ns added" $added \
-    $::env(CLOCK_BALANCE_FINE_CELL) $mean [expr {$mean - $before}]]
-  if {abs($target - $mean) >= abs($target - $before)} {
-    remove_balance_buffer $buffer
-    set mean $before
-    utl::info FLW 996 [format "clock_balance_%d taken out again: mean %.3f ns" $added $mean]
-    break
+# Fine step
+# A whole buffer adds about 0.12 ns, so the coarse chain stops up to that much short. The last buffer is then
+# swapped for each of the fine cells in turn, and each is also tried as one more buffer; the one that brings the
+# mean nearest the target is kept, if any does.
+set best_mean $mean
+set best_action ""
+set last [expr {$added > 0 ? [$block findInst "clock_balance_[expr {$added - 1}]"] : "NULL"}]
+foreach cell $::env(CLOCK_BALANCE_FINE_CELLS) {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 998 "no cell $cell for the fine step"
   }
-  incr added
+  if {$last ne "NULL"} {
+    $last swapMaster $master
+    estimate_parasitics -placement
+    set trial [mean_clock_arrival clk $corner]
+    utl::info FLW 997 [format "clock_balance_%d as %s: mean %.3f ns" [expr {$added - 1}] $cell $trial]
+    if {abs($target - $trial) < abs($target - $best_mean)} {
+      set best_mean $trial
+      set best_action [list swap $cell]
+    }
+    $last swapMaster $coarse
+  }
+  set buffer [balance_buffer "clock_balance_$added" $master]
+  set trial [mean_clock_arrival clk $corner]
+  utl::info FLW 997 [format "clock_balance_%d (%s) added: mean %.3f ns" $added $cell $trial]
+  if {abs($target - $trial) < abs($target - $best_mean)} {
+    set best_mean $trial
+    set best_action [list add $cell]
+  }
+  remove_balance_buffer $buffer
+}
+lassign $best_action action cell
+switch $action {
+  swap {
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+  }
+  add {
+    balance_buffer "clock_balance_$added" [[ord::get_db] findMaster $cell]
+    incr added
+  }
+}
+set mean [mean_clock_arrival clk $corner]
+if {$action ne ""} {
+  utl::info FLW 999 [format "clock balance fine step: %s %s, mean %.3f ns" $action $cell $mean]
 }
 utl::info FLW 994 [format "clock balance: %d buffers, mean %.3f ns against %.3f ns" $added $mean $target]

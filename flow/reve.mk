@@ -11,7 +11,7 @@ reve-synth: build/reve/syn/$(DESIGN).v
 REVE_INPUTS = flow/config_revc.mk flow/config_revd.mk flow/config_reve.mk flow/outline.py flow/floorplan_reve.tcl flow/reset_tree.tcl \
               flow/reset_report.tcl flow/dout_report.tcl flow/macro_clock.tcl flow/spares_logic.tcl \
               flow/spare_points.py flow/sram_hold.tcl flow/cts_post_reve.tcl \
-              flow/clock_balance_fine.tcl flow/clock_gates.tcl
+              flow/clock_balance_fine.tcl flow/clock_gates.tcl flow/place_global_reve.tcl
 
 ifneq ($(VARIANT),reve)
 ifndef ECO_SYNTH

@@ -112,17 +112,36 @@ if {[llength $points] == 0} {
   utl::error FLW 976 "no spare points from flow/spare_points.py"
 }
 
-# Rows that hold the cluster's two lines of cells, the lower one at or below the point
-proc cluster_rows {rows y} {
+# Rows that hold the cluster's two lines of cells, the lower one at or below the point. Macros and halos cut
+# the rows into pieces, so each line takes the piece at its height that lies nearest the point.
+proc cluster_rows {rows x y} {
+  set heights [lsort -integer -unique [lmap row $rows {lindex $row 0}]]
   set index 0
-  foreach row $rows {
-    if {[lindex $row 0] > $y} {
+  foreach height $heights {
+    if {$height > $y} {
       break
     }
     incr index
   }
-  set index [expr {max(0, min($index - 1, [llength $rows] - 2))}]
-  return [lrange $rows $index [expr {$index + 1}]]
+  set index [expr {max(0, min($index - 1, [llength $heights] - 2))}]
+  set chosen {}
+  foreach height [lrange $heights $index [expr {$index + 1}]] {
+    set best {}
+    set best_gap -1
+    foreach row $rows {
+      lassign $row row_y row_x0 row_x1
+      if {$row_y != $height} {
+        continue
+      }
+      set gap [expr {$x < $row_x0 ? $row_x0 - $x : ($x > $row_x1 ? $x - $row_x1 : 0)}]
+      if {$best_gap < 0 || $gap < $best_gap} {
+        set best $row
+        set best_gap $gap
+      }
+    }
+    lappend chosen $best
+  }
+  return $chosen
 }
 
 set clusters 0
@@ -148,7 +167,7 @@ foreach point $points {
   set half [expr {[llength $order] / 2}]
   set lines_of_cells [list [concat [lrange $order 2 [expr {$half - 1}]] [lrange $order 0 1]] \
                            [lrange $order $half end]]
-  foreach row [cluster_rows $rows $y] cells $lines_of_cells {
+  foreach row [cluster_rows $rows $x $y] cells $lines_of_cells {
     lassign $row row_y row_x0 row_x1 orient site
     set width 0
     foreach item $cells {
