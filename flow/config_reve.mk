@@ -28,13 +28,15 @@ export CHANNEL_MOUTH_LENGTH = 80
 # and the channel region holds its logic.
 export PLACE_DENSITY = 0.80
 
-# Clock balance with revision A, derived from revision E's own first extracted tree
+# Clock balance with revision A, derived from revision E's own first extracted trees
 # Without balance (run reve-p1), the mean clock arrival at the registers was 1.544 ns at the clock-tree stage
 # (slow, estimated wires), and the port registers' extracted means were 1.382, 0.904 and 0.642 ns at slow, typ and
-# fast against revision A's 1.829, 1.150 and 0.772 ns, 0.447, 0.247 and 0.130 ns early. A root buffer adds 0.133,
-# 0.083 and 0.056 ns at the three corners, so x ns added at slow leaves the worst corner nearest revision A at
-# x = 0.406 ns (slow 0.041 ns early, fast 0.041 ns late). The target is 1.544 + 0.406 ns on the stage estimate.
-export CLOCK_BALANCE_TARGET = 1.950
+# fast, against revision A's 1.829, 1.150 and 0.772 ns. With three root buffers (run reve-p2a, 0.371 ns at the
+# stage) they were 1.787, 1.154 and 0.810 ns: each stage nanosecond added 1.092, 0.674 and 0.453 ns at the three
+# corners. x ns added leaves the worst corner nearest revision A at x = 0.374 ns (slow 0.039 ns early, fast 0.039
+# ns late), so the target is 1.544 + 0.374 ns on the stage estimate. A first target of 1.950 ns, from the design
+# review's buffer delays, gave the fast corner 0.061 ns late (run reve-p2c).
+export CLOCK_BALANCE_TARGET = 1.918
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export CLOCK_BALANCE_FINE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
 
