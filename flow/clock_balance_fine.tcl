@@ -82,50 +82,49 @@ while {$target - $mean > $delay} {
 }
 
 # Fine step
-# A whole buffer adds about 0.12 ns, so the coarse chain stops up to that much short. The last buffer is then
-# swapped for each of the fine cells in turn, and each is also tried as one more buffer; the one that brings the
-# mean nearest the target is kept, if any does.
-set best_mean $mean
-set best_action ""
+# A whole buffer adds about 0.12 ns, so the coarse chain stops up to that much short. Another cell in place of
+# the last buffer, one more buffer of another cell, or both, give steps of a few hundredths; every pair is tried
+# and the one that brings the mean nearest the target is kept.
 set last [expr {$added > 0 ? [$block findInst "clock_balance_[expr {$added - 1}]"] : "NULL"}]
-foreach cell $::env(CLOCK_BALANCE_FINE_CELLS) {
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} {
-    utl::error FLW 998 "no cell $cell for the fine step"
-  }
-  if {$last ne "NULL"} {
-    $last swapMaster $master
-    estimate_parasitics -placement
-    set trial [mean_clock_arrival clk $corner]
-    utl::info FLW 997 [format "clock_balance_%d as %s: mean %.3f ns" [expr {$added - 1}] $cell $trial]
-    if {abs($target - $trial) < abs($target - $best_mean)} {
-      set best_mean $trial
-      set best_action [list swap $cell]
+set choices [list {} {*}$::env(CLOCK_BALANCE_FINE_CELLS)]
+set best [list $mean {} {}]
+foreach swap [expr {$last ne "NULL" ? $choices : [list {}]}] {
+  foreach extra $choices {
+    if {$swap eq "" && $extra eq ""} {
+      continue
     }
-    $last swapMaster $coarse
+    if {$swap ne ""} {
+      $last swapMaster [[ord::get_db] findMaster $swap]
+      estimate_parasitics -placement
+    }
+    if {$extra ne ""} {
+      set buffer [balance_buffer "clock_balance_$added" [[ord::get_db] findMaster $extra]]
+    }
+    set trial [mean_clock_arrival clk $corner]
+    utl::info FLW 997 [format "fine step: last as %s, one more %s: mean %.3f ns" \
+      [expr {$swap eq "" ? "-" : $swap}] [expr {$extra eq "" ? "-" : $extra}] $trial]
+    if {abs($target - $trial) < abs($target - [lindex $best 0])} {
+      set best [list $trial $swap $extra]
+    }
+    if {$extra ne ""} {
+      remove_balance_buffer $buffer
+    }
+    if {$swap ne ""} {
+      $last swapMaster $coarse
+      estimate_parasitics -placement
+    }
   }
-  set buffer [balance_buffer "clock_balance_$added" $master]
-  set trial [mean_clock_arrival clk $corner]
-  utl::info FLW 997 [format "clock_balance_%d (%s) added: mean %.3f ns" $added $cell $trial]
-  if {abs($target - $trial) < abs($target - $best_mean)} {
-    set best_mean $trial
-    set best_action [list add $cell]
-  }
-  remove_balance_buffer $buffer
 }
-lassign $best_action action cell
-switch $action {
-  swap {
-    $last swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-  }
-  add {
-    balance_buffer "clock_balance_$added" [[ord::get_db] findMaster $cell]
-    incr added
-  }
+lassign $best - swap extra
+if {$swap ne ""} {
+  $last swapMaster [[ord::get_db] findMaster $swap]
+  estimate_parasitics -placement
+}
+if {$extra ne ""} {
+  balance_buffer "clock_balance_$added" [[ord::get_db] findMaster $extra]
+  incr added
 }
 set mean [mean_clock_arrival clk $corner]
-if {$action ne ""} {
-  utl::info FLW 999 [format "clock balance fine step: %s %s, mean %.3f ns" $action $cell $mean]
-}
+utl::info FLW 999 [format "clock balance fine step: last as %s, one more %s, mean %.3f ns" \
+  [expr {$swap eq "" ? "-" : $swap}] [expr {$extra eq "" ? "-" : $extra}] $mean]
 utl::info FLW 994 [format "clock balance: %d buffers, mean %.3f ns against %.3f ns" $added $mean $target]
