@@ -417,3 +417,58 @@ released. Rows M1 to M4 are the faults found in it.
      - low
      - Two cases: a clear during a solve, and a clear with a slice in ingress, in replay and in egress.
      - ECO 3's bench tests in ``test=config_errors`` (specification, Testbench of revision D1)
+
+Rows C1 to C4 are the faults found in the plan of revision E, the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With ``u_rng`` stacked over ``u_dense`` to save south edge, the 80 um between them is two halos with no
+       rows, so ``u_dense`` (pins up) finds its first capture rows east of the stack: ``A_DOUT[0]`` gets its
+       register about 855 um away, 148 fF against the pin's 64 fF limit, and 40 of its 64 DOUT pins lie more than
+       358 um from their registers.
+     - high
+     - Every SRAM's pin edge faces four free capture rows beyond its halo, and every capture register stays
+       within 48 um of its pin. The three solver memories therefore stay in one row along the south edge, pins
+       up, and the outline must leave eight rows over ``u_peel``.
+     - ``make floorplan-reve`` (capture rows and the 48 um rule at every SRAM), which fails on a capture
+       register of ``u_rng`` moved 60.48 um (``make floorplan-reve-negative``)
+   * - C2
+     - At 60% and 1.5:1 the east strip shrinks from 468.5 um to 122 um, which the plan took to be enough because
+       revision A's region table counts only egress there. In revisions C and D about half of the issue
+       window's cells and egress sat in that strip. Without it they go to the south band, and their wires back to
+       the channel overflow the gaps between the macros.
+     - high
+     - A 400 um channel, 80 um wider than revision A's, holds that logic. Region densities are read from a
+       placement, not from the units planned for each region, and a placement and global-route trial comes
+       before the outline is fixed.
+     - floorplan trial, run reve-01; the route check of ``make reve``, which fails on any overflow at global
+       routing
+   * - C3
+     - Revision D's balance target is revision A's extracted mean plus revision D's own offset between the stage
+       estimate and extraction (1.829 + 0.094 = 1.923 ns). That offset differs from layout to layout by more
+       than the 0.1 ns tolerance (0.210 ns in revision A): with revision A's, revision E would stop at 1.873 ns
+       on the estimate and extract about 0.166 ns early at the slow corner.
+     - medium
+     - The target comes from revision E's own first extracted tree, in two passes, one without balance and one
+       with three root buffers, which give the offset and what a stage nanosecond adds at each corner. A fine
+       last step with smaller buffers brings the mean within a few hundredths of the target.
+     - the project's clock check of revision E against revision A at the slow, typical and fast corners; runs
+       reve-p1 and reve-p2a
+   * - C4
+     - Revisions C and D copy their pins from revision A's final DEF. On revision E's die, revision A's south
+       pins would reach x = 2,761 um, beyond the east edge at 2,461 um, and ingress and egress, at y = 1,162 to
+       1,465 um, would lie mostly beside the north bank row rather than the channel.
+     - low
+     - Revision E keeps revision A's edges, layers, shapes and order, and revision A's pin script places the
+       pins at the new outline's coordinates. The integration notes give the pin table and say that revision E
+       needs a slot of its own.
+     - the pin check of ``make floorplan-reve`` (edge, layer, shape and order of the 172 signal pins against
+       revision A's final DEF); the pin table of the integration notes

@@ -19,7 +19,8 @@ Revisions
 ---------
 
 Revisions A to D1 are delivered in the same outline, with the same pins, SRAM places and supply straps, so each
-drops into the same slot of the chip floorplan.
+drops into the same slot of the chip floorplan. Revision E has a smaller outline of its own and needs a slot of
+its own (Revision E below).
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +170,103 @@ the mean clock arrival at its 464 port registers is 1.836, 1.162 and 0.792 ns at
 corners, 0.007, 0.012 and 0.020 ns later than revision A's (run revd-01). Revision D1 keeps revision D's clock
 tree.
 
+Revision E
+~~~~~~~~~~
+
+Revision E (``reve``) is the compact derivative. It carries revision D1's function in RTL, ECO 3 included, on a
+base-layer stepping of its own, and reads ``ID`` 0x5246_0300. Its ports and registers behave exactly as revision
+D1's, at the same 9.259 ns core clock, and only ``ID`` differs. It is synthesized and laid out anew in a smaller
+outline (``make reve``, layout in ``build/reve/final``, views by ``make views VARIANT=reve``).
+
+Revision E does not fit the slot of revisions A to D1. Its die is 346.08 um narrower and 230.58 um lower, so the
+chip floorplan must give it a slot of its own, and the chip grid must land on its own TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revisions A to D1
+     - Revision E
+   * - Die
+     - 2,807.04 x 1,871.10 um (5,252,253 um2)
+     - 2,460.96 x 1,640.52 um (4,037,254 um2)
+   * - Core
+     - (11.52, 11.34) to (2,795.52, 1,859.76) um
+     - (11.52, 11.34) to (2,449.44, 1,629.18) um, 428 rows of 5,079 sites
+   * - Signal pins
+     - ingress west and egress east on Metal3, 102 pins south on Metal2
+     - the same edges, layers, shapes and order, at new coordinates (table below)
+   * - Supply pins
+     - ``VDD`` and ``VSS`` as TopMetal1 straps, nothing on TopMetal2
+     - the same, on revision E's die
+   * - ``ID``
+     - 0x5246_0100, 0x5246_0200 (D) or 0x5246_0201 (D1)
+     - 0x5246_0300
+   * - Spare cells
+     - 48 clusters on a grid in D and D1, none in A to C
+     - 50 clusters placed by logic
+   * - Scan chains
+     - in D and D1, 674 x 6 and 669 flops on ``clk``, 147 on ``pclk``
+     - 674 x 6 and 671 flops on ``clk``, 147 on ``pclk`` (run reve-fp)
+   * - Abstract
+     - ``build/LEVEL/views/tonlesap_fec.lef``
+     - ``build/reve/views/tonlesap_fec.lef``
+
+The die and core are those of run reve-01 and of the final DEF (run reve-fp). ``make views VARIANT=reve`` writes
+the abstract and revision E's other views under ``build/reve/views/``, and its check requires the LEF's size to
+equal the die of revision E's final DEF.
+
+The pins are placed by revision A's pin script, which spaces each group between the same macro edges as in
+revision A, so their coordinates follow the outline. Ingress and egress lie over the bank channel, with pin centres
+at y = 853.86 to 1,232.28 um, and the south pins lie east of ``u_dense`` at x = 2,199.36 to 2,418.72 um. Every pin
+keeps revision A's edge, layer, shape and order along its edge (run reve-fp). Revision A's own coordinates cannot
+hold. Its south pins reach x = 2,761.44 um, beyond revision E's east edge, and its ingress and egress pins, at
+y = 1,161.72 to 1,465.38 um, would lie mostly beside revision E's north bank row rather than its channel. The table
+below lists every signal pin of revision E's final DEF, edge by edge in order along the edge, with its centre.
+
+.. include:: integration_reve_pins.rst
+
+Revision E's ``clk`` tree is balanced against revision A's mean clock arrival at the port registers (1.829, 1.150
+and 0.772 ns at the slow, typical and fast corners), as revision D's is. Its target was set so that the slow and
+fast corners come within about 0.04 ns of those figures (specification, Revision E, the compact derivative). The
+measured figures of the final layout, with its setup, hold, power and drop, are recorded in run reve-02.
+
+The spare clusters hold the cells of revision D's (table above), but they are placed by logic, in proportion to
+the placed cell area of each region and at the area-weighted centres of its cells, so they sit where the logic
+is. There are 50 clusters and 900 cells, 2.11% of the standard cells (run reve-fp). They are numbered region by
+region, and inside a region from south to north.
+
+.. image:: layout_reve_spares.png
+
+(Revision E's final placement, SRAMs grey, logic blue by density, spare cells red.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (run reve-fp)
+     - Clusters
+     - Names
+     - Placed cells (um2)
+   * - spine (the channel between the bank and schedule rows)
+     - 25
+     - ``spare_0`` to ``spare_24``
+     - 338,632
+   * - east strip, beside the schedule pair
+     - 5
+     - ``spare_25`` to ``spare_29``
+     - 55,778
+   * - south band, over the solver memories
+     - 19
+     - ``spare_30`` to ``spare_48``
+     - 247,165
+   * - south-east corner
+     - 1
+     - ``spare_49``
+     - 2,079
+
+Revision D1's metal masks apply to revision D alone and not to revision E, whose base layers are new. A metal-only
+change of revision E would use revision E's own spares and raise byte 0 of its ``ID``.
+
 Clocks and timing budgets
 -------------------------
 
@@ -227,7 +325,7 @@ Views
 
 ``make views`` writes the hand-off views of the routed block under ``build/base/views/``, and
 ``make views VARIANT=LEVEL`` those of another level under ``build/LEVEL/views/`` (``eco2`` for revision B, ``revc``,
-``revd`` or ``revd1``). It follows ``make final`` and reads the routed database and the final GDS, DEF and
+``revd``, ``revd1`` or ``reve``). It follows ``make final`` and reads the routed database and the final GDS, DEF and
 netlist without changing them.
 
 .. list-table::

@@ -19,6 +19,10 @@ Revision D is revision C on a new base-layer stepping and differs from it at the
 ``ID``. Revision D1 is revision D with ECO 3, which lets software clear ``DROP_COUNT`` by writing it. Where
 revision D1 behaves differently, this page says so as it does for revision B.
 
+Revision E is revision D1's function, ECO 3 included, in RTL, on a base-layer stepping of its own and in a
+smaller layout. It behaves at its ports and in its registers exactly as revision D1, with the same register map,
+and only ``ID`` differs. Everything this page says of revision D1 holds for revision E.
+
 Ports
 -----
 
@@ -316,7 +320,8 @@ ID values
 ^^^^^^^^^
 
 ``ID`` reads "RF" (0x52, 0x46) in its upper two bytes. Byte 1 is the base-layer stepping and byte 0 the metal
-revision, so a change on the metal masks alone raises byte 0.
+revision, so a change on the metal masks alone raises byte 0. Revision E is the third base-layer stepping and has
+no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +335,8 @@ revision, so a change on the metal masks alone raises byte 0.
      - 0x5246_0200
    * - D1
      - 0x5246_0201
+   * - E
+     - 0x5246_0300
 
 Inactive overflow (revision B)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

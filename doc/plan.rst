@@ -509,6 +509,318 @@ check, with 98.34% of lines and 96.70% of branches, and catches 29 of 30 mutants
 in control logic. The survivors are the three of revision B, and the draw picked no mutant in the ECO 3 logic,
 so the changed copies above stand in for it.
 
+Revision E, the compact derivative
+----------------------------------
+
+Revision E carries revision D1's function, ECO 3 included, in RTL, and is laid out anew at revision C's speed
+grade (9.259 ns) in an outline of its own, smaller than that of revisions A to D1. Its sources are revision D's
+with ``eco/eco3.patch`` and ``eco/reve.patch``, which sets ``ID`` to 0x5246_0300, the first value of its own
+base-layer stepping, in the RTL and in the bench's two expected values (``make reve-src``, into
+``build/reve/src``). Its constraints are revision C's. Its sign-off configuration is
+``signoff/tonlesap_fec_reve.toml``, with revision C's limits and a die goal of at most 4,100,000 um2
+(``signoff/tonlesap_fec_reve.limits.toml``). ``make reve`` synthesizes it and lays it out with revision D's
+settings, revision A's macro arrangement and pin script, and spare cells placed by logic
+(``flow/config_reve.mk``).
+
+The floorplan was settled by the placement and global-route trials of run reve-01 before the outline was fixed.
+Run reve-fp is revision E's floorplan check (``flow/check_floorplan_reve.py``, as ``make floorplan-reve`` runs
+it) on the final DEF of ``make reve`` (05fa61c5). The sign-off figures of that layout (setup, hold, power and drop)
+are recorded in run reve-02.
+
+Outline
+~~~~~~~
+
+``flow/outline.py`` derives the outline from the synthesized netlist and writes the die and core for the flow
+(``build/reve/pnr/floorplan.mk``). Standard cells without spares and the macros give a starting utilization of
+60% of the core, and the die is 1.5:1. For each whole number of rows the script takes the die height with
+revision A's margins (11.52 um at the west and east edges, 11.34 um at the north and south edges), sets the width
+to 1.5 times that height on the site grid, and keeps the row count whose utilization lies nearest 60%. For
+example, 427 rows give 60.31%, 428 rows 60.03% and 429 rows 59.76%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells (synthesized netlist of revision E, 33,302 cells, no spares)
+     - 499,221 um2
+   * - macros (the nine SRAMs of revision A)
+     - 1,868,414 um2
+   * - core area for 60%
+     - (499,221 + 1,868,414) / 0.60 = 3,946,058 um2
+   * - core
+     - 2,437.92 x 1,617.84 um (428 rows of 5,079 sites, 3,944,164 um2), 60.03% starting utilization
+   * - die
+     - 2,460.96 x 1,640.52 um (4,037,254 um2, 1.5001:1)
+   * - die goal
+     - at most 4,100,000 um2, so 62,746 um2 are left
+
+These are the figures of run reve-01, and run reve-fp finds the same die, core and utilization in the final DEF.
+The die is 23% smaller than revision A's 5,252,253 um2. The script fails when the utilization is more than half a
+percent off 60%, when the die is over the goal, or when the macros leave less room than the minimums below.
+
+The macros keep revision A's arrangement, so the rest of the floorplan follows from the outline:
+
+- Spine width: 2 x 685.49 + 784.48 + 2 x 80 = 2,315.46 um. The east strip is what is left of the core,
+  2,437.92 - 2,315.46 = 122.46 um, against 468.5 um in revision A. The script asks for at least 100 um.
+- Spine height: 2 x 385.37 + 400 = 1,170.74 um with the 400 um channel.
+- South of the spine: 1,617.84 - 1,170.74 = 447.10 um. With ``u_peel`` (336.46 um) and two halos taken off,
+  30.64 um of rows remain over ``u_peel``, room for the eight rows that the script asks for.
+- South edge: 2,460.96 - 11.52 - 2,145.60 - 40 - 40 = 223.84 um between ``u_dense``'s halo and a halo's width
+  from the east edge of the die, for the 102 south pins at 2 um or more (204 um).
+
+Floorplan and densities
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is revision A's. The bank quad and the schedule pair lie north and south of one channel, the east
+strip lies beyond the schedule pair, the solver's three memories lie along the south edge, and the solver band
+fills the room between them and the spine. What changes is where the logic sits. A region's density is its placed
+standard-cell area over the row area left after macros and halos. The limited parts of the channel keep revision
+A's partial blockages, which bind at global placement only, so the check holds the final DEF to the same limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (run reve-fp)
+     - Cells (um2)
+     - Rows (um2)
+     - Density
+     - Limit
+   * - issue window
+     - 149,594
+     - 323,221
+     - 0.463
+     - 0.55
+   * - bank channel
+     - 170,350
+     - 448,049
+     - 0.380
+     - 0.45
+   * - west channel mouth
+     - 13,537
+     - 51,106
+     - 0.265
+     - 0.30
+   * - east channel mouth
+     - 9,102
+     - 33,211
+     - 0.274
+     - 0.30
+   * - east strip
+     - 56,897
+     - 132,923
+     - 0.428
+     -
+   * - south band
+     - 251,381
+     - 479,329
+     - 0.524
+     -
+   * - south-east corner
+     - 2,474
+     - 68,709
+     - 0.036
+     -
+
+With the spares, the placed cells come to 655,085 um2, a utilization of 0.640 with the macros (run reve-fp).
+
+Revision A's pin script (``flow/pins.tcl``) places the pins at this outline's coordinates: ingress on the west
+edge and egress on the east edge over the bank channel, the other 102 pins on the south edge east of ``u_dense``.
+Every signal pin keeps revision A's edge, layer, shape and order along its edge (172 of 172, run reve-fp). The
+coordinates are tabled in the integration notes.
+
+Channel
+~~~~~~~
+
+The channel between the bank rows is 400 um, 80 um more than revision A's, and 400.9 um in the layout once the
+macros sit on the row grid. Between the schedule macros it is 495.1 um (run reve-fp). In revisions C and D about
+half of the issue window's cells, and egress, sat beside the window in the east strip, which is 468.5 um wide
+there and 122.46 um here. In revision E they sit in the channel, and the extra 80 um give about 185,000 um2 of
+rows along the spine (80 x 2,315.46 um).
+
+The floorplan trial (run reve-01) showed what the narrow strip does when nothing holds that logic in the channel.
+At revision A's settings the placer, which starts from the middle of the die in the lower macro row here, spread
+issue and fetch cells from the channel down the east strip into the south band and the south-east corner. Global
+routing then overflowed by 2,116 tracks on 1,316 edges, nearly all vertical and beside the lower schedule macro.
+With the channel region of the next section (attempt r4) the issue logic stood 72% in the window and 20% west of
+it, egress stood in the bank channel and fetch in the east strip beside the upper schedule macro, and global
+routing had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and attempt (run reve-01)
+     - Issue window (um2)
+     - Channel west of it (um2)
+     - East strip (um2)
+     - South band and corner (um2)
+   * - ``u_issue``, trial
+     - 64,950
+     - 14,004
+     - 19,260
+     - 29,016
+   * - ``u_issue``, r4
+     - 91,872
+     - 25,489
+     - 9,408
+     - 0
+   * - ``u_egress``, trial
+     - 191
+     - 24,449
+     - 0
+     - 3,438
+   * - ``u_egress``, r4
+     - 0
+     - 28,100
+     - 0
+     - 0
+
+Solver memories
+~~~~~~~~~~~~~~~
+
+``u_peel``, ``u_rng`` and ``u_dense`` stay in one row along the south edge, mirrored so that their pins face
+north, as in revision A. Every SRAM's pin edge then faces four free capture rows beyond its halo, and every DOUT
+capture register can stay within 48 um of its pin, the halo included. Stacking two of them would shorten the row
+but leave ``u_dense``'s capture registers far from its pins (design review, case C1). The band over ``u_peel`` is
+30.64 um, eight rows, which holds its four capture rows. In the final layout the 542 capture registers lie at most
+47.97 um from their pins (``u_rng``), those of ``u_dense`` at most 45.69 um and those of ``u_peel`` at most
+45.75 um (run reve-fp).
+
+Placement
+~~~~~~~~~
+
+Global placement keeps the channel's logic in a placement region (``flow/floorplan_reve.tcl``). Its members are the
+cells of replay, ingress, egress and the bank and schedule wrappers (``CHANNEL_UNITS``), and the top-level cells
+that connect mostly to them. A top-level cell joins the side that most of its neighbours are on, over up to four
+rounds so that chains of glue follow, which took in 1,259 top-level cells in run reve-01. The region spans the
+core's width from the top of ``u_sched1`` to the top of the core, and the east strip beside ``u_sched1`` down to
+the bottom of its halo.
+
+The region holds at global placement only. It is removed before the spare clusters, the clock tree and repair
+(``flow/place_global_reve.tcl``), because their new cells belong to no group and would be kept out of it. Kept
+through the clock tree (attempt r2 of run reve-01), it kept the tree's buffers out, and the skew rose to 1.37 ns.
+Without the top-level cells (attempt r1), the glue between the lanes and ingress stayed in the south, and the
+placed slack fell to -5.4 ns.
+
+The target density of global placement is 0.80, not 0.60. The channel's partial blockages cap each bin at its
+share of the target density, so at 0.60 the issue window's bins took cells only to 0.55 x 0.60 = 0.33, the bank
+channel's to 0.27 and the mouths' to 0.18, and the channel held about 60,000 um2 less than its logic (run
+reve-01). At 0.80 the caps are 0.44, 0.36 and 0.24, under the limits. There is no routing corridor, because a hard
+blockage beside the lower schedule macro tripled the trial's overflow (6,531 tracks, attempt t2).
+
+Clocking
+~~~~~~~~
+
+The placer leaves a clock gate where its enable logic is, since it does not weigh the gated clock's fanout. In the
+trial the engine's gate stood in the south band, about 1,300 um from its 1,537 registers in the channel, and with
+the spares in, the tree came out at 2.54 to 2.81 ns, over the 2.7 ns limit and later than revision A's, which root
+buffers cannot mend (attempt p0 of run reve-01). ``flow/clock_gates.tcl`` therefore moves every clock gate to the
+median of its loads' places before the tree, and detailed placement makes it legal.
+
+The tree builder's skew bound is 0.3 ns, where revision A's is 0.2 ns. At 0.2 ns, with the gates beside their
+loads, the builder padded the ungated branches to the gated ones and the SRAM leaf step found no net with room one
+level up. At 0.3 ns the tree was 1.71 to 1.96 ns (attempt c10 of run reve-01), earlier than revision A's, so
+buffers at the root can set the balance. The own clock check's limit stays 0.6 ns, with revision C's SRAM bounds.
+
+As in revision D, buffers in front of the ``clk`` root bring the mean clock arrival at the registers, at the
+clock-tree stage on estimated wires at the slow corner, to a target. The target is chosen so that the port
+registers' extracted mean lies as near revision A's as the three corners allow. It comes from revision E's own
+first extracted trees, in two passes. Run reve-p1 had no balance, and run reve-p2a had three root buffers, which
+added 0.371 ns at the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival (ns)
+     - Revision A
+     - reve-p1
+     - reve-p2a
+     - Added per stage ns
+   * - clock-tree stage, slow, estimated wires
+     -
+     - 1.544
+     - 1.544 + 0.371
+     -
+   * - port registers, slow, extracted
+     - 1.829
+     - 1.382
+     - 1.787
+     - 1.092
+   * - port registers, typ, extracted
+     - 1.150
+     - 0.904
+     - 1.154
+     - 0.674
+   * - port registers, fast, extracted
+     - 0.772
+     - 0.642
+     - 0.810
+     - 0.453
+
+With x ns added at the stage, the slow corner is 0.447 - 1.092 x ns early and the fast corner 0.453 x - 0.130 ns
+late. The two are equal at x = 0.374 ns, where each is 0.039 ns off and typ is 0.006 ns late, so the target is
+1.544 + 0.374 = 1.918 ns. A first target of 1.950 ns, from the design review's buffer delays, stopped at 1.969 ns and
+left the port registers 0.032, 0.050 and 0.068 ns late at slow, typ and fast (run reve-p2c).
+
+Whole ``sg13g2_buf_4`` buffers, about 0.12 ns each, go in while the mean stays at or below the target
+(``flow/clock_balance_fine.tcl``). A fine last step then tries the last buffer as ``sg13g2_buf_1``, ``_2``,
+``_8`` or ``_16``, one more buffer of one of those cells, and each pair of the two, and keeps the choice that
+brings the mean nearest the target, if any does. Its steps are a few hundredths of a nanosecond. The clock figures
+of the final layout are recorded in run reve-02.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision E has revision D's cluster contents, 16 cells and two ties, with the flop on the ``clk`` tree, the core
+reset tree and a scan chain. The clusters are placed by logic rather than on a grid, after global placement
+(``flow/spares_logic.tcl`` with ``flow/spare_points.py``). The macros' places cut the core into four regions: the
+spine (the channel between the bank and schedule rows), the east strip beside the schedule pair, the south band
+over the solver memories as far as ``u_dense``'s halo, and the south-east corner east of it. Spares are 2% of the
+placed cells in clusters of 16, which gives 50 clusters. They are shared out among the regions by placed
+standard-cell area, largest remainder first, and a region with cells gets at least one. Inside each region the
+clusters go to the centres of an area-weighted k-means of its cells, started by k-means++ from a fixed seed so that
+a rerun gives the same points. A centre that falls in a macro or halo moves to the nearest point 12 um outside it.
+The macros cut the rows into pieces, so each of the cluster's two lines of cells takes the piece at its height that
+lies nearest the point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (run reve-fp)
+     - Placed cells (um2)
+     - Share of 50
+     - Clusters
+   * - spine
+     - 338,632
+     - 26.31
+     - 25
+   * - east strip
+     - 55,778
+     - 4.33
+     - 5
+   * - south band
+     - 247,165
+     - 19.20
+     - 19
+   * - south-east corner
+     - 2,079
+     - 0.16
+     - 1
+
+The spine gives one cluster to the south-east corner, which has cells but less than one share. The 900 spare
+cells are 2.11% of the 42,587 standard cells, fill, decap and antenna cells aside. From a register the nearest
+cluster centre is at most 117 um away at the 95th percentile, against a limit of 150 um, and at most 463 um, for a
+capture register of ``u_peel`` (run reve-fp).
+
+Checks
+~~~~~~
+
+``make floorplan-reve`` holds the final DEF to all of this: the outline and starting utilization, the macro rows
+and halos, the capture rows and the 48 um rule, revision A's pin edges, layers, shapes and order, the channel's
+densities, scan, and the spare clusters' contents, ties, share by region and reach. ``make
+floorplan-reve-negative`` runs it on a copy with a capture register of ``u_rng`` moved 16 rows (60.48 um) north and
+a spare cell moved into ``u_rng``'s halo, and requires it to fail on both.
+
 Clocks, resets and modes
 ------------------------
 

@@ -35,7 +35,7 @@ export PLACE_DENSITY = 0.80
 # stage) they were 1.787, 1.154 and 0.810 ns: each stage nanosecond added 1.092, 0.674 and 0.453 ns at the three
 # corners. x ns added leaves the worst corner nearest revision A at x = 0.374 ns (slow 0.039 ns early, fast 0.039
 # ns late), so the target is 1.544 + 0.374 ns on the stage estimate. A first target of 1.950 ns, from the design
-# review's buffer delays, gave the fast corner 0.061 ns late (run reve-p2c).
+# review's buffer delays, gave the port registers 0.032, 0.050 and 0.068 ns late (run reve-p2c).
 export CLOCK_BALANCE_TARGET = 1.918
 export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export CLOCK_BALANCE_FINE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16

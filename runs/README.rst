@@ -470,7 +470,7 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - README
+     - revision notes (``doc/revisions.rst``)
    * - revc-equiv-2
      - 2c2d8cc
      - make revc-equiv on the final sources: top 12,471 points proved, 0 unproven (20 s); fec_issue by k-induction PASS (513 s)
@@ -530,7 +530,7 @@ stage did not produce the figure.
      - -
      - -
      - DEFs identical
-     - README
+     - revision notes (``doc/revisions.rst``)
    * - revd1-01
      - def67c7
      - revision D1, first metal-only layout: whole sign-off FAIL on antenna (4 nets), fanout (17 on the clear's buffer) and one Via1 cut short; frozen, equiv, rtl, slack, lvs and the rest pass
@@ -560,7 +560,7 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - README
+     - revision notes (``doc/revisions.rst``)
    * - revd1-rec
      - e2f2cdf
      - revision D1 after the fixes: whole sign-off with --record SIGNOFF PASS, 30 passed (frozen, equiv, rtl, gatesim, drc, lvs included); own checks pass
@@ -580,7 +580,7 @@ stage did not produce the figure.
      - -
      - -
      - DEFs identical
-     - README
+     - revision notes (``doc/revisions.rst``)
    * - release-04
      - 1b12520 (layouts), 0fc064c (sign-off)
      - make signoff SIGNOFF_ARGS=--release from a fresh clone: six layouts rebuilt, DEFs identical to release 1.1 and revd-rec / revd1-rec; SIGNOFF PASS with the release bars on all six levels; own checks pass on all six
@@ -620,4 +620,64 @@ stage did not produce the figure.
      - -
      - -
      - DEF identical
-     - README
+     - revision notes (``doc/revisions.rst``)
+   * - reve-01
+     - b715748 to c267698
+     - floorplan trial of revision E: placement, tree and global route of its netlist in the derived outline (2,460.96 x 1,640.52 um, 60%, 400 um channel) in 19 attempts (trial, t2 to t6, p0, p1, c1 to c10, r1 to r4); the trial overflowed by 2,116 tracks beside the lower schedule macro as issue and fetch logic spilled to the south; density 0.80, a channel region at global placement, clock gates beside their loads and 0.3 ns of tree skew gave no overflow (r4)
+     - +0.709 (r4, global route)
+     - 0
+     - +0.149 (r4)
+     - 2,116 (trial) to 0 (r4)
+     - -
+     - 0.600 starting
+     - ``reve-01.rst``
+   * - reve-p1
+     - c267698
+     - revision E to GDS without clock balance: stage mean 1.544 ns; port registers extracted 1.382 / 0.904 / 0.642 ns against revision A's 1.829 / 1.150 / 0.772 ns (own clock check, sign-off parasitics); final DEF d5b92425
+     - +0.884 (flow)
+     - 0
+     - +0.070 (flow)
+     - 0
+     - 0
+     - -
+     - ``reve-02.rst``
+   * - reve-p2a
+     - c267698
+     - balance target 1.950 ns, fine step off: 3 buf_4, stage mean 1.915 ns; port registers 1.787 / 1.154 / 0.810 ns, within 0.1 ns at every corner (clock-check PASS); final DEF 05fa61c5
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``reve-02.rst``
+   * - reve-p2c
+     - c267698
+     - balance target 1.950 ns with the fine step: 4 buffers (the last buf_4 swapped for buf_1 and one more buf_1), stage mean 1.969 ns; port registers 1.861 / 1.200 / 0.840 ns, 0.032, 0.050 and 0.068 ns late (clock-check PASS)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``reve-02.rst``
+   * - reve-fp
+     - f62f97d
+     - floorplan-reve and floorplan-reve-negative on the final DEF 05fa61c5: 0 failed; issue window 0.463, bank channel 0.380, mouths 0.265 / 0.274; capture registers at most 47.97 um; 50 clusters, 2.11%, reach 95th percentile 117 um; the negative copy fails on the moved register and the spare in a halo
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``reve-02.rst``
+   * - views-reve
+     - f62f97d
+     - make views VARIANT=reve: 18 files, 172 port bits, 6 timing views, checks PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``reve-02.rst``
