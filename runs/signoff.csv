@@ -61,6 +61,22 @@ tonlesap_fec-revd1,setup_slack_ns,0.470628
 tonlesap_fec-revd1,synth_cells,33171
 tonlesap_fec-revd1,timed_endpoints,27636
 tonlesap_fec-revd1,wire_length_um,3.26102e+06
+tonlesap_fec-reve,bench_oldest_wait,7
+tonlesap_fec-reve,bench_oldest_wait_rtl,7
+tonlesap_fec-reve,bench_slice_cycles,2308
+tonlesap_fec-reve,cell_area_um2,655085
+tonlesap_fec-reve,core_area_um2,3.94416e+06
+tonlesap_fec-reve,die_area_um2,4.03725e+06
+tonlesap_fec-reve,excepted_endpoints,452
+tonlesap_fec-reve,exceptions,7
+tonlesap_fec-reve,hold_slack_ns,0.101945
+tonlesap_fec-reve,max_delays_ns,59.259
+tonlesap_fec-reve,period_ns,9.259
+tonlesap_fec-reve,power_mw,21.5215
+tonlesap_fec-reve,setup_slack_ns,0.416881
+tonlesap_fec-reve,synth_cells,33293
+tonlesap_fec-reve,timed_endpoints,27644
+tonlesap_fec-reve,wire_length_um,3.29684e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709

@@ -8,10 +8,11 @@ then streamed in, replayed through four SRAM symbol banks and streamed out as re
 Revision A (`base`) is the frozen RTL of commit 64b1514 at 101.25 MHz. Revision B (`eco2`) adds ECO 1 (`eco1`)
 and then ECO 2 as scripts on the routed base. Revision C (`revc`) is revision B's function laid out anew at 108 MHz,
 revision D (`revd`) adds a reserve of spare cells, and revision D1 (`revd1`) makes ECO 3 on revision D with the
-metal masks alone. Revisions A to D1 share one outline and one set of pins. Revision E (`reve`), a compact
-derivative, is under way.
+metal masks alone. Revisions A to D1 share one outline and one set of pins. Revision E (`reve`), the compact
+derivative, is revision D1's function laid out anew in a 23% smaller die at 60% starting utilization, with its own
+pins and spares placed by logic.
 
-![Revision D1's placement, spare cells in red, those that ECO 3 uses in yellow](doc/layout_revd1_spares.png)
+![Revision E's placement, SRAMs grey, logic blue by density, spare cells red](doc/layout_reve_spares.png)
 
 The specification, the interface specification, the design review, the integration notes and the revision notes
 (every target, release and open item) are in `doc/`.
@@ -33,10 +34,11 @@ and the early sign-off on it. It took 10 minutes 3 seconds from a fresh clone of
 | `make eco1`, `make eco2` | ECO 1 on the routed base, ECO 2 on the routed eco1 |
 | `make revc`, `make revd` | revisions C and D synthesized and laid out |
 | `make revd1` | ECO 3 on revision D's routed layout, metal masks only |
+| `make reve` | revision E synthesized and laid out in its own outline |
 | `make views VARIANT=revd1` | hand-off views of a level |
 | `make model`, `make mutant-proofs` | Murphi models, proofs of the surviving mutants |
 
-`make signoff` builds and signs off all levels (base, eco1, eco2, revc, revd and revd1, and soon reve), three
+`make signoff` builds and signs off all levels (base, eco1, eco2, revc, revd, revd1 and reve), three
 sign-off runs at a time, ending with the project's own checks on every level. `SIGNOFF_ARGS=--release` applies
 the release bars.
 
@@ -50,24 +52,26 @@ with their versions, in `tools/`.
 Each figure comes from the run and commit under its level's name unless its cell names another. Setup is at
 9.876 ns up to eco2 and at 9.259 ns from revc on. IR drop is the block's share from its TopMetal1 pins.
 
-| Target | base (base-rec, e0e598c) | eco1 (eco1-rec, e0e598c) | eco2 (eco2-rec, e0e598c) | revc (revc-rec, a897f39) | revd (revd-rec, bb48dd3) | revd1 (revd1-rec, e2f2cdf) | reve |
+| Target | base (base-rec, e0e598c) | eco1 (eco1-rec, e0e598c) | eco2 (eco2-rec, e0e598c) | revc (revc-rec, a897f39) | revd (revd-rec, bb48dd3) | revd1 (revd1-rec, e2f2cdf) | reve (reve-rec, 3218c23) |
 |---|---|---|---|---|---|---|---|
-| Setup, slow, no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | +0.292 ns | +0.471 ns | +0.471 ns | open |
-| Hold, fast, no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | +0.034 ns | +0.122 ns | +0.122 ns | open |
-| IR drop, at most 3% (power) | 0.044% (20.96 mW) | 0.044% (20.98 mW) | 0.044% (20.99 mW) | 0.05% (22.27 mW) | 0.054% (22.82 mW) | 0.054% (22.82 mW) | open |
-| Insertion / skew (own check, slow), at most 2.7 / 0.6 ns | 2.196 / 0.295 ns (release-01, 6c38a7c) | 2.206 / 0.305 ns (eco1-01, 0cc796b) | 2.206 / 0.305 ns (release-02, e0be5c0) | 2.218 / 0.316 ns (release-03, b5832bb) | 2.114 / 0.402 ns | 2.115 / 0.402 ns (revd1-part, e2f2cdf) | open |
-| Slice interval, K = 256, at most 3,400 cycles | 2,296 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | open |
-| Coverage, lines / branches, at least 90% | 97.98 / 96.20% | 97.99 / 96.22% | 98.23 / 96.52% | 98.25 / 96.55% | 98.25 / 96.55% | 98.34 / 96.70% | open |
-| Mutants caught, all / control | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | open |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | open |
+| Setup, slow, no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | +0.292 ns | +0.471 ns | +0.471 ns | +0.417 ns |
+| Hold, fast, no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | +0.034 ns | +0.122 ns | +0.122 ns | +0.102 ns |
+| IR drop, at most 3% (power) | 0.044% (20.96 mW) | 0.044% (20.98 mW) | 0.044% (20.99 mW) | 0.05% (22.27 mW) | 0.054% (22.82 mW) | 0.054% (22.82 mW) | 0.066% (21.52 mW) |
+| Insertion / skew (own check, slow), at most 2.7 / 0.6 ns | 2.196 / 0.295 ns (release-01, 6c38a7c) | 2.206 / 0.305 ns (eco1-01, 0cc796b) | 2.206 / 0.305 ns (release-02, e0be5c0) | 2.218 / 0.316 ns (release-03, b5832bb) | 2.114 / 0.402 ns | 2.115 / 0.402 ns (revd1-part, e2f2cdf) | 2.143 / 0.380 ns |
+| Die area, at most 5,252,253 um2 (A to D1) and 4,100,000 um2 (E) | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 4,037,254 um2 |
+| Slice interval, K = 256, at most 3,400 cycles | 2,296 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 |
+| Coverage, lines / branches, at least 90% | 97.98 / 96.20% | 97.99 / 96.22% | 98.23 / 96.52% | 98.25 / 96.55% | 98.25 / 96.55% | 98.34 / 96.70% | 98.34 / 96.70% |
+| Mutants caught, all / control | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
 
 ## Closed and open
 
-Every target of the table is met for base to revd1, and `tb/pending` is empty. Release 1.2 (commit 0fc064c, run
+Every target of the table is met on every level, and `tb/pending` is empty. Revision E's own clock check puts
+its port registers within 0.1 ns of revision A's at each corner, and its floorplan check passes (runs reve-02 and
+reve-fp). Release 1.2 (commit 0fc064c, run
 release-04) rebuilt all six layouts with final DEFs identical to those signed off before and gave SIGNOFF PASS
 with the release bars on each. Still open:
 
-- Revision E (compact derivative) is under way.
 - Revision D1's wiring deviates from the plan in two ways. `slice_dropped` joins its net at a scan input 1,005 um
   away, and the tie nets of the spare clusters used and the D nets of the rewired flops were routed afresh rather
   than kept and cut (no held-layer wire, so the held masks are unchanged).
