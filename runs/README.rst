@@ -681,3 +681,13 @@ stage did not produce the figure.
      - -
      - -
      - ``reve-02.rst``
+   * - reve-rec
+     - 3218c23
+     - revision E: whole sign-off with --record SIGNOFF PASS, 29 passed (bench, coverage, mutants, gatesim, equiv, rtl, drc, lvs, goals); own checks pass: scan 8 chains, xcheck, floorplan-reve, its negative, clock check (insertion 2.143 ns, skew 0.380 ns, port registers -0.042 / +0.003 / +0.038 ns against revision A); final DEF 05fa61c5
+     - +0.417
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 655,085 um2 placed; die 4,037,254 um2
+     - ``reve-02.rst``

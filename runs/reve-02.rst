@@ -34,7 +34,14 @@ Own checks::
   xcheck PASS: control outputs known on 528 clk and 260 pclk cycles
   floorplan-reve: 0 failed (run reve-fp)
   floorplan-reve-negative: fails on u_rng's register moved 60.48 um and on a spare cell in its halo, as it must
-  clock-check PASS (below)
+  clock-check PASS: insertion at most 2.7 ns and skew at most 0.6 ns, every macro clocked at most +0.000 ns
+    after its capture registers, and early only by what the skew cap leaves over the flops' spread, at slow typ
+    fast in func shift; port registers within 0.1 ns of the reference at slow typ fast
+      corner    reference this level difference   bound
+      slow          1.829      1.787     -0.042   0.100  ok
+      typ           1.150      1.154     +0.003   0.100  ok
+      fast          0.772      0.810     +0.038   0.100  ok
+  insertion 2.143 ns, skew 0.380 ns at slow (func), extracted
 
 Before and after
 ----------------
@@ -87,7 +94,7 @@ centre of its nearest spare cluster, by ``flow/check_floorplan_reve.py`` on each
      - 2.143 / 0.380 ns
    * - Port registers against revision A (slow, typ, fast)
      - +0.007, +0.012, +0.020 ns
-     - see below
+     - -0.042, +0.003, +0.038 ns (1.787 / 1.154 / 0.810 ns)
    * - Spares
      - 48 clusters on a grid, 864 cells (2.05%); 14 in the east strip, 12 in the spine
      - 50 clusters by logic, 900 cells (2.11%); spine 25, east strip 5, south band 19, south-east corner 1
