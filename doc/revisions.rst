@@ -4,7 +4,7 @@ Revision notes
 Every revision of the block is a level of its own, with its own sources, layout and sign-off configuration. The
 RTL of revision A is frozen at commit 64b1514, and every later change of function is a patch in ``eco/`` on top
 of it. Revisions A to D1 share the outline, the SRAM places, the supply straps and the pins, so each drops into
-the same slot of the chip floorplan.
+the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +40,11 @@ the same slot of the chip floorplan.
      - ``eco/eco3.patch`` on revd; ``signoff/tonlesap_fec_revd1.toml``
    * - ``reve``
      - E
-     - a compact derivative, under way
-     - open
+     - ``make reve``, revision D1's function synthesized and laid out anew in a compact outline
+     - ``eco/reve.patch`` on revd1's sources; ``signoff/tonlesap_fec_reve.toml``
 
-The specification describes each change (sections Revision B, Revision C and Revision D1), and the integration
-notes give what differs for the chip.
+The specification describes each change (sections Revision B, Revision C, Revision D1 and Revision E), and the
+integration notes give what differs for the chip.
 
 Releases
 --------
@@ -473,6 +473,76 @@ Open or weak on revisions D and D1:
 - Revision D's clock balance with revision A rests on a calibrated target (revision A's mean plus revision D's
   own offset between the stage estimate and extraction, measured on an earlier layout of the same floorplan).
 
+Revision E, the compact derivative
+----------------------------------
+
+Revision E (``reve``) is revision D1's function, ECO 3 in RTL, with ``ID`` 0x5246_0300, synthesized and laid out
+anew in an outline that ``flow/outline.py`` derives from its netlist: a 1.5:1 die of 2,460.96 x 1,640.52 um
+(4,037,254 um2 against the specification's 4,100,000) at 0.6003 starting utilization, with revision A's macro
+arrangement around a 400 um channel and revision A's pin script. The floorplan trial (run reve-01) settled the
+placement density, the channel region at global placement and the clock tree settings; the layout and its
+sign-off are run reve-02, the floorplan check run reve-fp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Figure
+     - Run, commit
+   * - Setup, slow, no negative slack
+     - +0.417 ns
+     - reve-rec, 3218c23
+   * - Hold, fast, no negative slack
+     - +0.102 ns
+     - reve-rec, 3218c23
+   * - DOUT wire and capture setup, at most 0.9 ns
+     - 0.328 ns at most (``u_rng``, ``u_bank2``)
+     - reve-02 (flow report), 3218c23
+   * - IR drop, at most 3%
+     - 0.066% (21.52 mW)
+     - reve-rec, 3218c23
+   * - Insertion / skew (own check, slow), at most 2.7 / 0.6 ns
+     - 2.143 / 0.380 ns
+     - reve-02, 3218c23
+   * - Port registers against revision A, within 0.1 ns (slow, typ, fast)
+     - -0.042, +0.003, +0.038 ns
+     - reve-02, 3218c23
+   * - Global-route overflow before detailed routing
+     - 0
+     - reve-02, 3218c23
+   * - Die area, at most 4,100,000 um2
+     - 4,037,254 um2
+     - reve-rec, 3218c23
+   * - Starting utilization, 60% within half a percent
+     - 0.6003
+     - reve-fp, f62f97d
+   * - Issue window density, at most 55%
+     - 0.463
+     - reve-fp, f62f97d
+   * - Spare reach, 95th percentile at most 150 um
+     - 117 um (largest 463 um)
+     - reve-fp, f62f97d
+   * - Slice interval, K = 256, at most 3,400 cycles
+     - 2,308
+     - reve-rec, 3218c23
+   * - Coverage, lines / branches; mutants all / control
+     - 98.34 / 96.70%; 29/30, 18/20
+     - reve-rec, 3218c23
+   * - DRC, LVS, scan through every chain, four-state check
+     - clean, clean, 8 chains, pass
+     - reve-rec and reve-02, 3218c23
+
+Open or weak in revision E:
+
+- The SRAM leaf step of the clock tree (``flow/macro_clock.tcl``) stops the flow when the net one level above a
+  macro's leaf has no room for another load. It did so at a tree skew bound of 0.2 ns, so revision E builds its
+  tree at 0.3 ns.
+- The largest register-to-spare distance is 463 um, for the capture registers of ``u_peel`` in the 30.6 um band
+  over it, which holds one cluster.
+- The balance target rests on two extracted passes of this layout (reve-p1 and reve-p2a); a changed placement or
+  tree needs them again.
+
 Checks of each revision
 -----------------------
 
@@ -481,6 +551,8 @@ extracted parasitics. These are scan shift through every chain, a four-state che
 reset, and clock insertion and skew on the final layout. The ECO steps eco1 and eco2 add the moved-cell check and
 the equivalence tool's proof. Revisions C, D and D1 add the clock balance against revision A and the floorplan
 check with revision A's pins, revision D the floorplan check's negative run, and revision D1 the mask comparison.
+Revision E adds the clock balance against revision A and its own floorplan check (outline, capture rows, pins by
+edge, layer and order, region densities, spares and their reach) with its negative run.
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +581,12 @@ check with revision A's pins, revision D the floorplan check's negative run, and
      - revision D1's GDS against revision D's, layer by layer
    * - ``make eco3-negative``
      - the bench fails on two wrong versions of ECO 3
+   * - ``make floorplan-reve``
+     - revision E's floorplan check
+   * - ``make floorplan-reve-negative``
+     - the same check fails on a capture register moved 60 um from ``u_rng`` and a spare cell in its halo
+   * - ``make signoff-folder-negative``
+     - a sign-off run into an output folder that another run holds stops at once (in CI)
 
 Rebuilds and CI runs
 --------------------
