@@ -691,3 +691,13 @@ stage did not produce the figure.
      - 0
      - 655,085 um2 placed; die 4,037,254 um2
      - ``reve-02.rst``
+   * - ci-58980b2
+     - 58980b2
+     - make ci through .ci/run from a fresh clone with an empty HOME: passed in 541 s (revision E's lock, design and bench checks and signoff-folder-negative included), beside three sign-off runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revision notes (``doc/revisions.rst``)
