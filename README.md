@@ -24,9 +24,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design and bench checks on the sources of every revision, with mutants
-and coverage on the base, the placement check of the set-and-clear test, the stream proofs behind the wait
-bound, the model check over every K, the flow through placement with its checks, equivalence of the placed netlist
-and the early sign-off on it. It took 9 minutes 1 second from a fresh clone of 58980b2 with an empty HOME, beside
+and coverage on the base, the refusal of a second sign-off run into an output folder in use, the placement check
+of the set-and-clear test, the stream proofs behind the wait bound, the model check over every K, the flow through
+placement with its checks, equivalence of the placed netlist and the early sign-off on it. It took 9 minutes 1 second from a fresh clone of 58980b2 with an empty HOME, beside
 three sign-off runs (run ci-58980b2).
 
 | Target | Result |
