@@ -49,6 +49,13 @@ integration notes give what differs for the chip.
 Releases
 --------
 
+Release 1.3 is commit 729c9ec (run release-05, ``runs/release-1.3.rst``). ``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout rebuilt all seven layouts, base to revd1 identical to release 1.2's and reve to reve-rec's,
+gave SIGNOFF PASS with the release bars on base, eco1, eco2, revc, revd and revd1, and failed revision E's run on
+its record check alone, as reve-rec's figures were committed after the checkout's commit. With them in the
+checkout, revision E's run with the release bars was repeated in a folder of its own and gave SIGNOFF PASS
+(release-05b). Every own check passed on every level.
+
 Release 1.2 is commit 0fc064c (run release-04). ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 rebuilt all six layouts, each final DEF identical to the one signed off before, gave SIGNOFF PASS with the release
 bars on base, eco1, eco2, revc, revd and revd1, and passed every own check.

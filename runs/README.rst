@@ -701,3 +701,23 @@ stage did not produce the figure.
      - -
      - -
      - revision notes (``doc/revisions.rst``)
+   * - release-05
+     - c267698 (layouts A to D1), ce90cf8 (reve, sign-off), 729c9ec (reve's repeat)
+     - make signoff SIGNOFF_ARGS=--release from a fresh clone: seven layouts rebuilt, DEFs of base to revd1 identical to release 1.2, reve's to reve-rec (05fa61c5); SIGNOFF PASS with the release bars on base, eco1, eco2, revc, revd and revd1; reve failed its record check alone (figures committed after ce90cf8); own checks pass on all seven; 97 minutes
+     - +1.135, +0.467, +0.467, +0.292, +0.471, +0.471, +0.417
+     - 0
+     - +0.080, +0.080, +0.080, +0.034, +0.122, +0.122, +0.102
+     - 0
+     - 0
+     - DEFs identical
+     - ``release-1.3.rst``
+   * - release-05b
+     - 729c9ec
+     - revision E's sign-off with the release bars repeated in the same clone, into a folder of its own, with reve-rec's figures in runs/signoff.csv: SIGNOFF PASS, 30 passed, 17 minutes
+     - +0.417
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - -
+     - ``release-1.3.rst``

@@ -69,9 +69,10 @@ Each figure comes from the run and commit under its level's name unless its cell
 
 Every target of the table is met on every level, and `tb/pending` is empty. Revision E's own clock check puts
 its port registers within 0.1 ns of revision A's at each corner, and its floorplan check passes (runs reve-02 and
-reve-fp). Release 1.2 (commit 0fc064c, run
-release-04) rebuilt all six layouts with final DEFs identical to those signed off before and gave SIGNOFF PASS
-with the release bars on each. Still open:
+reve-fp). Release 1.3 is commit 729c9ec (run release-05, `runs/release-1.3.rst`): a clean checkout rebuilt all
+seven layouts, those of base to revd1 identical to release 1.2's and revision E's to reve-rec's, gave SIGNOFF
+PASS with the release bars on all seven (revision E's run repeated once the recorded figures were in the
+checkout) and passed every own check. Still open:
 
 - Revision D1's wiring deviates from the plan in two ways. `slice_dropped` joins its net at a scan input 1,005 um
   away, and the tie nets of the spare clusters used and the D nets of the rewired flops were routed afresh rather
