@@ -549,6 +549,10 @@ Open or weak in revision E:
   over it, which holds one cluster.
 - The balance target rests on two extracted passes of this layout (reve-p1 and reve-p2a); a changed placement or
   tree needs them again.
+- Revision E's scripts repeat parts of revision D's and revision A's, which stay as released so that those levels
+  rebuild byte for byte: the cluster creation of ``flow/spares.tcl`` in ``flow/spares_logic.tcl``, the set-up of
+  ``flow/clock_balance.tcl`` in ``flow/clock_balance_fine.tcl``, ``flow/cts_post_revd.tcl`` in
+  ``flow/cts_post_reve.tcl``, and the sizes file and report of ``flow/floorplan.py`` in ``flow/outline.py``.
 
 Checks of each revision
 -----------------------

@@ -8,6 +8,8 @@ import zlib
 
 import numpy as np
 
+from spare_map import write_png
+
 
 def read_png(path):
     data = open(path, "rb").read()
@@ -60,20 +62,6 @@ def read_png(path):
     return image.reshape(height, width, channels)[:, :, :3]
 
 
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[row].astype(np.uint8).tobytes() for row in range(height))
-
-    def chunk(kind, body):
-        return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True)
@@ -90,7 +78,7 @@ def main():
     image = image.mean(axis=(1, 3))
     step = 255.0 / (args.levels - 1)
     image = np.clip(np.round(image / step) * step, 0, 255)
-    write_png(args.output, image)
+    write_png(args.output, image.shape[1], image.shape[0], image.astype(np.uint8).reshape(image.shape[0], -1))
     print(f"{args.output}: {width // args.factor} x {height // args.factor} from {args.input}")
 
 
