@@ -608,6 +608,7 @@ These runs have no record of their own beyond their rows in the run table.
 - ci-e2f2cdf: the same from a fresh clone of e2f2cdf, revisions D and D1 included, passed in 603 s.
 - ci-58980b2: the same from a fresh clone of 58980b2, revision E's lock, design and bench checks and the sign-off
   folder guard's negative run included, passed in 541 s while three release sign-off runs shared the machine.
+- ci-6a6c191: the same from a fresh clone of 6a6c191, after the release records, passed in 492 s.
 - rebuild-04 (44c2513 to bb48dd3): base, eco1, eco2 and revc rebuilt on a new machine with an empty build
   folder. The final DEFs (e1604c75, d4a7ed47, 7c44489e, 152ed1da) are each identical to release 1.1's.
 - rebuild-05 (1b12520): all six levels built in a fresh clone with an empty build folder. The final DEFs of base,

@@ -721,3 +721,13 @@ stage did not produce the figure.
      - 0
      - -
      - ``release-1.3.rst``
+   * - ci-6a6c191
+     - 6a6c191
+     - make ci through .ci/run from a fresh clone with an empty HOME, after the release records: passed in 492 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revision notes (``doc/revisions.rst``)
