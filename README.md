@@ -77,6 +77,9 @@ checkout) and passed every own check. Still open:
 - Revision D1's wiring deviates from the plan in two ways. `slice_dropped` joins its net at a scan input 1,005 um
   away, and the tie nets of the spare clusters used and the D nets of the rewired flops were routed afresh rather
   than kept and cut (no held-layer wire, so the held masks are unchanged).
+- Revision E's tree script stops the flow when the net above an SRAM's clock leaf is full, which it did at a
+  0.2 ns skew bound, so revision E builds its tree at 0.3 ns; its balance target rests on two extracted passes of
+  this layout; `u_peel`'s capture registers lie 463 um from the nearest spare cluster (runs reve-01, reve-02).
 - Hold margin is thin on revisions A and B (+0.080 ns) and C (+0.034 ns).
 - The oldest op's longest wait is the cycle model's figure, which the bench prints but cannot measure.
 - ECO 1 took 0.67 ns of the issue loop's 1.0 ns reserve (run eco1-01).
