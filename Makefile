@@ -231,6 +231,8 @@ include tb/proofs/proofs.mk
 include flow/revc.mk
 include flow/revd.mk
 include flow/reve.mk
+include flow/reve1.mk
 include flow/eco/revd1.mk
 include tb/revc/revc.mk
 include eco/eco3.mk
+include eco/eco4.mk

@@ -3,18 +3,20 @@
 #   make eco-func    the sign-off command's function checks on both revisions (eco1-func, eco2-func alone)
 #   make revc-src    the copy of revision C, built the same way, with clk at 108 MHz
 #   make revd-src    revision D, revision C with its own ID; make revd1-src, revision D with ECO 3
-#   make reve-src    revision E, revision D1's sources with its own ID
+#   make reve-src    revision E, revision D1's sources with its own ID; make reve1-src, revision E with ECO 4
+#   make reve1-func  the sign-off command's function checks on revision E1
 # eco2 is eco1 with a second patch on top, revc is eco2 with a third, revd is revc with a fourth and revd1 is revd
-# with ECO 3; reve is revd1 with a last patch that sets its ID.
+# with ECO 3; reve is revd1 with a patch that sets its ID, and reve1 is reve with ECO 4.
 
 ECO_REVISIONS = eco1 eco2
-COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1 reve
+COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1 reve reve1
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PATCHES_revc = eco/eco1.patch eco/eco2.patch eco/revc.patch
 ECO_PATCHES_revd = $(ECO_PATCHES_revc) eco/revd.patch
 ECO_PATCHES_revd1 = $(ECO_PATCHES_revd) eco/eco3.patch
 ECO_PATCHES_reve = $(ECO_PATCHES_revd1) eco/reve.patch
+ECO_PATCHES_reve1 = $(ECO_PATCHES_reve) eco/eco4.patch
 ECO_COPY_ARGS_revc = --clk-period-ns 9.259 --flow-config flow/config_revc.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_COPY_ARGS_revd = --clk-period-ns 9.259 --flow-config flow/config_revd.mk \
@@ -22,9 +24,10 @@ ECO_COPY_ARGS_revd = --clk-period-ns 9.259 --flow-config flow/config_revd.mk \
 ECO_COPY_ARGS_revd1 = $(ECO_COPY_ARGS_revd)
 ECO_COPY_ARGS_reve = --clk-period-ns 9.259 --flow-config flow/config_reve.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
+ECO_COPY_ARGS_reve1 = $(ECO_COPY_ARGS_reve)
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json eco/eco.mk eco/design_copy.py
 
-.PHONY: eco-src eco-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE
+.PHONY: eco-src eco-func reve1-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE
 
 eco-src: $(ECO_REVISIONS:%=%-src)
 
@@ -47,7 +50,7 @@ $(COPY_REVISIONS:%=build/%/src/design.json): build/%/src/design.json: build/%/sr
 # Lock, design, bench, coverage and mutants, as CI runs them on the base
 eco-func: $(ECO_REVISIONS:%=%-func)
 
-$(ECO_REVISIONS:%=%-func): %-func: build/%/src/design.json
+$(ECO_REVISIONS:%=%-func) reve1-func: %-func: build/%/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench,mutants,coverage --out build/$*/func
 
 # The set-and-clear test of ECO 2

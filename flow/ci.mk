@@ -1,8 +1,9 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's and E's design and bench; the
-#              refusal of a second sign-off run into a folder in use; the placement of the set-and-clear test; the stream proofs
-#              behind the wait bound; model over every K; flow through placement and its checks; equivalence of the placed netlist;
-#              early sign-off on the placed design
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's, E's and E1's design and
+#              bench; the bench's failure on revision E1's wrong drop-cause copies; the refusal of a second sign-off run into
+#              a folder in use; the placement of the set-and-clear test; the stream proofs behind the wait bound; model over
+#              every K; flow through placement and its checks; equivalence of the placed netlist; early sign-off on the
+#              placed design
 #   make signoff    base, eco1, eco2, revc, revd, revd1 and reve to GDS, their whole sign-off runs and the project's own checks
 #                   (outside CI)
 
@@ -13,10 +14,11 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 # reports, so a run whose folder is locked by another stops at once.
 SIGNOFF_RUN = flow/ci/signoff_run.sh
 
-.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve signoff-folder-negative ci-model ci-placed equiv-placed
+.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 signoff-folder-negative ci-model ci-placed \
+        equiv-placed
 
-ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve signoff-folder-negative placement-reach stream-proofs ci-model \
-    ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 eco4-negative signoff-folder-negative placement-reach \
+    stream-proofs ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
@@ -30,8 +32,8 @@ ci-eco: build/eco2/src/design.json
 ci-revc: build/revc/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
 
-# Lock, design and bench checks of revisions D, D1 and E on their patched copies
-ci-revd ci-revd1 ci-reve: ci-%: build/%/src/design.json
+# Lock, design and bench checks of revisions D, D1, E and E1 on their patched copies
+ci-revd ci-revd1 ci-reve ci-reve1: ci-%: build/%/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench --out $(CI_DIR)/$*
 
 # A run into a folder whose lock another run holds must stop before it empties the folder, and the next run in
