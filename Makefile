@@ -233,6 +233,8 @@ include flow/revd.mk
 include flow/reve.mk
 include flow/reve1.mk
 include flow/eco/revd1.mk
+include flow/eco/reve1.mk
+include flow/eco/reve1_checks.mk
 include tb/revc/revc.mk
 include eco/eco3.mk
 include eco/eco4.mk

@@ -4,7 +4,7 @@
 #              a folder in use; the placement of the set-and-clear test; the stream proofs behind the wait bound; model over
 #              every K; flow through placement and its checks; equivalence of the placed netlist; early sign-off on the
 #              placed design
-#   make signoff    base, eco1, eco2, revc, revd, revd1 and reve to GDS, their whole sign-off runs and the project's own checks
+#   make signoff    base, eco1, eco2, revc, revd, revd1, reve and reve1 to GDS, their whole sign-off runs and the project's own checks
 #                   (outside CI)
 
 CI_DIR = build/ci
@@ -81,8 +81,8 @@ equiv-placed: $(PLACED_NETLIST)
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS = 3
 SIGNOFF_ARGS =
-SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve
-SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve signoff-runs
+SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve reve1
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve reve1 reve1-synth signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
@@ -90,9 +90,12 @@ signoff_config_revc = signoff/tonlesap_fec_revc.toml
 signoff_config_revd = signoff/tonlesap_fec_revd.toml
 signoff_config_revd1 = signoff/tonlesap_fec_revd1.toml
 signoff_config_reve = signoff/tonlesap_fec_reve.toml
+signoff_config_reve1 = signoff/tonlesap_fec_reve1.toml
 signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc revd revd1 reve,$(1)),\
                  floorplan-$(1),moved-cells equiv-$(1))) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
-                 $(if $(filter revd1,$(1)),revd1-masks)
+                 $(if $(filter revd1,$(1)),revd1-masks) \
+                 $(if $(filter reve1,$(1)),reve1-masks reve1-masks-negative eco-lengths eco-lengths-negative \
+                   eco-reach-negative)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 

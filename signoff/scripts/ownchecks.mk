@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
 # cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1, eco2, revc, revd, revd1 or reve; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2, revc, revd, revd1, reve or reve1; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
@@ -10,6 +10,9 @@ level_spef = slow=$(1)/slow_1p08V_125C.spef $(if $(2),typ=$(1)/typ_1p20V_25C.spe
 # Flops that each ECO step adds, and the chains they join
 SCAN_EXPECT_eco1 = --expect 'u_replay.u_issue.oldest_passed*' 3 3
 SCAN_EXPECT_eco2 = $(SCAN_EXPECT_eco1) --expect 'u_regs.inactive_overflow*' 0-6 1
+
+# Revision E1 keeps all 50 spare flops in the chains, the three that ECO 4 uses among them
+SCAN_EXPECT_reve1 = --expect 'spare_*_sdfrbp_1' 0-7 50
 
 # Revision C: its own constraints, three corners, the tighter SRAM bounds, and the port registers' mean clock
 # arrival against the base's, measured in the same run.
@@ -28,9 +31,9 @@ CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.j
     $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
     --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
-# Revisions D, D1 and E keep revision C's speed grade, bounds and balance with revision A
-REVC_LEVELS = revc revd revd1 reve
-$(foreach level,revd revd1 reve,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
+# Revisions D, D1, E and E1 keep revision C's speed grade, bounds and balance with revision A
+REVC_LEVELS = revc revd revd1 reve reve1
+$(foreach level,revd revd1 reve reve1,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
   $(eval CLOCK_CORNERS_$(level) = $(CLOCK_CORNERS_revc)) $(eval CLOCK_BOUNDS_$(level) = $(CLOCK_BOUNDS_revc)) \
   $(eval CLOCK_BALANCE_$(level) = $$(CLOCK_BALANCE_revc)))
 
@@ -182,3 +185,25 @@ revd1-masks: build/revd/final/$(DESIGN).gds build/revd1/final/$(DESIGN).gds flow
 	python3 flow/eco/gds_layers.py --before build/revd/final/$(DESIGN).gds \
 	  --after build/revd1/final/$(DESIGN).gds --names $(PLATFORM_DIR)/sg13g2.map --output $(REVD1_MASKS) \
 	  --allowed Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+
+# Revision E1 against revision E, the same way; the negative run compares revision E1 with revision D1, whose
+# cells and held masks differ, and passes only if the check fails
+REVE1_MASKS = build/ownchecks/reve1/masks.txt
+
+.PHONY: reve1-masks reve1-masks-negative
+
+reve1-masks: build/reve/final/$(DESIGN).gds build/reve1/final/$(DESIGN).gds flow/eco/gds_layers.py
+	mkdir -p $(dir $(REVE1_MASKS))
+	python3 flow/eco/gds_layers.py --before build/reve/final/$(DESIGN).gds \
+	  --after build/reve1/final/$(DESIGN).gds --names $(PLATFORM_DIR)/sg13g2.map --output $(REVE1_MASKS) \
+	  --allowed Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+
+reve1-masks-negative: build/revd1/final/$(DESIGN).gds build/reve1/final/$(DESIGN).gds flow/eco/gds_layers.py
+	mkdir -p build/ownchecks/reve1
+	if python3 flow/eco/gds_layers.py --before build/revd1/final/$(DESIGN).gds \
+	     --after build/reve1/final/$(DESIGN).gds --names $(PLATFORM_DIR)/sg13g2.map \
+	     --output build/ownchecks/reve1/masks-negative.txt --allowed Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 \
+	     > build/ownchecks/reve1/masks-negative.log 2>&1; then \
+	  echo "the mask check passed revision E1 against revision D1"; exit 1; fi
+	tail -2 build/ownchecks/reve1/masks-negative.txt
+	@echo "the mask check fails on revision E1 against revision D1, as it must"
