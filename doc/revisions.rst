@@ -542,9 +542,11 @@ sign-off are run reve-02, the floorplan check run reve-fp.
 
 Open or weak in revision E:
 
-- The SRAM leaf step of the clock tree (``flow/macro_clock.tcl``) stops the flow when the net one level above a
-  macro's leaf has no room for another load. It did so at a tree skew bound of 0.2 ns, so revision E builds its
-  tree at 0.3 ns.
+- Revision E builds its tree at a skew bound of 0.3 ns. At 0.2 ns the SRAM leaf step of the clock tree
+  (``flow/macro_clock.tcl``) once stopped the flow, because the net one level above a macro's leaf had no room
+  for another load. The step now hands such a leaf to a sibling net with room within 400 um, or leaves it with a
+  warning (run reve-03). On revision E's placement a 0.2 ns bound fills no such net, and the tree then misses the
+  2.7 ns insertion limit (2.817 ns at slow), so 0.3 ns stays.
 - The largest register-to-spare distance is 463 um, for the capture registers of ``u_peel`` in the 30.6 um band
   over it, which holds one cluster.
 - The balance target rests on two extracted passes of this layout (reve-p1 and reve-p2a); a changed placement or

@@ -52,7 +52,42 @@ proc net_loads {net} {
   return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
 }
 
+# Another net at the level of a full one: the output of a buffer on its driver's input net with room for a load,
+# the nearest to the leaf within reach. The reach is the 400 um that the flow asks the builder to keep between its
+# buffers, so the leaf gets no longer wire than the tree's own.
+proc sibling_with_room {upper leaf max_fanout} {
+  set driver [net_driver $upper]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  lassign [$leaf getLocation] x y
+  set best ""
+  set best_distance [expr {400 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach load [[[$driver findITerm A] getNet] getITerms] {
+    set sibling [$load getInst]
+    if {[$load isOutputSignal] || $sibling eq $driver} {
+      continue
+    }
+    if {![string match sg13g2_buf_* [[$sibling getMaster] getName]]} {
+      continue
+    }
+    set net [[$sibling findITerm X] getNet]
+    if {$net eq "NULL" || [net_loads $net] >= $max_fanout} {
+      continue
+    }
+    lassign [$sibling getLocation] sibling_x sibling_y
+    set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+    if {$distance <= $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set moved {}
+set beside {}
+set kept {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -70,7 +105,8 @@ foreach inst [$block getInsts] {
         utl::error FLW 972 "leaf [$leaf getName] of [$inst getName] also clocks [[$load getInst] getName]"
       }
     }
-    if {[$leaf getName] in $moved || "[$inst getName]/[[$iterm getMTerm] getName]" ni $near} {
+    set done [expr {[$leaf getName] in $moved || [$leaf getName] in $kept}]
+    if {$done || "[$inst getName]/[[$iterm getMTerm] getName]" ni $near} {
       continue
     }
 
@@ -81,8 +117,26 @@ foreach inst [$block getInsts] {
       utl::error FLW 973 "leaf [$leaf getName] of [$inst getName] is not fed by a tree buffer"
     }
     set upper [[$parent findITerm A] getNet]
+
+    # A full net above hands the leaf to a sibling net, which clocks the macro about as early as the full one
+    # would. Without one the leaf stays where it is, since two levels up could clock the macro past the skew
+    # limit, and the clock report after the tree judges how late that macro is.
     if {[net_loads $upper] >= $max_fanout} {
-      utl::error FLW 974 "net [$upper getName] above leaf [$leaf getName] has no room for another load"
+      set full $upper
+      set upper [sibling_with_room $full $leaf $max_fanout]
+      if {$upper eq ""} {
+        set clocked {}
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isOutputSignal]} {
+            lappend clocked [[$load getInst] getName]
+          }
+        }
+        utl::warn FLW 974 "net [$full getName] above leaf [$leaf getName] of [join [lsort -unique $clocked] {, }]\
+          has no room for another load, nor has a sibling net within reach; the leaf stays"
+        lappend kept [$leaf getName]
+        continue
+      }
+      lappend beside "[$leaf getName] on [$upper getName]"
     }
     $leaf_input disconnect
     $leaf_input connect $upper
@@ -90,4 +144,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 971 "[llength $moved] SRAM clock leaves fed one level up the tree: $moved"
+if {[llength $beside] > 0} {
+  utl::info FLW 977 "[llength $beside] of them from a sibling net of a full one: [join $beside {, }]"
+}
 estimate_parasitics -placement

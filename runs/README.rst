@@ -731,3 +731,13 @@ stage did not produce the figure.
      - -
      - -
      - revision notes (``doc/revisions.rst``)
+   * - reve-03
+     - after 94d7af9
+     - trial, not released: make reve-skew02 (revision E at 0.2 ns of tree skew) with the SRAM leaf step that hands a leaf under a full net to a sibling net or leaves it with a warning; the step completed (9 leaves, no net full), the clock tree missed its insertion limit (2.403 to 2.817 ns at slow) and the trial stopped there; on attempt c9's placement the step fed clkbuf_leaf_221_clk from a sibling net and the copy reached GDS (setup -0.108, hold +0.033 ns); make reve still gives 05fa61c5
+     - +0.764 (clock tree)
+     - 0
+     - +0.150 (clock tree)
+     - -
+     - -
+     - -
+     - ``reve-03.rst``
