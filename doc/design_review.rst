@@ -472,3 +472,47 @@ Rows C1 to C4 are the faults found in the plan of revision E, the compact deriva
        needs a slot of its own.
      - the pin check of ``make floorplan-reve`` (edge, layer, shape and order of the 172 signal pins against
        revision A's final DEF); the pin table of the integration notes
+
+Rows R1 to R4 are the faults found in the plan of revision E1, ECO 4 on revision E's metal masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The drop cause exists only at ingress, in the channel rows, and the flags are read at the core registers
+       south of the lower macro row. Mapped like any other connection, the cause would cross the row with no plan
+       for its length, load or slew.
+     - high
+     - The cause crosses on one new net, driven by a spare ``sg13g2_buf_4`` beside ingress through a gap between
+       the macros. That net is planned on its own, and the run record gives its length, load and slew.
+     - run record reve1-01; the slew, capacitance and timing checks of revision E1's sign-off. The 250 um reach
+       of ``make eco-reach`` fails on three pairs, because their nets already span the row: ``net5249`` to the
+       two set gates (943 and 988 um) and ``_1521_`` to the cause flop (434 um).
+   * - R2
+     - A net with wiring on a held layer, ripped up on ``Metal1`` to ``Metal4`` to make room, leaves its kept wire
+       to be joined away from a pin, which the router cannot do. A clock net ripped up the same way would change
+       revision E's clock tree.
+     - medium
+     - Nets with held-layer wiring and clock nets are never ripped up. They are listed from revision E's DEF
+       before mapping, and a spare is skipped only where one of them blocks it.
+     - run record reve1-01; the frozen layers and clock tree in revision E1's sign-off
+   * - R3
+     - ``Metal1`` to ``Metal4`` are blocked over the SRAMs and ``Metal5`` is held, so a net that crosses a macro
+       row must go round the macros, and a neighbour rerouted out of its way can grow long.
+     - medium
+     - A new net is held to 1.5 times the shortest rectilinear path around the macros' ``Metal1`` to ``Metal4``
+       blockages plus 20 um, and a rerouted neighbour to 1.2 times its length in revision E plus 20 um.
+     - ``make eco-lengths``; run record reve1-01
+   * - R4
+     - The set-and-clear test of ECO 3 places only an early drop, so a clear of bit 8 that wins over its set
+       could pass.
+     - low
+     - The ECO 4 tests place an early and a late drop in the cycle of a ``STATUS`` clear, each against a clear of
+       its own bit and of the other bit. The negative run has three wrong versions.
+     - ECO 4's bench tests in ``test=apb_reset`` (specification, Testbench of revision E1); ``make eco4-negative``

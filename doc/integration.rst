@@ -20,7 +20,7 @@ Revisions
 
 Revisions A to D1 are delivered in the same outline, with the same pins, SRAM places and supply straps, so each
 drops into the same slot of the chip floorplan. Revision E has a smaller outline of its own and needs a slot of
-its own (Revision E below).
+its own (Revision E below), which revision E1 shares.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,34 @@ region, and inside a region from south to north.
      - 2,079
 
 Revision D1's metal masks apply to revision D alone and not to revision E, whose base layers are new. A metal-only
-change of revision E would use revision E's own spares and raise byte 0 of its ``ID``.
+change of revision E uses revision E's own spares and raises byte 0 of its ``ID``, as revision E1 does.
+
+Revision E1
+~~~~~~~~~~~
+
+Revision E1 (``reve1``) is revision E with ECO 4, which records in ``STATUS[7]`` and ``STATUS[8]`` whether a
+dropped slice had its TLAST early or late. It is made on revision E's routed layout on the metal and via masks
+only, and reads ``ID`` 0x5246_0301 (``make reve1``, layout in ``build/reve1/final``). Its outline, pins and LEF
+abstract are revision E's, and its own views, the timing views among them, come from ``make views
+VARIANT=reve1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Masks
+   * - E
+     - 0x5246_0300
+     - every mask, base layers new
+   * - E1
+     - 0x5246_0301
+     - revision E's base layers, ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``; new ``Metal1`` to
+       ``Metal4`` and ``Via1`` to ``Via3``
+
+Revision E1's metal masks connect to spare cells that only revision E's base layers carry. They apply to wafers
+of revision E and of no other revision. ECO 4 took 22 spares (3 flops, 1 ``sg13g2_buf_4`` and 18
+gates), which run record reve1-01 lists. Revision E1 keeps revision E's clock tree.
 
 Clocks and timing budgets
 -------------------------
@@ -325,8 +352,8 @@ Views
 
 ``make views`` writes the hand-off views of the routed block under ``build/base/views/``, and
 ``make views VARIANT=LEVEL`` those of another level under ``build/LEVEL/views/`` (``eco2`` for revision B, ``revc``,
-``revd``, ``revd1`` or ``reve``). It follows ``make final`` and reads the routed database and the final GDS, DEF and
-netlist without changing them.
+``revd``, ``revd1``, ``reve`` or ``reve1``). It follows ``make final`` and reads the routed database and the final
+GDS, DEF and netlist without changing them.
 
 .. list-table::
    :header-rows: 1

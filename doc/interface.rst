@@ -23,6 +23,9 @@ Revision E is revision D1's function, ECO 3 included, in RTL, on a base-layer st
 smaller layout. It behaves at its ports and in its registers exactly as revision D1, with the same register map,
 and only ``ID`` differs. Everything this page says of revision D1 holds for revision E.
 
+Revision E1 is revision E with ECO 4, which records in ``STATUS[8:7]`` whether a dropped slice had its TLAST early
+or late. Where revision E1 behaves differently, this page says so as it does for revision B.
+
 Ports
 -----
 
@@ -168,8 +171,8 @@ register map lives on both sides of a command crossing. ``pclk`` holds the APB s
      - Keeps
    * - ``rst_n`` alone
      - The whole ``clk`` domain: K, J, NR, the schedule valid flag, the tables-loaded flag, the last solve result,
-       the inactive-overflow bit of revision B, both counters, ingress, replay and egress with every slice in
-       flight, and both ends of the command crossing
+       the inactive-overflow bit of revision B, the drop-cause bits of revision E1, both counters, ingress, replay
+       and egress with every slice in flight, and both ends of the command crossing
      - ``TABLE_V0`` and the APB slave, which goes on answering
    * - ``presetn`` alone
      - The APB slave, ``TABLE_V0`` and both ends of the command crossing
@@ -258,9 +261,10 @@ are ignored on write.
    * - 0x00C
      - ``STATUS``
      - core
-     - RO (bit 6 W1C in revision B)
+     - RO (bit 6 W1C in revision B, bits 8:7 W1C in revision E1)
      - [0] schedule valid, [1] solve busy, [2] tables loaded, [3] engine busy (a slice in flight), [5:4] result
-       of the last solve, [6] inactive overflow (revision B only, 0 in the base). Reset 0.
+       of the last solve, [6] inactive overflow (revision B only, 0 in the base), [7] early TLAST seen, [8] late
+       TLAST seen (revision E1, 0 in earlier revisions). Reset 0.
    * - 0x010
      - ``SOLVE_INFO``
      - core
@@ -321,7 +325,8 @@ ID values
 
 ``ID`` reads "RF" (0x52, 0x46) in its upper two bytes. Byte 1 is the base-layer stepping and byte 0 the metal
 revision, so a change on the metal masks alone raises byte 0. Revision E is the third base-layer stepping and has
-no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0.
+no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0. Revision E1 is its first metal change and reads
+0x01 in byte 0.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +342,8 @@ no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0.
      - 0x5246_0201
    * - E
      - 0x5246_0300
+   * - E1
+     - 0x5246_0301
 
 Inactive overflow (revision B)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -359,6 +366,19 @@ The count is cleared in the ``clk`` cycle in which the core decides the write. A
 is counted after the clear, so ``DROP_COUNT`` then reads 1. A slice dropped one cycle earlier is cleared with the
 count. The saturated count behaves alike, so a clear at 0xFFFF gives 0, or 1 with a drop in the cycle of the
 clear.
+
+Drop cause (revision E1)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``DROP_COUNT`` counts a truncated slice and a run-on one alike, and the two point at different faults upstream.
+``STATUS[7]`` (early TLAST seen) is set by a slice dropped because TLAST came on a word before K-1, and
+``STATUS[8]`` (late TLAST seen) by a slice dropped because word K-1 came without TLAST. A late drop is counted
+when its TLAST arrives. Each bit is set in the ``clk`` cycle in which ``DROP_COUNT`` counts the drop, also when the
+count is saturated at 0xFFFF.
+
+Software clears bit 7 by writing ``STATUS`` with bit 7 set, and bit 8 by writing it with bit 8 set. Each bit is
+cleared alone, so a write with only one of them set leaves the other. A ``DROP_COUNT`` write leaves both bits. Only
+``rst_n`` clears them otherwise, and ``presetn`` alone keeps them.
 
 Register access
 ---------------
@@ -418,6 +438,10 @@ slice in flight, so a write arriving in that cycle is refused.
    * - ``STATUS`` (revision B)
      - never, not even while the encoder is busy
      - bit 6 of the written value set clears the inactive-overflow bit, nothing else changes
+   * - ``STATUS`` (revision E1)
+     - never, not even while the encoder is busy
+     - bits 7 and 8 of the written value each clear their own drop-cause bit when set, as bit 6 does. Nothing
+       else changes.
    * - ``DROP_COUNT`` (revision D1)
      - never, not even while the encoder is busy
      - the count clears, and a slice dropped in the cycle of the decision counts as 1. Nothing else changes.
@@ -460,7 +484,8 @@ with TLAST on the last. Slices leave in the order they arrived. Both ports follo
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 
 A slice whose TLAST is not on word K-1, early or late, is dropped up to and including the word that carries TLAST.
-``DROP_COUNT`` increments, no repair words are sent for it, and the next word starts a new slice.
+``DROP_COUNT`` increments, no repair words are sent for it, and the next word starts a new slice. In revision E1,
+``STATUS[7]`` records an early TLAST and ``STATUS[8]`` a late one.
 
 Requests that meet
 ------------------
@@ -490,24 +515,31 @@ The table gives the outcome wherever two requests can meet on one register or re
      - Answered, with the state of the cycle in which the core decides it. A read in the cycle where a solve ends
        may show either the old or the new state.
    * - ``STATUS`` write while a solve runs or a slice is in flight (revision B)
-     - Accepted. Bit 6 of the written value clears the inactive-overflow bit at once, and the solve or the slice
-       goes on undisturbed.
+     - Accepted. Bit 6 of the written value clears the inactive-overflow bit at once (bits 7 and 8 the drop-cause
+       bits in revision E1), and the solve or the slice goes on undisturbed.
    * - Solve that sets the inactive-overflow bit ends in the cycle in which a ``STATUS`` write with bit 6 set is
        decided (revision B)
      - The set wins and the bit reads 1 afterwards. A clear decided one cycle later clears it.
    * - ``DROP_COUNT`` write while a solve runs or a slice is in flight (revision D1)
      - Accepted. The count clears at once, and the solve or the slice goes on undisturbed.
    * - Slice dropped in the cycle in which a ``DROP_COUNT`` write is decided (revision D1)
-     - The drop counts after the clear, so ``DROP_COUNT`` reads 1, also after a clear at 0xFFFF
-   * - ``STATUS`` write with bit 6 set in the first cycle after ``presetn`` rises (revision B)
-     - Refused with ``apb_pslverr`` while the crossing is down, so the inactive-overflow bit stays set
+     - The drop counts after the clear, so ``DROP_COUNT`` reads 1, also after a clear at 0xFFFF. In revision E1 the
+       drop also sets its cause bit, which the write leaves.
+   * - Slice dropped in the cycle in which a ``STATUS`` write with its cause bit set is decided (revision E1)
+     - The set wins and the bit reads 1 afterwards, as for bit 6. A clear decided one cycle later clears it. A
+       write that clears only the other cause bit clears that bit, and the drop sets its own.
+   * - ``STATUS`` write with bit 6 set in the first cycle after ``presetn`` rises (revision B), or with bit 7 or 8
+       set (revision E1)
+     - Refused with ``apb_pslverr`` while the crossing is down, so the inactive-overflow and drop-cause bits stay
+       set
    * - Ingress write, egress read and replay access on one bank port in one cycle
      - The replay engine's write-backs have priority. Ingress and egress wait for a free port slot, and the order
        of their words is kept.
    * - Two schedule ops on one symbol
      - Executed in schedule order, so the result equals that of running the schedule one op at a time
    * - TLAST early or late in a slice
-     - The slice is dropped through its TLAST and counted in ``DROP_COUNT``. Later slices are not affected.
+     - The slice is dropped through its TLAST and counted in ``DROP_COUNT``. Later slices are not affected. In
+       revision E1 the drop sets ``STATUS[7]`` if TLAST came early and ``STATUS[8]`` if word K-1 came without it.
    * - Slice dropped and slice sent in one cycle
      - Both counters increment
    * - ``rst_n`` while a core register access is in flight

@@ -105,8 +105,8 @@ RTL freeze
 The RTL is frozen at commit 64b1514, the RTL of the whole sign-off run signoff-01. From there on every change to
 ``rtl/`` names, in its commit message, the report, review or failing test that needs it. Every functional
 change after the freeze is a patch in ``eco/`` and leaves this RTL as it is. ECO 1 and ECO 2 (revision B) and
-ECO 3 (revision D1) are made as scripts on a routed database, and revisions C and D are laid out anew from their
-patched copies.
+ECO 3 (revision D1) and ECO 4 (revision E1) are made as scripts on a routed database, and revisions C, D and E
+are laid out anew from their patched copies.
 
 Revision B
 ----------
@@ -718,9 +718,12 @@ buffers cannot mend (attempt p0 of run reve-01). ``flow/clock_gates.tcl`` theref
 median of its loads' places before the tree, and detailed placement makes it legal.
 
 The tree builder's skew bound is 0.3 ns, where revision A's is 0.2 ns. At 0.2 ns, with the gates beside their
-loads, the builder padded the ungated branches to the gated ones and the SRAM leaf step found no net with room one
-level up. At 0.3 ns the tree was 1.71 to 1.96 ns (attempt c10 of run reve-01), earlier than revision A's, so
-buffers at the root can set the balance. The own clock check's limit stays 0.6 ns, with revision C's SRAM bounds.
+loads, the builder padded the ungated branches to the gated ones, and in run reve-01 the SRAM leaf step found no
+net with room one level up and stopped. The step now hands such a leaf to a sibling net with room within 400 um, or
+leaves it where it is with a warning (run reve-03). On revision E's placement a 0.2 ns bound fills no such net, but
+the tree misses the 2.7 ns insertion limit (2.817 ns at slow), so the bound stays 0.3 ns. At 0.3 ns the tree was
+1.71 to 1.96 ns (attempt c10 of run reve-01), earlier than revision A's, so buffers at the root can set the
+balance. The own clock check's limit stays 0.6 ns, with revision C's SRAM bounds.
 
 As in revision D, buffers in front of the ``clk`` root bring the mean clock arrival at the registers, at the
 clock-tree stage on estimated wires at the slow corner, to a target. The target is chosen so that the port
@@ -820,6 +823,143 @@ and halos, the capture rows and the 48 um rule, revision A's pin edges, layers, 
 densities, scan, and the spare clusters' contents, ties, share by region and reach. ``make
 floorplan-reve-negative`` runs it on a copy with a capture register of ``u_rng`` moved 16 rows (60.48 um) north and
 a spare cell moved into ``u_rng``'s halo, and requires it to fail on both.
+
+Revision E1
+-----------
+
+Revision E1 is revision E with ECO 4, made on revision E's routed layout on the metal and via masks ``Metal1`` to
+``Metal4`` and ``Via1`` to ``Via3`` only. Every cell keeps its place, and every base layer and every layer from
+``Via4`` up is held. Its sources are revision E's with ``eco/eco4.patch`` (``make reve1-src``, into
+``build/reve1/src``), its sign-off configuration is ``signoff/tonlesap_fec_reve1.toml``, and it is built in
+``build/reve1``. ``ID`` reads 0x5246_0301.
+
+Drop cause (ECO 4)
+~~~~~~~~~~~~~~~~~~
+
+``DROP_COUNT`` counts a truncated slice (TLAST before word K-1) and a run-on one (word K-1 without TLAST) alike.
+The two point at different faults upstream, and operators need to tell them apart, so ECO 4 records the cause in
+``STATUS[7]`` (early TLAST seen) and ``STATUS[8]`` (late TLAST seen). The software view is in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Revision E1
+   * - ``slice_late``, new output of ``fec_ingress``
+     - a flop that loads ``dropping`` at every edge, 0 on ``rst_n``. In the cycle of the ``slice_dropped`` pulse
+       it holds the dropping state of the accept cycle, 1 for a late drop and 0 for an early one.
+   * - ``early_tlast_seen``
+     - 0 on ``rst_n``. Then 1 on ``slice_dropped`` with ``slice_late`` low, else 0 when ``accept`` is high,
+       ``cmd_reg`` is ``REG_STATUS`` and ``cmd_wdata[7]`` is 1, else held.
+   * - ``late_tlast_seen``
+     - the same with ``slice_late`` high and ``cmd_wdata[8]``
+   * - ``STATUS`` read data
+     - ``{23'd0, late_tlast_seen, early_tlast_seen, inactive_overflow, ...}``
+   * - ``ID_VALUE`` in ``fec_apb_regs``
+     - 32'h5246_0301
+
+Both flags are in ``fec_core_regs`` on the ungated ``clk`` and are written like ``inactive_overflow``. A flag is
+set in the cycle in which ``DROP_COUNT`` counts the drop, also when the count is saturated at 0xFFFF, and a late
+drop is counted when its TLAST arrives. A set wins over a clear decided in the same cycle, as for bit 6. Bits 7 and
+8 of a ``STATUS`` write each clear their own flag alone, and the write is accepted in any state. A ``DROP_COUNT``
+write leaves both flags, and ``presetn`` alone keeps them.
+
+The layout maps this onto 22 spare cells of revision E: 3 flops, 1 ``sg13g2_buf_4`` and 18 gates. The flop of
+``slice_late``, the cause flop, sits beside ingress and the two flags beside the core registers. A spare ``buf_4``
+beside ingress drives the cause net, the one new net that crosses the lower macro row to the core registers (about
+2,165 um routed). Spare gates
+make the set and clear terms, the ``STATUS`` write decode, the OR into read data bits 7 and 8 at ``rdata_q``, and
+bit 0 of ``ID``, as revision D1 did for 0x5246_0201. Run record reve1-01 gives the list.
+
+Metal-only step
+~~~~~~~~~~~~~~~
+
+The step may rip up and reroute the ``Metal1`` to ``Metal4`` wiring of any other signal net that stands in the way.
+Nets with wiring on a held layer and clock nets are never ripped up. They are listed from revision E's DEF before
+mapping (3,926 nets with held-layer wiring and 974 clock nets), and a spare is skipped only where one of them
+covers one of its pins, which skips 74 spares. A net that is never ripped up and takes a new pin is joined at the
+nearest pin that its wiring reaches. Routing then runs in rounds of cut and route. Each round rips up the fixed
+neighbours that the router ran into, and a join whose faults remain moves to its next nearest anchor pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Target
+     - Check
+   * - Only ``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3`` differ from revision E's GDS
+     - ``make reve1-masks``, with ``make reve1-masks-negative``
+   * - Every spare used, the cause net's driver aside, lies within 250 um of every pin on the nets it joins
+     - ``make eco-reach``
+   * - Every new net is at most 1.5 times the shortest rectilinear path around the macros' ``Metal1`` to
+       ``Metal4`` blockages plus 20 um, and every rerouted neighbour at most 1.2 times its length in revision E
+       plus 20 um
+     - ``make eco-lengths``
+   * - Setup and hold slack at least 0 at 9.259 ns
+     - revision E1's sign-off
+   * - Clock tree and port-register means as in revision E
+     - the project's clock check
+
+The 250 um rule cannot hold for a spare that joins a net which already spans the lower macro row, because no spare
+position lies within 250 um of both ends of such a net. Two nets are of this kind. ``net5249``, the buffered copy of
+``slice_dropped``, is driven by ``rebuffer5249`` north of the row, 943 and 988 um from the two set gates. The
+dropping net ``_1521_`` also feeds ``u_regs`` south of the row and lies 434 um from the cause flop. ``make
+eco-reach`` lists these three pairs as failures, and every other pair passes.
+
+Testbench of revision E1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 4's patch raises the testbench's ``ID`` values and adds ``tb/eco4_tests.svh``, which runs at the end of
+``test=apb_reset``. The drops and ``STATUS`` writes are placed as in the tests of revision D1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - What is seen
+   * - ``ID``
+     - 0x5246_0301
+   * - each cause alone
+     - an early and a late drop each set their own bit alone, which a good slice then leaves
+   * - writes that leave both bits
+     - a ``STATUS`` write of 0, one of every other bit, and a ``REPAIR`` write with bits 7 and 8 set
+   * - clears
+     - bit 7 alone (twice), bit 8 alone, both together, and a write of all ones
+   * - set and clear in one cycle
+     - Each cause is placed one cycle before, in and after the cycle in which a clear of its own bit is decided,
+       which leaves the bit at 0, 1 and 1, and in the cycle of a clear of the other bit. A late slice has its words
+       0 to K-1 taken first, so that only its TLAST word is placed.
+   * - clear with a slice in flight, clear during a solve
+     - a clear in mid-slice at K = 40 with the stream going on, and a clear while K = 5 solves with the solve and
+       ``SOLVE_INFO`` unchanged
+   * - saturation
+     - with ``DROP_COUNT`` at 0xFFFF each cause still sets its bit, and a ``DROP_COUNT`` write leaves both
+   * - resets
+     - ``presetn`` alone keeps both bits, and ``rst_n`` alone clears them, with a ``STATUS`` read in the first cycle
+       after it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change (``make eco4-negative``)
+     - Seen
+   * - bits 7 and 8 swapped
+     - ``apb_reset`` fails with ``early TLAST drop alone: STATUS ..., late and early TLAST bits 01 expected``
+   * - a clear of bit 7 that wins over its set
+     - ``apb_reset`` fails with ``the set must win over the clear of bit 7``
+   * - a clear of bit 8 that wins over its set
+     - ``apb_reset`` fails with ``the set must win over the clear of bit 8``
+
+The function-level sign-off run of revision E1 (run reve1-func, ``--only lock,design,bench,coverage,mutants``)
+passes 16 of 16 bench runs, with 98.35% of lines and 96.73% of branches, and catches 29 of 30 mutants over all
+modules and 17 of 20 in control logic. Mutant 102, in ``fec_solver.sv`` at line 1030, timed out in its proof and
+counts as a survivor. It was proved equivalent in revision E's run, and ECO 4 does not touch the solver. Two cases
+are not tested: a drop in the same cycle as a ``DROP_COUNT`` write, and a ``STATUS`` clear in the first cycle after
+``presetn``.
 
 Clocks, resets and modes
 ------------------------

@@ -4,7 +4,8 @@ Revision notes
 Every revision of the block is a level of its own, with its own sources, layout and sign-off configuration. The
 RTL of revision A is frozen at commit 64b1514, and every later change of function is a patch in ``eco/`` on top
 of it. Revisions A to D1 share the outline, the SRAM places, the supply straps and the pins, so each drops into
-the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own.
+the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own, which revision E1
+shares.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,13 @@ the same slot of the chip floorplan. Revision E has an outline, pins and slot of
      - E
      - ``make reve``, revision D1's function synthesized and laid out anew in a compact outline
      - ``eco/reve.patch`` on revd1's sources; ``signoff/tonlesap_fec_reve.toml``
+   * - ``reve1``
+     - E1
+     - ``make reve1``, ECO 4 on revision E's routed layout, on Metal1 to Metal4 and Via1 to Via3 alone
+     - ``eco/eco4.patch`` on reve's sources; ``signoff/tonlesap_fec_reve1.toml``
 
-The specification describes each change (sections Revision B, Revision C, Revision D1 and Revision E), and the
+The specification describes each change (sections Revision B, Revision C, Revision D1, Revision E and Revision
+E1), and the
 integration notes give what differs for the chip.
 
 Releases
@@ -556,6 +562,66 @@ Open or weak in revision E:
   ``flow/clock_balance.tcl`` in ``flow/clock_balance_fine.tcl``, ``flow/cts_post_revd.tcl`` in
   ``flow/cts_post_reve.tcl``, and the sizes file and report of ``flow/floorplan.py`` in ``flow/outline.py``.
 
+Revision E1, the drop cause on revision E's metal masks
+-------------------------------------------------------
+
+Revision E1 (``reve1``) is ECO 4 on revision E's routed layout: ``STATUS[7]`` and ``STATUS[8]`` record whether a
+dropped slice ended early or ran on, and ``ID`` reads 0x5246_0301. ``make reve1`` maps it onto 22 of revision E's
+spares (3 flops, 1 ``buf_4``, 18 gates) and changes only Metal1 to Metal4 and Via1 to Via3. Unlike revision D1's
+step it rips up and reroutes the neighbours in the way, in scripted rounds, and leaves no spare or anchor out by
+name; the nets with held-layer wiring and the clock nets are never ripped up. The run record is reve1-01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Figure
+     - Run, commit
+   * - Setup, slow, no negative slack
+     - +0.417 ns
+     - reve1-rec, ba6e6c2
+   * - Hold, fast, no negative slack
+     - +0.102 ns
+     - reve1-rec, ba6e6c2
+   * - IR drop, at most 3%
+     - 0.066% (21.53 mW)
+     - reve1-rec, ba6e6c2
+   * - Only Metal1 to Metal4 and Via1 to Via3 differ from revision E; every cell in place
+     - pass (``make reve1-masks``), and the negative run fails
+     - reve1-01, ba6e6c2
+   * - Reach of every spare used but the cause driver, at most 250 um
+     - missed on 3 pairs (943, 988 and 434 um); the other 19 spares pass
+     - reve1-01, ba6e6c2
+   * - New nets at most 1.5 x path + 20 um, rerouted at most 1.2 x length + 20 um
+     - 46 and 7 nets, all within
+     - reve1-01, ba6e6c2
+   * - Insertion / skew (own check, slow), as revision E
+     - 2.144 / 0.380 ns (E: 2.143 / 0.380)
+     - reve1-01, ba6e6c2
+   * - Port registers against revision A, as revision E (slow, typ, fast)
+     - -0.042, +0.004, +0.038 ns (E: -0.042, +0.003, +0.038)
+     - reve1-01, ba6e6c2
+   * - Coverage, lines / branches; mutants all / control
+     - 98.35 / 96.73%; 29/30, 17/20
+     - reve1-rec, ba6e6c2
+   * - DRC, LVS, scan through every chain, four-state check
+     - clean, clean, 8 chains with all 50 spare flops, pass
+     - reve1-rec and reve1-01, ba6e6c2
+
+Open or weak in revision E1:
+
+- The 250 um reach cannot hold for a spare on a net that already spans the lower macro row: the two set gates on
+  ``net5249`` (``slice_dropped``'s copy from ``rebuffer5249``, 943 and 988 um) and the cause flop on ``_1521_``
+  (``dropping``, which also feeds ``u_regs._0620_``, 434 um). ``make eco-reach`` fails on these three pairs and is
+  left out of ``make signoff``'s own checks.
+- A spare is skipped wherever a net that is never ripped up covers one of its pins on Metal1, Via1 or Metal2, even
+  where part of the pin stays free (74 spares).
+- Control mutant 102 (``fec_solver.sv``, line 1030) was proved equivalent in revision E's run and timed out in its
+  proof here, so it counts as a survivor (17 of 20, bar 70%). ECO 4 does not touch the solver.
+- Not tested: a drop in the cycle of a ``DROP_COUNT`` write, and a ``STATUS`` clear in the first cycle after
+  ``presetn``.
+
 Checks of each revision
 -----------------------
 
@@ -565,7 +631,8 @@ reset, and clock insertion and skew on the final layout. The ECO steps eco1 and 
 the equivalence tool's proof. Revisions C, D and D1 add the clock balance against revision A and the floorplan
 check with revision A's pins, revision D the floorplan check's negative run, and revision D1 the mask comparison.
 Revision E adds the clock balance against revision A and its own floorplan check (outline, capture rows, pins by
-edge, layer and order, region densities, spares and their reach) with its negative run.
+edge, layer and order, region densities, spares and their reach) with its negative run. Revision E1 adds the mask
+comparison against revision E and the length check of its new and rerouted nets, each with its negative run.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +665,18 @@ edge, layer and order, region densities, spares and their reach) with its negati
      - revision E's floorplan check
    * - ``make floorplan-reve-negative``
      - the same check fails on a capture register moved 60 um from ``u_rng`` and a spare cell in its halo
+   * - ``make reve1-masks``, ``make reve1-masks-negative``
+     - revision E1's GDS against revision E's, layer by layer; the same check fails against revision D1
+   * - ``make eco-lengths``, ``make eco-lengths-negative``
+     - revision E1's new and rerouted nets against their length bounds; the check fails on a detour, a grown
+       neighbour and a missing net
+   * - ``make eco-reach``, ``make eco-reach-negative``
+     - the reach of revision E1's spares (fails on three pairs, see above); the check fails on a spare's scan
+       net and on a missing cell, net or cluster
+   * - ``make eco4-negative``
+     - the bench fails on three wrong versions of ECO 4 (in CI)
+   * - ``make reve-skew02``
+     - trial of revision E at 0.2 ns of tree skew (run reve-03), not released
    * - ``make signoff-folder-negative``
      - a sign-off run into an output folder that another run holds stops at once (in CI)
 

@@ -6,14 +6,16 @@ scan chains, unknown control outputs after reset, the clock tree targets, and th
 Each prints one verdict line and exits non-zero on a miss or when it cannot run. They are make targets of
 ``signoff/scripts/ownchecks.mk``.
 
-Each check runs on one layout level, given as ``LEVEL`` (``base``, ``eco1``, ``eco2``, ``revc``, ``revd`` or
-``revd1``), and writes into ``build/ownchecks/LEVEL``. A level sets every input below: the final DEF in
+Each check runs on one layout level, given as ``LEVEL`` (``base``, ``eco1``, ``eco2``, ``revc``, ``revd``,
+``revd1``, ``reve`` or ``reve1``), and writes into ``build/ownchecks/LEVEL``. A level sets every input below: the final DEF in
 ``build/LEVEL/final``, the RTL of its ``design.json`` (``design.json`` for the base, the patched copy in
 ``build/LEVEL/src`` for the other levels), and the parasitics of its whole sign-off run in
 ``build/signoff/LEVEL/parasitics`` (``CLOCK_PARASITICS``). Without a level the checks read the placed design and
 write into ``build/ownchecks``. ``make signoff`` runs every check on every level. Each ECO level also gets
 ``moved-cells`` and the equivalence proof of its final netlist against its patched RTL (``make equiv-eco1``,
-``make equiv-eco2``), and revisions C, D and D1 get their floorplan check (``floorplan-LEVEL``).
+``make equiv-eco2``), and revisions C, D, D1 and E get their floorplan check (``floorplan-LEVEL``). Revision E1
+gets the mask comparison against revision E and the length check of its new and rerouted nets, each with its
+negative run; its reach check is run on its own, since it fails on three pairs (revision notes).
 
 .. list-table::
    :header-rows: 1
