@@ -12,6 +12,13 @@ FLOW_CONFIG ?= flow/config_reve.mk
 FLOORPLAN_SCRIPT = flow/outline.py
 endif
 
+# Revision E1 is revision E's layout changed on its metal layers, so it keeps revision E's netlist and settings
+ifeq ($(VARIANT),reve1)
+NETLIST ?= build/reve/syn/tonlesap_fec.v
+PNR_DIR ?= build/reve1/pnr
+FLOW_CONFIG ?= flow/config_reve.mk
+endif
+
 ifneq ($(filter revc revd revd1,$(VARIANT)),)
 LAYOUT_REVISION = $(patsubst revd1,revd,$(VARIANT))
 NETLIST ?= build/$(LAYOUT_REVISION)/syn/tonlesap_fec.v
@@ -43,7 +50,7 @@ CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
 endif
-ifeq ($(VARIANT),reve)
+ifneq ($(filter reve reve1,$(VARIANT)),)
 CONSTRAINTS += $(REVC_SDC)
 VIEWS_SDC_func = $(REVC_SDC)
 endif
@@ -172,7 +179,9 @@ $(RESULTS)/5_route.odb: $(PNR_DIR)/route.sha $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-# Extraction, final timing and clock figures, GDS, and the files that sign-off reads
+# Extraction, final timing and clock figures, GDS, and the files that sign-off reads. The metal-only revisions
+# D1 and E1 get theirs from their own steps.
+ifeq ($(filter revd1 reve1,$(VARIANT)),)
 $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -182,6 +191,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.sha $(RESULTS)/5_route.odb
 	cp $(REPORTS)/clock_tree_final.txt $(REPORTS)/final_summary.txt $(FINAL_DIR)/
 	cat $(FINAL_DIR)/clock_tree_final.txt
 	cp $(RESULTS)/6_final.gds $@
+endif
 
 final: $(FINAL_DIR)/$(DESIGN).gds
 

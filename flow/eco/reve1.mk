@@ -20,7 +20,7 @@ REVE1_WIRES = openroad -python -no_init -exit flow/eco/eco4_wires.py --
 
 .PHONY: reve1
 
-reve1: build/reve1/final/$(DESIGN).gds
+reve1: build/reve1/final/$(DESIGN).gds $(REVE1_BUILD)/changes.json
 
 build/reve/final/$(DESIGN).def build/reve/final/$(DESIGN).v $(REVE_RESULTS)/6_final.odb: build/reve/final/$(DESIGN).gds
 
