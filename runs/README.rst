@@ -741,3 +741,43 @@ stage did not produce the figure.
      - -
      - -
      - ``reve-03.rst``
+   * - reve1-func
+     - bd17357
+     - revision E1's function checks (make reve1-func: lock, design, bench, coverage, mutants): 5 passed; bench 16 of 16, coverage 98.35 / 96.73%, mutants 29/30 and 17/20 (control mutant 102 timed out in its proof); make eco4-negative caught all three wrong versions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 33,201 cells (reve1-synth)
+     - specification, Testbench of revision E1
+   * - reve1-part
+     - before ba6e6c2
+     - first layout of make reve1 (mapping with the decode first), signoff --only slack,electrical,frozen,routing,antenna,clocks: electrical failed, u_regs._0927_ fanout 9 (at most 8); frozen, slack, routing, antenna and clocks passed
+     - -
+     - 0
+     - -
+     - -
+     - 0
+     - 21 spares
+     - ``reve1-01.rst``
+   * - reve1-rec
+     - ba6e6c2
+     - make reve1 (22 spares, 4 routing rounds, 54 nets routed, 0 faults on them), signoff run --record: SIGNOFF PASS, 30 passed, 31 minutes; final DEF b841ece1
+     - +0.417
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 0 cells added, 53 nets rerouted
+     - ``reve1-01.rst``
+   * - reve1-01
+     - ba6e6c2
+     - own checks of revision E1: scan-sim, xcheck, clock-check (2.144 / 0.380 ns; -0.042, +0.004, +0.038 ns against revision A), reve1-masks, eco-lengths (53 nets) pass; eco-reach fails on 3 pairs (943, 988, 434 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``reve1-01.rst``

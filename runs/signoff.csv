@@ -77,6 +77,22 @@ tonlesap_fec-reve,setup_slack_ns,0.416881
 tonlesap_fec-reve,synth_cells,33293
 tonlesap_fec-reve,timed_endpoints,27644
 tonlesap_fec-reve,wire_length_um,3.29684e+06
+tonlesap_fec-reve1,bench_oldest_wait,7
+tonlesap_fec-reve1,bench_oldest_wait_rtl,7
+tonlesap_fec-reve1,bench_slice_cycles,2308
+tonlesap_fec-reve1,cell_area_um2,655085
+tonlesap_fec-reve1,core_area_um2,3.94416e+06
+tonlesap_fec-reve1,die_area_um2,4.03725e+06
+tonlesap_fec-reve1,excepted_endpoints,452
+tonlesap_fec-reve1,exceptions,7
+tonlesap_fec-reve1,hold_slack_ns,0.101964
+tonlesap_fec-reve1,max_delays_ns,59.259
+tonlesap_fec-reve1,period_ns,9.259
+tonlesap_fec-reve1,power_mw,21.5253
+tonlesap_fec-reve1,setup_slack_ns,0.416881
+tonlesap_fec-reve1,synth_cells,33192
+tonlesap_fec-reve1,timed_endpoints,27650
+tonlesap_fec-reve1,wire_length_um,3.30195e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709

@@ -10,9 +10,10 @@ and then ECO 2 as scripts on the routed base. Revision C (`revc`) is revision B'
 revision D (`revd`) adds a reserve of spare cells, and revision D1 (`revd1`) makes ECO 3 on revision D with the
 metal masks alone. Revisions A to D1 share one outline and one set of pins. Revision E (`reve`), the compact
 derivative, is revision D1's function laid out anew in a 23% smaller die at 60% starting utilization, with its own
-pins and spares placed by logic.
+pins and spares placed by logic. Revision E1 (`reve1`) makes ECO 4, the drop cause in `STATUS[8:7]`, on revision
+E's metal masks alone, on 22 of its spares.
 
-![Revision E's placement, SRAMs grey, logic blue by density, spare cells red](doc/layout_reve_spares.png)
+![Revision E1's placement, SRAMs grey, logic blue by density, spare cells red, the spares that ECO 4 uses yellow](doc/layout_reve1_spares.png)
 
 The specification, the interface specification, the design review, the integration notes and the revision notes
 (every target, release and open item) are in `doc/`.
@@ -36,10 +37,11 @@ three sign-off runs (run ci-58980b2).
 | `make revc`, `make revd` | revisions C and D synthesized and laid out |
 | `make revd1` | ECO 3 on revision D's routed layout, metal masks only |
 | `make reve` | revision E synthesized and laid out in its own outline |
+| `make reve1` | ECO 4 on revision E's routed layout, metal masks only |
 | `make views VARIANT=revd1` | hand-off views of a level |
 | `make model`, `make mutant-proofs` | Murphi models, proofs of the surviving mutants |
 
-`make signoff` builds and signs off all levels (base, eco1, eco2, revc, revd, revd1 and reve), three
+`make signoff` builds and signs off all levels (base, eco1, eco2, revc, revd, revd1, reve and reve1), three
 sign-off runs at a time, ending with the project's own checks on every level. `SIGNOFF_ARGS=--release` applies
 the release bars.
 
@@ -53,33 +55,35 @@ with their versions, in `tools/`.
 Each figure comes from the run and commit under its level's name unless its cell names another. Setup is at
 9.876 ns up to eco2 and at 9.259 ns from revc on. IR drop is the block's share from its TopMetal1 pins.
 
-| Target | base (base-rec, e0e598c) | eco1 (eco1-rec, e0e598c) | eco2 (eco2-rec, e0e598c) | revc (revc-rec, a897f39) | revd (revd-rec, bb48dd3) | revd1 (revd1-rec, e2f2cdf) | reve (reve-rec, 3218c23) |
-|---|---|---|---|---|---|---|---|
-| Setup, slow, no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | +0.292 ns | +0.471 ns | +0.471 ns | +0.417 ns |
-| Hold, fast, no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | +0.034 ns | +0.122 ns | +0.122 ns | +0.102 ns |
-| IR drop, at most 3% (power) | 0.044% (20.96 mW) | 0.044% (20.98 mW) | 0.044% (20.99 mW) | 0.05% (22.27 mW) | 0.054% (22.82 mW) | 0.054% (22.82 mW) | 0.066% (21.52 mW) |
-| Insertion / skew (own check, slow), at most 2.7 / 0.6 ns | 2.196 / 0.295 ns (release-01, 6c38a7c) | 2.206 / 0.305 ns (eco1-01, 0cc796b) | 2.206 / 0.305 ns (release-02, e0be5c0) | 2.218 / 0.316 ns (release-03, b5832bb) | 2.114 / 0.402 ns | 2.115 / 0.402 ns (revd1-part, e2f2cdf) | 2.143 / 0.380 ns |
-| Die area, at most 5,252,253 um2 (A to D1) and 4,100,000 um2 (E) | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 4,037,254 um2 |
-| Slice interval, K = 256, at most 3,400 cycles | 2,296 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 |
-| Coverage, lines / branches, at least 90% | 97.98 / 96.20% | 97.99 / 96.22% | 98.23 / 96.52% | 98.25 / 96.55% | 98.25 / 96.55% | 98.34 / 96.70% | 98.34 / 96.70% |
-| Mutants caught, all / control | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
+| Target | base (base-rec, e0e598c) | eco1 (eco1-rec, e0e598c) | eco2 (eco2-rec, e0e598c) | revc (revc-rec, a897f39) | revd (revd-rec, bb48dd3) | revd1 (revd1-rec, e2f2cdf) | reve (reve-rec, 3218c23) | reve1 (reve1-rec, ba6e6c2) |
+|---|---|---|---|---|---|---|---|---|
+| Setup, slow, no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | +0.292 ns | +0.471 ns | +0.471 ns | +0.417 ns | +0.417 ns |
+| Hold, fast, no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | +0.034 ns | +0.122 ns | +0.122 ns | +0.102 ns | +0.102 ns |
+| IR drop, at most 3% (power) | 0.044% (20.96 mW) | 0.044% (20.98 mW) | 0.044% (20.99 mW) | 0.05% (22.27 mW) | 0.054% (22.82 mW) | 0.054% (22.82 mW) | 0.066% (21.52 mW) | 0.066% (21.53 mW) |
+| Insertion / skew (own check, slow), at most 2.7 / 0.6 ns | 2.196 / 0.295 ns (release-01, 6c38a7c) | 2.206 / 0.305 ns (eco1-01, 0cc796b) | 2.206 / 0.305 ns (release-02, e0be5c0) | 2.218 / 0.316 ns (release-03, b5832bb) | 2.114 / 0.402 ns | 2.115 / 0.402 ns (revd1-part, e2f2cdf) | 2.143 / 0.380 ns | 2.144 / 0.380 ns (reve1-01) |
+| Die area, at most 5,252,253 um2 (A to D1) and 4,100,000 um2 (E, E1) | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 4,037,254 um2 | 4,037,254 um2 |
+| Slice interval, K = 256, at most 3,400 cycles | 2,296 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 |
+| Coverage, lines / branches, at least 90% | 97.98 / 96.20% | 97.99 / 96.22% | 98.23 / 96.52% | 98.25 / 96.55% | 98.25 / 96.55% | 98.34 / 96.70% | 98.34 / 96.70% | 98.35 / 96.73% |
+| Mutants caught, all / control | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 18/20 | 29/30, 17/20 |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean |
 
 ## Closed and open
 
-Every target of the table is met on every level, and `tb/pending` is empty. Revision E's own clock check puts
-its port registers within 0.1 ns of revision A's at each corner, and its floorplan check passes (runs reve-02 and
-reve-fp). Release 1.3 is commit 729c9ec (run release-05, `runs/release-1.3.rst`): a clean checkout rebuilt all
-seven layouts, those of base to revd1 identical to release 1.2's and revision E's to reve-rec's, gave SIGNOFF
-PASS with the release bars on all seven (revision E's run repeated once the recorded figures were in the
-checkout) and passed every own check. Still open:
+Every target of the table is met on every level, and `tb/pending` is empty. Revisions E and E1's own clock
+checks put their port registers within 0.1 ns of revision A's at each corner (runs reve-02, reve1-01). Revision
+E1 changes only Metal1 to Metal4 and Via1 to Via3 against revision E, keeps every cell in place and holds every
+new and rerouted net to its length bound (run reve1-01). Release 1.3 is commit 729c9ec (run release-05,
+`runs/release-1.3.rst`). Still open:
 
+- Revision E1's 250 um reach misses on three spare and net pairs, whose nets already span the lower macro row:
+  the two set gates on `slice_dropped`'s copy `net5249` (943 and 988 um) and the cause flop on `dropping`
+  (434 um). Spares are skipped on a conservative rule (any held or clock net over a pin, 74 spares).
 - Revision D1's wiring deviates from the plan in two ways. `slice_dropped` joins its net at a scan input 1,005 um
   away, and the tie nets of the spare clusters used and the D nets of the rewired flops were routed afresh rather
   than kept and cut (no held-layer wire, so the held masks are unchanged).
-- Revision E's tree script stops the flow when the net above an SRAM's clock leaf is full, which it did at a
-  0.2 ns skew bound, so revision E builds its tree at 0.3 ns; its balance target rests on two extracted passes of
-  this layout; `u_peel`'s capture registers lie 463 um from the nearest spare cluster (runs reve-01, reve-02).
+- Revision E builds its tree at 0.3 ns of skew: at 0.2 ns the SRAM leaf step now completes, but the tree misses
+  its insertion limit (run reve-03). Its balance target rests on two extracted passes of this layout, and
+  `u_peel`'s capture registers lie 463 um from the nearest spare cluster (runs reve-01, reve-02).
 - Hold margin is thin on revisions A and B (+0.080 ns) and C (+0.034 ns).
 - The oldest op's longest wait is the cycle model's figure, which the bench prints but cannot measure.
 - ECO 1 took 0.67 ns of the issue loop's 1.0 ns reserve (run eco1-01).
