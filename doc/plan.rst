@@ -868,10 +868,9 @@ write leaves both flags, and ``presetn`` alone keeps them.
 
 The layout maps this onto 22 spare cells of revision E: 3 flops, 1 ``sg13g2_buf_4`` and 18 gates. The flop of
 ``slice_late``, the cause flop, sits beside ingress and the two flags beside the core registers. A spare ``buf_4``
-beside ingress drives the cause net, the one new net that crosses the lower macro row to the core registers (about
-2,165 um routed). Spare gates
-make the set and clear terms, the ``STATUS`` write decode, the OR into read data bits 7 and 8 at ``rdata_q``, and
-bit 0 of ``ID``, as revision D1 did for 0x5246_0201. Run record reve1-01 gives the list.
+beside ingress drives the cause net, the one new net that crosses the lower macro row to the core registers
+(2,164 um routed). Spare gates make the set and clear terms, the ``STATUS`` write decode, the OR into read data
+bits 7 and 8 at ``rdata_q``, and bit 0 of ``ID``, as revision D1 did for 0x5246_0201. Run record reve1-01 gives the list.
 
 Metal-only step
 ~~~~~~~~~~~~~~~

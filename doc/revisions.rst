@@ -690,6 +690,8 @@ These runs have no record of their own beyond their rows in the run table.
 - ci-58980b2: the same from a fresh clone of 58980b2, revision E's lock, design and bench checks and the sign-off
   folder guard's negative run included, passed in 541 s while three release sign-off runs shared the machine.
 - ci-6a6c191: the same from a fresh clone of 6a6c191, after the release records, passed in 492 s.
+- ci-68f7c70: the same from a fresh clone of 68f7c70, revision E1's lock, design and bench checks and
+  ``make eco4-negative`` included, passed in 639 s beside the release build of release-06.
 - rebuild-04 (44c2513 to bb48dd3): base, eco1, eco2 and revc rebuilt on a new machine with an empty build
   folder. The final DEFs (e1604c75, d4a7ed47, 7c44489e, 152ed1da) are each identical to release 1.1's.
 - rebuild-05 (1b12520): all six levels built in a fresh clone with an empty build folder. The final DEFs of base,

@@ -781,3 +781,13 @@ stage did not produce the figure.
      - -
      - -
      - ``reve1-01.rst``
+   * - ci-68f7c70
+     - 68f7c70
+     - make ci through .ci/run from a fresh clone with an empty HOME, revision E1's lock, design, bench and eco4-negative included, beside the release build: passed in 639 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revision notes (``doc/revisions.rst``)

@@ -241,7 +241,13 @@ Own checks on revision E1, the clock check on reve1-rec's parasitics::
       fast          0.772      0.810     +0.038   0.100  ok
 
 Revision E's own check gave -0.042, +0.003 and +0.038 ns. The scan check finds all 50 spare flops on the chains,
-the three that ECO 4 uses among them.
+the three that ECO 4 uses among them. ``make reve1-masks-negative`` fails on revision E1 against revision D1 (cells,
+``Via4``, ``Metal5``, ``TopVia1``, ``TopMetal1`` and the die area differ), as it must. ``make views VARIANT=reve1``
+writes 18 files and its check passes (172 port bits, 6 timing views, clock-tree delay 1.741, 1.113 and 0.761 ns at
+slow, typical and fast).
+
+A second ``make reve1`` in the same folder, after revision E had been laid out again by the flow with the SRAM leaf
+step of run reve-03, gave revision E's DEF 05fa61c5 and revision E1's DEF b841ece1 again.
 
 What failed on the way
 ----------------------

@@ -25,10 +25,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design and bench checks on the sources of every revision, with mutants
-and coverage on the base, the refusal of a second sign-off run into an output folder in use, the placement check
-of the set-and-clear test, the stream proofs behind the wait bound, the model check over every K, the flow through
-placement with its checks, equivalence of the placed netlist and the early sign-off on it. It took 9 minutes 1 second from a fresh clone of 58980b2 with an empty HOME, beside
-three sign-off runs (run ci-58980b2).
+and coverage on the base, the bench's failure on three wrong versions of ECO 4, the refusal of a second sign-off
+run into an output folder in use, the placement check of the set-and-clear test, the stream proofs behind the wait
+bound, the model check over every K, the flow through placement with its checks, equivalence of the placed netlist
+and the early sign-off on it. It took 10 minutes 39 seconds from a fresh clone of 68f7c70 with an empty HOME,
+beside the release build (run ci-68f7c70).
 
 | Target | Result |
 |---|---|
@@ -38,7 +39,7 @@ three sign-off runs (run ci-58980b2).
 | `make revd1` | ECO 3 on revision D's routed layout, metal masks only |
 | `make reve` | revision E synthesized and laid out in its own outline |
 | `make reve1` | ECO 4 on revision E's routed layout, metal masks only |
-| `make views VARIANT=revd1` | hand-off views of a level |
+| `make views VARIANT=reve1` | hand-off views of a level |
 | `make model`, `make mutant-proofs` | Murphi models, proofs of the surviving mutants |
 
 `make signoff` builds and signs off all levels (base, eco1, eco2, revc, revd, revd1, reve and reve1), three
