@@ -621,6 +621,11 @@ Open or weak in revision E1:
   proof here, so it counts as a survivor (17 of 20, bar 70%). ECO 4 does not touch the solver.
 - Not tested: a drop in the cycle of a ``DROP_COUNT`` write, and a ``STATUS`` clear in the first cycle after
   ``presetn``.
+- Revision E1's scripts repeat parts of revision D1's, which stay as released so that revision D1 rebuilds byte
+  for byte: the spare and pin procedures of ``flow/eco/eco3.tcl`` in ``flow/eco/eco4.tcl``, the search by function
+  of ``flow/eco/eco3_points.py`` in ``flow/eco/eco4_points.py``, the scratch DEF writing of
+  ``flow/eco/eco3_wires.py`` in ``flow/eco/eco4_wires.py`` and the negative loop of ``eco/eco3.mk`` in
+  ``eco/eco4.mk``.
 
 Checks of each revision
 -----------------------
