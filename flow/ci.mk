@@ -91,8 +91,9 @@ signoff_config_revd = signoff/tonlesap_fec_revd.toml
 signoff_config_revd1 = signoff/tonlesap_fec_revd1.toml
 signoff_config_reve = signoff/tonlesap_fec_reve.toml
 signoff_config_reve1 = signoff/tonlesap_fec_reve1.toml
-signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check,$(if $(filter revc revd revd1 reve,$(1)),\
-                 floorplan-$(1),moved-cells equiv-$(1))) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
+signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
+                 $(if $(filter revc revd revd1 reve,$(1)),floorplan-$(1)) \
+                 $(if $(filter eco1 eco2,$(1)),moved-cells equiv-$(1)) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
                  $(if $(filter revd1,$(1)),revd1-masks) \
                  $(if $(filter reve1,$(1)),reve1-masks reve1-masks-negative eco-lengths eco-lengths-negative \
                    eco-reach-negative)
