@@ -55,6 +55,14 @@ integration notes give what differs for the chip.
 Releases
 --------
 
+The candidate for release 1.4 is commit 3921e7b (runs release-06 and release-06b, ``runs/release-1.4.rst``). A
+clean checkout of 68f7c70 rebuilt all eight layouts, base to reve identical to release 1.3's and reve1 to
+reve1-rec's, and ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the release bars on all eight
+and passed every own check that applies. It exited 2 because its own-check list also asked revision E1 for the
+moved-cell check and the equivalence proof of the ECO steps eco1 and eco2; 3921e7b gives those to eco1 and eco2
+alone, and the own checks of revision E1 passed again at 3921e7b in the same clone. The one end-to-end run from
+a clean checkout of the candidate, which release 1.4 needs, is still to be run.
+
 Release 1.3 is commit 729c9ec (run release-05, ``runs/release-1.3.rst``). ``make signoff SIGNOFF_ARGS=--release``
 from a clean checkout rebuilt all seven layouts, base to revd1 identical to release 1.2's and reve to reve-rec's,
 gave SIGNOFF PASS with the release bars on base, eco1, eco2, revc, revd and revd1, and failed revision E's run on

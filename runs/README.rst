@@ -791,3 +791,23 @@ stage did not produce the figure.
      - -
      - -
      - revision notes (``doc/revisions.rst``)
+   * - release-06
+     - 68f7c70
+     - make signoff SIGNOFF_ARGS=--release from a fresh clone with an empty build folder: all eight layouts rebuilt (seven DEFs identical to release 1.3's, reve1 to reve1-rec's), SIGNOFF PASS with the release bars on all eight, every applicable own check passed; exit 2 because the own-check list asked revision E1 for moved-cells and equiv-reve1; 159 minutes
+     - +0.417 (reve1)
+     - 0
+     - +0.102 (reve1)
+     - 0
+     - 0
+     - -
+     - ``release-1.4.rst``
+   * - release-06b
+     - 3921e7b
+     - the same clone at 3921e7b (own-check list corrected), make ownchecks-reve1 on the release-06 build: scan-sim, xcheck, clock-check, reve1-masks, eco-lengths PASS, reve1-masks-negative, eco-lengths-negative and eco-reach-negative fail on their bad inputs as they must; exit 0 in 19 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.4.rst``

@@ -74,7 +74,14 @@ Every target of the table is met on every level, and `tb/pending` is empty. Revi
 checks put their port registers within 0.1 ns of revision A's at each corner (runs reve-02, reve1-01). Revision
 E1 changes only Metal1 to Metal4 and Via1 to Via3 against revision E, keeps every cell in place and holds every
 new and rerouted net to its length bound (run reve1-01). Release 1.3 is commit 729c9ec (run release-05,
-`runs/release-1.3.rst`). Still open:
+`runs/release-1.3.rst`). The candidate for release 1.4 is commit 3921e7b (runs release-06 and release-06b,
+`runs/release-1.4.rst`): a clean checkout of 68f7c70 rebuilt all eight layouts, seven identical to release 1.3's
+and revision E1's to reve1-rec's, and gave SIGNOFF PASS with the release bars on all eight. Every own check that
+applies passed; `make signoff` exited 2 because its list also asked revision E1 for two checks of the ECO steps
+eco1 and eco2, which 3921e7b corrects. Still open:
+
+- Release 1.4 itself: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 3921e7b that passes end
+  to end (about 160 minutes) is still to be run.
 
 - Revision E1's 250 um reach misses on three spare and net pairs, whose nets already span the lower macro row:
   the two set gates on `slice_dropped`'s copy `net5249` (943 and 988 um) and the cause flop on `dropping`
