@@ -66,7 +66,15 @@ do not apply to it, so ``make signoff`` ended with::
 
 Commit 3921e7b gives those two checks to eco1 and eco2 alone and changes nothing else; the lists of the other
 seven levels are as before. release-06b: the same clone took 3921e7b, whose only change since 68f7c70 is that
-list, and ran ``make ownchecks-reve1`` on the release-06 build and parasitics: OWNCHECKS_06B.
+list, and ran ``make ownchecks-reve1`` on the release-06 build and parasitics (19 minutes, exit 0)::
+
+  scan-sim PASS: 8 chains of 674 674 674 674 674 674 671 147 flops shift at 50 ns
+  xcheck PASS: control outputs known on 528 clk and 260 pclk cycles
+  clock-check PASS (port registers -0.042, +0.004, +0.038 ns against revision A)
+  masks: PASS, only Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 differ
+  the mask check fails on revision E1 against revision D1, as it must
+  eco-lengths PASS: 53 nets within their bounds
+  eco-lengths-negative, eco-reach-negative: each fails on its bad inputs, as it must
 
 CI on a fresh clone of 68f7c70 passed in 639 s, beside the build (ci-68f7c70).
 
