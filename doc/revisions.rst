@@ -705,6 +705,7 @@ These runs have no record of their own beyond their rows in the run table.
 - ci-6a6c191: the same from a fresh clone of 6a6c191, after the release records, passed in 492 s.
 - ci-68f7c70: the same from a fresh clone of 68f7c70, revision E1's lock, design and bench checks and
   ``make eco4-negative`` included, passed in 639 s beside the release build of release-06.
+- ci-2b39a73: the same from a fresh clone of 2b39a73, after the release candidate's records, passed in 560 s.
 - rebuild-04 (44c2513 to bb48dd3): base, eco1, eco2 and revc rebuilt on a new machine with an empty build
   folder. The final DEFs (e1604c75, d4a7ed47, 7c44489e, 152ed1da) are each identical to release 1.1's.
 - rebuild-05 (1b12520): all six levels built in a fresh clone with an empty build folder. The final DEFs of base,

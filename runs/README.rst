@@ -811,3 +811,13 @@ stage did not produce the figure.
      - -
      - -
      - ``release-1.4.rst``
+   * - ci-2b39a73
+     - 2b39a73
+     - make ci through .ci/run from a fresh clone with an empty HOME, after the release candidate's records: passed in 560 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revision notes (``doc/revisions.rst``)

@@ -28,8 +28,8 @@ It runs the sign-off command's lock, design and bench checks on the sources of e
 and coverage on the base, the bench's failure on three wrong versions of ECO 4, the refusal of a second sign-off
 run into an output folder in use, the placement check of the set-and-clear test, the stream proofs behind the wait
 bound, the model check over every K, the flow through placement with its checks, equivalence of the placed netlist
-and the early sign-off on it. It took 10 minutes 39 seconds from a fresh clone of 68f7c70 with an empty HOME,
-beside the release build (run ci-68f7c70).
+and the early sign-off on it. It took 9 minutes 21 seconds from a fresh clone of 2b39a73 with an empty HOME
+(run ci-2b39a73).
 
 | Target | Result |
 |---|---|
