@@ -821,3 +821,33 @@ stage did not produce the figure.
      - -
      - -
      - revision notes (``doc/revisions.rst``)
+   * - reve1-map-a
+     - before ba6e6c2
+     - first mapping of ECO 4 (the STATUS decode's gates taken first), checked with make eco-lengths and eco-reach: lengths passed on 45 nets; reach failed on 5 pairs, among them the first flag's scan output net at 292 um between clusters 32 and 40, which moved the flags' own gates ahead of the decode
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21 spares
+     - ``reve1-01.rst``
+   * - reve1-route-a
+     - before ba6e6c2
+     - make reve1 with rip-up rounds alone: round 2 left two spacing faults between the join of _0884_ at u_cdc._0428_/A2 and the two neighbours already rerouted, and the step stopped with no neighbour left to rip up, which added the move of a faulty join to its next anchor pin
+     - -
+     - -
+     - -
+     - -
+     - 2 faults on routed nets
+     - 22 spares
+     - ``reve1-01.rst``
+   * - reve1-checks
+     - 80f9264
+     - make eco-checks-selftest on revision E's DEF (every net passes, net12146's path around u_sched1 869.6 um against a 591.8 um free tree), make eco-lengths-negative and eco-reach-negative (each fails on its bad inputs as it must)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - specification, Revision E1
