@@ -5,11 +5,13 @@
 #   make revd-src    revision D, revision C with its own ID; make revd1-src, revision D with ECO 3
 #   make reve-src    revision E, revision D1's sources with its own ID; make reve1-src, revision E with ECO 4
 #   make reve1-func  the sign-off command's function checks on revision E1
+#   make revf-src    revision F, revision E1's sources with its clock gates and its own ID; make revf-func
 # eco2 is eco1 with a second patch on top, revc is eco2 with a third, revd is revc with a fourth and revd1 is revd
-# with ECO 3; reve is revd1 with a patch that sets its ID, and reve1 is reve with ECO 4.
+# with ECO 3; reve is revd1 with a patch that sets its ID, reve1 is reve with ECO 4, and revf is reve1 with its
+# clock gates and ID.
 
 ECO_REVISIONS = eco1 eco2
-COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1 reve reve1
+COPY_REVISIONS = $(ECO_REVISIONS) revc revd revd1 reve reve1 revf
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
 ECO_PATCHES_revc = eco/eco1.patch eco/eco2.patch eco/revc.patch
@@ -17,6 +19,7 @@ ECO_PATCHES_revd = $(ECO_PATCHES_revc) eco/revd.patch
 ECO_PATCHES_revd1 = $(ECO_PATCHES_revd) eco/eco3.patch
 ECO_PATCHES_reve = $(ECO_PATCHES_revd1) eco/reve.patch
 ECO_PATCHES_reve1 = $(ECO_PATCHES_reve) eco/eco4.patch
+ECO_PATCHES_revf = $(ECO_PATCHES_reve1) eco/revf.patch
 ECO_COPY_ARGS_revc = --clk-period-ns 9.259 --flow-config flow/config_revc.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_COPY_ARGS_revd = --clk-period-ns 9.259 --flow-config flow/config_revd.mk \
@@ -25,9 +28,11 @@ ECO_COPY_ARGS_revd1 = $(ECO_COPY_ARGS_revd)
 ECO_COPY_ARGS_reve = --clk-period-ns 9.259 --flow-config flow/config_reve.mk \
                      --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_COPY_ARGS_reve1 = $(ECO_COPY_ARGS_reve)
+ECO_COPY_ARGS_revf = --clk-period-ns 9.259 --flow-config flow/config_revf.mk \
+                     --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) design.json eco/eco.mk eco/design_copy.py
 
-.PHONY: eco-src eco-func reve1-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE
+.PHONY: eco-src eco-func reve1-func revf-func $(COPY_REVISIONS:%=%-src) $(ECO_REVISIONS:%=%-func) FORCE
 
 eco-src: $(ECO_REVISIONS:%=%-src)
 
@@ -50,7 +55,7 @@ $(COPY_REVISIONS:%=build/%/src/design.json): build/%/src/design.json: build/%/sr
 # Lock, design, bench, coverage and mutants, as CI runs them on the base
 eco-func: $(ECO_REVISIONS:%=%-func)
 
-$(ECO_REVISIONS:%=%-func) reve1-func: %-func: build/%/src/design.json
+$(ECO_REVISIONS:%=%-func) reve1-func revf-func: %-func: build/%/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench,mutants,coverage --out build/$*/func
 
 # The set-and-clear test of ECO 2
