@@ -12,6 +12,15 @@ FLOW_CONFIG ?= flow/config_reve.mk
 FLOORPLAN_SCRIPT = flow/outline.py
 endif
 
+# Revision F is laid out anew from its own synthesis in revision E's outline, in its own folder
+ifeq ($(VARIANT),revf)
+NETLIST ?= build/revf/syn/tonlesap_fec.v
+PNR_DIR ?= build/revf/pnr
+FLOW_CONFIG ?= flow/config_revf.mk
+FLOORPLAN_SCRIPT = flow/outline_revf.py
+FLOORPLAN_ARGS = --outline build/reve/pnr/floorplan.mk
+endif
+
 # Revision E1 is revision E's layout changed on its metal layers, so it keeps revision E's netlist and settings
 ifeq ($(VARIANT),reve1)
 NETLIST ?= build/reve/syn/tonlesap_fec.v
@@ -50,7 +59,7 @@ CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
 endif
-ifneq ($(filter reve reve1,$(VARIANT)),)
+ifneq ($(filter reve reve1 revf,$(VARIANT)),)
 CONSTRAINTS += $(REVC_SDC)
 VIEWS_SDC_func = $(REVC_SDC)
 endif
@@ -87,7 +96,7 @@ REVC_INPUTS = $(if $(filter revc revd,$(VARIANT)),flow/config_revc.mk flow/pins_
                 flow/macro_clock.tcl) \
               $(if $(filter revd,$(VARIANT)),flow/config_revd.mk flow/spares.tcl flow/sram_hold.tcl \
                 flow/cts_post_revd.tcl flow/clock_balance.tcl) \
-              $(if $(filter reve,$(VARIANT)),$(REVE_INPUTS))
+              $(if $(filter reve,$(VARIANT)),$(REVE_INPUTS)) $(if $(filter revf,$(VARIANT)),$(REVF_INPUTS))
 FLOORPLAN_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
@@ -243,6 +252,9 @@ include flow/revc.mk
 include flow/revd.mk
 include flow/reve.mk
 include flow/reve1.mk
+include flow/revf.mk
+include eco/revf/plan.mk
+include eco/revf/gates.mk
 include flow/eco/revd1.mk
 include flow/eco/reve1.mk
 include flow/eco/reve1_checks.mk

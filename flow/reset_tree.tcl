@@ -24,7 +24,8 @@ foreach iterm [$driver getITerms] {
   }
 }
 
-# Sinks behind the buffers that synthesis put on the net
+# Sinks behind the buffers that synthesis put on the net. Any other cell is a sink, such as the inverters and
+# gates of revision F's clock enables, which are open while the reset is asserted.
 proc reset_sinks {net} {
   set sinks {}
   set buffers {}
@@ -43,8 +44,6 @@ proc reset_sinks {net} {
           lappend buffers {*}$more_buffers
         }
       }
-    } elseif {[regexp {^sg13g2_inv} $master]} {
-      utl::error FLW 961 "inverter [$inst getName] on the core reset net"
     } else {
       lappend sinks $iterm
     }

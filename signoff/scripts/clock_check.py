@@ -57,7 +57,7 @@ def run(work, name, def_file, macros, corner, sdc, spef, measure):
     if result.returncode != 0:
         fail(f"openroad exited with {result.returncode} at {name}, see {log}")
 
-    figures = {"sram": [], "port_registers": [], "port_other": [], "port_through": []}
+    figures = {"sram": [], "port_registers": [], "port_other": [], "port_through": [], "port_gates": []}
     for line in log.read_text().splitlines():
         words = line.split()
         if not words:
@@ -82,6 +82,8 @@ def run(work, name, def_file, macros, corner, sdc, spef, measure):
             figures["ports"] = (int(words[1]), int(words[2]))
         elif words[0] == "port_register":
             figures["port_registers"].append((words[1], float(words[2]), words[3], words[4]))
+        elif words[0] == "port_gate":
+            figures["port_gates"].append((words[1], float(words[2])))
         elif words[0] in ("port_other", "port_through"):
             figures[words[0]].append(words[1])
     if "tree" not in figures or "sinks" not in figures or figures["sinks"] == 0:
@@ -103,6 +105,9 @@ def port_figures(figures, scene, work, misses):
             handle.write(f"{name} {time:.4f} {master} {role}\n")
     for name in figures["port_other"]:
         misses.append(f"{scene} port logic reaches {name}, which is no register of clk")
+    for name, time in sorted(figures["port_gates"]):
+        print(f"{scene:12} port logic reaches the clock gate enable {name}, clock pin at {time:.3f} ns, "
+              "left out of the mean")
     roles = {}
     for item in registers:
         roles[item[3]] = roles.get(item[3], 0) + 1

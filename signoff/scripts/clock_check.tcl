@@ -125,7 +125,9 @@ if {$flops > 0} {
 # Port registers
 # Registers reached from an s_axis_ or m_axis_ input through combinational logic, and registers that reach
 # an s_axis_ or m_axis_ output through combinational logic, in the timing graph with the mode's case
-# analysis applied. Any other endpoint or startpoint is printed as such and fails the check.
+# analysis applied. A clock gate's enable reached from an input (revision F) is printed with the arrival at
+# the gate's clock pin and left out of the mean. Any other endpoint or startpoint is printed as such and fails
+# the check.
 if {$measure eq "ports"} {
   set inputs [get_ports -quiet -filter "direction == input" {s_axis_* m_axis_*}]
   set outputs [get_ports -quiet -filter "direction == output" {s_axis_* m_axis_*}]
@@ -142,6 +144,11 @@ if {$measure eq "ports"} {
       # Two-port macro: the clock of the port whose pin is reached
       set prefix [lindex [split [$end port_name] _] 0]
       set candidates [lmap pin $candidates {expr {[$pin port_name] eq "${prefix}_CLK" ? $pin : [continue]}}]
+    }
+    if {[llength $candidates] == 0 && [$end port_name] eq "GATE"
+        && [string match *lgcp* [get_property [get_lib_cells -of_objects [$end instance]] name]]} {
+      puts "port_gate [get_full_name $end] [arrival [get_pins $instance/CLK]]"
+      continue
     }
     if {[llength $candidates] != 1} {
       puts "port_other [get_full_name $end]"

@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
 # cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1, eco2, revc, revd, revd1, reve or reve1; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2, revc, revd, revd1, reve, reve1 or revf; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
@@ -31,9 +31,9 @@ CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.j
     $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
     --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
-# Revisions D, D1, E and E1 keep revision C's speed grade, bounds and balance with revision A
-REVC_LEVELS = revc revd revd1 reve reve1
-$(foreach level,revd revd1 reve reve1,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
+# Revisions D, D1, E, E1 and F keep revision C's speed grade, bounds and balance with revision A
+REVC_LEVELS = revc revd revd1 reve reve1 revf
+$(foreach level,revd revd1 reve reve1 revf,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
   $(eval CLOCK_CORNERS_$(level) = $(CLOCK_CORNERS_revc)) $(eval CLOCK_BOUNDS_$(level) = $(CLOCK_BOUNDS_revc)) \
   $(eval CLOCK_BALANCE_$(level) = $$(CLOCK_BALANCE_revc)))
 
@@ -156,6 +156,34 @@ floorplan-reve-negative: $(REVE_FLOORPLAN_DEF) $(FLOORPLAN_PINS)
 	  || { echo "the floorplan check of revision E failed, but not on the spare cell in a halo"; tail $(REVE_NEGATIVE)/check.log; exit 1; }
 	@grep '^FAIL' $(REVE_NEGATIVE)/check.log
 	@echo "floorplan-reve fails with a capture register moved away from u_rng and a spare cell moved into its halo"
+
+# Revision F in revision E's slot: die, rows, macro places, pins and supply grid exactly as revision E's final
+# DEF, its starting utilization in that outline, and revision E's checks of capture registers, channel
+# densities, scan and spares
+REVF_FLOORPLAN_DEF ?= $(call level_def,revf)
+REVF_FLOORPLAN_ARGS = --reference $(call level_def,reve) --config flow/config_revf.mk \
+  --sizes build/revf/pnr/floorplan.mk --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS)
+
+.PHONY: floorplan-revf floorplan-revf-negative
+
+floorplan-revf: $(REVF_FLOORPLAN_DEF) $(call level_def,reve) $(FLOORPLAN_PINS)
+	python3 flow/check_floorplan_revf.py --def $(REVF_FLOORPLAN_DEF) $(REVF_FLOORPLAN_ARGS)
+
+# The check fails on a copy of the DEF with u_rng moved one site east and one pin moved one site along its edge
+REVF_NEGATIVE = build/ownchecks/floorplan-revf-negative
+
+floorplan-revf-negative: $(REVF_FLOORPLAN_DEF) $(call level_def,reve) $(FLOORPLAN_PINS)
+	mkdir -p $(REVF_NEGATIVE)
+	python3 flow/slot_misplace.py --def $(REVF_FLOORPLAN_DEF) --output $(REVF_NEGATIVE)/moved.def \
+	  --macro u_rng.u_macro --pin 'm_axis_tdata[0]' --dx 0.48
+	if python3 flow/check_floorplan_revf.py --def $(REVF_NEGATIVE)/moved.def $(REVF_FLOORPLAN_ARGS) \
+	     > $(REVF_NEGATIVE)/check.log 2>&1; then echo "the floorplan check of revision F passed a moved macro and pin"; exit 1; fi
+	grep -q '^FAIL  9 macros at revision E.s places and orientations, moved .u_rng.' $(REVF_NEGATIVE)/check.log \
+	  || { echo "the floorplan check of revision F failed, but not on the moved macro"; tail $(REVF_NEGATIVE)/check.log; exit 1; }
+	grep -q '^FAIL  174 pins with revision E.s .*1 differ' $(REVF_NEGATIVE)/check.log \
+	  || { echo "the floorplan check of revision F failed, but not on the moved pin"; tail $(REVF_NEGATIVE)/check.log; exit 1; }
+	@grep '^FAIL' $(REVF_NEGATIVE)/check.log
+	@echo "floorplan-revf fails with u_rng moved one site east and one pin moved along its edge"
 
 # Start layout and limit come from the step's sign-off configuration
 moved-cells:

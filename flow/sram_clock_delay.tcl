@@ -1,0 +1,98 @@
+# SRAM clock pins delayed towards their capture registers
+#
+# Revision F's capture registers sit behind their clock gates, a gate and one or two levels of buffers below the
+# tap that the tree builder gives the macro's own clock pin, so the builder clocks each SRAM 0.3 to 0.4 ns before
+# its capture registers (run revf-x9), more than the skew limit leaves over the spread at the flops. Buffers are
+# put in front of such a pin, one at a time, until the macro is clocked at most SRAM_EARLY_TARGET before its
+# first capture register at every corner, and never after it.
+
+source $::env(FLOW_DIR)/capture_registers.tcl
+
+set early_target $::env(SRAM_EARLY_TARGET)
+set late_margin 0.06
+set delay_cell [[ord::get_db] findMaster $::env(SRAM_DELAY_CELL)]
+set block [ord::get_db_block]
+
+proc sram_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    utl::error FLW 990 "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# How early the macro pin is against its first capture register: the largest and the smallest over the corners
+proc sram_early {pin captures} {
+  set most -1e9
+  set least 1e9
+  foreach scene [sta::scenes] {
+    set macro_time [sram_arrival $pin $scene]
+    set first [tcl::mathfunc::min {*}[lmap capture $captures {sram_arrival $capture $scene}]]
+    set most [expr {max($most, $first - $macro_time)}]
+    set least [expr {min($least, $first - $macro_time)}]
+  }
+  return [list $most $least]
+}
+
+foreach macro [sram_macros] {
+  foreach pair [sram_captures $macro] {
+    lassign $pair dout flop
+    set port [lindex [split [[$dout getMTerm] getName] _] 0]
+    lappend captures([$macro getName],$port) [get_pins "[$flop getName]/CLK"]
+  }
+}
+
+set added 0
+set delay_cells {}
+foreach key [lsort [array names captures]] {
+  lassign [split $key ,] name port
+  set iterm [[$block findInst $name] findITerm ${port}_CLK]
+  set pin [get_pins $name/${port}_CLK]
+  set count 0
+  lassign [sram_early $pin $captures($key)] most least
+  set before $most
+  while {$most > $early_target && $count < 8} {
+    set buffer_name "sram_clock_delay_[string map {. _} $name]_${port}_$count"
+    set buffer [odb::dbInst_create $block $delay_cell $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    set feed [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    lassign [$iterm getAvgXY] found x y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$delay_cell getWidth])}] \
+      [expr {min(max($y, [$core yMin]), [$core yMax] - [$delay_cell getHeight])}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr count
+    incr added
+    lassign [sram_early $pin $captures($key)] next least
+    if {$least < $late_margin} {
+      # One buffer too many: the macro would come after a capture register at some corner
+      [$buffer findITerm X] disconnect
+      [$buffer findITerm A] disconnect
+      $iterm disconnect
+      $iterm connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      incr count -1
+      incr added -1
+      lassign [sram_early $pin $captures($key)] most least
+      break
+    }
+    set most $next
+    lappend delay_cells $buffer_name
+  }
+  utl::info FLW 991 [format "%s/%s_CLK: %d delay buffers, early by %.3f ns before, %.3f to %.3f ns after" \
+    $name $port $count $before $least $most]
+}
+detailed_placement
+if {[llength $delay_cells] > 0} {
+  set_dont_touch [get_cells $delay_cells]
+}
+utl::info FLW 992 "$added delay buffers in front of SRAM clock pins"
