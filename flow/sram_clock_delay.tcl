@@ -4,13 +4,15 @@
 # tap that the tree builder gives the macro's own clock pin, so the builder clocks each SRAM 0.3 to 0.4 ns before
 # its capture registers (run revf-x9), more than the skew limit leaves over the spread at the flops. Buffers are
 # put in front of such a pin, one at a time, until the macro is clocked at most SRAM_EARLY_TARGET before its
-# first capture register at every corner, and never after it.
+# first capture register at every corner, and never after it. A buffer that would clock the macro within
+# late_margin of its first capture register at some corner is taken out again and the next of SRAM_DELAY_CELLS,
+# whose delay is shorter, is tried in its place.
 
 source $::env(FLOW_DIR)/capture_registers.tcl
 
 set early_target $::env(SRAM_EARLY_TARGET)
-set late_margin 0.06
-set delay_cell [[ord::get_db] findMaster $::env(SRAM_DELAY_CELL)]
+set late_margin $::env(SRAM_LATE_MARGIN)
+set delay_cells [lmap name $::env(SRAM_DELAY_CELLS) {[ord::get_db] findMaster $name}]
 set block [ord::get_db_block]
 
 proc sram_arrival {pin scene} {
@@ -44,7 +46,7 @@ foreach macro [sram_macros] {
 }
 
 set added 0
-set delay_cells {}
+set delay_cells_added {}
 foreach key [lsort [array names captures]] {
   lassign [split $key ,] name port
   set iterm [[$block findInst $name] findITerm ${port}_CLK]
@@ -52,7 +54,9 @@ foreach key [lsort [array names captures]] {
   set count 0
   lassign [sram_early $pin $captures($key)] most least
   set before $most
-  while {$most > $early_target && $count < 8} {
+  set cell_index 0
+  while {$most > $early_target && $count < 8 && $cell_index < [llength $delay_cells]} {
+    set delay_cell [lindex $delay_cells $cell_index]
     set buffer_name "sram_clock_delay_[string map {. _} $name]_${port}_$count"
     set buffer [odb::dbInst_create $block $delay_cell $buffer_name]
     set net [odb::dbNet_create $block "${buffer_name}_net"]
@@ -68,11 +72,9 @@ foreach key [lsort [array names captures]] {
       [expr {min(max($y, [$core yMin]), [$core yMax] - [$delay_cell getHeight])}]
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    incr count
-    incr added
-    lassign [sram_early $pin $captures($key)] next least
-    if {$least < $late_margin} {
-      # One buffer too many: the macro would come after a capture register at some corner
+    lassign [sram_early $pin $captures($key)] next next_least
+    if {$next_least < $late_margin} {
+      # Too late at some corner: taken out, and a shorter delay tried
       [$buffer findITerm X] disconnect
       [$buffer findITerm A] disconnect
       $iterm disconnect
@@ -80,19 +82,20 @@ foreach key [lsort [array names captures]] {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
       estimate_parasitics -placement
-      incr count -1
-      incr added -1
-      lassign [sram_early $pin $captures($key)] most least
-      break
+      incr cell_index
+      continue
     }
     set most $next
-    lappend delay_cells $buffer_name
+    set least $next_least
+    lappend delay_cells_added $buffer_name
+    incr count
+    incr added
   }
   utl::info FLW 991 [format "%s/%s_CLK: %d delay buffers, early by %.3f ns before, %.3f to %.3f ns after" \
     $name $port $count $before $least $most]
 }
 detailed_placement
-if {[llength $delay_cells] > 0} {
-  set_dont_touch [get_cells $delay_cells]
+if {[llength $delay_cells_added] > 0} {
+  set_dont_touch [get_cells $delay_cells_added]
 }
 utl::info FLW 992 "$added delay buffers in front of SRAM clock pins"
