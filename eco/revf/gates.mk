@@ -2,6 +2,7 @@
 #   make revf-gate-check            the gate table of revision F's sources, the checker built from it and the bench
 #                                   with revision E1's design beside revision F's, every run from power-on
 #   make revf-gate-check-negative   the same check on copies with one enable term dropped, each of which must fail
+#   make revf-gate-activity         mutants that hold an enable high, each caught by its gate-activity assertion
 # REVF_GATES_SRC names the revision F sources to check, build/revf/src unless given.
 # Revision E1's copy has the reset added to the enables of its own two gates (solver and replay engine), as
 # revision F has. The simulator starts the reset synchronizers low and never lowers them, so without it a
@@ -89,7 +90,8 @@ revf-gate-check-negative: $(REVF_GATES_REFERENCE)/design.json
 
 # Mutants that only hold an enable high, each run in one bench test with revision F's assertions active. Every
 # one must fail on the gate-activity assertion that activity.py names for it, and the unmutated copy must pass
-# every run without a failed assertion.
+# every run without a failed assertion. The mutant's test is run again with ten errors allowed, because the
+# lockstep check can stop the run in the same time step as the assertion.
 REVF_ACTIVITY_SRC ?= $(REVF_GATES_SRC)
 REVF_ACTIVITY_OUT ?= build/revf-mutants/activity
 REVF_ACTIVITY_MUTANTS ?= 19 21 100
@@ -114,6 +116,9 @@ revf-gate-activity: $(REVF_GATES_REFERENCE)/design.json
 	    echo "mutant $$mutant: the bench passed on the mutant"; exit 1; \
 	  fi; \
 	  grep -q 'runs passed' $$out/check.log || { echo "mutant $$mutant: the check stopped before the bench"; exit 1; }; \
-	  python3 eco/revf/gates/activity.py judge --mutant $$mutant --root $$out/src \
-	    --log $$out/check/runs/run.$$(echo '$(REVF_ACTIVITY_TEST)' | sed 's/+//g; s/ /,/g').log || exit 1; \
+	  prlimit --fsize=50000000 --core=0 $$out/check/harness/obj/harness +verilator+seed+1 \
+	    +verilator+error+limit+10 $(REVF_ACTIVITY_TEST) +period_ns=9.259 > $$out/activity.log 2>&1 \
+	    && { echo "mutant $$mutant: the run passed"; exit 1; }; \
+	  python3 eco/revf/gates/activity.py judge --mutant $$mutant --root $$out/src --log $$out/activity.log \
+	    || exit 1; \
 	done

@@ -14,11 +14,13 @@ MUTANTS = {
         "instance": "u_sched0",
         "assertion": "!$past(men && !wen) |-> !capture_clk_en);",
     },
-    # The sign-off's mutant sets searching on every edge out of reset, which a last assignment reproduces
+    # The sign-off's mutant sets searching on every edge out of reset: a last assignment in the reset's else
     "21": {
         "file": "fec_tuple_gray.sv",
-        "old": "        count <= count + 11'd2;\n      end\n    end\n  end\n",
-        "new": "        count <= count + 11'd2;\n      end\n    end\n    if (rst_n) searching <= 1'b1;\n  end\n",
+        "old": ["    end else if (start) begin\n",
+                "        count <= count + 11'd2;\n      end\n    end\n  end\n"],
+        "new": ["    end else begin\n    if (start) begin\n",
+                "        count <= count + 11'd2;\n      end\n    end\n    searching <= 1'b1;\n    end\n  end\n"],
         "instance": "u_tuple.u_gray",
         "assertion": "(valid && !start && !next) |-> !gray_clk_en);",
     },
@@ -43,11 +45,16 @@ path = f"{args.root}/rtl/{mutant['file']}"
 text = open(path).read()
 
 if args.action == "apply":
-    if text.count(mutant["old"]) != 1:
-        sys.exit(f"{path}: the text of mutant {args.mutant} found {text.count(mutant['old'])} times, 1 expected")
-    open(path, "w").write(text.replace(mutant["old"], mutant["new"]))
-    print(f"mutant {args.mutant}: {path}: '{' '.join(mutant['old'].split())}' "
-          f"became '{' '.join(mutant['new'].split())}'")
+    olds, news = mutant["old"], mutant["new"]
+    if isinstance(olds, str):
+        olds, news = [olds], [news]
+    for old, new in zip(olds, news):
+        if text.count(old) != 1:
+            sys.exit(f"{path}: '{' '.join(old.split())}' of mutant {args.mutant} found {text.count(old)} times, "
+                     f"1 expected")
+        text = text.replace(old, new)
+        print(f"mutant {args.mutant}: {path}: '{' '.join(old.split())}' became '{' '.join(new.split())}'")
+    open(path, "w").write(text)
     sys.exit(0)
 
 # The assertion's line in the copy, then a failure of exactly that assertion in exactly that instance
