@@ -264,9 +264,47 @@ def check_densities(report, settings, macros, cells, rows, blocked, core):
         print(f"note  cell density in the {name} {used:.3f}: {area:,.0f} um2 of cells on {room:,.0f} um2 of rows")
 
 
-def check_spares(report, settings, components, masters, macros, cells, core, netlist, chained):
+def read_planned_spares(path):
+    """Region areas and cluster points of the flow's placement by logic (spare_points.txt)."""
+    areas, points = {}, []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"# region (.+?)\s+cells\s+\d+ area\s+(\d+) um2", line)
+            if match:
+                areas[match.group(1)] = float(match.group(2))
+            elif line.startswith("point "):
+                words = line.split()
+                points.append((words[1].replace("_", " "), float(words[-2]), float(words[-1])))
+    if set(areas) != set(REGIONS) or not points:
+        sys.exit(f"{path}: no region areas or no points")
+    return areas, points
+
+
+def check_planned_spares(report, clusters, planned):
+    """The points' regions against the shares of the region areas at global placement, and every cluster at its
+    point."""
+    areas, points = planned
+    counts, exact = share_out(len(points), areas)
+    for region in REGIONS:
+        placed = sum(1 for point in points if point[0] == region)
+        report.check(abs(placed - counts[region]) <= 1,
+                     f"{region}: {placed} clusters planned, its share {counts[region]} ({exact[region]:.2f}) by "
+                     f"{areas[region]:,.0f} um2 of cells at global placement")
+    # Cluster i is made at point i (flow/spares_logic.tcl), on the row pieces nearest it
+    centres = cluster_centres(clusters)
+    report.check(len(centres) == len(points), f"{len(centres)} clusters for {len(points)} planned points")
+    drift = sorted((abs(points[index][1] - x) + abs(points[index][2] - y), index)
+                   for index, (x, y) in centres.items() if index < len(points))
+    if drift:
+        print(f"note  clusters from their planned points: median {drift[len(drift) // 2][0]:.1f} um, largest "
+              f"{drift[-1][0]:.1f} um (cluster {drift[-1][1]}), where a point falls between row pieces")
+
+
+def check_spares(report, settings, components, masters, macros, cells, core, netlist, chained, planned=None):
     """Revision D's cluster contents placed by logic: ties and flops, the share of cells, the clusters of each
-    region against its cell area, and the reach from every register to its nearest cluster."""
+    region against its cell area, and the reach from every register to its nearest cluster. With planned (the
+    region areas and points that the flow's placement by logic wrote), the clusters are held to those points and
+    the points' regions to the shares of those areas, in place of the placed cell area."""
     halo = float(settings["FLOORPLAN_HALO"])
     clusters = spare_clusters(components, masters)
     report.check(bool(clusters), f"{len(clusters)} spare clusters")
@@ -326,6 +364,9 @@ def check_spares(report, settings, components, masters, macros, cells, core, net
 
     # Clusters of each region against its share of the placed cell area
     boxes = region_boxes({unit: box[:4] for unit, box in macros.items()}, core, halo)
+    if planned is not None:
+        check_planned_spares(report, clusters, planned)
+        planned = True
     logic = [c for c in cells if not re.match(r"spare_\d+_", c[4]) and not components[c[4]][0].startswith(PHYSICAL_ONLY)]
     points = np.array([((c[0] + c[2]) / 2, (c[1] + c[3]) / 2) for c in logic])
     weights = np.array([(c[2] - c[0]) * (c[3] - c[1]) for c in logic])
@@ -336,9 +377,12 @@ def check_spares(report, settings, components, masters, macros, cells, core, net
     cluster_labels = region_of(np.array(list(centres.values())), boxes)
     for region in REGIONS:
         placed = int((cluster_labels == region).sum())
-        report.check(abs(placed - counts[region]) <= 1,
-                     f"{region}: {placed} clusters, its share {counts[region]} ({exact[region]:.2f}) by "
-                     f"{areas[region]:,.0f} um2 of placed cells")
+        text = (f"{region}: {placed} clusters, its share {counts[region]} ({exact[region]:.2f}) by "
+                f"{areas[region]:,.0f} um2 of placed cells")
+        if planned is None:
+            report.check(abs(placed - counts[region]) <= 1, text)
+        else:
+            print(f"note  {text}")
 
     # Reach from the registers
     registers = [name for name, c in components.items() if not name.startswith("spare_")

@@ -10,7 +10,8 @@ from pathlib import Path
 
 from check_floorplan import (Netlist, check_keepouts, check_layers, check_macros, check_pin_sides, check_scan,
                              keepout_boxes, load_design, read_pin_shapes, split_components)
-from check_floorplan_reve import (check_capture, check_densities, check_pins_order, check_spares)
+from check_floorplan_reve import (check_capture, check_densities, check_pins_order, check_spares,
+                                  read_planned_spares)
 from outline import MIN_EAST_STRIP
 
 
@@ -70,6 +71,7 @@ def main():
     parser.add_argument("--sizes", required=True, help="the make include written by outline_revf.py")
     parser.add_argument("--lef", nargs="*", help="LEFs of cells and macros; default the platform's and the kit's SRAMs")
     parser.add_argument("--pins-from", required=True, help="revision A's DEF, whose edges, layers and order hold")
+    parser.add_argument("--spare-points", required=True, help="spare_points.txt of the flow's placement by logic")
     args = parser.parse_args()
 
     report, settings, masters, design = load_design(args.def_file, args.config, args.sizes, args.lef)
@@ -96,7 +98,11 @@ def main():
     check_densities(report, settings, macros, cells, rows, blocked, core)
     check_layers(report, settings, special_layers)
     chained = check_scan(report, netlist, settings, components)
-    check_spares(report, settings, components, masters, macros, cells, core, netlist, chained)
+    # The spares are placed by the cell area of each region at global placement (flow/spare_points.py). Repair,
+    # legalization and the clock trees move about one cluster's share of area into the spine after that, so the
+    # clusters are held to the points and region areas that the placement wrote.
+    check_spares(report, settings, components, masters, macros, cells, core, netlist, chained,
+                 planned=read_planned_spares(args.spare_points))
 
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)

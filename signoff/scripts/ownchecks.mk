@@ -159,10 +159,12 @@ floorplan-reve-negative: $(REVE_FLOORPLAN_DEF) $(FLOORPLAN_PINS)
 
 # Revision F in revision E's slot: die, rows, macro places, pins and supply grid exactly as revision E's final
 # DEF, its starting utilization in that outline, and revision E's checks of capture registers, channel
-# densities, scan and spares
+# densities, scan and spares, the spares' regions against the areas at global placement where the flow places
+# them
 REVF_FLOORPLAN_DEF ?= $(call level_def,revf)
 REVF_FLOORPLAN_ARGS = --reference $(call level_def,reve) --config flow/config_revf.mk \
-  --sizes build/revf/pnr/floorplan.mk --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS)
+  --sizes build/revf/pnr/floorplan.mk --pins-from $(FLOORPLAN_PINS) --lef $(OWNCHECKS_LEFS) \
+  --spare-points build/revf/pnr/results/ihp-sg13g2/$(DESIGN)/revf/spare_points.txt
 
 .PHONY: floorplan-revf floorplan-revf-negative
 
@@ -178,7 +180,7 @@ floorplan-revf-negative: $(REVF_FLOORPLAN_DEF) $(call level_def,reve) $(FLOORPLA
 	  --macro u_rng.u_macro --pin 'm_axis_tdata[0]' --dx 0.48
 	if python3 flow/check_floorplan_revf.py --def $(REVF_NEGATIVE)/moved.def $(REVF_FLOORPLAN_ARGS) \
 	     > $(REVF_NEGATIVE)/check.log 2>&1; then echo "the floorplan check of revision F passed a moved macro and pin"; exit 1; fi
-	grep -q '^FAIL  9 macros at revision E.s places and orientations, moved .u_rng.' $(REVF_NEGATIVE)/check.log \
+	grep -q '^FAIL  9 macros at revision E.s places and orientations, moved .*u_rng' $(REVF_NEGATIVE)/check.log \
 	  || { echo "the floorplan check of revision F failed, but not on the moved macro"; tail $(REVF_NEGATIVE)/check.log; exit 1; }
 	grep -q '^FAIL  174 pins with revision E.s .*1 differ' $(REVF_NEGATIVE)/check.log \
 	  || { echo "the floorplan check of revision F failed, but not on the moved pin"; tail $(REVF_NEGATIVE)/check.log; exit 1; }
