@@ -255,6 +255,8 @@ include flow/reve1.mk
 include flow/revf.mk
 include eco/revf/plan.mk
 include eco/revf/gates.mk
+include eco/revf/equiv.mk
+include eco/revf/proofs.mk
 include flow/eco/revd1.mk
 include flow/eco/reve1.mk
 include flow/eco/reve1_checks.mk

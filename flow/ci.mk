@@ -98,7 +98,8 @@ signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                  $(if $(filter revd1,$(1)),revd1-masks) \
                  $(if $(filter reve1,$(1)),reve1-masks reve1-masks-negative eco-lengths eco-lengths-negative \
                    eco-reach eco-reach-negative reve1-proofs) \
-                 $(if $(filter revf,$(1)),floorplan-revf floorplan-revf-negative revf-gate-check revf-gate-check-negative)
+                 $(if $(filter revf,$(1)),floorplan-revf floorplan-revf-negative revf-gate-check revf-gate-check-negative \
+                   revf-equiv revf-equiv-negative revf-gate-activity revf-proofs)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 
