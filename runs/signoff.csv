@@ -93,6 +93,22 @@ tonlesap_fec-reve1,setup_slack_ns,0.416881
 tonlesap_fec-reve1,synth_cells,33192
 tonlesap_fec-reve1,timed_endpoints,27650
 tonlesap_fec-reve1,wire_length_um,3.30195e+06
+tonlesap_fec-revf,bench_oldest_wait,7
+tonlesap_fec-revf,bench_oldest_wait_rtl,7
+tonlesap_fec-revf,bench_slice_cycles,2308
+tonlesap_fec-revf,cell_area_um2,684854
+tonlesap_fec-revf,core_area_um2,3.94416e+06
+tonlesap_fec-revf,die_area_um2,4.03725e+06
+tonlesap_fec-revf,excepted_endpoints,452
+tonlesap_fec-revf,exceptions,7
+tonlesap_fec-revf,hold_slack_ns,0.115655
+tonlesap_fec-revf,max_delays_ns,59.259
+tonlesap_fec-revf,period_ns,9.259
+tonlesap_fec-revf,power_mw,7.45188
+tonlesap_fec-revf,setup_slack_ns,0.443326
+tonlesap_fec-revf,synth_cells,33912
+tonlesap_fec-revf,timed_endpoints,27832
+tonlesap_fec-revf,wire_length_um,3.29382e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709
