@@ -13,18 +13,30 @@ power_breakdown = python3 flow/power_breakdown.py --instances $(1) --activity $(
 
 .PHONY: power-breakdown power-breakdown-negative power-split power-split-negative
 
+# Each revision's flops are compared with those of the revision it follows, from that one's breakdown
+power_reference_revf = reve
+POWER_REFERENCE ?= $(if $(power_reference_$(POWER_LEVEL)),build/power/$(power_reference_$(POWER_LEVEL))/flops.tsv)
+
+# The power plan's groups, by which those flops are also summed
+power_plan_groups_revf = eco/revf/groups.json
+POWER_PLAN_GROUPS ?= $(if $(POWER_REFERENCE),$(power_plan_groups_$(POWER_LEVEL)))
+
 # The inputs are no prerequisites: a rule that makes the final netlist would rebuild the layout
 power-breakdown:
 	mkdir -p $(POWER_DIR)
-	$(call power_breakdown,$(POWER_INSTANCES),$(POWER_ACTIVITY),$(POWER_DIR)/breakdown.txt)
+	$(call power_breakdown,$(POWER_INSTANCES),$(POWER_ACTIVITY),$(POWER_DIR)/breakdown.txt) \
+	  --flops $(POWER_DIR)/flops.tsv $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
+	  $(if $(POWER_PLAN_GROUPS),--plan-groups $(POWER_PLAN_GROUPS))
 
 # The breakdown must fail on a table cut inside a line, a table without its last 1,000 lines, a table with one
-# clock gate's power ten times over and an activity file cut inside a line
+# clock gate's power ten times over, an activity file cut inside a line, a reference flop table cut inside a line
+# and plan groups with a register pattern that matches no flop
 POWER_NEGATIVE = $(POWER_DIR)/negative
 
-# A case of the table $(1) and activity $(2) that must fail with the message $(3), its output named $(4)
+# A case of the table $(1) and activity $(2) that must fail with the message $(3), its output named $(4), with
+# further options $(5)
 define power_negative
-	if $(call power_breakdown,$(1),$(2),$(POWER_NEGATIVE)/$(4).txt) > $(POWER_NEGATIVE)/$(4).log 2>&1; then \
+	if $(call power_breakdown,$(1),$(2),$(POWER_NEGATIVE)/$(4).txt) $(5) > $(POWER_NEGATIVE)/$(4).log 2>&1; then \
 	  echo "the power breakdown passed $(1) with $(2)"; exit 1; fi
 	grep -q 'FAIL: .*$(3)' $(POWER_NEGATIVE)/$(4).log \
 	  || { echo "the power breakdown failed on $(4), but not with '$(3)'"; cat $(POWER_NEGATIVE)/$(4).log; exit 1; }
@@ -44,7 +56,17 @@ power-breakdown-negative:
 	$(call power_negative,$(POWER_NEGATIVE)/raised.tsv,$(POWER_ACTIVITY),power_mw adds to,raised-table)
 	head -c $$(( $$(stat -c %s $(POWER_ACTIVITY)) / 2 )) $(POWER_ACTIVITY) > $(POWER_NEGATIVE)/cut.tcl
 	$(call power_negative,$(POWER_INSTANCES),$(POWER_NEGATIVE)/cut.tcl,cut.tcl:[0-9]*: cannot parse,cut-activity)
+	$(if $(POWER_REFERENCE),head -c $$(( $$(stat -c %s $(POWER_REFERENCE)) / 2 )) $(POWER_REFERENCE) \
+	  > $(POWER_NEGATIVE)/cut-flops.tsv)
+	$(if $(POWER_REFERENCE),$(call power_negative,$(POWER_INSTANCES),$(POWER_ACTIVITY),cut-flops.tsv:[0-9]*: \
+	  cannot parse,cut-reference,--reference $(POWER_NEGATIVE)/cut-flops.tsv))
+	test -z '$(POWER_PLAN_GROUPS)' || sed '0,/"select": \[/s//&"no_such_register", /' $(POWER_PLAN_GROUPS) \
+	  > $(POWER_NEGATIVE)/groups.json
+	$(if $(POWER_PLAN_GROUPS),$(call power_negative,$(POWER_INSTANCES),$(POWER_ACTIVITY),no flop matches \
+	  no_such_register,unmatched-group,--reference $(POWER_REFERENCE) --plan-groups $(POWER_NEGATIVE)/groups.json))
 	@echo "power-breakdown fails on a cut or raised power table and on a cut activity file"
+	$(if $(POWER_REFERENCE),@echo "and on a cut reference flop table")
+	$(if $(POWER_PLAN_GROUPS),@echo "and on a plan group that matches no flop")
 
 # Register power split and SRAM enable states, by the timer on the power check's own inputs
 POWER_CORNER = typ_1p20V_25C
@@ -117,3 +139,27 @@ power-split-negative:
 	$(call power_split_negative,has no line,( $(call power_split_sections,$(POWER_SPLIT_NEGATIVE)/cut.txt) ),cut-report)
 	@echo "power-split fails on other inputs than the power check's, on a total that is off, on a pass that moves"
 	@echo "the rest of the design and on a report without its sections"
+
+# Streaming activity: one K solved once, then its slices back to back (the bench's first interval case, K = 256,
+# NR = 64, 10 slices). The level's sign-off configuration is copied with this run as its power workload, and the
+# power check alone runs on it. The figure is reported beside the sign-off's, and no limit applies to it.
+POWER_CONFIG ?= signoff/tonlesap_fec_$(POWER_LEVEL).toml
+POWER_STREAM_WORKLOAD = +test=workload +eco1 +k=256
+POWER_STREAM = $(POWER_DIR)/stream
+
+.PHONY: power-stream
+
+power-stream:
+	mkdir -p $(POWER_DIR)
+	awk -v workload='$(POWER_STREAM_WORKLOAD)' \
+	  'BEGIN { print "# Written by make power-stream from $(POWER_CONFIG), with the streaming workload" } \
+	   /^\[/ { section = $$0 } \
+	   section == "[power]" && /^workload *=/ { print "workload = \"" workload "\""; replaced++; next } \
+	   { print } \
+	   END { if (replaced != 1) { print "no workload in [power] of $(POWER_CONFIG)" > "/dev/stderr"; exit 1 } }' \
+	  $(POWER_CONFIG) > $(POWER_STREAM).toml
+	flow/ci/signoff_run.sh $(POWER_STREAM).toml --only power -j 4 --out $(POWER_STREAM) > $(POWER_STREAM).log 2>&1 \
+	  || { tail -20 $(POWER_STREAM).log; exit 1; }
+	tail -4 $(POWER_STREAM).log
+	python3 -c 'import json, sys; print("streaming power_mw", json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_STREAM)/report.json

@@ -2,6 +2,7 @@
 """Power of a signed-off layout by group, top-level unit and clock gate."""
 
 import argparse
+import fnmatch
 import json
 import re
 import statistics
@@ -22,10 +23,17 @@ ACTIVITY_LOOP = {
 ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
 
 FILLER = re.compile(r"sg13g2_(fill|decap)_\d+$")
+ANTENNA = re.compile(r"sg13g2_antennanp$")
 MACRO = re.compile(r"RM_IHPSG13_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 REGISTER = re.compile(r"sg13g2_(s?dfr\w+|dl[hl]\w+)$")
 BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+TREE_KINDS = [
+    ("clock_balance_", "root balance buffers"),
+    ("sram_clock_delay_", "SRAM clock delay buffers"),
+    ("gate_tree_", "trees below the gates"),
+    ("clkbuf_", "clock tree synthesis"),
+]
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 MACRO_OUTPUT = re.compile(r"[AB]_DOUT\[\d+\]$")
 MACRO_CLOCK = re.compile(r"[AB]_CLK$")
@@ -40,13 +48,14 @@ GROUPS = [
     ("macro", "SRAM macros"),
     ("port", "Ports and pads"),
     ("filler", "Fillers"),
+    ("antenna", "Antenna diodes"),
 ]
 
 # Groups of the sign-off command's own split, from the report's figures
 COMMAND_GROUPS = [
     ("clock_power_mw", "clock", ("tree", "gate")),
     ("sequential_power_mw", "sequential", ("register",)),
-    ("combinational_power_mw", "combinational", ("combinational", "filler")),
+    ("combinational_power_mw", "combinational", ("combinational", "filler", "antenna")),
     ("macro_power_mw", "macro", ("macro",)),
     ("pad_power_mw", "pad", ("port",)),
 ]
@@ -324,6 +333,57 @@ class Netlist:
                 if (pin in OUTPUT_PINS or MACRO_OUTPUT.match(pin)) and not net.startswith("'const'")]
 
 
+SYNTHESIS_SUFFIX = re.compile(r"\$_\w+_$")
+
+
+def read_flops(path):
+    """Branch and power with tree share of each flop, by name without the synthesis suffix, from a --flops table."""
+    flops = {}
+    with open(path) as source:
+        lines = source.readlines()
+    if len(lines) < 3 or lines[1] != "flop\tunit\tbranch\tregister_w\ttree_share_w\n":
+        raise Failure(f"{path}: not a flop table")
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.rstrip("\n").split("\t")
+        try:
+            if len(fields) != 5 or not line.endswith("\n"):
+                raise ValueError
+            flops[SYNTHESIS_SUFFIX.sub("", fields[0])] = (fields[2], float(fields[3]) + float(fields[4]))
+        except ValueError:
+            raise Failure(f"{path}:{number}: cannot parse {line.rstrip()!r}")
+    return flops
+
+
+REGISTER_BIT = re.compile(r"(\[\d+\])*(\$_\w+_)?$")
+
+
+def read_plan_groups(path):
+    """Groups of the power plan: name, register patterns and the clock they had before, and the solver unit."""
+    with open(path) as source:
+        try:
+            config = json.load(source)
+            groups = [(spec["name"], list(spec["select"]), spec.get("clock")) for spec in config["groups"]]
+            solver = config["solver"]["unit"]
+        except (ValueError, KeyError, TypeError) as error:
+            raise Failure(f"{path}: not a plan group file ({error})")
+    return groups, solver
+
+
+def plan_group(flop, unit, branch, reference, groups, solver):
+    register = REGISTER_BIT.sub("", flop)
+    before = reference.get(SYNTHESIS_SUFFIX.sub("", flop))
+    for name, patterns, clock in groups:
+        if clock is not None and not (before and before[0] == f"{clock}, not gated"):
+            continue
+        for pattern in patterns:
+            if fnmatch.fnmatchcase(register, pattern):
+                return name, pattern
+    # The plan splits the solver by phase in simulation; here a solver flop that kept its gate is shared
+    if unit == solver:
+        return ("solver_shared" if before and before[0] == branch else "solver_phases"), None
+    return f"{unit}, in no group", None
+
+
 def base_unit(name):
     if name.startswith("u_"):
         return name.split(".", 1)[0]
@@ -342,12 +402,14 @@ class ClockTree:
         self.clock_of = {}
         self.below = {}
         self.sinks = {}
+        # Nearest gate above each tree cell, gate and clock pin, or the clock port where there is none
+        self.gate_above = {}
         for clock in clocks:
             if netlist.ports.get(clock) != "input":
                 raise Failure(f"{netlist.path}: no input port {clock}")
-            self.sinks[clock] = self.walk(clock, clock)
+            self.sinks[clock] = self.walk(clock, clock, clock)
 
-    def walk(self, net, clock):
+    def walk(self, net, clock, gate):
         found = []
         for name, pin in self.netlist.loads.get(net, []):
             cell = self.netlist.cells.get(name, "port")
@@ -355,26 +417,24 @@ class ClockTree:
                 if name in self.clock_of:
                     raise Failure(f"{name} is on the trees of {self.clock_of[name]} and {clock}")
                 self.clock_of[name] = clock
+                self.gate_above[name] = gate
                 below = []
                 for output in self.netlist.output_nets(name):
-                    below += self.walk(output, clock)
+                    below += self.walk(output, clock, name if CLOCK_GATE.match(cell) else gate)
                 self.below[name] = below
                 found += below
             elif (REGISTER.match(cell) and pin == "CLK") or (MACRO.match(cell) and MACRO_CLOCK.match(pin)):
+                self.gate_above[(name, pin)] = gate
                 found.append((name, pin))
             else:
                 raise Failure(f"clock {clock} reaches {name or 'port'}/{pin} ({cell}), which is neither a buffer, "
                               f"a clock gate nor a clock pin")
         return found
 
-    def cells_behind(self, name):
-        behind = []
-        for output in self.netlist.output_nets(name):
-            for load, pin in self.netlist.loads.get(output, []):
-                if load in self.below:
-                    behind.append(load)
-                    behind += self.cells_behind(load)
-        return behind
+    def cells_behind(self, gate):
+        """Buffers and inverters that the gate drives, down to the next gate."""
+        return [name for name, above in self.gate_above.items()
+                if above == gate and isinstance(name, str) and not CLOCK_GATE.match(self.netlist.cells[name])]
 
 
 def pin_activity(activity, netlist, name, pin):
@@ -433,6 +493,8 @@ class Attribution:
 def group_of(name, cell, tree):
     if FILLER.match(cell):
         return "filler"
+    if ANTENNA.match(cell):
+        return "antenna"
     if MACRO.match(cell):
         return "macro"
     if CLOCK_GATE.match(cell):
@@ -487,7 +549,7 @@ def breakdown(args):
         raise Failure(f"{args.report}: no total item in the power check")
 
     # Same instances in the netlist and in the power table
-    placed = {name for name, row in rows.items() if not FILLER.match(row[0])}
+    placed = {name for name, row in rows.items() if not (FILLER.match(row[0]) or ANTENNA.match(row[0]))}
     missing = sorted(set(netlist.cells) - placed)
     extra = sorted(placed - set(netlist.cells))
     if missing or extra:
@@ -514,7 +576,7 @@ def breakdown(args):
         sums[0] += 1
         for index, value in enumerate((internal, switching, leakage, total), 1):
             sums[index] += value
-        if group == "filler":
+        if group in ("filler", "antenna"):
             continue
         for unit, part in attribution.shares(name).items():
             units[unit][group] += part * total
@@ -596,25 +658,161 @@ def breakdown(args):
 
     # Registers by clock branch
     gates = sorted(name for name in tree.below if CLOCK_GATE.match(netlist.cells[name]))
-    branch_of = {}
-    for gate in gates:
-        for sink, pin in tree.below[gate]:
-            branch_of[sink] = gate
+
+    def branch(key):
+        above = tree.gate_above[key]
+        return above if above in gates else f"{above}, not gated"
+
     branches = defaultdict(lambda: [0, 0.0, 0.0])
     for clock, sinks in tree.sinks.items():
         for sink, pin in sinks:
             if REGISTER.match(netlist.cells[sink]):
-                branch = branch_of.get(sink, f"{clock}, not gated")
-                branches[branch][0] += 1
-                branches[branch][1] += rows[sink][4]
-                branches[branch][2] += pin_activity(activity, netlist, sink, "CLK")[0]
+                sums = branches[branch((sink, pin))]
+                sums[0] += 1
+                sums[1] += rows[sink][4]
+                sums[2] += pin_activity(activity, netlist, sink, "CLK")[0]
+    tree_cells = defaultdict(list)
+    for name in tree.below:
+        if not CLOCK_GATE.match(netlist.cells[name]):
+            tree_cells[branch(name)].append(name)
     body = []
-    for branch, (count, watts, density) in sorted(branches.items()):
-        body.append([branch, count, mw(watts), f"{watts / count * 1e6:.2f}", f"{density / count:.4g}"])
+    for name, (count, watts, density) in sorted(branches.items()):
+        body.append([name, count, mw(watts), f"{watts / count * 1e6:.2f}", f"{density / count:.4g}",
+                     len(tree_cells[name]), mw(sum(rows[cell][4] for cell in tree_cells[name]))])
     lines.append("\nRegisters by clock branch\n\n")
-    lines.append(table(["Branch", "Flops", "Power mW", "Per flop uW", "Clock pin toggles/s"], body,
+    lines.append(table(["Branch", "Flops", "Power mW", "Per flop uW", "Clock pin toggles/s", "Tree cells", "Tree mW"],
+                       body,
                        ["Total", sum(b[0] for b in branches.values()), mw(sum(b[1] for b in branches.values())),
-                        "", ""]))
+                        "", "", sum(len(cells) for cells in tree_cells.values()),
+                        mw(sum(rows[cell][4] for cells in tree_cells.values() for cell in cells))]))
+    lines.append("\nA branch's tree cells are those below its gate and above the next; those of a clock that is not\n"
+                 "gated are the tree above the gates, which also feeds the gates themselves.\n")
+
+    # Clock tree cells by kind, from the names that the layout flow gives them
+    kinds = defaultdict(lambda: [0, 0.0])
+    for name in tree.below:
+        if CLOCK_GATE.match(netlist.cells[name]):
+            continue
+        kind = next((title for prefix, title in TREE_KINDS if name.startswith(prefix)), "other")
+        position = "above the gates" if tree.gate_above[name] in tree.sinks else "below a gate"
+        sums = kinds[(tree.clock_of[name], position, kind)]
+        sums[0] += 1
+        sums[1] += rows[name][4]
+    body = [[clock, position, kind, count, mw(watts)]
+            for (clock, position, kind), (count, watts) in sorted(kinds.items())]
+    lines.append("\nClock tree by position and kind\n\n")
+    lines.append(table(["Clock", "Position", "Kind", "Cells", "Power mW"], body,
+                       ["Total", "", "", sum(k[0] for k in kinds.values()), mw(sum(k[1] for k in kinds.values()))]))
+
+    # Clock power of each flop: its own power and its share of the tree cells above it, by clock pins beneath
+    tree_share = defaultdict(float)
+    for name, sinks in tree.below.items():
+        if not CLOCK_GATE.match(netlist.cells[name]):
+            for sink in sinks:
+                tree_share[sink] += rows[name][4] / len(sinks)
+    flop_rows = []
+    unit_branches = defaultdict(lambda: [0, 0.0, 0.0])
+    for clock, sinks in tree.sinks.items():
+        for sink, pin in sinks:
+            if REGISTER.match(netlist.cells[sink]):
+                unit = base_unit(sink) or "spare cells"
+                flop_rows.append([sink, unit, branch((sink, pin)), rows[sink][4], tree_share[(sink, pin)]])
+                sums = unit_branches[(unit, branch((sink, pin)))]
+                sums[0] += 1
+                sums[1] += rows[sink][4]
+                sums[2] += tree_share[(sink, pin)]
+    body = [[unit, name, count, mw(watts), mw(shared), mw(watts + shared)]
+            for (unit, name), (count, watts, shared) in sorted(unit_branches.items())]
+    flop_tree = sum(b[2] for b in unit_branches.values())
+    lines.append("\nFlops by unit and clock branch (mW)\n\n")
+    lines.append(table(["Unit", "Branch", "Flops", "Registers", "Tree share", "Together"], body,
+                       ["Total", "", sum(b[0] for b in unit_branches.values()),
+                        mw(sum(b[1] for b in unit_branches.values())), mw(flop_tree),
+                        mw(sum(b[1] + b[2] for b in unit_branches.values()))]))
+    macro_tree = sum(watts for sink, watts in tree_share.items() if MACRO.match(netlist.cells[sink[0]]))
+    lines.append(f"\nA flop's tree share is its part of every tree cell above it, each cell shared by the clock pins\n"
+                 f"beneath it. The SRAM clock pins take the remaining {mw(macro_tree)} mW of the tree. Gates are not in\n"
+                 f"these figures.\n")
+    if args.reference:
+        reference = read_flops(args.reference)
+        compared = defaultdict(lambda: [0, 0, 0.0, 0.0])
+        for flop, unit, name, watts, shared in flop_rows:
+            sums = compared[name]
+            sums[0] += 1
+            sums[3] += watts + shared
+            key = SYNTHESIS_SUFFIX.sub("", flop)
+            if key in reference:
+                sums[1] += 1
+                sums[2] += reference[key][1]
+        absent = len(set(reference) - {SYNTHESIS_SUFFIX.sub("", row[0]) for row in flop_rows})
+        for gate in gates:
+            compared[gate][3] += rows[gate][4]
+        body = [[name, count, count - matched, mw(before), mw(now), f"{(now - before) * 1e3:+.3f}"]
+                for name, (count, matched, before, now) in sorted(compared.items())]
+        lines.append(f"\nFlops against {args.reference} by clock branch (mW)\n\n")
+        lines.append(table(["Branch", "Flops", "New", "Before", "Now", "Change"], body,
+                           ["Total", sum(c[0] for c in compared.values()),
+                            sum(c[0] - c[1] for c in compared.values()), mw(sum(c[2] for c in compared.values())),
+                            mw(sum(c[3] for c in compared.values())),
+                            f"{sum(c[3] - c[2] for c in compared.values()) * 1e3:+.3f}"]))
+        lines.append(
+            "\nBefore is the same flops' power and tree share in the reference, matched by name without the\n"
+            "synthesis suffix ($_DFF_P_ and the like). Now adds the branch's own gate. New flops are not in the\n"
+            f"reference. {absent} flops of the reference are not here.\n")
+
+    # Flops and gates by the power plan's groups
+    if args.plan_groups:
+        if not args.reference:
+            raise Failure("--plan-groups needs --reference")
+        plan, solver = read_plan_groups(args.plan_groups)
+        grouped_flops = defaultdict(lambda: [0, 0, 0, 0.0, 0.0])
+        matched = set()
+        group_of_flop = {}
+        for flop, unit, name, watts, shared in flop_rows:
+            group, pattern = plan_group(flop, unit, name, reference, plan, solver)
+            group_of_flop[flop] = group
+            matched.add(pattern)
+            sums = grouped_flops[group]
+            sums[0] += 1
+            sums[4] += watts + shared
+            before = reference.get(SYNTHESIS_SUFFIX.sub("", flop))
+            if before:
+                sums[3] += before[1]
+            else:
+                sums[1] += 1
+        unmatched = [pattern for name, patterns, clock in plan for pattern in patterns if pattern not in matched]
+        if unmatched:
+            raise Failure(f"{args.plan_groups}: no flop matches {', '.join(unmatched)}")
+        # A gate goes to the group that holds most of the flops directly behind it
+        for gate in gates:
+            behind = defaultdict(int)
+            for sink, pin in tree.below[gate]:
+                if tree.gate_above[(sink, pin)] == gate and REGISTER.match(netlist.cells[sink]):
+                    behind[group_of_flop[sink]] += 1
+            group = max(behind, key=behind.get) if behind else "gates without flops"
+            grouped_flops[group][2] += 1
+            grouped_flops[group][4] += rows[gate][4]
+        order = [name for name, _, _ in plan] + ["solver_phases", "solver_shared"]
+        names = [name for name in order if name in grouped_flops]
+        names += sorted(name for name in grouped_flops if name not in order)
+        body = [[name, *grouped_flops[name][:3], mw(grouped_flops[name][3]), mw(grouped_flops[name][4]),
+                 mw(grouped_flops[name][3] - grouped_flops[name][4])] for name in names]
+        lines.append(f"\nFlops and gates by the plan's groups of {args.plan_groups} (mW)\n\n")
+        lines.append(table(["Group", "Flops", "New", "Gates", "Before", "Now", "Saving"], body,
+                           ["Total", *(sum(sums[index] for sums in grouped_flops.values()) for index in range(3)),
+                            mw(sum(sums[3] for sums in grouped_flops.values())),
+                            mw(sum(sums[4] for sums in grouped_flops.values())),
+                            mw(sum(sums[3] - sums[4] for sums in grouped_flops.values()))]))
+        lines.append(
+            "\nA flop is in the first group with a pattern that matches its register (its name without bit and\n"
+            "suffix). A group that names a clock takes only flops that were on that clock, ungated, in the reference.\n"
+            f"Flops of {solver} in no group are shared if they kept their branch and in the phases otherwise.\n"
+            "Before and Now are as above, and Now holds each gate in the group of most of its flops.\n")
+    if args.flops:
+        with open(args.flops, "w") as out:
+            out.write("# Written by flow/power_breakdown.py\nflop\tunit\tbranch\tregister_w\ttree_share_w\n")
+            for flop in sorted(flop_rows):
+                out.write("\t".join(str(value) for value in flop) + "\n")
 
     # Units
     body = []
@@ -645,7 +843,7 @@ def breakdown(args):
         test = pin_activity(activity, netlist, gate, "SCE")
         clock_in = pin_activity(activity, netlist, gate, "CLK")
         clock_out = pin_activity(activity, netlist, gate, "GCLK")
-        sinks = tree.below[gate]
+        sinks = [sink for sink in tree.below[gate] if tree.gate_above[sink] == gate]
         flops = [sink for sink, pin in sinks if REGISTER.match(netlist.cells[sink])]
         macros = [f"{sink}/{pin}" for sink, pin in sinks if MACRO.match(netlist.cells[sink])]
         behind = tree.cells_behind(gate)
@@ -653,19 +851,21 @@ def breakdown(args):
         units_behind = defaultdict(int)
         for flop in flops:
             units_behind[base_unit(flop) or "spare cells"] += 1
-        body.append([gate, netlist.cells[gate], f"{enable[1]:.4f}", f"{enable[0]:.4g}", f"{test[1]:.4f}",
+        body.append([gate, netlist.cells[gate], tree.gate_above[gate], f"{enable[1]:.4f}", f"{enable[0]:.4g}",
+                     f"{test[1]:.4f}",
                      f"{clock_out[0] / clock_in[0]:.4f}" if clock_in[0] else "-", len(flops), len(macros),
                      ", ".join(f"{unit} {count}" for unit, count in sorted(units_behind.items()))])
         power_body.append([gate, f"{rows[gate][4] * 1e6:.2f}", len(behind), mw(sum(rows[name][4] for name in behind)),
                            mw(sum(rows[flop][4] for flop in flops))])
     lines.append("\nClock gates\n\n")
-    lines.append(table(["Gate", "Cell", "GATE duty", "GATE toggles/s", "SCE duty", "Edges passed", "Flops behind",
+    lines.append(table(["Gate", "Cell", "Clock", "GATE duty", "GATE toggles/s", "SCE duty", "Edges passed",
+                        "Flops behind",
                         "Macro clocks", "Flops by unit"], body))
     lines.append("\n")
     lines.append(table(["Gate", "Gate uW", "Tree cells behind", "Tree behind mW", "Flops behind mW"], power_body))
     lines.append(
         "\nEdges passed is the gated clock's toggle rate over the incoming clock's. Flops behind a gate are found\n"
-        "through the buffers and inverters of its gated clock net down to the clock pins.\n")
+        "through the buffers and inverters of its gated clock net down to the clock pins or the next gate.\n")
     lines.append(f"\n{gated} of {len(registers)} flops ({share(gated, len(registers))}) sit behind a clock gate.\n")
 
     # SRAM clock pins with the enables taken as independent and as exclusive
@@ -714,7 +914,7 @@ def breakdown(args):
 
     # Totals against the command
     failures = []
-    if abs(grouped - total) > 1e-12 or abs(united + groups["filler"][4] - total) > 1e-9:
+    if abs(grouped - total) > 1e-12 or abs(united + groups["filler"][4] + groups["antenna"][4] - total) > 1e-9:
         failures.append(f"groups add to {grouped * 1e3:.6f} mW and units to {united * 1e3:.6f} mW, "
                         f"the table to {total * 1e3:.6f} mW")
     for key, index in (("power_mw", 4), ("internal_power_mw", 1), ("switching_power_mw", 2),
@@ -741,6 +941,10 @@ def main():
                         help="Liberty of the SRAMs as the power check read it")
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"], help="clock ports")
     parser.add_argument("--tolerance-mw", type=float, default=0.005)
+    parser.add_argument("--flops", help="table of every flop's power and tree share, written here")
+    parser.add_argument("--reference", help="such a table of another layout, to compare the flops with")
+    parser.add_argument("--plan-groups", help="the power plan's groups (JSON), by which to sum the flops against the"
+                        " reference")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
