@@ -529,3 +529,44 @@ one found in that plan's reach rule once the step had run.
        its miss listed in ``signoff/pending``.
      - ``make eco-reach`` among revision E1's own checks in ``make signoff``, with ``make eco-reach-negative``
        (in CI); run record reve1-02
+
+Rows F1 to F3 are the faults found in the plan of revision F, the power recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The simulator starts the reset synchronizers' outputs low and never lowers them, so a register takes its
+       reset value only at a clock edge. With ``u_regs`` gated, no enable term rises during power-on reset,
+       ``nr_q`` stays 0 and ``config_errors`` reads ``REPAIR`` as 0 where it expects 64. Assertions written with
+       ``disable iff (!rst_n)`` miss it. About 840 flops have no reset at all, against the plan's claim that every
+       register resets asynchronously.
+     - medium
+     - Every enable includes its domain's synchronized reset, so each gate is open during reset, revision E1's
+       solver and engine gates included, with an assertion without ``disable iff`` that it is. The specification
+       lists the registers without a reset (1,197 flops in the RTL).
+     - the gate-open-in-reset assertions in every run of ``make revf-gate-check``; ``make
+       revf-gate-check-negative`` (``u_regs`` without its reset term fails ``config_errors`` and the assertion);
+       specification, Revision F, Clock gates
+   * - F2
+     - The 542 SRAM capture registers load ``DOUT`` on every edge in revision E1. The proofs read each macro as a
+       black box, so ``DOUT`` is a free input, and a copy gated to load only after a read differs within two
+       cycles: a counterexample that a proof with no answer does not cover.
+     - medium
+     - In the unit proofs an SRAM is its ``DOUT`` register, shared by both copies and loaded only with ``MEN``
+       high and ``WEN`` low, as the kit's model behaves. A counterexample fails the check.
+     - ``make revf-equiv`` and ``make revf-equiv-negative``; specification, Revision F, Function unchanged
+   * - F3
+     - The plan credited each gated flop with its whole share of the tree. Only the tree below each gate stops;
+       the trunk, the root balance buffers and the branches to the gates keep running. The table forecast about
+       12.4 mW where about 13.9 mW was to be expected, and it decides which groups are gated.
+     - low
+     - Only the tree below a gate is credited, 1.3 uW a flop at full rate; the gates are a fixed cost.
+     - ``make revf-power-plan`` (specification, Revision F, Power plan) against revision F's breakdown in run
+       record revf-power-01

@@ -26,6 +26,10 @@ and only ``ID`` differs. Everything this page says of revision D1 holds for revi
 Revision E1 is revision E with ECO 4, which records in ``STATUS[8:7]`` whether a dropped slice had its TLAST early
 or late. Where revision E1 behaves differently, this page says so as it does for revision B.
 
+Revision F is revision E1's function, ECO 4 included, in RTL, with wider clock gating, on a base-layer stepping of
+its own and in revision E's outline. Every port behaves as revision E1's, cycle for cycle, with the same register
+map, and only ``ID`` differs. Everything this page says of revision E1 holds for revision F.
+
 Ports
 -----
 
@@ -326,7 +330,7 @@ ID values
 ``ID`` reads "RF" (0x52, 0x46) in its upper two bytes. Byte 1 is the base-layer stepping and byte 0 the metal
 revision, so a change on the metal masks alone raises byte 0. Revision E is the third base-layer stepping and has
 no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0. Revision E1 is its first metal change and reads
-0x01 in byte 0.
+0x01 in byte 0. Revision F is the fourth base-layer stepping.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +348,8 @@ no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0. Revision E1 is i
      - 0x5246_0300
    * - E1
      - 0x5246_0301
+   * - F
+     - 0x5246_0400
 
 Inactive overflow (revision B)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

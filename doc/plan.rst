@@ -983,6 +983,140 @@ because every way into a column fetch writes it in both copies. PDR proves the p
 inductive. The negative run, which also claims that no column fetch is ever reached, fails at frame 32. The claim
 names the state codes as numbers, so a reordered ``state_t`` needs a new claim.
 
+Revision F, the power recovery
+------------------------------
+
+Revision F carries revision E1's function, ECO 4 included, in RTL, with wider and finer clock gating, and is laid
+out anew in revision E's die, rows, macro places, pins, supply grid and channel region, so that it drops into
+revision E's slot in the chip floorplan. Its sources are revision E1's with ``eco/revf.patch`` (``make revf-src``,
+into ``build/revf/src``), which adds the gates and their enables and sets ``ID`` to 0x5246_0400, the first value of
+its own base-layer stepping, in the RTL and in the bench's expected values. The bench is the locked one with
+ECO 4's tests. Its sign-off configuration is ``signoff/tonlesap_fec_revf.toml``, which includes the locked limits of
+``signoff/tonlesap_fec_revf.limits.toml``: revision E's, with a goal ``power_mw`` of at most 15.0. ``make revf``
+synthesizes it and lays it out in ``build/revf``. Every port behaves as revision E1's, cycle for cycle, ``ID``
+aside, so the slice interval stays 2,308 cycles.
+
+Revision E's sign-off power at the workload is 21.52 mW at the typical corner, and 92% of it is clock: 6.06 mW in
+the tree and 13.78 mW at the registers' clock pins (run reve-power-01). Revision F stops the clock where registers
+hold.
+
+Power plan
+~~~~~~~~~~
+
+Before the RTL changed, ``make revf-power-plan`` ran the workload on revision E1's RTL with a monitor that counts,
+for every candidate group of registers, the ``clk`` edges on which any of them changes. The forecast credits a group
+with 4.36 uW a flop at its clock pin and 1.3 uW a flop for the tree below its gate, in proportion to the edges that
+it no longer takes, and charges 3.5 uW for each gate (review F3). The edges that a group changes on are a lower
+bound on the edges that its gate passes, so the forecast is a lower bound too:
+
+===============================  =====  ============  ==============  ==============================
+Group                            Flops  Change share  Clocked before  Saving mW
+===============================  =====  ============  ==============  ==============================
+Egress                           300    0.0019        1.000           1.695
+``u_replay`` outside the engine  252    0.0590        1.000           1.342
+``u_regs``                       204    0.1463        1.000           0.986
+Ingress                          186    0.0054        1.000           1.047
+Bank capture                     256    0.0489        1.000           1.378
+Schedule, table, peel, dense     288    0.2892        1.000           1.159
+``u_tuple``                      496    0.1137        0.938           2.314
+Solver row generation            77     0.0042        0.938           0.407
+Solver peeling and inactivation  150    0.4562        0.938           0.409
+Solver elimination               501    0.0740        0.938           2.450
+Solver, live in every phase      344    0.7958        0.938           none, stays on the solver gate
+===============================  =====  ============  ==============  ==============================
+
+The forecast is 21.52 - 13.19 + 0.04 = 8.37 mW. No group is under 8 flops or changes on more than 70% of edges, so
+every one is gated. No register changes only in the inactivation states, so inactivation shares the peeling gate.
+The RTL splits the solver finer than these phases, by the states in which each register is written, and gates the
+tuple generator by block. The crossing's synchronizers, the reset synchronizers and the 50 spare flops stay on
+``clk``.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the project's ``fec_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on its test enable, so the
+RTL, the netlist and the sign-off's logic checks see the same clocks, and scan shift opens every gate. Every enable
+includes the domain's synchronized reset (the unit's ``rst_n``, which is ``core_rst_n``), so each gate is open while
+that reset is asserted: the simulator starts the reset synchronizers low and never lowers them, so a register takes
+its reset value only at a clock edge (review F1). Revision E1's solver and engine gates get the same term. Each
+enable comes from registers or shallow logic in the ``clk`` domain, and a command from the APB side enters only
+through the crossing's synchronized ``cmd_valid``. The solver's and the tuple generator's gates take ``clk`` with
+the solver gate's enable ANDed into their own, so that no register sits two gates below ``clk``, which would lengthen
+the tree. The capture gates open on the edge after a read, since an SRAM's ``DOUT`` changes only on an edge with
+``MEN`` high and ``WEN`` low; a register ``read_q`` on ``clk`` holds that condition for each port. ``u_replay``'s two
+new gates compare their registers with the values that they would load, so they do not rest on how the neighbouring
+units drive their inputs.
+
+Next to each gate the RTL asserts that it is open while its reset is asserted and closed in its idle state. The
+table below is generated from the gate table of ``make revf-gate-check``:
+
+.. include:: revf_gates.rst
+
+Function unchanged
+~~~~~~~~~~~~~~~~~~
+
+A gate is safe when its enable is high on every edge on which revision E1's logic would change a register behind
+it. Four checks stand for that:
+
+- ``make revf-gate-check`` finds every gate and its registers in revision F's RTL, and runs the twelve runs of the
+  locked bench with revision E1's design beside revision F's, driven from the same ports. At every edge on which a
+  gate is closed, revision E1's registers must take the values that revision F's hold, the registers behind the
+  gates must agree in lockstep from power-on, and the RTL's assertions are active. Revision E1's copy gets the reset
+  term on its own two gates, as revision F has: without it ``u_replay.u_issue.oldest_banks`` keeps the simulator's
+  start value in revision E1, where silicon and revision F give it its reset value.
+- ``make revf-equiv`` proves revision F's RTL equivalent to revision E1's unit by unit at the unit's ports, with
+  ``ID`` forced equal and ``scan_en`` low: every output and register is equal on every cycle. An SRAM is its
+  ``DOUT`` register, loaded from one free value shared by both copies on an edge with ``MEN`` high and ``WEN`` low,
+  as the kit's model behaves (review F2). Three exceptions are intended and stated as claims: ``u_regs``'s
+  ``solver_clk_en`` equals revision E1's OR ``!rst_n``, ``u_solver`` and ``u_tuple`` are clocked while ``rst_n``
+  is low, and a wrapper issues no read in reset (a lemma on the top). Revision E1's copy has its engine gate open in
+  reset here too. Revision F's engine then shifts the lane registers without a reset (``result_ex``,
+  ``result_wb``) during reset, where revision E1's hold, and against revision E1 as written that unit is not
+  proved at its ports.
+- ``make revf-gate-check-negative`` drops one enable term from a capture gate and one from ``u_regs``, and the reset
+  term of ``u_regs``; ``make revf-equiv-negative`` drops a capture gate's read term, a ``u_regs`` term, one of
+  ``u_replay``'s compare terms and the reset term of ``solver_clk_en``. Each copy must fail.
+- ``make revf-gate-activity`` takes each surviving mutant of the sign-off that only holds an enable high, applies it
+  to a copy and requires a gate-activity assertion to fail in one bench run. ``make revf-proofs`` decides the other
+  survivors with the project's proof scripts.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder puts an H-tree of its own below each gate, five levels for 63 registers, and delays the rest of the
+tree to match. With revision E's settings the clock-stage tree came out 0.6 to 1.0 ns later than revision E's (runs
+revf-t3 and revf-x2), with the port registers 0.3 to 1.0 ns later than revision A's. ``flow/gate_trees.tcl`` builds
+the tree below every gate before the tree step, with the fewest levels that the fanout limit of 8 allows: leaf
+groups of up to 8 loads within 120 um, a second level where a gate has more than 8 groups, and a driver beside the
+gate where it would drive more than two buffers, since the gate's own output is weak. The builder then makes the
+trees of ``clk`` and ``pclk`` above the gates from ``sg13g2_buf_8``, ``sg13g2_buf_16``, ``sg13g2_inv_8`` and
+``sg13g2_inv_16`` only; its default mix put ``sg13g2_inv_4`` stages of 0.17 to 0.27 ns at the top of the tree.
+
+A capture register is a gate and one or two buffers below the tap of its SRAM's clock pin, which left each SRAM
+clocked 0.25 to 0.33 ns before its capture registers (run revf-x12), more than the skew limit leaves over the spread
+at the flops. ``flow/sram_clock_delay.tcl`` puts ``sg13g2_buf_2`` cells in front of an SRAM's clock pin, one at a
+time, until the SRAM is clocked at most 0.15 ns before its first capture register at every corner and never after
+it.
+
+The balance with revision A starts from revision E's target, 1.918 ns on the stage estimate. On revision F's first
+extracted tree (run revf-rec) the port registers' mean arrival lies within 0.048 ns of revision A's at each corner.
+With revision E's sensitivities (1.092, 0.674 and 0.453 ns a stage nanosecond) the best target would be 1.930 ns,
+with the worst corner 0.035 ns off. The second pass at 1.930 ns (run revf-p2) took 52 detailed-routing iterations
+and missed setup by 0.23 ns at sign-off, so the target stays at 1.918 ns. ``make revf-tree-report`` reports the tree
+above the gates at the clock-tree stage, which runs on every edge.
+
+Global routing keeps a reserve of 0.10 on ``Metal4`` to ``TopMetal1`` instead of revision E's 0.15: the east strip
+below ``u_sched0`` overflowed by 2 tracks on two gcell edges (run revf-x12).
+
+Checks
+~~~~~~
+
+Revision F's own checks are revision E's, scan through every chain, the four-state check, the clock check and the
+floorplan check, with revision F's own: ``floorplan-revf`` holds die, rows, macro places, pins and supply grid to
+revision E's final DEF and reports the starting utilization in that outline, and ``make signoff`` runs checks (a) to
+(c) above. The clock check lists port logic that reaches a clock gate's enable, with the arrival at the gate's
+clock pin, and leaves it out of the port registers' mean.
+
 Clocks, resets and modes
 ------------------------
 
