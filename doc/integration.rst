@@ -20,7 +20,7 @@ Revisions
 
 Revisions A to D1 are delivered in the same outline, with the same pins, SRAM places and supply straps, so each
 drops into the same slot of the chip floorplan. Revision E has a smaller outline of its own and needs a slot of
-its own (Revision E below), which revision E1 shares.
+its own (Revision E below), which revisions E1 and F share.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,45 @@ VARIANT=reve1``.
 Revision E1's metal masks connect to spare cells that only revision E's base layers carry. They apply to wafers
 of revision E and of no other revision. ECO 4 took 22 spares (3 flops, 1 ``sg13g2_buf_4`` and 18
 gates), which run record reve1-01 lists. Revision E1 keeps revision E's clock tree.
+
+Revision F
+~~~~~~~~~~
+
+Revision F (``revf``) is the power-recovered stepping. It carries revision E1's function in RTL, ECO 4 included,
+with 43 clock gates where revision E1 has two, on a base-layer stepping of its own, and reads ``ID`` 0x5246_0400.
+Every port behaves as revision E1's, cycle for cycle, with the same register map, and only ``ID`` differs. It is
+synthesized and laid out anew in revision E's die, rows, SRAM places, pins and supply straps (``make revf``, layout
+in ``build/revf/final``, views by ``make views VARIANT=revf``), so it drops into revision E's slot: its floorplan
+check holds each of these to revision E's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Masks
+     - Power at the workload, typical (run)
+   * - E, E1
+     - 0x5246_0300, 0x5246_0301
+     - as above
+     - 21.52 mW (reve-rec)
+   * - F
+     - 0x5246_0400
+     - every mask, base layers new
+     - 7.45 mW (revf-rec)
+
+With one K solved once and its ten slices back to back, the chip in service draws 7.91 mW against revision E's
+22.19 mW (run revf-power-01). These figures rest on the kit's typical-only SRAM views, which weigh the memories'
+enables as independent; weighed as exclusive, as the RTL drives them, the SRAMs add about 3 mW to either revision.
+
+Revision F's ``clk`` tree is balanced against revision A's mean clock arrival at the port registers, as revision E's
+is: the extracted means are 1.825, 1.188 and 0.825 ns at the slow, typical and fast corners, 0.004 ns earlier and
+0.038 and 0.053 ns later than revision A's (run revf-rec). The enables of the egress queue's and the ingress unit's
+clock gates are reached from ``m_axis_tready`` and ``s_axis_tvalid``, and are timed against the gates' clock pins,
+about 0.7 ns earlier than the registers, within the same port budgets. Scan shift opens every gate, so the eight
+chains shift as revision E's, with 677 flops in chains 0 to 5, 671 in chain 6 and 147 in chain 7. The block has no
+spare cells for revision E1's metal change: a metal change of revision F uses revision F's own 50 clusters and
+raises byte 0 of its ``ID``.
 
 Clocks and timing budgets
 -------------------------

@@ -4,8 +4,8 @@ Revision notes
 Every revision of the block is a level of its own, with its own sources, layout and sign-off configuration. The
 RTL of revision A is frozen at commit 64b1514, and every later change of function is a patch in ``eco/`` on top
 of it. Revisions A to D1 share the outline, the SRAM places, the supply straps and the pins, so each drops into
-the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own, which revision E1
-shares.
+the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own, which revisions E1 and
+F share.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +47,14 @@ shares.
      - E1
      - ``make reve1``, ECO 4 on revision E's routed layout, on Metal1 to Metal4 and Via1 to Via3 alone
      - ``eco/eco4.patch`` on reve's sources; ``signoff/tonlesap_fec_reve1.toml``
+   * - ``revf``
+     - F
+     - ``make revf``, revision E1's function with 43 clock gates, synthesized and laid out anew in revision E's
+       outline
+     - ``eco/revf.patch`` on reve1's sources; ``signoff/tonlesap_fec_revf.toml``
 
-The specification describes each change (sections Revision B, Revision C, Revision D1, Revision E and Revision
-E1), and the
-integration notes give what differs for the chip.
+The specification describes each change (sections Revision B, Revision C, Revision D1, Revision E, Revision E1
+and Revision F), and the integration notes give what differs for the chip.
 
 Releases
 --------
@@ -640,6 +644,76 @@ Open or weak in revision E1:
   ``flow/eco/eco3_wires.py`` in ``flow/eco/eco4_wires.py`` and the negative loop of ``eco/eco3.mk`` in
   ``eco/eco4.mk``.
 
+Revision F, the power recovery
+------------------------------
+
+Revision F (``revf``) is revision E1's function, ECO 4 in RTL, with wider and finer clock gating and ``ID``
+0x5246_0400, synthesized and laid out anew in revision E's die, rows, SRAM places, pins, supply grid and channel
+region (``eco/revf.patch``, ``make revf``). The power plan of ``make revf-power-plan`` forecast at least 8.37 mW at
+the workload; the sign-off gives 7.452 mW against revision E's 21.52 mW and the goal of at most 15.0 mW (run
+revf-rec). Its records are runs revf-01 (layout and sign-off) and revf-power-01 (power by group, unit and gate,
+the SRAMs' exclusive-enable estimate and the streaming figure, beside revision E's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Revision F
+     - Run, commit
+   * - Power at the workload, typical, at most 15.0 mW
+     - 7.452 mW (clock 3.26, registers 2.89 mW)
+     - revf-rec, 695005c
+   * - Setup, slow, and hold, fast, no negative slack
+     - +0.443 ns, +0.116 ns
+     - revf-rec
+   * - Insertion and skew (own check, slow), at most 2.7 and 0.6 ns
+     - 2.085 and 0.296 ns
+     - revf-rec
+   * - Port registers' mean clock arrival against revision A, within 0.1 ns
+     - -0.004, +0.038 and +0.053 ns at slow, typ and fast
+     - revf-rec
+   * - DOUT wire and capture setup, at most 0.9 ns
+     - at most 0.528 ns (``u_sched1``)
+     - flow report of revf-rec's layout
+   * - Capture registers within 48 um, issue window density at most 55%, spare reach 95th percentile at most 150 um
+     - met; reach 116 um
+     - ``make floorplan-revf``
+   * - Die, outline, pins, SRAM places and grid of revision E
+     - 4,037,254 um2, each identical to revision E's final DEF
+     - ``make floorplan-revf``
+   * - IR drop, at most 3%
+     - 0.038%
+     - revf-rec
+   * - Coverage, lines and branches; mutants, all and control
+     - 98.52% and 96.71%; 26 of 30 and 17 of 20
+     - revf-rec
+   * - Function against revision E1
+     - the gate check (12 of 12 runs), unit equivalence (every unit proved), their negatives, the gate-activity
+       check and the proofs of the other survivors
+     - ``make revf-gate-check``, ``revf-equiv``, ``revf-gate-activity``, ``revf-proofs``
+   * - DRC, LVS, scan through every chain, four-state check
+     - clean, clean, 8 chains, pass
+     - revf-rec
+
+Open or weak in revision F:
+
+- Revision F's gates open in reset, revision E1's two old ones included. The gate check and the unit proofs
+  compare revision F with a copy of revision E1 whose solver and engine gates open in reset too; against
+  revision E1 as written, ``u_replay.u_issue.oldest_banks`` keeps the simulator's start value after power-on and
+  the engine's lane registers without a reset hold through reset, so that unit is not proved at its ports.
+- The spare clusters are held to the points of the flow's placement by logic. On the final DEF the spine holds 23
+  clusters against a share of 25 of the placed area and the east strip 6 against 4, since repair, legalization and
+  the clock trees move area after the spares are placed.
+- The balance target was derived once, from revf-rec1's tree; its pass at 1.930 ns (revf-p2) missed setup.
+- Mutant 31's proof holds only while the solver never enters ``S_TAIL_DENSE`` with ``base_q[5:0]`` at 0; mutant
+  110's negative run shows only that a column fetch is reached. The sign-off counts all seven survivors.
+- The unit proofs and the solver's mutant proofs take ``scan_en`` low and resets as synchronous.
+- The power figures rest on the kit's typical-only SRAM views, which weigh the memories' enables as independent;
+  weighed as exclusive, the SRAMs take about 3 mW more on either revision (run revf-power-01).
+- The power plan's solver phases are not the RTL's: the RTL gates the solver by the states in which each register
+  is written (13 gates) and the tuple generator by block (9 gates), and revf-power-01 compares by those groups.
+
 Checks of each revision
 -----------------------
 
@@ -651,7 +725,9 @@ check with revision A's pins, revision D the floorplan check's negative run, and
 Revision E adds the clock balance against revision A and its own floorplan check (outline, capture rows, pins by
 edge, layer and order, region densities, spares and their reach) with its negative run. Revision E1 adds the mask
 comparison against revision E, the length check of its new and rerouted nets and the reach check of its spares,
-each with its negative run, and the proof of control mutant 102.
+each with its negative run, and the proof of control mutant 102. Revision F adds its floorplan check against
+revision E's final DEF with its negative run, the gate check with its negative run, the unit equivalence with its
+negative run, the gate-activity check and the proofs of its mutant survivors.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +773,23 @@ each with its negative run, and the proof of control mutant 102.
      - the bench fails on four wrong versions of ECO 4 (in CI)
    * - ``make reve1-proofs``
      - control mutant 102 changes no output of revision E1's solver, with a negative run that must fail
+   * - ``make revf-power-plan``, ``make revf-power-plan-negative``
+     - revision F's power plan from a register activity run of the workload on revision E1's RTL; the plan stops on
+       a group that names no register
+   * - ``make revf-tree-report``
+     - the tree above revision F's clock gates at the clock-tree stage
+   * - ``make floorplan-revf``, ``make floorplan-revf-negative``
+     - revision F's floorplan check; the check fails on ``u_rng`` moved one site and a pin moved along its edge
+   * - ``make revf-gate-check``, ``make revf-gate-check-negative``
+     - every bench run with revision E1's design beside revision F's, gate by gate; copies with an enable term or
+       a reset term dropped fail
+   * - ``make revf-equiv``, ``make revf-equiv-negative``
+     - revision F against revision E1 unit by unit; copies with an enable term dropped give a counterexample
+   * - ``make revf-gate-activity``, ``make revf-proofs``
+     - revision F's mutant survivors: those that hold an enable high are caught by a gate-activity assertion,
+       the others decided by proofs
+   * - ``make power-stream``
+     - a level's power on the streaming run (one K solved, its slices back to back), a reported figure
    * - ``make reve-skew02``
      - trial of revision E at 0.2 ns of tree skew (run reve-03), not released
    * - ``make signoff-folder-negative``

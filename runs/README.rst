@@ -901,6 +901,96 @@ stage did not produce the figure.
      - -
      - -
      - ``reve-power-01.rst``
+   * - revf-plan
+     - df7fd26
+     - make revf-power-plan: the workload on revision E1's RTL with a register monitor; 11 groups, none under 8 flops or over 70% of edges; forecast 8.37 mW, a lower bound
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - specification, Revision F, Power plan
+   * - revf-t1 to t3
+     - b4fa014
+     - first layouts of revision F's netlist with revision E's settings: tree 2.14 to 2.87 ns at the stage, port registers 0.49 to 1.01 ns later than revision A's; 1 to 8 tracks of overflow
+     - -
+     - -
+     - -
+     - 1 to 8
+     - -
+     - -
+     - ``revf-01.rst``
+   * - revf-x2 to x15
+     - 96bea38
+     - clock-tree and global-route trials: trees below the gates built first (x8), builder on larger cells (x9), SRAM clock delays (x12), upper-layer reserve 0.10 (x14: routed, 7.35 mW)
+     - -
+     - -
+     - -
+     - 0 (x14)
+     - 0 (x14)
+     - -
+     - ``revf-01.rst``
+   * - revf-s1
+     - 96bea38
+     - whole sign-off of the first full layout (DEF 8bb661e0): every check but the record passed; own clock check passed (port registers -0.048, +0.005, +0.029 ns)
+     - +0.119
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - ``revf-01.rst``
+   * - revf-p2
+     - 96bea38
+     - balance target 1.930 ns: 52 detailed-routing iterations, setup missed at sign-off
+     - -0.234
+     - -
+     - +0.126
+     - 0
+     - 0
+     - -
+     - ``revf-01.rst``
+   * - revf-rec1
+     - dc54ea5
+     - layout of the final netlist with target 1.918 ns (DEF 127f32f5): port registers +0.078 to +0.092 ns, u_bank2 port A 0.336 ns early; sign-off stopped during its design-rule check
+     - pass
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``revf-01.rst``
+   * - revf-l5, revf-l6
+     - 803247c
+     - target 1.808 ns from revf-rec1; late margin of the SRAM delays 0.06 (l5: u_bank2 A still early) and 0.03 ns (l6: own clock check passed)
+     - +0.325, +0.443
+     - -
+     - +0.116
+     - 0
+     - 0
+     - -
+     - ``revf-01.rst``
+   * - revf-rec
+     - 695005c
+     - signoff run signoff/tonlesap_fec_revf.toml --record on revision F's layout (DEF ae82a50b): SIGNOFF PASS, 29 passed, 30 minutes; power 7.452 mW (goal at most 15.0); own checks passed
+     - +0.443
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 684,854 um2 cells
+     - ``revf-01.rst``
+   * - revf-power-01
+     - e63f23c
+     - revision F's power by group, unit and gate beside revision E's: 7.452 against 21.52 mW; streaming (one K, its slices back to back) 7.91 against 22.19 mW; SRAMs with exclusive enables 3.56 mW on both (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revf-power-01.rst``
    * - ci-112ec55
      - 112ec55
      - make ci through .ci/run from a fresh clone with an empty HOME, eco-reach-negative included, beside the release build: passed in 588 s
