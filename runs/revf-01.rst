@@ -130,6 +130,11 @@ registers). Their paths are timed by the sign-off's slack check with the port bu
 At the clock-tree stage the tree above the gates holds 142 buffers and inverters on 143 nets with 2.656 pF, 1.485
 mW at full rate at the typical corner, and the 43 gates take 0.266 mW at full rate on their clock pins
 (``make revf-tree-report``). Below the gates the flow built 877 buffers, and 20 delay buffers stand in front of the SRAM clock pins.
+The clustering is judged by that tree: in revision E the tree above its two gates, which also clocked 1,640
+registers directly, took 461 cells and 3.88 mW at the workload (run reve-power-01), and in revision F the full-rate
+tree takes 142 cells for 207 registers, 13 SRAM clock pins and the 43 gates, at most 1.49 mW even at full rate. No
+gate drives more than 8 pins, and the sign-off's electrical check finds no slew, capacitance or fanout over its
+limit at any corner.
 
 Before and after
 ----------------
