@@ -1094,16 +1094,19 @@ trees of ``clk`` and ``pclk`` above the gates from ``sg13g2_buf_8``, ``sg13g2_bu
 
 A capture register is a gate and one or two buffers below the tap of its SRAM's clock pin, which left each SRAM
 clocked 0.25 to 0.33 ns before its capture registers (run revf-x12), more than the skew limit leaves over the spread
-at the flops. ``flow/sram_clock_delay.tcl`` puts ``sg13g2_buf_2`` cells in front of an SRAM's clock pin, one at a
-time, until the SRAM is clocked at most 0.15 ns before its first capture register at every corner and never after
-it.
+at the flops. ``flow/sram_clock_delay.tcl`` puts a buffer in front of an SRAM's clock pin, one at a time, until the
+SRAM is clocked at most 0.10 ns before its first capture register at every corner on the stage's estimate. A buffer
+that would leave the SRAM less than 0.03 ns before that register at some corner is taken out, and a shorter one
+tried: an SRAM clocked after its capture registers would lose its read data at the fast corner.
 
-The balance with revision A starts from revision E's target, 1.918 ns on the stage estimate. On revision F's first
-extracted tree (run revf-rec) the port registers' mean arrival lies within 0.048 ns of revision A's at each corner.
-With revision E's sensitivities (1.092, 0.674 and 0.453 ns a stage nanosecond) the best target would be 1.930 ns,
-with the worst corner 0.035 ns off. The second pass at 1.930 ns (run revf-p2) took 52 detailed-routing iterations
-and missed setup by 0.23 ns at sign-off, so the target stays at 1.918 ns. ``make revf-tree-report`` reports the tree
-above the gates at the clock-tree stage, which runs on every edge.
+The balance with revision A starts from revision E's target, 1.918 ns on the stage estimate. On the first layout of
+revision F's final netlist (run revf-rec1) the port registers' extracted means were 0.078, 0.091 and 0.092 ns later
+than revision A's at slow, typ and fast. With revision E's figures of 1.092, 0.674 and 0.453 ns a stage nanosecond,
+0.110 ns less leaves the worst corner nearest revision A, so the second pass takes 1.808 ns, and its port
+registers came out 0.004 ns early and 0.038 and 0.053 ns late (run revf-rec). An earlier pass at 1.930 ns, on the
+netlist before ``u_replay``'s enables changed (run revf-p2), took 52 detailed-routing iterations and missed setup
+by 0.23 ns. ``make revf-tree-report`` reports the tree above the gates at the clock-tree stage, which runs on every
+edge.
 
 Global routing keeps a reserve of 0.10 on ``Metal4`` to ``TopMetal1`` instead of revision E's 0.15: the east strip
 below ``u_sched0`` overflowed by 2 tracks on two gcell edges (run revf-x12).
