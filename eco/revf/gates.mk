@@ -1,7 +1,10 @@
 # Revision F's clock gates against revision E1's registers, in every bench run
 #   make revf-gate-check            the gate table of revision F's sources, the checker built from it and the bench
 #                                   with revision E1's design beside revision F's, every run from power-on
-#   make revf-gate-check-negative   the same check on copies with one enable term dropped, each of which must fail
+#   make revf-gate-check-negative   the same check on copies with one enable term dropped, each of which must fail,
+#                                   and the sign-off bench, which must fail too (config_errors, on the reset
+#                                   assertion, without the u_regs reset term) except on the capture gate without its
+#                                   reset term, whose registers have no reset
 #   make revf-gate-activity         mutants that hold an enable high, each caught by its gate-activity assertion
 # REVF_GATES_SRC names the revision F sources to check, build/revf/src unless given.
 # Revision E1's copy has the reset added to the enables of its own two gates (solver and replay engine), as
@@ -12,6 +15,7 @@
 # REVF_GATES_OPEN_IN_RESET= (empty) runs revision E1's copy as written.
 
 REVF_GATES_MK := $(lastword $(MAKEFILE_LIST))
+SIGNOFF_RUN ?= flow/ci/signoff_run.sh
 REVF_GATES_SRC ?= build/revf/src
 REVF_GATES_REFERENCE ?= build/reve1/src
 REVF_GATES_OUT ?= build/revf-gates/check
@@ -86,6 +90,15 @@ revf-gate-check-negative: $(REVF_GATES_REFERENCE)/design.json
 	  test -n "$$runs" || { echo "$$mutant: failed, but not on '$$caught'"; exit 1; }; \
 	  echo "$$mutant: $$(grep 'runs passed' $$out/check.log); caught by '$$caught' in $$runs"; \
 	  grep -h -m1 "$$caught" $$out/check/runs/run.*.log | head -1; \
+	  test $$mutant = capture-reset && continue; \
+	  python3 eco/design_copy.py --root $$out/src --output $$out/src/design.json --clk-period-ns 9.259 \
+	    --flow-config flow/config_revf.mk --flow-sdc flow/constraints/tonlesap_fec_revc_func.sdc || exit 1; \
+	  sed -e "s|^design = .*|design = \"$$out/src/design.json\"|" signoff/tonlesap_fec_revf.toml > $$out/bench.toml; \
+	  $(SIGNOFF_RUN) $$out/bench.toml --only bench --out $$out/bench > $$out/bench.log 2>&1; \
+	  grep -q '^FAIL  bench' $$out/bench.log || { echo "$$mutant: the sign-off bench passed on the mutant"; exit 1; }; \
+	  if test $$mutant = regs-reset; then grep -q '^BENCH FAIL\|%Error' $$out/bench/bench/run.test=config_errors.log \
+	    || { echo "regs-reset: config_errors passed"; exit 1; }; fi; \
+	  echo "$$mutant: the sign-off bench fails too: $$(grep '^FAIL  bench' $$out/bench.log)"; \
 	done
 
 # Mutants that only hold an enable high, each run in one bench test with revision F's assertions active. Every
