@@ -810,6 +810,8 @@ These runs have no record of their own beyond their rows in the run table.
 - ci-2b39a73: the same from a fresh clone of 2b39a73, after the release candidate's records, passed in 560 s.
 - ci-112ec55: the same from a fresh clone of 112ec55, release 1.4, with the reach check's negative run, passed in
   588 s beside the release build.
+- ci-98837df: the same from a fresh clone of 98837df, revision F's lock, design and bench checks included, passed
+  in 627 s beside the release build of release-08.
 - reve-power-01: revision E's power by group, unit and clock gate from reve-rec's power check (``make
   power-breakdown``, ``make power-split``, each with a negative run), for the next power work; it decided nothing.
   The SRAM figures rest on the kit's typical-only, scalar SRAM views and are estimates.

@@ -25,12 +25,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on the sources of every revision, with mutants
-and coverage on the base, the bench's failure on four wrong versions of ECO 4, the reach check's failure on its
-small case, the refusal of a second sign-off run into an output folder in use, the placement check of the set-and-clear test, the stream proofs behind the wait
-bound, the model check over every K, the flow through placement with its checks, equivalence of the placed netlist
-and the early sign-off on it. It took 9 minutes 48 seconds from a fresh clone of 112ec55 with an empty HOME
-(run ci-112ec55).
+It runs the sign-off command's lock, design and bench checks on the sources of every revision, revision F's
+included, with mutants and coverage on the base, the bench's failure on four wrong versions of ECO 4, the reach
+check's failure on its small case, the refusal of a second sign-off run into an output folder in use, the placement
+check of the set-and-clear test, the stream proofs behind the wait bound, the model check over every K, the flow
+through placement with its checks, equivalence of the placed netlist and the early sign-off on it. It took 10
+minutes 27 seconds from a fresh clone of 98837df with an empty HOME (run ci-98837df), beside the release build.
 
 | Target | Result |
 |---|---|---|
