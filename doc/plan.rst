@@ -1088,7 +1088,9 @@ tree to match. With revision E's settings the clock-stage tree came out 0.6 to 1
 revf-t3 and revf-x2), with the port registers 0.3 to 1.0 ns later than revision A's. ``flow/gate_trees.tcl`` builds
 the tree below every gate before the tree step, with the fewest levels that the fanout limit of 8 allows: leaf
 groups of up to 8 loads within 120 um, a second level where a gate has more than 8 groups, and a driver beside the
-gate where it would drive more than two buffers, since the gate's own output is weak. The builder then makes the
+gate where it would drive more than two buffers, since the gate's own output is weak. A gate stands at the mean of
+the buffers that it drives, which stand at the means of their groups, and not at the median of its loads, which
+``flow/clock_gates.tcl`` gives revision E's two gates. The builder then makes the
 trees of ``clk`` and ``pclk`` above the gates from ``sg13g2_buf_8``, ``sg13g2_buf_16``, ``sg13g2_inv_8`` and
 ``sg13g2_inv_16`` only; its default mix put ``sg13g2_inv_4`` stages of 0.17 to 0.27 ns at the top of the tree.
 

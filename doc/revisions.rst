@@ -711,6 +711,8 @@ Open or weak in revision F:
 - The unit proofs and the solver's mutant proofs take ``scan_en`` low and resets as synchronous.
 - The power figures rest on the kit's typical-only SRAM views, which weigh the memories' enables as independent;
   weighed as exclusive, the SRAMs take about 3 mW more on either revision (run revf-power-01).
+- Revision F's gates stand at the mean of the buffers below them rather than at the median of their loads, which
+  the plan asks and ``flow/clock_gates.tcl`` gives revision E's gates; no layout was tried with the median.
 - The power plan's solver phases are not the RTL's: the RTL gates the solver by the states in which each register
   is written (13 gates) and the tuple generator by block (9 gates), and revf-power-01 compares by those groups.
 
