@@ -59,6 +59,11 @@ and Revision F), and the integration notes give what differs for the chip.
 Releases
 --------
 
+Release 1.5 is commit 98837df (run release-08, ``runs/release-1.5.rst``). ``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of it rebuilt all nine layouts, base to reve1 identical to release 1.4's and revf to
+revf-rec's, gave SIGNOFF PASS with the release bars on all nine, passed every own check of every level (revision
+F's gate check, unit equivalence, gate-activity check and proofs among them) and exited 0 after 165 minutes.
+
 Release 1.4 is commit 112ec55 (run release-07, ``runs/release-1.4.rst``). ``make signoff SIGNOFF_ARGS=--release``
 from a clean checkout of it rebuilt all eight layouts, base to reve identical to release 1.3's and reve1 to
 reve1-rec's, gave SIGNOFF PASS with the release bars on all eight, passed every own check of every level (revision

@@ -1011,3 +1011,23 @@ stage did not produce the figure.
      - 0
      - -
      - ``release-1.4.rst``
+   * - ci-98837df
+     - 98837df
+     - make ci through .ci/run from a fresh clone with an empty HOME, revision F's design and bench checks included, beside the release build: passed in 627 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revision notes (``doc/revisions.rst``)
+   * - release-08
+     - 98837df
+     - release 1.5: make signoff SIGNOFF_ARGS=--release from a fresh clone with an empty build folder: all nine layouts rebuilt, each DEF identical to the one signed off before, SIGNOFF PASS with the release bars on all nine, every own check of every level passed (revision F's among them); exit 0 in 165 minutes
+     - +0.443 (revf)
+     - 0
+     - +0.116 (revf)
+     - 0
+     - 0
+     - -
+     - ``release-1.5.rst``

@@ -92,9 +92,9 @@ revf-gate-check`), every unit is proved equal to revision E1's (`make revf-equiv
 its mutant survivors are caught by gate-activity assertions or proved (run revf-01). Its die, pins, SRAM places and
 grid are revision E's, and its port registers' clock is within 0.053 ns of revision A's at every corner.
 
-Release 1.4 is commit 112ec55 (run release-07, `runs/release-1.4.rst`). `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of it rebuilt all eight layouts, each identical to the one signed off before, gave SIGNOFF
-PASS with the release bars on all eight levels, passed every own check of every level and exited 0 after 134
+Release 1.5 is commit 98837df (run release-08, `runs/release-1.5.rst`). `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of it rebuilt all nine layouts, each identical to the one signed off before, gave SIGNOFF
+PASS with the release bars on all nine levels, passed every own check of every level and exited 0 after 165
 minutes. The figures of the table are that run's too. Still open or weak:
 
 - Revision F is compared with a copy of revision E1 whose two old gates also open in reset, since revision E1's
