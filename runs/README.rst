@@ -921,6 +921,56 @@ stage did not produce the figure.
      - -
      - -
      - ``revf-01.rst``
+   * - revf-gate-strict
+     - 278e705
+     - make revf-gate-check with revision E1's copy as written: every run stopped at 13.89 ns on u_issue.oldest_banks (0000 against 0001); the reference copy now opens revision E1's two gates in reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revf-01.rst``
+   * - revf-equiv-1
+     - b4fa014
+     - make revf-equiv: counterexample at u_replay's ports (schedule gate rested on the solver's behaviour); RTL fixed in dc54ea5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revf-01.rst``
+   * - revf-xcheck-1
+     - dc54ea5
+     - xcheck failed on 50 idle assertions at the reset-release edge; assertions changed in 695005c to need the sampled reset released
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revf-01.rst``
+   * - revf-fp-1
+     - 96bea38
+     - floorplan-revf failed its spare share rule on the final DEF (spine 23 against 25, east strip 6 against 4); the rule for revision F now uses the areas at global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revf-01.rst``
+   * - revf-clock-1
+     - 96bea38
+     - own clock check failed on port logic reaching two clock-gate enables; such enables are now listed and left out of the mean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revf-01.rst``
    * - revf-x2 to x15
      - 96bea38
      - clock-tree and global-route trials: trees below the gates built first (x8), builder on larger cells (x9), SRAM clock delays (x12), upper-layer reserve 0.10 (x14: routed, 7.35 mW)
