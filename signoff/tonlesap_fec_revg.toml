@@ -1,0 +1,114 @@
+# Revision G: revision F's function, clock gates included, on the kit's 256x32 two-port macro for each symbol bank,
+# laid out anew in a smaller outline, from the sources of make revg-src
+include = "signoff/tonlesap_fec_revg.limits.toml"
+name = "tonlesap_fec-$variant"
+design = "build/revg/src/design.json"
+
+[vars]
+variant = "revg"
+
+# Functional mode is the main one
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tonlesap_fec_revc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tonlesap_fec_shift.sdc"]
+
+# Port budgets beyond the specification's functional ones: scan in both modes, the functional ports in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The kit's SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The two low address bits select bytes, and every register is a whole word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset has a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.p_req_toggle", "u_cdc.c_ack_toggle", "u_cdc.c_up"]
+reason = "request and acknowledge toggles, and the core side's reset state, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.p_write", "u_cdc.p_reg", "u_cdc.p_wdata"]
+reason = "command payload, held from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.c_rdata", "u_cdc.c_error"]
+reason = "command result, held from the acknowledge toggle until the next request"
+
+# Function: bench, coverage and mutants on the patched sources
+[power]
+workload = "test=workload,eco1"
+
+# Layout: the revision's own synthesis and its routed result
+[files]
+synth = "build/revg/syn/tonlesap_fec.v"
+def = "build/$variant/final/tonlesap_fec.def"
+gds = "build/$variant/final/tonlesap_fec.gds"
