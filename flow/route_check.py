@@ -22,6 +22,8 @@ def global_route(log):
     last = sections[-1]
     overflow = re.findall(r"(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", last)
     overflow += [(edges, tracks) for tracks, edges in re.findall(r"Overflow: (\d+) tracks on (\d+) gcell edges", last)]
+    # An incremental route that leaves edges with more wires than tracks says only that
+    overflow += [(edges, edges) for edges in re.findall(r"(\d+) gcell edges have more wires than free tracks", last)]
     left = [(int(edges), int(tracks)) for edges, tracks in overflow if int(tracks) > 0]
     if left:
         edges, tracks = left[-1]
