@@ -21,6 +21,16 @@ FLOORPLAN_SCRIPT = flow/outline_revf.py
 FLOORPLAN_ARGS = --outline build/reve/pnr/floorplan.mk
 endif
 
+# Revision G is laid out anew from its own synthesis in an outline of its own, in its own folder
+ifeq ($(VARIANT),revg)
+NETLIST ?= build/revg/syn/tonlesap_fec.v
+PNR_DIR ?= build/revg/pnr
+FLOW_CONFIG ?= flow/config_revg.mk
+FLOORPLAN_SCRIPT = flow/outline_revg.py
+REVG_ARRANGEMENT ?= A
+FLOORPLAN_ARGS = --arrangement $(REVG_ARRANGEMENT)
+endif
+
 # Revision E1 is revision E's layout changed on its metal layers, so it keeps revision E's netlist and settings
 ifeq ($(VARIANT),reve1)
 NETLIST ?= build/reve/syn/tonlesap_fec.v
@@ -43,6 +53,10 @@ include tools/pnr.mk
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+# Revision G's symbol banks are the 256-row macro
+ifeq ($(VARIANT),revg)
+MACROS := $(subst RM_IHPSG13_2P_1024x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist,$(MACROS))
+endif
 LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
        $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 DESIGN = tonlesap_fec
@@ -59,7 +73,7 @@ CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
 endif
-ifneq ($(filter reve reve1 revf,$(VARIANT)),)
+ifneq ($(filter reve reve1 revf revg,$(VARIANT)),)
 CONSTRAINTS += $(REVC_SDC)
 VIEWS_SDC_func = $(REVC_SDC)
 endif
@@ -96,7 +110,8 @@ REVC_INPUTS = $(if $(filter revc revd,$(VARIANT)),flow/config_revc.mk flow/pins_
                 flow/macro_clock.tcl) \
               $(if $(filter revd,$(VARIANT)),flow/config_revd.mk flow/spares.tcl flow/sram_hold.tcl \
                 flow/cts_post_revd.tcl flow/clock_balance.tcl) \
-              $(if $(filter reve,$(VARIANT)),$(REVE_INPUTS)) $(if $(filter revf,$(VARIANT)),$(REVF_INPUTS))
+              $(if $(filter reve,$(VARIANT)),$(REVE_INPUTS)) $(if $(filter revf,$(VARIANT)),$(REVF_INPUTS)) \
+              $(if $(filter revg,$(VARIANT)),$(REVG_INPUTS))
 FLOORPLAN_INPUTS = $(REVC_INPUTS) flow/config.mk tools/pnr.mk flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl flow/tracks.tcl \
                    flow/fastroute.tcl
@@ -253,6 +268,8 @@ include flow/revd.mk
 include flow/reve.mk
 include flow/reve1.mk
 include flow/revf.mk
+include eco/revg/src.mk
+include flow/revg.mk
 include eco/revf/plan.mk
 include eco/revf/gates.mk
 include eco/revf/equiv.mk
