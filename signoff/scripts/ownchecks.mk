@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
 # cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1, eco2, revc, revd, revd1, reve, reve1 or revf; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2, revc, revd, revd1, reve, reve1, revf or revg; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
@@ -31,9 +31,9 @@ CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.j
     $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
     --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
-# Revisions D, D1, E, E1 and F keep revision C's speed grade, bounds and balance with revision A
-REVC_LEVELS = revc revd revd1 reve reve1 revf
-$(foreach level,revd revd1 reve reve1 revf,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
+# Revisions D, D1, E, E1, F and G keep revision C's speed grade, bounds and balance with revision A
+REVC_LEVELS = revc revd revd1 reve reve1 revf revg
+$(foreach level,revd revd1 reve reve1 revf revg,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
   $(eval CLOCK_CORNERS_$(level) = $(CLOCK_CORNERS_revc)) $(eval CLOCK_BOUNDS_$(level) = $(CLOCK_BOUNDS_revc)) \
   $(eval CLOCK_BALANCE_$(level) = $$(CLOCK_BALANCE_revc)))
 
@@ -66,6 +66,10 @@ CLOCK_SDC        ?=
 CLOCK_ARGS       ?=
 
 OWNCHECKS_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+# Revision G's symbol banks are the 256-row macro
+ifeq ($(LEVEL),revg)
+OWNCHECKS_MACROS := $(subst RM_IHPSG13_2P_1024x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist,$(OWNCHECKS_MACROS))
+endif
 OWNCHECKS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                  $(foreach macro,$(OWNCHECKS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
@@ -186,6 +190,50 @@ floorplan-revf-negative: $(REVF_FLOORPLAN_DEF) $(call level_def,reve) $(FLOORPLA
 	  || { echo "the floorplan check of revision F failed, but not on the moved pin"; tail $(REVF_NEGATIVE)/check.log; exit 1; }
 	@grep '^FAIL' $(REVF_NEGATIVE)/check.log
 	@echo "floorplan-revf fails with u_rng moved one site east and one pin moved along its edge"
+
+# Revision G in its own outline: die, core and utilization as floorplan.mk gives them, every macro at the place
+# and orientation of its arrangement, revision A's pin edges, layers and order at the places that the pin script
+# spreads them to, capture registers, the issue window's density, scan, and the spare clusters fixed at the
+# places and in the regions that the placement by logic planned. A layout in another folder is checked with
+#   make floorplan-revg REVG_PNR_DIR=build/revg-spares/pnr REVG_FLOORPLAN_DEF=build/revg-spares/pnr/placed.def
+REVG_PNR_DIR ?= build/revg/pnr
+REVG_FLOORPLAN_DEF ?= $(call level_def,revg)
+REVG_RESULTS = $(REVG_PNR_DIR)/results/ihp-sg13g2/$(DESIGN)/revg
+REVG_LEFS = $(subst RM_IHPSG13_2P_1024x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist,$(OWNCHECKS_LEFS))
+REVG_FLOORPLAN_ARGS = --config flow/config_revg.mk --sizes $(REVG_PNR_DIR)/floorplan.mk \
+  --pins-from $(FLOORPLAN_PINS) --lef $(REVG_LEFS) --spare-points $(REVG_RESULTS)/spare_points.txt \
+  --floorplan-def $(REVG_RESULTS)/2_floorplan.def
+
+.PHONY: floorplan-revg floorplan-revg-negative
+
+floorplan-revg: $(REVG_FLOORPLAN_DEF) $(REVG_RESULTS)/spare_points.txt $(REVG_RESULTS)/2_floorplan.def \
+  $(FLOORPLAN_PINS)
+	python3 flow/check_floorplan_revg.py --def $(REVG_FLOORPLAN_DEF) $(REVG_FLOORPLAN_ARGS)
+
+# The check fails on a copy of the DEF with u_rng moved one site east and one south pin moved one site along
+# the edge, and on another with the cluster spare_0 moved one site east, as a legalizer would have moved it
+REVG_NEGATIVE = build/ownchecks/floorplan-revg-negative
+
+floorplan-revg-negative: $(REVG_FLOORPLAN_DEF) $(REVG_RESULTS)/spare_points.txt $(REVG_RESULTS)/2_floorplan.def \
+  $(FLOORPLAN_PINS)
+	mkdir -p $(REVG_NEGATIVE)
+	python3 flow/slot_misplace.py --def $(REVG_FLOORPLAN_DEF) --output $(REVG_NEGATIVE)/moved.def \
+	  --macro u_rng.u_macro --pin 'apb_pwdata[0]' --dx 0.48
+	if python3 flow/check_floorplan_revg.py --def $(REVG_NEGATIVE)/moved.def $(REVG_FLOORPLAN_ARGS) \
+	     > $(REVG_NEGATIVE)/check.log 2>&1; then echo "the floorplan check of revision G passed a moved macro and pin"; exit 1; fi
+	grep -q '^FAIL  u_rng at .*, planned ' $(REVG_NEGATIVE)/check.log \
+	  || { echo "the floorplan check of revision G failed, but not on the moved macro"; tail $(REVG_NEGATIVE)/check.log; exit 1; }
+	grep -q '^FAIL  signal pins at their planned places along the edges (1 off)' $(REVG_NEGATIVE)/check.log \
+	  || { echo "the floorplan check of revision G failed, but not on the moved pin"; tail $(REVG_NEGATIVE)/check.log; exit 1; }
+	@grep '^FAIL' $(REVG_NEGATIVE)/check.log
+	python3 flow/def_shift.py --def $(REVG_FLOORPLAN_DEF) --output $(REVG_NEGATIVE)/spare.def \
+	  --components 'spare_0_*' --dx 0.48
+	if python3 flow/check_floorplan_revg.py --def $(REVG_NEGATIVE)/spare.def $(REVG_FLOORPLAN_ARGS) \
+	     > $(REVG_NEGATIVE)/spare.log 2>&1; then echo "the floorplan check of revision G passed a moved spare cluster"; exit 1; fi
+	grep -q '^FAIL  .* every line at its planned site .* moved, first spare_0 ' $(REVG_NEGATIVE)/spare.log \
+	  || { echo "the floorplan check of revision G failed, but not on the moved spare cluster"; tail $(REVG_NEGATIVE)/spare.log; exit 1; }
+	@grep '^FAIL' $(REVG_NEGATIVE)/spare.log
+	@echo "floorplan-revg fails with u_rng moved one site east and one pin moved along its edge, and with a spare cluster moved one site"
 
 # Start layout and limit come from the step's sign-off configuration
 moved-cells:
