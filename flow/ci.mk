@@ -1,10 +1,10 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's, E's, E1's and F's design
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's, E's, E1's, F's and G's design
 #              and bench; the bench's failure on revision E1's wrong drop-cause copies; the reach check's failure on its small
 #              case; the refusal of a second sign-off run into a folder in use; the placement of the set-and-clear test;
 #              the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
-#   make signoff    base, eco1, eco2, revc, revd, revd1, reve, reve1 and revf to GDS, their whole sign-off runs and the project's own checks
+#   make signoff    base, eco1, eco2, revc, revd, revd1, reve, reve1, revf and revg to GDS, their whole sign-off runs and the project's own checks
 #                   (outside CI)
 
 CI_DIR = build/ci
@@ -14,10 +14,10 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 # reports, so a run whose folder is locked by another stops at once.
 SIGNOFF_RUN = flow/ci/signoff_run.sh
 
-.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf signoff-folder-negative ci-model ci-placed \
+.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg signoff-folder-negative ci-model ci-placed \
         equiv-placed
 
-ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf eco4-negative eco-reach-negative signoff-folder-negative \
+ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg eco4-negative eco-reach-negative signoff-folder-negative \
     placement-reach stream-proofs ci-model ci-placed equiv-placed early
 
 # The sign-off command's function checks on the sources, mutants included
@@ -32,8 +32,8 @@ ci-eco: build/eco2/src/design.json
 ci-revc: build/revc/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
 
-# Lock, design and bench checks of revisions D, D1, E, E1 and F on their patched copies
-ci-revd ci-revd1 ci-reve ci-reve1 ci-revf: ci-%: build/%/src/design.json
+# Lock, design and bench checks of revisions D, D1, E, E1, F and G on their patched copies
+ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg: ci-%: build/%/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench --out $(CI_DIR)/$*
 
 # A run into a folder whose lock another run holds must stop before it empties the folder, and the next run in
@@ -81,8 +81,8 @@ equiv-placed: $(PLACED_NETLIST)
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS = 3
 SIGNOFF_ARGS =
-SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve reve1 revf
-SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve reve1 reve1-synth revf signoff-runs
+SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve reve1 revf revg
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve reve1 reve1-synth revf revg signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
@@ -92,6 +92,7 @@ signoff_config_revd1 = signoff/tonlesap_fec_revd1.toml
 signoff_config_reve = signoff/tonlesap_fec_reve.toml
 signoff_config_reve1 = signoff/tonlesap_fec_reve1.toml
 signoff_config_revf = signoff/tonlesap_fec_revf.toml
+signoff_config_revg = signoff/tonlesap_fec_revg.toml
 signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                  $(if $(filter revc revd revd1 reve,$(1)),floorplan-$(1)) \
                  $(if $(filter eco1 eco2,$(1)),moved-cells equiv-$(1)) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
@@ -99,7 +100,10 @@ signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                  $(if $(filter reve1,$(1)),reve1-masks reve1-masks-negative eco-lengths eco-lengths-negative \
                    eco-reach eco-reach-negative reve1-proofs) \
                  $(if $(filter revf,$(1)),floorplan-revf floorplan-revf-negative revf-gate-check revf-gate-check-negative \
-                   revf-equiv revf-equiv-negative revf-gate-activity revf-proofs)
+                   revf-equiv revf-equiv-negative revf-gate-activity revf-proofs) \
+                 $(if $(filter revg,$(1)),floorplan-revg floorplan-revg-negative outline-revg-negative \
+                   revg-row-proof revg-row-proof-negative revg-wrapper-check revg-wrapper-check-negative \
+                   revg-patch-files revg-patch-files-negative revg-gate-check revg-gate-activity revg-proofs)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 
