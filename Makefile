@@ -270,6 +270,7 @@ include flow/reve1.mk
 include flow/revf.mk
 include eco/revg/src.mk
 include flow/revg.mk
+include eco/revg/checks.mk
 include eco/revf/plan.mk
 include eco/revf/gates.mk
 include eco/revf/equiv.mk

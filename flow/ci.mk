@@ -103,7 +103,8 @@ signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                    revf-equiv revf-equiv-negative revf-gate-activity revf-proofs) \
                  $(if $(filter revg,$(1)),floorplan-revg floorplan-revg-negative outline-revg-negative \
                    revg-row-proof revg-row-proof-negative revg-wrapper-check revg-wrapper-check-negative \
-                   revg-patch-files revg-patch-files-negative revg-gate-check revg-gate-activity revg-proofs)
+                   revg-patch-files revg-patch-files-negative revg-gate-check revg-gate-check-negative revg-gate-activity \
+                   revg-proofs)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 
