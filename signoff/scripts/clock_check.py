@@ -57,7 +57,8 @@ def run(work, name, def_file, macros, corner, sdc, spef, measure):
     if result.returncode != 0:
         fail(f"openroad exited with {result.returncode} at {name}, see {log}")
 
-    figures = {"sram": [], "port_registers": [], "port_other": [], "port_through": [], "port_gates": []}
+    figures = {"sram": [], "port_registers": [], "port_other": [], "port_through": [], "port_gates": [],
+               "port_diodes": []}
     for line in log.read_text().splitlines():
         words = line.split()
         if not words:
@@ -86,6 +87,8 @@ def run(work, name, def_file, macros, corner, sdc, spef, measure):
             figures["port_gates"].append((words[1], float(words[2])))
         elif words[0] in ("port_other", "port_through"):
             figures[words[0]].append(words[1])
+        elif words[0] == "port_diode":
+            figures["port_diodes"].append(words[1])
     if "tree" not in figures or "sinks" not in figures or figures["sinks"] == 0:
         fail(f"no clock sinks measured at {name}, see {log}")
     if measure == "tree" and len(figures["sram"]) < len(macros):
@@ -105,6 +108,8 @@ def port_figures(figures, scene, work, misses):
             handle.write(f"{name} {time:.4f} {master} {role}\n")
     for name in figures["port_other"]:
         misses.append(f"{scene} port logic reaches {name}, which is no register of clk")
+    if figures["port_diodes"]:
+        print(f"{scene:12} {len(figures['port_diodes'])} antenna diodes on port nets, no registers, left out")
     for name, time in sorted(figures["port_gates"]):
         print(f"{scene:12} port logic reaches the clock gate enable {name}, clock pin at {time:.3f} ns, "
               "left out of the mean")

@@ -139,6 +139,11 @@ if {$measure eq "ports"} {
       continue
     }
     set instance [get_full_name [$end instance]]
+    # An antenna diode that the router put on a port's net ends a path in the timing graph but holds no state
+    if {[string match sg13g2_antenna* [get_property [get_lib_cells -of_objects [$end instance]] name]]} {
+      puts "port_diode [get_full_name $end]"
+      continue
+    }
     set candidates [expr {[dict exists $clock_pins $instance] ? [dict get $clock_pins $instance] : {}}]
     if {[llength $candidates] > 1} {
       # Two-port macro: the clock of the port whose pin is reached
