@@ -570,3 +570,51 @@ Rows F1 to F3 are the faults found in the plan of revision F, the power recovery
      - Only the tree below a gate is credited, 1.3 uW a flop at full rate; the gates are a fixed cost.
      - ``make revf-power-plan`` (specification, Revision F, Power plan) against revision F's breakdown in run
        record revf-power-01
+
+Rows G1 to G4 are the faults found in the plan of revision G, the smaller symbol banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first arrangement put the schedule pair and ``u_peel`` in one row: 2 x 784.48 + 416.64 + 2 x 80 =
+       2,145.6 um against a core of about 2,064 um at 60% and 2,133 um at the 3.1 mm2 goal, and the table, dense core
+       and ``u_peel`` are as wide. Four macro rows with their halos and a 400 um channel need about 1,489 um of
+       height against 1,369 to 1,415 um. Revision E's outline script has the 1024x32 bank, the 4.1 mm2 limit and
+       revision A's spine built in.
+     - high
+     - A row holds two wide macros, and ``u_peel`` only beside two banks; rows share space back to back, and the
+       table and dense core share one row. Revision G's outline script checks every row's width and the stack's
+       height against the core and the die goal before a trial.
+     - ``flow/outline_revg.py`` and ``make outline-revg-negative``; the floorplan trials of arrangements A and B
+       (run record revg-01); ``make floorplan-revg``
+   * - G2
+     - The plan dropped the banks' clock delay buffers because their ``DOUT`` is 2.1 ns earlier. A capture
+       register behind its capture gate is clocked after its macro, over the early bound that the skew limit
+       leaves, so eight bank ports would fail the own clock check.
+     - medium
+     - The delay step stays on all 13 SRAM ports. The banks' margin is derived from their ``DOUT`` budget (3.30
+       ns against 0.9 ns), which needs none, so they keep the SRAM leaf step's 0.02 ns. The other ports were to keep
+       0.06 ns, which left ``u_dense`` and ``u_sched1`` without a buffer and over the early bound (run
+       revg-rec1); they take 0.03 ns.
+     - the own clock check on revision G's extracted parasitics; the flow's ``DOUT`` report
+   * - G3
+     - The top-level check modelled each bank as one ``DOUT`` register shared by both copies, so bank address and
+       data are never compared: a patch that drops the slot bit from the write-back row would pass. The plan also
+       called every other unit revision F's text while planning row-width changes in the callers.
+     - medium
+     - The patch changes only the bank wrapper and the ``ID``; every other unit is revision F's text.
+     - ``make revg-patch-files`` and its negative; ``make revg-row-proof`` on revision F's RTL and ``make
+       revg-wrapper-check`` on the kit's models, each with its negative
+   * - G4
+     - The plan gave 0.79 mm2 of two-port macro holding 0.26 mm2 of used rows; the four 1024x32 banks are 1.06
+       mm2, and 0.79 mm2 is the unused three quarters.
+     - low
+     - Figure corrected.
+     - specification, Revision G, Memories

@@ -1122,6 +1122,173 @@ revision E's final DEF and reports the starting utilization in that outline, and
 (c) above. The clock check lists port logic that reaches a clock gate's enable, with the arrival at the gate's
 clock pin, and leaves it out of the port registers' mean.
 
+Revision G, the smaller symbol banks
+------------------------------------
+
+Every bank port's row is ``{2'b00, slot, symbol[8:2]}``: two slots of 128 rows, from the lanes' write-back and
+reads, ingress and egress alike. Rows 256 to 1,023 of the four 1024x32 banks are never addressed. Revision G carries
+revision F's function, clock gates included, with each bank on the kit's two-port 256x32 macro, and is laid out
+anew in a smaller outline at 9.259 ns. It is a base-layer stepping with ``ID`` 0x5246_0500. Its sources are revision
+F's with ``eco/revg.patch`` (``make revg-src``, into ``build/revg/src``), which changes the bank wrapper, the ``ID``
+constant and the bench's expected ``ID``. The bench is the locked one with ECO 4's tests, on the kit's model of the
+new macro. Its sign-off configuration is ``signoff/tonlesap_fec_revg.toml``, which includes the locked limits of
+``signoff/tonlesap_fec_revg.limits.toml``: revision F's, with the die at most 3,100,000 um2 and the sign-off power
+at most 7.8 mW. ``make revg`` synthesizes it and lays it out in ``build/revg``. Every port behaves as revision F's,
+cycle for cycle, ``ID`` aside, so the slice interval stays 2,308 cycles.
+
+Memories
+~~~~~~~~
+
+==============================  ======================================  ======================================
+\                               ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+==============================  ======================================  ======================================
+Size                            685.49 x 385.37 um (264,167 um2)        702.83 x 136.97 um (96,267 um2)
+Clock to ``DOUT``, slow corner  7.41 to 7.55 ns                         5.25 to 5.39 ns
+Signal pins                     lower edge                              lower edge
+==============================  ======================================  ======================================
+
+The schedule pair, ``u_peel``, the table and the dense core stay as they are: the schedule pair holds over 6,000 of
+its 6,144 op slots at some K, ``u_peel`` is addressed over all 1,024 words, and the table and dense core are used
+whole. The nine macros come to 1,196,811 um2, 671,603 um2 less than revision F's.
+
+The wrapper keeps its name, its 10-bit row ports, revision F's pin ties, capture registers and capture gates, and
+drives the macro's 8-bit address from the row's lower bits. It asserts that both upper bits are 0 on a port whose
+``MEN`` is high. A bank's ``DOUT`` arrives about 2.1 ns earlier than the 1024-row macro's, so it leaves 9.259 -
+0.30 - 5.66 = 3.30 ns at the slow corner with the 5% derate, against the 0.9 ns that wire and capture setup need.
+
+Outline
+~~~~~~~
+
+``flow/outline_revg.py`` starts from 60% starting utilization and adds rows of the 1.5:1 outline until every macro
+row of the chosen arrangement fits the core's width and the stack of macros, halos, channel and a solver band of at
+least 24 rows fits its height, and stops with an error when that takes the die over 3,100,000 um2. With revision G's
+netlist (506,212 um2 of cells, 1,196,811 um2 of macros) the first outline already fits arrangement A:
+
+==============================  =========================================
+Die                             2,092.32 x 1,394.82 um, 2,918,410 um2
+Core                            2,069.28 x 1,372.14 um, 363 rows of 4,311 sites
+Starting utilization            59.98%
+Widest macro row                2,065.60 um (``u_peel``, the schedule pair, 40 um apart)
+Macros, halos and channel       1,216.74 um of height, leaving a solver band of 155.40 um
+South pin segment               380.32 um, for 102 pins at 2 um
+==============================  =========================================
+
+``make outline-revg-negative`` runs the script with the macros of a row 120 um apart and with a 600 um channel, and
+it must fail on both arrangements.
+
+Floorplan
+~~~~~~~~~
+
+A row holds at most two of the wide macros (banks 703 um, schedule, table and dense core 784 um), and ``u_peel``
+(417 um) fits as a third only beside two banks, so revision A's spine of two banks and a schedule macro per row does
+not fit. Rows share space instead. North to south:
+
+- ``u_bank0`` and ``u_bank1`` on the north edge, facing south onto the replay channel;
+- the channel, 400 um between the bank rows, with ingress at its west end and egress at its east end;
+- ``u_peel`` at the west end, then ``u_bank2`` and ``u_bank3`` facing north onto the channel; ``u_peel`` hangs
+  199 um below the banks, its pins facing the solver band;
+- the schedule pair back to back under the lower banks, 7.56 um from them, east of ``u_peel``, facing south;
+- the solver band with the fetch, the solver and the tuple generator;
+- the table (``u_rng``) and the dense core along the south edge facing north, with the south pins east of them.
+
+The gap between the east and west bank columns stands over the gap between the two schedule macros, so that the
+solver band's nets reach the channel through one straight passage as well as past ``u_peel``. The fetch reads the
+schedule pair from the band and reaches the issue window across the bank row and the schedule pair, about 500 um,
+registered at both ends. Global placement holds ``u_replay``, ingress, egress and the bank wrappers in the channel,
+but not the fetch and ``u_replay``'s schedule access (its registers, gate and muxes), which talk to the schedule
+pair and the solver. Ingress is held west of the middle of ``u_bank3`` and egress east of the middle of ``u_bank2``.
+The issue window is the channel from the west edge to the middle of ``u_bank2``, where the issue logic gathers at
+the fetch's end, placed at a density of at most 55%.
+
+A second arrangement, B, swaps the schedule pair with the table and dense core: the table and dense core back to
+back under the lower banks, facing south, and the schedule pair along the south edge facing north. It needs a
+larger outline (2,965,760 um2 at 59.0%), since ``u_peel`` hangs below the thinner row into the band. Both were placed
+and routed globally with revision G's netlist (runs revg-fpA7 and revg-fpB5, in the run record):
+
+=======================================  ===============  ===============
+Trial                                    A                B
+=======================================  ===============  ===============
+Die                                      2,918,410 um2    2,965,760 um2
+Global route overflow                    0                0
+Worst edge usage                         103%             96%
+Placed setup, slow, ideal clocks         +0.954 ns        +0.733 ns
+Setup after global route, slow           +0.955 ns        +0.816 ns
+Hold after global route, fast            +0.150 ns        +0.087 ns
+Wire length at global route              4.709 m          4.670 m
+Issue window density                     0.237            0.230
+=======================================  ===============  ===============
+
+Arrangement A is taken: it fits the smaller outline, its timing is better, and the fetch sits under the schedule
+pins. B's wire is 0.8% shorter, and in B the flow left four of ``u_peel``'s capture registers unfixed, up to 239 um
+from their pins.
+
+Spares and routing
+~~~~~~~~~~~~~~~~~~
+
+The 50 spare clusters are placed by logic after global placement (``flow/spare_points_revg.py``): the channel, the
+solver band and the south-east corner each get a share by the cell area placed there (25, 20 and 5), and the
+clusters go to the area-weighted centres of each region's cells, clear of the macros, their halos and the capture
+rows. Each cluster is fixed on legal sites when it is made, so legalization, repair and the clock tree leave it,
+and the floorplan check judges the shares and places on the final DEF. Global routing keeps a reserve of 0.15 on
+``Metal4`` to ``TopMetal1``.
+
+Clocking
+~~~~~~~~
+
+Revision F's gate trees and tree settings apply. The SRAM leaf step, which feeds a macro within 0.02 ns of its first
+capture register one level higher up the tree, runs ahead of the SRAM clock delay step here: run after it, it
+stopped on a bank whose two ports share a leaf where only one of them had a delay buffer. The delay step puts
+buffers in front of all 13 SRAM clock pins until each is at most 0.10 ns before its first capture register. A buffer
+stays only if it leaves the SRAM a margin before that register at every corner. The banks need no margin for their
+``DOUT``, which has 2.4 ns to spare, and keep the leaf step's 0.02 ns. The other ports were to keep 0.06 ns, but with
+it ``u_dense`` and ``u_sched1`` got no buffer, and were 0.267 and 0.284 ns early at the slow corner against the
+bound of 0.267 ns (run revg-rec1), so they take revision F's 0.03 ns.
+
+The balance with revision A starts from revision F's target of 1.808 ns on the stage estimate. On revision G's first
+layout (run revg-rec1) the port registers' extracted means were 0.047 ns early, 0.001 and 0.024 ns late at slow, typ
+and fast. With revision E's figures of 1.092, 0.674 and 0.453 ns a stage nanosecond, 0.015 ns more leaves the worst
+corners nearest revision A, so the second pass takes 1.823 ns.
+
+Function unchanged
+~~~~~~~~~~~~~~~~~~
+
+Four checks, each with a copy that must fail, stand for the claim that revision G behaves as revision F does
+(``eco/revg/checks.mk``, output in ``build/revg-checks``):
+
+- ``make revg-row-proof`` proves on revision F's RTL, and again on revision G's, that the row's two upper bits are 0
+  at every port of every bank in every cycle in which that port's ``MEN`` is high, with no bound. The claim is
+  written on the wrappers' own ports, so the top's wiring is covered. The model keeps ``u_replay`` and its units,
+  the reset synchronizers, the clock gates, the wrappers and the top; every other unit and every macro is a black
+  box with free outputs, and every clock may tick or not on each step, so the model allows more than the design
+  does. ``scan_en`` is low, both resets are low at the first edge, and registers without a reset start anywhere.
+  The same model must reach an enabled bank port, so the proof is not vacuous. The negative copy loads bit 8 of
+  the ingress row from the symbol number.
+- ``make revg-wrapper-check`` simulates revision F's wrapper on the kit's 1024x32 model, addressed with
+  ``{2'b00, row}``, beside revision G's on the 256x32 model, with random traffic on both ports over rows 0 to 255,
+  one cycle in eight reading and writing one row on the two ports, and compares both ports' read data cycle for
+  cycle with each other and with the last word written. Eight seeds of 200,000 cycles pass with no mismatch. A read
+  of a row never written is skipped, and two writes of one row in one cycle are not issued, since the macro leaves
+  that row undefined. The negative copy addresses port A with ``{1'b0, a_addr[6:0]}``.
+- ``make revg-patch-files`` shows that ``eco/revg.patch`` changes only the wrapper and the ``ID`` lines and that
+  ``build/revg/src`` equals ``build/revf/src`` but for them; a patch that also edits ``fec_lanes.sv`` fails it. No
+  caller changed, so ``u_replay`` needs no proof against revision F.
+- ``make revg-gate-check``, ``revg-gate-check-negative``, ``revg-gate-activity`` and ``revg-proofs`` run revision
+  F's gate check, gate-activity check and proofs on revision G's copy: 12 of 12 runs and 43 gates, the three
+  gate-activity mutants caught, and revision F's four proofs with their negatives. The sign-off's bench passes 16
+  of 16 items, with coverage and mutants at revision F's figures.
+
+The row proof is close to structural, since the RTL builds the rows with the two zero bits, and the negative's
+counterexample is found in the loose model and not shown reachable in the whole design. The wrapper check is
+simulation of the kit's behavioral models over the traffic drawn.
+
+Checks
+~~~~~~
+
+Revision G's own checks are revision F's (scan through every chain, the four-state check, the clock check with the
+macro bounds and the balance with revision A) with ``floorplan-revg``, which holds die, core, macros, pins, capture
+registers, the issue window's density and the spare clusters to the plan on the final DEF, and its negative, the
+outline script's negative, and the function checks above, all in ``make signoff``.
+
 Clocks, resets and modes
 ------------------------
 
