@@ -28,7 +28,8 @@ PNR_DIR ?= build/revg/pnr
 FLOW_CONFIG ?= flow/config_revg.mk
 FLOORPLAN_SCRIPT = flow/outline_revg.py
 REVG_ARRANGEMENT ?= A
-FLOORPLAN_ARGS = --arrangement $(REVG_ARRANGEMENT)
+REVG_OUTLINE_ARGS ?=
+FLOORPLAN_ARGS = --arrangement $(REVG_ARRANGEMENT) $(REVG_OUTLINE_ARGS)
 endif
 
 # Revision E1 is revision E's layout changed on its metal layers, so it keeps revision E's netlist and settings

@@ -179,7 +179,7 @@ def check_pin_places(report, def_file, macros, settings):
     units, pins, _ = pin_edges(def_file)
     die_x1 = reve.read_die(def_file)[2] / units
     halo = float(settings["FLOORPLAN_HALO"])
-    channel = (macros["u_bank2"][3], macros["u_bank0"][1])
+    channel = (macros["u_bank2"][3] + halo, macros["u_bank0"][1] - halo)
     south_x0 = max([0.0] + [macros[u][2] + halo for u in ("u_rng", "u_dense", "u_sched0", "u_sched1")
                             if macros[u][1] < halo])
     edges = [("west", WEST_PORTS, channel, "Metal3", "Y"), ("east", EAST_PORTS, channel, "Metal3", "Y"),
@@ -215,11 +215,15 @@ def check_issue_window(report, settings, macros, cells, core, rows, blocked, flo
     """Cell density in the box of flow/macros_revg.tcl's partial blockage, taken from the floorplan's DEF since
     the blockage binds at global placement only and is gone from later DEFs."""
     halo = float(settings["FLOORPLAN_HALO"])
-    partial = [box for density, box in read_def(floorplan_def)[4] if density < 100.0]
-    report.check(len(partial) == 1, f"one partial blockage, the issue window's, in {floorplan_def} ({len(partial)})")
-    if len(partial) != 1:
+    partial = [(density, box) for density, box in read_def(floorplan_def)[4] if density < 100.0]
+    expected = 2 if "SOUTH_EAST_DENSITY" in settings else 1
+    report.check(len(partial) == expected, f"{expected} partial blockages, the issue window's and the south-east "
+                                           f"corner's, in {floorplan_def} ({len(partial)})")
+    windows = [box for density, box in partial if density == float(settings["ISSUE_WINDOW_DENSITY"])]
+    report.check(len(windows) == 1, f"one partial blockage at the issue window's density ({len(windows)})")
+    if len(windows) != 1:
         return
-    window = tuple(partial[0])
+    window = tuple(windows[0])
     used, area, room = region_density(cells, window, rows, blocked)
     limit = float(settings["ISSUE_WINDOW_DENSITY"]) / 100.0
     report.check(used <= limit, f"cell density in the issue window {used:.3f} (at most {limit:.2f}): {area:,.0f} um2 "

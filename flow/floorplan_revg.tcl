@@ -80,10 +80,15 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# The region runs from the lower bank row's south edge to the north edge, across the whole core
+# The region runs from the lower bank row's south edge to the north edge
 lassign [macro_box u_bank2] - bank_y0
 set region [odb::dbRegion_create $block channel_logic]
-odb::dbBox_create $region [$core xMin] [expr {round($bank_y0 * $dbu)}] [$core xMax] [$core yMax]
+# The port buffers that the placer adds belong to no group, and the regions keep them out, so the regions leave a
+# strip of PORT_STRIP along the west and east edges for them. Without it the input buffers of the west pins stood
+# below u_peel, 550 um from their pins and from ingress (run revg-p12).
+set strip [expr {round($::env(PORT_STRIP) * $dbu)}]
+odb::dbBox_create $region [expr {[$core xMin] + $strip}] [expr {round($bank_y0 * $dbu)}] \
+  [expr {[$core xMax] - $strip}] [$core yMax]
 set group [odb::dbGroup_create $region channel_logic]
 set members 0
 set glue 0
@@ -100,8 +105,12 @@ utl::info FLW 905 "channel region: $members cells of $::env(CHANNEL_UNITS) $::en
 
 # Ingress and egress at the channel's ends
 # Ingress enters at the west pins and egress leaves at the east ones, but the placer drew ingress to the east end,
-# next to egress and the register file (trials revg-fpB1, revg-fpA5, revg-fpB3). Each is held in its half of the
-# channel at global placement.
+# next to egress and the register file (trials revg-fpB1, revg-fpA5, revg-fpB3). Held west of the middle of
+# u_bank3, it stood in the middle of the channel, 1,400 um from its pins, and the buffers on its inputs took 0.40 mW
+# against revision F's 0.08 mW (run revg-rec1); held west of the middle of u_bank2, 0.20 mW (run revg-p4), and
+# west of the banks 0.09 to 0.19 mW (runs revg-p7, revg-p9), nearly all of it in the input buffers' wires. Ingress
+# is held within INGRESS_WIDTH of the west edge, beside its pins, and egress east of the middle of u_bank3, at
+# global placement.
 proc end_region {name x0 x1 patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -131,6 +140,7 @@ if {$::env(CHANNEL_WEST_UNITS) ne "" || $::env(CHANNEL_EAST_UNITS) ne ""} {
   lassign [macro_box u_bank3] east_x0 - east_x1
   set middle_west [expr {($west_x0 + $west_x1) / 2}]
   set middle_east [expr {($east_x0 + $east_x1) / 2}]
-  end_region channel_west [expr {[$core xMin] / double($dbu)}] $middle_east $::env(CHANNEL_WEST_UNITS)
-  end_region channel_east $middle_west [expr {[$core xMax] / double($dbu)}] $::env(CHANNEL_EAST_UNITS)
+  set west_end [expr {min($west_x0, [$core xMin] / double($dbu) + $::env(INGRESS_WIDTH))}]
+  end_region channel_west [expr {([$core xMin] + $strip) / double($dbu)}] $west_end $::env(CHANNEL_WEST_UNITS)
+  end_region channel_east $middle_east [expr {([$core xMax] - $strip) / double($dbu)}] $::env(CHANNEL_EAST_UNITS)
 }

@@ -112,3 +112,17 @@ if {[info exists ::env(ISSUE_WINDOW_DENSITY)]} {
     [expr {([$box2 xMin] + [$box2 xMax]) / 2.0 / $dbu}] \
     [expr {[$box0 yMin] / double($dbu) - $halo}]]
 }
+
+# South-east corner
+# The register file, the APB unit and the crossing fill the corner east of the south row by the south pins, and
+# global routing overflowed at its edge (trial revg-p3), so it is kept at lower density too
+if {[info exists ::env(SOUTH_EAST_DENSITY)]} {
+  set south_east_x0 $core_x0
+  foreach unit $south {
+    set box [$macro($unit) getBBox]
+    set south_east_x0 [expr {max($south_east_x0, [$box xMax] / double($dbu) + $halo)}]
+  }
+  set box [$macro([lindex $under 1]) getBBox]
+  create_blockage -max_density $::env(SOUTH_EAST_DENSITY) -region [list \
+    $south_east_x0 $core_y0 $core_x1 [expr {[$box yMin] / double($dbu) - $halo}]]
+}

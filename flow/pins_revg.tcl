@@ -54,9 +54,12 @@ proc spread {names edge from to die_x1} {
   }
 }
 
-# Replay channel between the bank rows
+# Replay channel between the bank rows, inside the halos
+# Pins beside u_peel's halo got input buffers that the legalizer put 540 um away, below u_peel (run revg-p10)
 lassign [macro_box u_bank2] - - - channel_y0
 lassign [macro_box u_bank0] - channel_y1
+set channel_y0 [expr {$channel_y0 + $halo}]
+set channel_y1 [expr {$channel_y1 - $halo}]
 
 # Ingress enters at the west end of the channel, egress leaves the east strip at the same height
 spread [ports {s_axis_tvalid s_axis_tlast s_axis_tready s_axis_tdata*}] west $channel_y0 $channel_y1 $die_x1

@@ -1,7 +1,7 @@
 # Timing repair on the global placement, then detailed placement without the issue window's blockage, revision G
 
-# The detailed placer takes a partial blockage for a full one, so the issue window's, the only one in this
-# floorplan, is removed once global placement is over
+# The detailed placer takes a partial blockage for a full one, so the issue window's and the south-east corner's
+# are removed once global placement is over
 set block [ord::get_db_block]
 set windows 0
 foreach blockage [$block getBlockages] {
@@ -10,8 +10,9 @@ foreach blockage [$block getBlockages] {
     incr windows
   }
 }
-if {$windows != 1} {
-  utl::error FLW 930 "expected the issue window's partial blockage, found $windows"
+set expected [expr {[info exists ::env(SOUTH_EAST_DENSITY)] ? 2 : 1}]
+if {$windows != $expected} {
+  utl::error FLW 930 "expected $expected partial blockages, over the issue window and the south-east corner, found $windows"
 }
 
 source $::env(FLOW_DIR)/issue_padding.tcl
