@@ -271,11 +271,11 @@ include flow/reve1.mk
 include flow/revf.mk
 include eco/revg/src.mk
 include flow/revg.mk
-include eco/revg/checks.mk
 include eco/revf/plan.mk
 include eco/revf/gates.mk
 include eco/revf/equiv.mk
 include eco/revf/proofs.mk
+include eco/revg/checks.mk
 include flow/eco/revd1.mk
 include flow/eco/reve1.mk
 include flow/eco/reve1_checks.mk
