@@ -109,6 +109,22 @@ tonlesap_fec-revf,setup_slack_ns,0.443326
 tonlesap_fec-revf,synth_cells,33912
 tonlesap_fec-revf,timed_endpoints,27832
 tonlesap_fec-revf,wire_length_um,3.29382e+06
+tonlesap_fec-revg,bench_oldest_wait,7
+tonlesap_fec-revg,bench_oldest_wait_rtl,7
+tonlesap_fec-revg,bench_slice_cycles,2308
+tonlesap_fec-revg,cell_area_um2,693391
+tonlesap_fec-revg,core_area_um2,2.83934e+06
+tonlesap_fec-revg,die_area_um2,2.91841e+06
+tonlesap_fec-revg,excepted_endpoints,452
+tonlesap_fec-revg,exceptions,7
+tonlesap_fec-revg,hold_slack_ns,0.128454
+tonlesap_fec-revg,max_delays_ns,59.259
+tonlesap_fec-revg,period_ns,9.259
+tonlesap_fec-revg,power_mw,7.77654
+tonlesap_fec-revg,setup_slack_ns,0.4875
+tonlesap_fec-revg,synth_cells,33856
+tonlesap_fec-revg,timed_endpoints,27784
+tonlesap_fec-revg,wire_length_um,3.60633e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709
