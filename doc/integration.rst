@@ -333,6 +333,62 @@ chains shift as revision E's, with 677 flops in chains 0 to 5, 671 in chain 6 an
 spare cells for revision E1's metal change: a metal change of revision F uses revision F's own 50 clusters and
 raises byte 0 of its ``ID``.
 
+Revision G
+~~~~~~~~~~
+
+Revision G (``revg``) carries revision F's function, clock gates included, with each symbol bank on the kit's
+256x32 two-port memory in place of the 1024x32, since the design addresses only rows 0 to 255 of each bank. It is
+a base-layer stepping of its own and reads ``ID`` 0x5246_0500. Every port behaves as revision F's, cycle for cycle,
+with the same register map and the same 9.259 ns core clock, and only ``ID`` differs. It is synthesized and laid
+out anew in an outline of its own (``make revg``, layout in ``build/revg/final``, views by ``make views
+VARIANT=revg``), so it needs a slot of its own in the chip floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revisions E, E1 and F
+     - Revision G
+   * - Die
+     - 2,460.96 x 1,640.52 um (4,037,254 um2)
+     - 2,092.32 x 1,394.82 um (2,918,410 um2)
+   * - Core
+     - (11.52, 11.34) to (2,449.44, 1,629.18) um
+     - (11.52, 11.34) to (2,080.80, 1,383.48) um, 363 rows of 4,311 sites
+   * - Signal pins
+     - ingress west and egress east on Metal3, 102 pins south on Metal2
+     - the same edges, layers, shapes and order, at new coordinates (table below)
+   * - Supply pins
+     - ``VDD`` and ``VSS`` as TopMetal1 straps, nothing on TopMetal2
+     - the same, on revision G's die
+   * - Symbol banks
+     - four ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - four ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - Power at the workload, typical
+     - 7.45 mW (F, revf-rec)
+     - 7.78 mW (revg-rec)
+   * - Spare cells
+     - 50 clusters placed by logic
+     - 50 clusters placed by logic, fixed where placed
+   * - Abstract
+     - ``build/revf/views/tonlesap_fec.lef``
+     - ``build/revg/views/tonlesap_fec.lef``
+
+The pins are placed by revision A's pin script at this outline's coordinates: ingress and egress over the replay
+channel, inside the bank rows' halos, with pin centres at y = 889.14 to 1,194.48 um, and the south pins east of
+``u_dense`` at x = 1,664.64 to 2,048.64 um. Every pin keeps revision A's edge, layer, shape and order along its
+edge, which the floorplan check holds on the final DEF. The table lists every signal pin of revision G's final DEF,
+edge by edge in order along the edge, with its centre.
+
+.. include:: integration_revg_pins.rst
+
+Revision G's ``clk`` tree is balanced against revision A's mean clock arrival at the port registers, as revision F's
+is: the extracted means are 1.836, 1.204 and 0.849 ns at the slow, typical and fast corners, 0.007, 0.053 and 0.078 ns
+later than revision A's (run revg-rec). The port budgets, the clock gates' enables from
+``m_axis_tready`` and ``s_axis_tvalid``, the scan chains (676 flops in chains 0 to 5, 673 in chain 6 and 147 in
+chain 7) and the resets are as in revision F. A metal change of revision G uses its own 50 spare clusters and raises
+byte 0 of its ``ID``.
+
 Clocks and timing budgets
 -------------------------
 

@@ -330,7 +330,8 @@ ID values
 ``ID`` reads "RF" (0x52, 0x46) in its upper two bytes. Byte 1 is the base-layer stepping and byte 0 the metal
 revision, so a change on the metal masks alone raises byte 0. Revision E is the third base-layer stepping and has
 no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0. Revision E1 is its first metal change and reads
-0x01 in byte 0. Revision F is the fourth base-layer stepping.
+0x01 in byte 0. Revision F is the fourth base-layer stepping. Revision G, the fifth, puts the symbol banks on
+256-row memories and behaves at every port as revision F, cycle for cycle, with only ``ID`` different.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +351,8 @@ no metal change, so it reads 0x03 in byte 1 and 0x00 in byte 0. Revision E1 is i
      - 0x5246_0301
    * - F
      - 0x5246_0400
+   * - G
+     - 0x5246_0500
 
 Inactive overflow (revision B)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

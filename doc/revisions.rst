@@ -5,7 +5,7 @@ Every revision of the block is a level of its own, with its own sources, layout 
 RTL of revision A is frozen at commit 64b1514, and every later change of function is a patch in ``eco/`` on top
 of it. Revisions A to D1 share the outline, the SRAM places, the supply straps and the pins, so each drops into
 the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own, which revisions E1 and
-F share.
+F share. Revision G, on smaller symbol banks, has another of its own.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +52,14 @@ F share.
      - ``make revf``, revision E1's function with 43 clock gates, synthesized and laid out anew in revision E's
        outline
      - ``eco/revf.patch`` on reve1's sources; ``signoff/tonlesap_fec_revf.toml``
+   * - ``revg``
+     - G
+     - ``make revg``, revision F's function on 256-row symbol banks, synthesized and laid out anew in an outline
+       of its own
+     - ``eco/revg.patch`` on revf's sources; ``signoff/tonlesap_fec_revg.toml``
 
-The specification describes each change (sections Revision B, Revision C, Revision D1, Revision E, Revision E1
-and Revision F), and the integration notes give what differs for the chip.
+The specification describes each change (sections Revision B, Revision C, Revision D1, Revision E, Revision E1,
+Revision F and Revision G), and the integration notes give what differs for the chip.
 
 Releases
 --------
@@ -728,6 +733,74 @@ Open or weak in revision F:
 - The power plan's solver phases are not the RTL's: the RTL gates the solver by the states in which each register
   is written (13 gates) and the tuple generator by block (9 gates), and revf-power-01 compares by those groups.
 
+Revision G, the smaller symbol banks
+------------------------------------
+
+Revision G (``revg``) is revision F's function, clock gates included, with each symbol bank on the kit's 256x32
+two-port macro and ``ID`` 0x5246_0500, synthesized and laid out anew in an outline of its own (``eco/revg.patch``,
+``make revg``). The patch changes only the bank wrapper and the ``ID`` lines. Its record is run revg-01 (floorplan
+trials, layout, sign-off, area and power beside revision F's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Revision G
+     - Run, commit
+   * - Die, at most 3,100,000 um2
+     - 2,092.32 x 1,394.82 um, 2,918,410 um2, 59.98% starting utilization
+     - revg-rec, 413b7ee
+   * - Power at the workload, typical, at most 7.8 mW
+     - 7.777 mW (clock 3.59, registers 2.89 mW)
+     - revg-rec
+   * - Setup, slow, and hold, fast, no negative slack
+     - +0.488 ns, +0.128 ns
+     - revg-rec
+   * - Insertion and skew (own check, slow), at most 2.7 and 0.6 ns
+     - 2.249 and 0.319 ns
+     - revg-rec
+   * - Port registers' mean clock arrival against revision A, within 0.1 ns
+     - +0.007, +0.053 and +0.078 ns at slow, typ and fast
+     - revg-rec
+   * - DOUT wire and capture setup, at most 0.9 ns
+     - at most 0.331 ns
+     - flow report of revg-rec's layout
+   * - Capture registers within 48 um, issue window density at most 55%, spare reach 95th percentile at most 150 um
+     - met; issue window 0.325, reach 100 um
+     - ``make floorplan-revg``
+   * - IR drop, at most 3%
+     - 0.045%
+     - revg-rec
+   * - Coverage, lines and branches; mutants, all and control
+     - 98.52% and 96.71%; 26 of 30 and 18 of 20
+     - revg-rec
+   * - Function against revision F
+     - row proof on revision F's RTL, wrapper check on the kit's models, the patch's file list, revision F's gate
+       check, gate-activity check and proofs on revision G's copy, each negative failing
+     - ``make revg-checks``
+   * - DRC, LVS, scan through every chain, four-state check
+     - clean, clean, 8 chains, pass
+     - revg-rec
+
+Open or weak in revision G:
+
+- The power goal is met by 0.023 mW. Layouts of like settings ranged from 7.756 to 8.171 mW, mostly in the clock
+  tree above the gates, so a change to the layout may miss it; the tree takes 0.33 mW more than revision F's, as
+  the solver band is 155 um high against revision F's 447 um.
+- The SRAM clock delay's late margin of 0.06 ns could not hold on ``u_dense`` and ``u_sched1`` (run revg-rec1);
+  the non-bank ports keep revision F's 0.03 ns and the banks 0.02 ns. The global-route reserve of 0.15 and the
+  spare shares on the final DEF held.
+- Ingress is held beside its pins and egress in the channel's east part by placement regions, and the regions
+  leave 20 um strips at the west and east edges for the port buffers, which the placer adds in no group.
+- Arrangement B was judged on global route only; its flow left four of ``u_peel``'s capture registers unfixed.
+- The row proof is close to structural, and its negative's counterexample is found in a model looser than the
+  design. The wrapper check simulates the kit's behavioural models over the traffic drawn.
+- Two own checks changed on revision G's runs, each seen failing on its bad input: the route check reads the
+  router's "more wires than free tracks" message (it passed trial revg-fpB2), and the clock check lists antenna
+  diodes on port nets apart from the port registers (revg-rec1 failed on nine).
+- Release 1.6 has not been run.
+
 Checks of each revision
 -----------------------
 
@@ -741,7 +814,10 @@ edge, layer and order, region densities, spares and their reach) with its negati
 comparison against revision E, the length check of its new and rerouted nets and the reach check of its spares,
 each with its negative run, and the proof of control mutant 102. Revision F adds its floorplan check against
 revision E's final DEF with its negative run, the gate check with its negative run, the unit equivalence with its
-negative run, the gate-activity check and the proofs of its mutant survivors.
+negative run, the gate-activity check and the proofs of its mutant survivors. Revision G adds its own floorplan
+check (outline, macro places, pins, capture registers, issue window, spare clusters on the final DEF) with its
+negative run, the outline script's negative run, and ``make revg-checks`` (row proof, wrapper check, the patch's
+file list, each with its negative run, and revision F's gate check, gate-activity check and proofs on its copy).
 
 .. list-table::
    :header-rows: 1

@@ -1081,3 +1081,53 @@ stage did not produce the figure.
      - 0
      - -
      - ``release-1.5.rst``
+   * - revg-fpA1 to A7, B1 to B5
+     - 413b7ee
+     - floorplan trials of arrangements A and B without spares, to global route; A7 and B5 route with no overflow (A: placed +0.954, 2.918 mm2; B: +0.733, 2.966 mm2); A taken
+     - +0.955 (A7, global route)
+     - 0
+     - +0.150 (A7)
+     - 0
+     - -
+     - 2,918,410 um2 die (A)
+     - ``revg-01.rst``
+   * - revg-rec1
+     - f24ce1f
+     - first layout with spares, target 1.808 ns (DEF ceb504ec): sign-off failed on power (8.171 mW against 7.8) and one slew (0.622 against 0.595 ns); u_dense and u_sched1 early against the own clock check's bound
+     - +0.340
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 8.171 mW
+     - ``revg-01.rst``
+   * - revg-p2 to p12
+     - 413b7ee
+     - layouts toward the power goal: delay margins, balance target 1.823 ns, ingress and egress regions, south-east corner density, outlines of 59% and 58%, pins inside the halos, repair margins; power 7.756 to 8.171 mW, each judged by a quick sign-off
+     - -
+     - -
+     - -
+     - 0 to 2 tracks
+     - 0 or 1
+     - 7.756 to 8.165 mW
+     - ``revg-01.rst``
+   * - revg-p13
+     - 413b7ee
+     - port buffer strips at the west and east edges (DEF 5cbde30a): routed clean, quick sign-off electrical, slack and power pass; own clock check passed
+     - +0.488
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 7.777 mW
+     - ``revg-01.rst``
+   * - revg-rec
+     - 413b7ee
+     - make revg (DEF 5cbde30a, as revg-p13), signoff run --record: SIGNOFF PASS, 29 passed; own checks and revision G's function checks passed
+     - +0.488
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 2,918,410 um2, 7.777 mW
+     - ``revg-01.rst``
