@@ -1196,9 +1196,13 @@ solver band's nets reach the channel through one straight passage as well as pas
 schedule pair from the band and reaches the issue window across the bank row and the schedule pair, about 500 um,
 registered at both ends. Global placement holds ``u_replay``, ingress, egress and the bank wrappers in the channel,
 but not the fetch and ``u_replay``'s schedule access (its registers, gate and muxes), which talk to the schedule
-pair and the solver. Ingress is held west of the middle of ``u_bank3`` and egress east of the middle of ``u_bank2``.
-The issue window is the channel from the west edge to the middle of ``u_bank2``, where the issue logic gathers at
-the fetch's end, placed at a density of at most 55%.
+pair and the solver. Ingress is held within 200 um of the west edge, beside its pins, and egress east of the middle
+of ``u_bank3``; the regions leave 20 um strips along the west and east edges for the port buffers, which the placer
+adds in no group. Held in mid-channel, ingress's input wires took 0.40 mW against revision F's 0.08 mW (run
+revg-rec1). The west and east pins lie inside the bank rows' halos. The issue window is the channel from the west
+edge to the middle of ``u_bank2``, where the issue logic gathers at the fetch's end, placed at a density of at most
+55%, and the south-east corner by the south pins at 60%, since global routing overflowed at its edge when it was
+full (run revg-p3).
 
 A second arrangement, B, swaps the schedule pair with the table and dense core: the table and dense core back to
 back under the lower banks, facing south, and the schedule pair along the south edge facing north. It needs a
