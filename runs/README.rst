@@ -1131,3 +1131,13 @@ stage did not produce the figure.
      - 0
      - 2,918,410 um2, 7.777 mW
      - ``revg-01.rst``
+   * - ci-e694f61
+     - e694f61
+     - make ci through .ci/run from a fresh clone with an empty HOME, revision G's design and bench checks included: passed in 653 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revision notes (``doc/revisions.rst``)

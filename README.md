@@ -32,7 +32,7 @@ included, with mutants and coverage on the base, the bench's failure on four wro
 check's failure on its small case, the refusal of a second sign-off run into an output folder in use, the placement
 check of the set-and-clear test, the stream proofs behind the wait bound, the model check over every K, the flow
 through placement with its checks, equivalence of the placed netlist and the early sign-off on it. It took 10
-minutes 27 seconds from a fresh clone of 98837df with an empty HOME (run ci-98837df), beside the release build.
+minutes 53 seconds from a fresh clone of e694f61 with an empty HOME (run ci-e694f61).
 
 | Target | Result |
 |---|---|---|
