@@ -799,6 +799,8 @@ Open or weak in revision G:
 - Two own checks changed on revision G's runs, each seen failing on its bad input: the route check reads the
   router's "more wires than free tracks" message (it passed trial revg-fpB2), and the clock check lists antenna
   diodes on port nets apart from the port registers (revg-rec1 failed on nine).
+- Revision G's layout and check scripts (``flow/*_revg.*``) copy revision E's and F's with revision G's changes,
+  so that no layout input of a released level changes; a fix in one must be carried to the other by hand.
 - Release 1.6 has not been run.
 
 Checks of each revision

@@ -1082,7 +1082,7 @@ stage did not produce the figure.
      - -
      - ``release-1.5.rst``
    * - revg-fpA1 to A7, B1 to B5
-     - 413b7ee
+     - 13a32c7 (A7 and B5's settings)
      - floorplan trials of arrangements A and B without spares, to global route; A7 and B5 route with no overflow (A: placed +0.954, 2.918 mm2; B: +0.733, 2.966 mm2); A taken
      - +0.955 (A7, global route)
      - 0
@@ -1092,7 +1092,7 @@ stage did not produce the figure.
      - 2,918,410 um2 die (A)
      - ``revg-01.rst``
    * - revg-rec1
-     - f24ce1f
+     - 962b412
      - first layout with spares, target 1.808 ns (DEF ceb504ec): sign-off failed on power (8.171 mW against 7.8) and one slew (0.622 against 0.595 ns); u_dense and u_sched1 early against the own clock check's bound
      - +0.340
      - 0
@@ -1102,7 +1102,7 @@ stage did not produce the figure.
      - 8.171 mW
      - ``revg-01.rst``
    * - revg-p2 to p12
-     - 413b7ee
+     - settings between 962b412 and 413b7ee, each in the run record
      - layouts toward the power goal: delay margins, balance target 1.823 ns, ingress and egress regions, south-east corner density, outlines of 59% and 58%, pins inside the halos, repair margins; power 7.756 to 8.171 mW, each judged by a quick sign-off
      - -
      - -
@@ -1141,3 +1141,33 @@ stage did not produce the figure.
      - -
      - -
      - revision notes (``doc/revisions.rst``)
+   * - revg-func-1
+     - 7538366
+     - make revg-func before flow/config_revg.mk existed: design check failed on the missing file named by design.json; bench 16/16, coverage and mutants passed; the second run passed whole
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revg-01.rst``
+   * - revg-checks-1
+     - d4e5930
+     - make revg-checks from the Makefile: revg-gate-check found no rule for /design.json (its file was included before revision F's); include moved in c499d61, then passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revg-01.rst``
+   * - ci-1e0cc51
+     - 1e0cc51
+     - make ci through .ci/run in a clone outside the project's parent folder: signoff-folder-negative failed, as the lock check had nothing to compare; repeated as ci-e694f61
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revg-01.rst``

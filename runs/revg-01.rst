@@ -4,8 +4,9 @@ revg-01: revision G to GDS and its sign-off
 ``make revg-src revg`` (flow settings ``flow/config_revg.mk``, 4 threads), then ``signoff run
 signoff/tonlesap_fec_revg.toml --record --out build/signoff/revg`` (run revg-rec) and the own checks of the level
 (``make scan-sim xcheck clock-check floorplan-revg floorplan-revg-negative LEVEL=revg``, the clock check on
-revg-rec's parasitics, ``make outline-revg-negative revg-checks``). The layout scripts and settings are those of
-commit 413b7ee, the RTL that of commit 7538366 (``eco/revg.patch``); the final DEF is 5cbde30a. Trials ran in
+revg-rec's parasitics, ``make outline-revg-negative revg-checks``). The floorplan trials' last round used the
+settings of commit 13a32c7 and revg-rec1 those of 962b412; revg-p2 to p12 ran on settings between 962b412 and
+413b7ee, each change named below. The layout scripts and settings of revg-rec are those of commit 413b7ee, the RTL that of commit 7538366 (``eco/revg.patch``); the final DEF is 5cbde30a. Trials ran in
 folders of their own (``PNR_DIR``, ``FINAL_DIR``), and a quick sign-off of a trial used ``-D variant=revg-pN
 --only parasitics,electrical,slack,corners,power``.
 
@@ -265,6 +266,18 @@ the spare flops lie farther apart than in revision F's 447 um band. The banks' o
 mW with the smaller macro. With one K solved once and its ten slices back to back (``make power-stream``),
 revision G takes 8.248 mW against revision F's 7.91 mW (run revf-power-01).
 
+Runs that failed outside the layout
+-----------------------------------
+
+- The first ``make revg-func`` failed its design check only because ``flow/config_revg.mk``, which revision G's
+  ``design.json`` names, did not exist yet; the second passed bench, coverage and mutants.
+- The first ``make revg-checks`` from the Makefile stopped at ``revg-gate-check`` with no rule for
+  ``/design.json``: its file was included before revision F's, whose reference folder its rules name. The include
+  moved (commit c499d61), and the whole target then passed.
+- ci-1e0cc51 ran ``.ci/run`` in a clone outside the project's parent folder, where the lock check has nothing to
+  compare, so ``signoff-folder-negative`` failed on a run that judged nothing. Repeated in a clone beside the
+  project as ci-e694f61, which passed in 653 s.
+
 Rules that changed
 ------------------
 
@@ -274,6 +287,9 @@ Rules that changed
   ns (revg-rec1). The non-bank ports take 0.03 ns, as in revision F. The banks' margin, from their ``DOUT`` budget,
   is the SRAM leaf step's 0.02 ns.
 - The global-route reserve of 0.15 on ``Metal4`` and above held, and so did the spare shares on the final DEF.
+- ``flow/spare_points_revg.py`` holds the cluster count at 50, revision E's and F's, rather than taking it from the
+  2% rule each run. On the final layout the rule gives the same: 40,306 cells at global placement, 2% in clusters of
+  16 is 50.4, so 50 (1.98% of the cells).
 - The outline is the first that fits at 60%; the 59% and 58% outlines were laid out but not taken.
 - The route check now fails on the router's "more wires than free tracks" message, and the clock check lists an
   antenna diode on a port's net apart from the port registers; both were seen to fail once on a bad input (the
@@ -281,6 +297,10 @@ Rules that changed
 
 Not checked
 -----------
+
+- Revision G's layout and check scripts (``flow/*_revg.*``) are copies of revision E's and F's with revision G's
+  changes, so that no layout input of a released level changes; a fix in one of them must be carried to the
+  other by hand. ``eco/revg/bank_macro.sv`` repeats the proofs' black box of a bank macro with an 8-bit address.
 
 - The power goal is met by 0.023 mW, less than the spread seen between layouts; no run repeated the final layout's
   power from a second placement.

@@ -98,7 +98,8 @@ table up to revf are that run's too; revg's are run revg-rec's, from commit 413b
 - Release 1.6, with revision G as the tenth level, has not been run.
 - Revision G meets its power goal by 0.023 mW, less than the spread between layouts of like settings (7.76 to 8.17
   mW); its SRAM delay margin on the non-bank ports is 0.03 ns, not the 0.06 ns asked, since 0.06 left two SRAMs
-  early (run revg-rec1).
+  early (run revg-rec1). Its layout and check scripts copy revision E's and F's, so that no released layout's
+  inputs change; a fix in one must be carried to the other by hand.
 - Revision F's own rules changed to pass (idle assertions, spare shares at global placement, clock-gate enables
   out of the port mean, a revision E1 reference with its old gates open in reset) and its lowered flow margins
   stay as recorded in run revf-01.
