@@ -416,12 +416,14 @@ Acceptance rules
 Reads of core registers are always answered, whatever the encoder is doing. So are a ``STATUS`` write in revision
 B and a ``DROP_COUNT`` write in revision D1, which are accepted in any state. A write to ``CONFIG``, ``REPAIR``,
 ``TABLE_INDEX`` or ``TABLE_V1`` is accepted only while the encoder is idle, which means no solve is running and no
-slice is in flight (ingress holds no partial slice and no slot is being filled, replayed or sent). A refused write
-completes with ``apb_pslverr`` and changes nothing.
+slice is in flight (ingress holds no partial slice and no slot is being filled, replayed or sent). A slice counts
+as in flight until its last repair word has been transferred, and for at most one ``clk`` cycle after it. A refused
+write completes with ``apb_pslverr`` and changes nothing.
 
 The core decides every command one ``clk`` cycle after it arrives, and holds ``s_axis_tready`` low in that cycle
 so that no slice can start while a write is decided. A transfer accepted in the arrival cycle itself counts as a
-slice in flight, so a write arriving in that cycle is refused.
+slice in flight, so a write arriving in that cycle is refused. The TLAST word of a dropped slice is the exception:
+it ends that slice, and the write is decided by the idle rule alone.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +492,8 @@ command is being decided.
 For each good slice the egress port sends NR words, the slices of repair symbols with ESI K, K+1, up to K+NR-1,
 with TLAST on the last. Slices leave in the order they arrived. Both ports follow the AXI4-Stream rules, so
 ``m_axis_tvalid`` never falls without a transfer, and ``m_axis_tdata`` and ``m_axis_tlast`` are stable while
-``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low. A slot is freed once all its repair words are in the
+eight-word egress queue, so with egress held the block takes in 2 + floor(8 / NR) slices.
 
 A slice whose TLAST is not on word K-1, early or late, is dropped up to and including the word that carries TLAST.
 ``DROP_COUNT`` increments, no repair words are sent for it, and the next word starts a new slice. In revision E1,
@@ -512,7 +515,8 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - ``CONFIG`` write before the tables are loaded
      - ``apb_pslverr``, nothing changes
    * - ``CONFIG`` write in the same cycle as an ingress transfer
-     - The transfer starts a slice, so the write is refused with ``apb_pslverr``
+     - The transfer starts a slice, so the write is refused with ``apb_pslverr``, unless that transfer is the TLAST
+       word of a dropped slice
    * - ``TABLE_V1`` or ``TABLE_INDEX`` write during a solve or with a slice in flight
      - ``apb_pslverr``, the table and the index are unchanged
    * - ``REPAIR`` write between blocks
@@ -552,8 +556,9 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - Slice dropped and slice sent in one cycle
      - Both counters increment
    * - ``rst_n`` while a core register access is in flight
-     - The access completes at once with ``apb_pslverr``. A command that had reached the core may or may not
-       have taken effect, but the reset clears its effect anyway.
+     - ``apb_pready`` rises with ``apb_pslverr`` at the first ``pclk`` edge after ``rst_n`` falls. An access whose
+       ``apb_pready`` is already high completes with the answer it has. A command that had reached the core may or
+       may not have taken effect, but the reset clears its effect anyway.
    * - ``presetn`` while a core register access is in flight
      - ``apb_pready`` stays low during the reset. If the master still holds the access when the slave leaves
        reset, the access completes with ``apb_pslverr``. A command that had reached the core may or may not have
@@ -563,5 +568,7 @@ The table gives the outcome wherever two requests can meet on one register or re
        ``apb_pslverr`` until the crossing is up.
    * - APB access in the first cycle after ``rst_n`` rises
      - ``ID`` and ``TABLE_V0`` are served normally. Core registers answer ``apb_pslverr`` until the crossing is up.
+   * - ``ID`` or ``TABLE_V0`` access held through ``presetn``
+     - An ``ID`` or ``TABLE_V0`` access that the master still holds when the slave leaves reset is served normally.
    * - Ingress transfer in the first cycle after either reset
      - After ``rst_n`` not accepted (``s_axis_tready`` is 0). After ``presetn`` alone the stream is not affected.
