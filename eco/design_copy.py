@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--clk-period-ns", type=float, help="period and target of clk, if not those of the base")
     parser.add_argument("--flow-config", help="layout flow settings, if not those of the base")
     parser.add_argument("--flow-sdc", nargs="+", help="functional constraints, if not those of the base")
+    parser.add_argument("--without-eco1", action="store_true",
+                        help="the copy has no ECO 1, so its workload run takes no pass limit")
     args = parser.parse_args()
 
     def moved(path):
@@ -34,11 +36,13 @@ def main():
         design["flow"]["sdc"] = args.flow_sdc
 
     # The patches add testbench files that the testbench includes. The workload compares the cycle model's
-    # figures with the pass limit of ECO 1, which every revision has.
+    # figures with the pass limit of ECO 1, which every revision but A has.
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]] + [f"{args.root}/tb"]
-    bench["plusargs"] = [f"{run} +eco1" if "+test=workload" in run.split() else run for run in bench["plusargs"]]
+    if not args.without_eco1:
+        bench["plusargs"] = [f"{run} +eco1" if "+test=workload" in run.split() else run
+                             for run in bench["plusargs"]]
 
     with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)
