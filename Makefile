@@ -263,6 +263,7 @@ include eco/eco.mk
 include model/model.mk
 include model/streams/streams.mk
 include signoff/scripts/ownchecks.mk
+include signoff/scripts/reset_crossing.mk
 include tb/proofs/proofs.mk
 include flow/revc.mk
 include flow/revd.mk
@@ -276,6 +277,8 @@ include eco/revf/gates.mk
 include eco/revf/equiv.mk
 include eco/revf/proofs.mk
 include eco/revg/checks.mk
+include eco/eco5.mk
+include flow/eco/eco5.mk
 include flow/eco/revd1.mk
 include flow/eco/reve1.mk
 include flow/eco/reve1_checks.mk
