@@ -1,11 +1,12 @@
 # Continuous integration: what every landing must pass
-#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's, E's, E1's, F's and G's design
-#              and bench; the bench's failure on revision E1's wrong drop-cause copies; the reach check's failure on its small
+#   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's, E's, E1's, F's, G's, A1's
+#              and G1's design and bench; the bench's failure on revision E1's wrong drop-cause copies and on the RTL of A and
+#              G before ECO 5; the reset-crossing check's failure on revision A's synthesis; the reach check's failure on its small
 #              case; the refusal of a second sign-off run into a folder in use; the placement of the set-and-clear test;
 #              the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
-#   make signoff    base, eco1, eco2, revc, revd, revd1, reve, reve1, revf and revg to GDS, their whole sign-off runs and the project's own checks
-#                   (outside CI)
+#   make signoff    base, eco1, eco2, revc, revd, revd1, reve, reve1, revf, revg, reva1 and revg1 to GDS, their whole
+#                   sign-off runs and the project's own checks (outside CI)
 
 CI_DIR = build/ci
 PLACED_NETLIST = $(PNR_DIR)/placed.v
@@ -14,11 +15,12 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 # reports, so a run whose folder is locked by another stops at once.
 SIGNOFF_RUN = flow/ci/signoff_run.sh
 
-.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg signoff-folder-negative ci-model ci-placed \
-        equiv-placed
+.PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 \
+        ci-reset-crossing signoff-folder-negative ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg eco4-negative eco-reach-negative signoff-folder-negative \
-    placement-reach stream-proofs ci-model ci-placed equiv-placed early
+ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 eco4-negative eco5-negative \
+    eco-reach-negative signoff-folder-negative placement-reach stream-proofs ci-model ci-placed equiv-placed early \
+    ci-reset-crossing
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
@@ -32,8 +34,8 @@ ci-eco: build/eco2/src/design.json
 ci-revc: build/revc/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_revc.toml --only lock,design,bench --out $(CI_DIR)/revc
 
-# Lock, design and bench checks of revisions D, D1, E, E1, F and G on their patched copies
-ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg: ci-%: build/%/src/design.json
+# Lock, design and bench checks of revisions D, D1, E, E1, F, G, A1 and G1 on their patched copies
+ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1: ci-%: build/%/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench --out $(CI_DIR)/$*
 
 # A run into a folder whose lock another run holds must stop before it empties the folder, and the next run in
@@ -55,6 +57,10 @@ signoff-folder-negative:
 	$(SIGNOFF_RUN) signoff/tonlesap_fec.toml --only lock --out $(SIGNOFF_FOLDER_NEGATIVE) \
 	  > $(SIGNOFF_FOLDER_NEGATIVE)-free.log 2>&1 || { tail -5 $(SIGNOFF_FOLDER_NEGATIVE)-free.log; exit 1; }
 	@echo "a second sign-off run into a held folder stops at once; the folder is free again after the first"
+
+# The reset-crossing check fails on revision A's synthesis, which the flow below builds
+ci-reset-crossing: ci-placed
+	$(MAKE) --no-print-directory reset-crossing-negative RESET_NEGATIVE_LEVELS=reva
 
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
@@ -81,8 +87,9 @@ equiv-placed: $(PLACED_NETLIST)
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS = 3
 SIGNOFF_ARGS =
-SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve reve1 revf revg
-SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve reve1 reve1-synth revf revg signoff-runs
+SIGNOFF_LEVELS = base eco1 eco2 revc revd revd1 reve reve1 revf revg reva1 revg1
+SIGNOFF_PARTS = eco1 eco1-synth eco2 eco2-synth revc revd revd1 revd1-synth reve reve1 reve1-synth revf revg reva1 revg1 \
+                signoff-runs
 signoff_config_base = signoff/tonlesap_fec.toml
 signoff_config_eco1 = signoff/tonlesap_fec_eco1.toml
 signoff_config_eco2 = signoff/tonlesap_fec_eco2.toml
@@ -93,6 +100,8 @@ signoff_config_reve = signoff/tonlesap_fec_reve.toml
 signoff_config_reve1 = signoff/tonlesap_fec_reve1.toml
 signoff_config_revf = signoff/tonlesap_fec_revf.toml
 signoff_config_revg = signoff/tonlesap_fec_revg.toml
+signoff_config_reva1 = signoff/tonlesap_fec_reva1.toml
+signoff_config_revg1 = signoff/tonlesap_fec_revg1.toml
 signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                  $(if $(filter revc revd revd1 reve,$(1)),floorplan-$(1)) \
                  $(if $(filter eco1 eco2,$(1)),moved-cells equiv-$(1)) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
@@ -104,7 +113,8 @@ signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                  $(if $(filter revg,$(1)),floorplan-revg floorplan-revg-negative outline-revg-negative \
                    revg-row-proof revg-row-proof-negative revg-wrapper-check revg-wrapper-check-negative \
                    revg-patch-files revg-patch-files-negative revg-gate-check revg-gate-check-negative revg-gate-activity \
-                   revg-proofs)
+                   revg-proofs) \
+                 $(if $(filter reva1 revg1,$(1)),reset-crossing) $(if $(filter reva1,$(1)),reset-crossing-negative)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 

@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command: scan shift, unknowns after reset, clock tree, the
 # cells and function of each ECO step, and revision C's floorplan and pins
 
-# Layout level: base, eco1, eco2, revc, revd, revd1, reve, reve1, revf or revg; without one the checks read the placed design and the root design.json
+# Layout level: base, eco1, eco2, revc, revd, revd1, reve, reve1, revf, revg, reva1 or revg1; without one the checks read the placed design and the root design.json
 LEVEL ?=
 level_design = $(if $(filter base,$(1)),design.json,build/$(1)/src/design.json)
 level_def = build/$(1)/final/$(DESIGN).def
@@ -31,9 +31,9 @@ CLOCK_BALANCE_revc = --balance-corners slow typ fast --reference-design design.j
     $(addprefix --reference-spef ,$(call level_spef,$(CLOCK_REFERENCE_PARASITICS),typ)), \
     --reference-def $(CLOCK_REFERENCE_STAGE_DEF))
 
-# Revisions D, D1, E, E1, F and G keep revision C's speed grade, bounds and balance with revision A
-REVC_LEVELS = revc revd revd1 reve reve1 revf revg
-$(foreach level,revd revd1 reve reve1 revf revg,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
+# Revisions D, D1, E, E1, F, G and G1 keep revision C's speed grade, bounds and balance with revision A
+REVC_LEVELS = revc revd revd1 reve reve1 revf revg revg1
+$(foreach level,revd revd1 reve reve1 revf revg revg1,$(eval CLOCK_SDC_$(level) = $(CLOCK_SDC_revc)) \
   $(eval CLOCK_CORNERS_$(level) = $(CLOCK_CORNERS_revc)) $(eval CLOCK_BOUNDS_$(level) = $(CLOCK_BOUNDS_revc)) \
   $(eval CLOCK_BALANCE_$(level) = $$(CLOCK_BALANCE_revc)))
 
@@ -67,7 +67,7 @@ CLOCK_ARGS       ?=
 
 OWNCHECKS_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 # Revision G's symbol banks are the 256-row macro
-ifeq ($(LEVEL),revg)
+ifneq ($(filter revg revg1,$(LEVEL)),)
 OWNCHECKS_MACROS := $(subst RM_IHPSG13_2P_1024x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist,$(OWNCHECKS_MACROS))
 endif
 OWNCHECKS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
