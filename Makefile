@@ -39,6 +39,19 @@ PNR_DIR ?= build/reve1/pnr
 FLOW_CONFIG ?= flow/config_reve.mk
 endif
 
+# Revisions A1 and G1 are revisions A's and G's layouts with ECO 5, so they keep those netlists and settings
+ifeq ($(VARIANT),reva1)
+NETLIST ?= build/syn/tonlesap_fec.v
+PNR_DIR ?= build/reva1/pnr
+FLOW_CONFIG ?= flow/config.mk
+endif
+
+ifeq ($(VARIANT),revg1)
+NETLIST ?= build/revg/syn/tonlesap_fec.v
+PNR_DIR ?= build/revg1/pnr
+FLOW_CONFIG ?= flow/config_revg.mk
+endif
+
 ifneq ($(filter revc revd revd1,$(VARIANT)),)
 LAYOUT_REVISION = $(patsubst revd1,revd,$(VARIANT))
 NETLIST ?= build/$(LAYOUT_REVISION)/syn/tonlesap_fec.v
@@ -55,7 +68,7 @@ include tools/pnr.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 # Revision G's symbol banks are the 256-row macro
-ifeq ($(VARIANT),revg)
+ifneq ($(filter revg revg1,$(VARIANT)),)
 MACROS := $(subst RM_IHPSG13_2P_1024x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist,$(MACROS))
 endif
 LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -74,7 +87,7 @@ CONSTRAINTS += $(REVC_SDC)
 REVC_PIN_DEF = build/base/final/tonlesap_fec.def
 VIEWS_SDC_func = $(REVC_SDC)
 endif
-ifneq ($(filter reve reve1 revf revg,$(VARIANT)),)
+ifneq ($(filter reve reve1 revf revg revg1,$(VARIANT)),)
 CONSTRAINTS += $(REVC_SDC)
 VIEWS_SDC_func = $(REVC_SDC)
 endif
@@ -205,8 +218,8 @@ $(RESULTS)/5_route.odb: $(PNR_DIR)/route.sha $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
 # Extraction, final timing and clock figures, GDS, and the files that sign-off reads. The metal-only revisions
-# D1 and E1 get theirs from their own steps.
-ifeq ($(filter revd1 reve1,$(VARIANT)),)
+# D1 and E1 and the ECO 5 revisions A1 and G1 get theirs from their own steps.
+ifeq ($(filter revd1 reve1 reva1 revg1,$(VARIANT)),)
 $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds

@@ -30,6 +30,10 @@ Revision F is revision E1's function, ECO 4 included, in RTL, with wider clock g
 its own and in revision E's outline. Every port behaves as revision E1's, cycle for cycle, with the same register
 map, and only ``ID`` differs. Everything this page says of revision E1 holds for revision F.
 
+Revisions A1 and G1 are revisions A and G with ECO 5. ``SLICE_COUNT`` counts a slice when its TLAST word leaves
+the egress port, and each reset port reaches the other clock's domain at an edge of that clock. This page
+describes A1 and G1, and says where the earlier revisions, A to G, behave otherwise.
+
 Ports
 -----
 
@@ -161,8 +165,11 @@ Ports
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous. Each reset port is synchronized into both domains by a two-flop reset
-synchronizer, so it asserts at once and is released two edges of the domain's clock after the port rises. The
+``clk`` and ``pclk`` are asynchronous. Each reset port is synchronized into both domains by two flops. In its own
+domain (``rst_n`` in ``clk``, ``presetn`` in ``pclk``) it asserts at once and is released two rising edges after the
+port rises. Into the other domain it passes a falling-edge and then a rising-edge flop of that clock both when it
+falls and when it rises, so it takes effect at a rising edge, one and a half to two periods after the port moves
+(one period more when the first flop resolves late). In revisions A to G it also asserts at once there. The
 register map lives on both sides of a command crossing. ``pclk`` holds the APB slave, the ID register and the
 ``TABLE_V0`` staging register. Every other register is a core register in the ``clk`` domain.
 
@@ -195,12 +202,12 @@ Minimum length
 Each reset must be held low for at least 80 ns (four ``pclk`` periods) while both clocks run. At power-up both
 resets are asserted together.
 
-Every register clears asynchronously, so the clearing itself only needs the flops' minimum reset pulse width.
-What must not happen is a pulse that clears one end of the command crossing and not the other, because a request
-toggle left set on one end would be taken as a new command. We therefore do not rely on the pulse width. A reset
-that spans two rising edges of the slower clock (``pclk``, 2 x 20 ns = 40 ns) is seen low at a clock edge by both
-stages of every synchronizer it drives, in both domains, so both ends are certainly cleared. Doubling that covers
-clock jitter, the skew of the reset nets and a release that lands in the metastability window of a first stage.
+Within the port's own domain every register clears asynchronously, so the clearing there needs only the flops'
+minimum reset pulse width. What must not happen is a pulse that clears one end of the command crossing and not the
+other, because a request toggle left set on one end would be taken as a new command. A reset that spans two
+periods of the slower clock (``pclk``, 2 x 20 ns = 40 ns) is seen low by both flops of every synchronizer it drives,
+in both domains, so both ends are certainly cleared. Doubling that covers clock jitter, the skew of the reset nets
+and a first flop that resolves late.
 
 Ports during and after reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -219,8 +226,8 @@ Ports during and after reset
      - 0 under ``rst_n``. Unchanged under ``presetn`` alone.
      - 0 after ``rst_n`` until a new slice has been encoded
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
-     - 0 under ``presetn``. Under ``rst_n`` alone the slave keeps running, and a core register access ends at once
-       with ``apb_pslverr``.
+     - 0 under ``presetn``. Under ``rst_n`` alone the slave keeps running, and a core register access ends with
+       ``apb_pslverr`` (see `Requests that meet`_).
      - The slave starts two ``pclk`` edges after ``presetn`` rises. Core registers answer again once both ends of
        the crossing are out of reset, at most six ``pclk`` periods (120 ns) after the later reset port rises.
    * - ``scan_out``
@@ -283,7 +290,9 @@ are ignored on write.
      - ``SLICE_COUNT``
      - core
      - RO
-     - [15:0] slices sent, wrapping. Reset 0.
+     - [15:0] slices sent: a slice counts once its TLAST word has been transferred at the egress port. Wrapping.
+       Reset 0. Revisions A to G count a slice once its last repair word is in the egress queue, up to eight words
+       before it leaves.
    * - 0x020
      - ``TABLE_INDEX``
      - core
@@ -556,9 +565,12 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - Slice dropped and slice sent in one cycle
      - Both counters increment
    * - ``rst_n`` while a core register access is in flight
-     - ``apb_pready`` rises with ``apb_pslverr`` at the first ``pclk`` edge after ``rst_n`` falls. An access whose
-       ``apb_pready`` is already high completes with the answer it has. A command that had reached the core may or
-       may not have taken effect, but the reset clears its effect anyway.
+     - ``apb_pready`` rises with ``apb_pslverr`` at the second rising ``pclk`` edge after ``rst_n`` falls, or the
+       third when ``rst_n`` falls while ``pclk`` is low, and one edge later when the first flop of the synchronizer
+       resolves late (revisions A to G: the first edge). An answer that the core sent before the reset can still
+       end the access before that edge, without ``apb_pslverr``. An access whose ``apb_pready`` is already high
+       completes with the answer it has. A command that had reached the core may or may not have taken effect,
+       but the reset clears its effect anyway.
    * - ``presetn`` while a core register access is in flight
      - ``apb_pready`` stays low during the reset. If the master still holds the access when the slave leaves
        reset, the access completes with ``apb_pslverr``. A command that had reached the core may or may not have

@@ -1293,6 +1293,82 @@ macro bounds and the balance with revision A) with ``floorplan-revg``, which hol
 registers, the issue window's density and the spare clusters to the plan on the final DEF, and its negative, the
 outline script's negative, and the function checks above, all in ``make signoff``.
 
+Revisions A1 and G1, ECO 5
+--------------------------
+
+ECO 5 mends two faults of the frozen RTL, which every revision from A to G carries. It is made on the routed
+layouts of revision A, which still ships without the later changes, and of revision G, the latest. The levels in
+between are not laid out again. The patch is ``eco/eco5.patch`` on revision A's sources and
+``eco/eco5_revg.patch`` on revision G's (``make reva1-src``, ``make revg1-src``), and neither changes ``ID``.
+
+Slices sent
+~~~~~~~~~~~
+
+``SLICE_COUNT`` counts ``slice_sent``, which the top now takes from the egress port itself: ``m_axis_tvalid``,
+``m_axis_tready`` and ``m_axis_tlast`` high at a ``clk`` edge. The egress unit's ``send_done``, which frees the
+slot once the slice's last word is back from the bank and may still wait in the eight-word queue, goes to the
+replay engine alone. In revision G1 the core registers' clock gate opens on the same event, since ``slice_sent`` is
+in its enable.
+
+Resets across the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizers that bring a reset port into the other clock's domain (``u_rst_core_pclk`` for ``rst_n``,
+``u_rst_apb_clk`` for ``presetn``) pass the port through a falling-edge flop and then a rising-edge flop, both
+when it falls and when it rises (``fec_reset_sync`` with ``OTHER_DOMAIN``). The far end of the crossing is then
+cleared right after a rising edge of its own clock, so the registers that it feeds in the other reset domain (the
+APB slave's ``state``, ``pready_q``, ``pslverr_q`` and ``prdata_q`` under ``rst_n``, the core's ``pending`` under
+``presetn``) never sample it while it changes. The ports' own synchronizers still assert at once.
+
+The far end's clear must also come before its toggle synchronizer can show what the same reset did to the toggle
+at the near end. ``rst_n`` returns the acknowledge toggle to 0 at once, and a waiting access must not take that
+as an answer. The first stage samples the port half a period earlier than the toggle synchronizer's first flop
+samples the toggle, so the order holds whenever the port reaches the first stage less than half a period (minus
+the flops' setup and hold window) after the toggle's change reaches its synchronizer. Every path from the reset
+ports is held to 9.259 ns, below half a ``pclk`` period, so this holds for ``rst_n`` by the constraints, with
+0.74 ns left for the window. For ``presetn`` the command pulse is cleared with the clk end, so a request taken at
+the edge at which the clear arrives ends right after that edge, and the core, which samples the pulse one edge
+later, never sees it. That needs the port less than one and a half ``clk`` periods (13.89 ns) behind the toggle,
+which the constraints give with 4.63 ns to spare. The crossing model checks both orders (Protocol models, Command
+crossing).
+
+At the APB port, an access that waits for the core when ``rst_n`` falls now ends with ``apb_pslverr`` at the second
+or third rising ``pclk`` edge rather than the first, and an answer that the core sent before the reset can still
+end it without an error. The interface specification gives the edges.
+
+Changes on the layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make reva1`` and ``make revg1`` run ``flow/eco/eco5.tcl`` on the routed databases of revisions A and G with their
+sign-off parasitics (``flow/eco/eco5.mk``), in the way of ECO 1 and ECO 2 (ECO steps on the routed database).
+
+* One ``sg13g2_and3_1`` beside the slice counter takes the three port signals inside their buffers, and the core
+  registers' loads of ``u_egress.send_done`` move to it: two pins in revision A, three in revision G with the clock
+  gate's enable.
+* In each synchronizer into the other domain, the first flop's D moves from its tie cell to the port's reset net,
+  both flops' asynchronous clears move to that tie cell, an ``sg13g2_inv_2`` beside the first flop gives it the
+  falling edge, and both flops take the names that synthesis gives registers with no reset.
+* The changed nets are repaired and routed incrementally, and no cell of the start database moves.
+
+The sign-off configurations (``signoff/tonlesap_fec_reva1.toml``, ``signoff/tonlesap_fec_revg1.toml``) include
+the locked limits of revisions A and G, and their ``[frozen]`` tables keep ports, pins, pin order, outline,
+placement and clock tree of the start, except the four synchronizer flops and their inverters.
+
+Checks
+~~~~~~
+
+* The bench copy runs the held-egress test at the end of ``test=small_blocks``, since the twelve runs are taken:
+  K = 17, NR of 1, 4, 8, 9, 16 and 64, one slice each, ``m_axis_tready`` held low until ``m_axis_tvalid`` has
+  been high for 200 cycles, then one transfer at a time, 50 cycles apart, with ``SLICE_COUNT`` and ``STATUS`` read
+  before the first and after each. With only the test on revisions A and G it fails six times, one for each NR.
+* In ``test=reset_crossing``, an access may now end without ``apb_pslverr`` up to two and a half ``pclk`` periods
+  after the core reset falls, as the interface specification allows, rather than one.
+* ``make reset-crossing LEVEL=reva1`` (and ``revg1``) reads the synthesized netlist and fails on any register that
+  a reset port clears asynchronously and that feeds, through logic alone and on the same clock, a register that
+  the port does not clear (``signoff/scripts/reset_crossing.py``). ``make reset-crossing-negative`` runs it on the
+  syntheses of revisions A and G, where it must fail on ``u_cdc.c_valid_q`` feeding ``u_regs.pending`` and on
+  ``p_busy`` or ``p_ack_seen`` feeding the APB slave (115 and 246 pairs).
+
 Clocks, resets and modes
 ------------------------
 
@@ -1320,8 +1396,9 @@ In mode ``func`` both clocks run at speed and ``scan_en`` is 0. In mode ``shift`
 is 1. Setup uncertainty is 0.30 ns on ``clk`` and 0.60 ns on ``pclk``, hold uncertainty 50 ps, with 5% derates early
 and late on cells and nets.
 
-Each reset has its own synchronizer in each domain (asynchronous assertion, deassertion after two edges), and the
-synchronizer flops are not scanned. The behaviour of each reset, its minimum length and the schedule rebuild after
+Each reset has its own synchronizer in each domain, and the synchronizer flops are not scanned. In the port's own
+domain it asserts at once and releases after two edges. Into the other domain it passes a falling-edge and a
+rising-edge flop both ways (revisions A1 and G1; revisions A to G assert at once there too). The behaviour of each reset, its minimum length and the schedule rebuild after
 a core reset alone are given in the interface specification.
 
 Port budgets count from the mean clock arrival at the registers, because the core tree is balanced with the packet

@@ -300,7 +300,9 @@ clk end up before the second edge, and reads ``STATUS`` with its setup phase end
 leaves reset at the second edge and needs two more to see the clk end, so it refuses that read at once with
 ``apb_pslverr``. The mutant serves it after 6 wait states and the run fails. Note that the interface specification
 gives the two-edge release and an upper bound of 120 ns, but not the first edge at which a core register answers,
-so this check holds the RTL to its own timing. The unmutated design serves a read at the fifth edge.
+so this check holds the RTL to its own timing. The unmutated design serves a read at the fifth edge. In revisions
+A1 and G1 the ``rst_n`` synchronizer into ``pclk`` releases through a falling and a rising edge, at the first rising
+edge after ``rst_n`` rises, so their bench copy reads ``STATUS`` with its setup phase ending at the third edge.
 
 The write-back mutant only costs cycles. ``workload`` now compares the slice interval with the cycle model exactly,
 and the mutant gives 2,297 cycles against 2,296 at K = 256 and 2,799 against 2,807 at K = 255.

@@ -12,50 +12,142 @@ check fire.
 Command crossing
 ----------------
 
-``cdc_command.m`` models the APB slave's access, both ends of ``fec_cdc`` and the core's command decoder.
-Each clock edge of either domain is one step, and the two domains interleave freely. Either reset can assert
-at any time, up to four times a trace, and release at any time after it has reached both domains. Its
-assertion reaches the second domain a little after the first, which may take one more edge in between. The
-release goes through the two-flop reset synchronizers of each domain. A command is a small id (three values),
-so that an answer to the wrong command is seen.
+``cdc_command.m`` models the APB slave's access, both ends of ``fec_cdc``, the four reset synchronizers and the
+core's command decoder. Each rising edge of either clock is one step, and the two domains interleave freely, so the
+model covers any ratio of the two clocks. A command is a small id (three values), so that an answer to the wrong
+command is seen.
 
-The protocol that passes is the following.
+The protocol is the following.
 
-* The pclk end captures the payload, toggles ``req_toggle`` and holds both until the acknowledge toggle
-  returns. Only then may the APB slave start the next core access.
-* The clk end sees the toggle through two flops, sends ``c_cmd_valid`` with the payload, and waits for
-  ``c_cmd_done``. It captures the result, toggles ``ack_toggle`` and holds the result.
-* Both ends are reset by either reset. The clk end reports that it is out of reset by a level (set on every
-  edge out of reset), synchronized into pclk. This level is ``p_core_up``, and no request is taken without it.
-* An APB access waiting for the core completes with ``apb_pslverr`` as soon as ``p_core_up`` falls. An access
-  cut by ``presetn`` is dropped with the APB slave.
+* The APB slave registers a core access and offers it to the pclk end at the next edge (``req_valid``). The pclk
+  end captures the payload, toggles ``req_toggle`` and holds both until the acknowledge toggle returns. Only then
+  may the APB slave start the next core access.
+* The clk end sees the toggle through two flops, sends ``c_cmd_valid`` for one edge with the payload, and waits for
+  ``c_cmd_done``. It captures the result, toggles ``ack_toggle`` and holds the result. The core registers the pulse
+  as ``pending`` at the next edge.
+* The pclk end offers the answer (``p_resp_valid``, combinational) as soon as its synchronizer shows the
+  acknowledge, and the APB slave takes it at the next edge.
+* Both ends are reset by either reset, ``c_cmd_valid`` with the clk end. ``pending`` belongs to the core reset
+  alone. The held payload and result registers have no reset.
+* The clk end reports that it is out of reset by a level (set on every edge out of reset), synchronized into pclk.
+  This level is ``p_core_up``, and no request is taken without it. An APB access waiting for the core completes
+  with ``apb_pslverr`` as soon as ``p_core_up`` falls. An access cut by ``presetn`` is dropped with the APB slave.
 
-The model checks that the core executes only commands that APB sent since the clk end was last cleared, each
-at most once, that a completed access gets the answer of its own command, and that every access ends and the
-crossing comes up again (Rumur liveness, and no state without a move). A message that a state does not expect
-is an assertion: an acknowledge with no request open, an answer with no access waiting, a request while the
-last one is open, a command while the core decides another, and an answer with no command at the core.
+Either reset port can fall at any time, up to four times a trace. It rises once it has cleared both ends, and falls
+again once the other domain has seen it rise. A port clears the end in its own domain at once (``rst_n`` the clk
+end through ``u_rst_core``, ``presetn`` the pclk end through ``u_rst_apb``), and releases it two rising edges after
+it rises. Into the other domain (``u_rst_core_pclk``, ``u_rst_apb_clk``) the port passes a falling-edge flop and
+then a rising-edge flop, both when it falls and when it rises, so the far end changes right after a rising edge of
+its own clock. These two flops have no reset and start at any value.
 
-The design passes with 22,465 states in about one second. The model leaves out the width of the payload and
-result (an id stands for them), metastable settling beyond the two-flop delay, and the clock ratio, so it
-covers any ratio of the two clocks.
+How late the far end is cleared follows from the constraints, which hold every path from the reset ports to
+9.259 ns (one clk period). That is less than half a pclk period, so a change of ``rst_n`` reaches the falling-edge
+flop in time for the first or second rising pclk edge after it. Half a clk period is only 4.63 ns, so a change of
+``presetn`` can reach the flop one falling edge later, and it shows at the first, second or third rising clk edge.
+The model lets each change show at any of these edges.
 
-What it found, and what the RTL must do (these go into the specification):
+What matters is the order against the toggles. A reset that clears the near end returns its toggle to 0 at once,
+and the far end's toggle synchronizer can show that change at the second rising edge after the change reaches its
+first flop. Call *d* the time from the toggle's change reaching that flop to the port reaching the falling-edge
+flop, and *w* the setup-and-hold window of the falling-edge flop.
 
-* The plan before its L1 fix (variant 1: each end reset by its own reset, no up handshake) fails after a
-  ``presetn`` alone clears the request toggle. The clk end sees a toggle and sends the core a command of
-  reset values.
-* The held payload and result registers must have no reset. Otherwise a reset of one end changes the data
-  that the other end samples in the same edge. With a reset payload, an edge of the clk end between the two
-  asynchronous clears sends a command of zeros to the core.
-* The flag that the core is deciding a command (``core_busy``) and the ``c_cmd_valid`` register belong to the
-  core reset alone. ``presetn`` does not touch the core, so the core still answers a command that it had
-  already received. The clk end, cleared by ``presetn``, must discard that answer and send no new command
-  until it has come. Variant 2, which clears ``core_busy`` on ``presetn`` too, fails on an answer with no
-  command. Clearing ``c_cmd_valid`` on ``presetn`` deadlocks instead, because ``core_busy`` stays set for a
-  command that the core never received.
-* A command that reached the core before ``presetn`` is executed, and its answer is dropped. Software that
-  pulses ``presetn`` during a write must read the register back.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - far end must be cleared no later than
+     - holds for
+     - left for *w* at *d* = 9.259 ns
+   * - ``rst_n`` into pclk
+     - the edge at which ``p_ack_sync`` shows the change
+     - *d* < 10 ns - *w* (half a pclk period)
+     - 0.74 ns
+   * - ``presetn`` into clk
+     - the edge after the one at which ``c_req_sync`` shows the change
+     - *d* < 13.89 ns - *w* (one and a half clk periods)
+     - 4.63 ns
+
+The pclk end must be cleared at that edge, because ``p_resp_valid`` is combinational and the APB slave takes an
+answer at the next one. The clk end may take the change as a request at the next edge, because ``c_cmd_valid`` is
+cleared with it right after that edge, and the core only samples the pulse one edge later. A clear at the edge at
+which ``c_req_sync`` shows the change would need *d* < 4.63 ns - *w*, which the constraints do not give. The
+toggle's change comes from the near end's asynchronous clear, which the same port drives, so *d* is at most
+9.259 ns. In the model a toggle changes as the port falls and a data synchronizer never misses an edge, so the
+change shows at the second edge after the fall, and the edge counts above keep both orders. A toggle seen an edge
+later only widens the gap.
+
+The model's core answers after any number of clk edges, so the clk end waits on a flag (``core_busy``) for the
+answer before it takes the next request. The flag is set when the core takes a command and cleared by its
+answer, and of the two resets only the core reset clears it. The RTL has no such flag. Its core answers two edges
+after a command, and ``fec_core_regs`` asserts (``command_spacing``) that no command arrives before then.
+
+The model checks that the core executes only commands that APB sent after the clk end last left reset, each at
+most once. It also checks that a completed access gets the answer of its own command, that an access ends with an
+error only when a reset came during it, and that every access ends and the crossing comes up again (Rumur
+liveness, and no state without a move). A message that a state does not expect is an assertion: an acknowledge
+with no request open, a request while the last one is open, a command while the core decides another, and an
+answer with no command at the core. The RTL ignores the first two, so they are allowed at an edge after which a
+reset clears that end. Three covers must be hit: an access answered, a stale answer discarded, and a request
+taken at the edge at which a reset clears the clk end, so that its pulse never reaches the core.
+
+The variants each break one rule of the RTL.
+
+* Variant 1 resets each end by its own reset only, without the up handshake, and with a reset on the payload.
+* Variant 2 also clears ``core_busy`` on ``presetn``, so that the clk end may send a command while the core is
+  still deciding the last one.
+* Variant 3 brings each port into the other domain through two rising-edge flops, the first of which may miss an
+  edge, so the far end is cleared at the second or third rising edge after the port falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (``run.sh`` name)
+     - expected
+     - result
+   * - design (``cdc_command``)
+     - pass
+     - passes, 79,150 states, 2 s on two threads
+   * - variant 1 (``cdc_own_reset_only``)
+     - fail
+     - fails, a command of reset values (1,728 states, under a second)
+   * - variant 2 (``cdc_busy_cleared_by_apb``)
+     - fail
+     - fails, an answer with no command at the core (5,859 states, under a second)
+   * - variant 3 (``cdc_two_rising_flops``)
+     - fail
+     - fails, an answer of another command (5,801 states, under a second)
+
+The failing checks stop at the first trace found, so their state counts change a little from run to run. In
+variant 1, ``presetn`` alone clears the request toggle and the payload, and the clk end takes the toggle's change
+as a request and sends the core a command of zeros. In variant 2, ``presetn`` clears the clk end and
+``core_busy`` while the core decides a command, and the core's answer then arrives with the flag clear. In
+variant 3, ``rst_n`` returns ``ack_toggle`` to 0 while an access waits for the core after an odd number of
+commands (in the trace the access starts after the fall, before ``p_core_up`` falls). The pclk end's synchronizer
+shows the change at the second pclk edge, the pclk end is cleared only after the third, and at that edge the
+access takes the previous command's result without an error.
+
+The model leaves out the width of the payload and result (an id stands for them) and metastability in the toggle
+and up synchronizers. A toggle change caught an edge late is the same as a later change, which the free
+interleaving covers, and for a change caused by a reset it only delays what the far end sees. The APB slave goes
+back to idle at the edge that ends an access, one edge earlier than the RTL, and never starts a core access that
+would be refused at once. A port that falls again before the other domain has seen it rise is left out. It can
+release the far end for an edge while the near end stays held, and the far end then sees both toggles at 0.
+
+What the RTL must do (these go into the specification):
+
+* Either reset must clear both ends, and no request may be taken before the clk end has reported that it is up
+  (variant 1).
+* The held payload and result registers must have no reset. Otherwise a reset of one end changes the data that
+  the other end samples, and the clk end can send the core a command of zeros.
+* ``c_cmd_valid`` must be cleared with the clk end by either reset, so that a request taken at the edge at which the
+  ``presetn`` clear arrives never reaches the core. ``pending`` belongs to the core reset alone. ``presetn`` does
+  not touch the core, so the core still executes a command that it had already received, and the clk end, cleared
+  by ``presetn``, drops the answer. In variant 2 ``presetn`` also ends the clk end's wait for that answer, which
+  then arrives with no command at the core. Software that pulses ``presetn`` during a write must read the register
+  back.
+* Each reset port must reach the far end through a falling-edge flop and then a rising-edge flop of that end's
+  clock, and every path from the reset ports must stay within 9.259 ns, so that the far end is cleared in the
+  order of the table above (variant 3).
 
 Replay window and pipeline
 --------------------------
@@ -132,8 +224,11 @@ ingress or egress refused by 2 write-backs  K = 5, writers #33 and #36, cycle 24
 O2, younger result forwarded                #11 XOR 6 <- 14 gets #15               #741 XOR 32 <- 296 gets #747
 ==========================================  =====================================  ==============================
 
-The top-level bench runs these K with its usual checks, and the crossing's findings are covered by its
-reset tests (each reset alone and both together in every cycle of a command transfer).
+The top-level bench runs these K with its usual checks. Its reset test (``reset_crossing``: each reset alone, both
+at once and both staggered, at 60 offsets across each command) covers the crossing's protocol findings, but it runs
+without delays, so a reset reaches the synchronizers of both domains at the same instant. The order in which a
+reset clears the far end against that end's toggle synchronizer rests on the crossing model and on the 9.259 ns
+bound on every path from the reset ports, which sign-off timing checks.
 
 Wait of the oldest entry
 ------------------------

@@ -1,7 +1,8 @@
 -- Command crossing between pclk and clk, with both resets
 
 -- 0 is the design. 1 resets each end by its own reset only and has no
--- up handshake. 2 also clears the core-busy flag on presetn.
+-- up handshake. 2 also clears the core-busy flag on presetn. 3 brings each
+-- port into the other domain through two rising-edge flops.
 const VARIANT: 0;
 
 -- reset assertions per trace, and command ids (0 is the reset value)
@@ -10,29 +11,27 @@ const IDS: 3;
 
 type
   id_t: 0..IDS;
-  stage_t: 0..2;
   count_t: 0..MAX_RESETS;
+  age_t: 0..3;
   pin_t: enum { CORE_PIN, APB_PIN };
-  domain_t: enum { PCLK, CLK, NO_DOMAIN };
+  domain_t: enum { PCLK, CLK };
   access_t: enum { IDLE, WAIT };
 
 var
-  -- reset pins and their synchronizers, 2 means released
+  -- reset ports and their synchronizers, true means released
   pin_low: array [pin_t] of boolean;
-  sync_pclk: array [pin_t] of stage_t;
-  sync_clk: array [pin_t] of stage_t;
+  home_meta_n: array [pin_t] of boolean;
+  sync_n: array [domain_t] of array [pin_t] of boolean;
   resets_used: count_t;
 
-  -- an assertion reaches the second domain a little later, which may
-  -- take one more edge before it is cleared
-  skew_domain: domain_t;
-  skew_pin: pin_t;
-  skew_edge_taken: boolean;
+  -- rising edges of the other domain since each port last changed
+  pin_age: array [pin_t] of age_t;
 
   -- APB slave
   access: access_t;
   access_id: id_t;
   next_id: id_t;
+  req_valid: boolean;
 
   -- pclk end of the crossing
   req_toggle: boolean;
@@ -43,22 +42,22 @@ var
   ack_seen: boolean;
   up_meta: boolean;
   up_sync: boolean;
-  resp_valid: boolean;
-  resp_id: id_t;
 
   -- clk end of the crossing
   req_meta: boolean;
   req_sync: boolean;
   req_seen: boolean;
-  cmd_valid: boolean;
-  cmd_id: id_t;
   owner: boolean;
   ack_toggle: boolean;
   result_id: id_t;
   clk_up: boolean;
+  cmd_valid: boolean;
+  cmd_id: id_t;
 
-  -- reset by the core reset only, so that presetn alone keeps track of
-  -- a command that the core is still deciding
+  -- The core here may take any number of edges to answer, so the clk end
+  -- waits for it on this flag. The core sets it when it takes a command, and
+  -- its answer or the core reset clears it. The RTL core answers in two
+  -- edges and has no such flag.
   core_busy: boolean;
 
   -- core registers
@@ -71,33 +70,74 @@ var
   -- commands that the core may still execute
   legit: array [id_t] of boolean;
   reset_during_access: boolean;
+  pulse_cut: boolean;
 
+
+-- each port's own domain, where it asserts at once
+function home(pin: pin_t): domain_t;
+begin
+  if pin = CORE_PIN then
+    return CLK;
+  end;
+  return PCLK;
+end;
+
+function away(pin: pin_t): domain_t;
+begin
+  if pin = CORE_PIN then
+    return PCLK;
+  end;
+  return CLK;
+end;
+
+-- Rising edges of the other domain, counted from a port's change, at which
+-- the change can first show at that domain's synchronizer output. The port
+-- reaches the falling-edge flop within 9.259 ns, less than half a pclk
+-- period, so into pclk the change shows at the first or second edge. Into
+-- clk the falling edge that catches it can be a period later, which gives a
+-- third. Variant 3's rising-edge first flop catches the port at the first
+-- or second edge and passes it on one edge later.
+function first_edge(pin: pin_t): age_t;
+begin
+  if VARIANT = 3 then
+    return 2;
+  end;
+  return 1;
+end;
+
+function last_edge(pin: pin_t): age_t;
+begin
+  if VARIANT = 3 | pin = CORE_PIN then
+    return first_edge(pin) + 1;
+  end;
+  return 3;
+end;
 
 -- reset conditions of each part
+function core_reset(): boolean;
+begin
+  return !sync_n[CLK][CORE_PIN];
+end;
+
+function apb_reset(): boolean;
+begin
+  return !sync_n[PCLK][APB_PIN];
+end;
+
 function pclk_end_reset(): boolean;
 begin
   if VARIANT = 1 then
-    return sync_pclk[APB_PIN] < 2;
+    return apb_reset();
   end;
-  return sync_pclk[APB_PIN] < 2 | sync_pclk[CORE_PIN] < 2;
+  return apb_reset() | !sync_n[PCLK][CORE_PIN];
 end;
 
 function clk_end_reset(): boolean;
 begin
   if VARIANT = 1 then
-    return sync_clk[CORE_PIN] < 2;
+    return core_reset();
   end;
-  return sync_clk[APB_PIN] < 2 | sync_clk[CORE_PIN] < 2;
-end;
-
-function core_reset(): boolean;
-begin
-  return sync_clk[CORE_PIN] < 2;
-end;
-
-function apb_reset(): boolean;
-begin
-  return sync_pclk[APB_PIN] < 2;
+  return core_reset() | !sync_n[CLK][APB_PIN];
 end;
 
 function busy_flag_reset(): boolean;
@@ -106,6 +146,16 @@ begin
     return clk_end_reset();
   end;
   return core_reset();
+end;
+
+function reset_under_way(): boolean;
+begin
+  for pin: pin_t do
+    if pin_low[pin] | !sync_n[PCLK][pin] | !sync_n[CLK][pin] then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- what the APB slave sees as "core up"
@@ -117,8 +167,31 @@ begin
   return up_sync;
 end;
 
+-- p_resp_valid, combinational as in the RTL
+function answer_ready(): boolean;
+begin
+  return !pclk_end_reset() & req_pending & ack_sync != ack_seen;
+end;
 
--- asynchronous clears, held while each reset is asserted. The held
+-- a port change that has not yet shown in the other domain
+function in_flight(pin: pin_t): boolean;
+begin
+  return sync_n[away(pin)][pin] = pin_low[pin];
+end;
+
+-- whether the port entering this domain may show its change at this edge or later
+function arrival_open(domain: domain_t): boolean;
+begin
+  for pin: pin_t do
+    if away(pin) = domain & in_flight(pin) then
+      return pin_age[pin] + 1 >= first_edge(pin) & pin_age[pin] + 1 < last_edge(pin);
+    end;
+  end;
+  return false;
+end;
+
+
+-- Asynchronous clears, held while each reset is asserted. The held
 -- payload and result are datapath registers without a reset, so that a
 -- reset of one end never changes data that the other end may sample.
 procedure apply_resets();
@@ -126,6 +199,7 @@ begin
   if apb_reset() then
     access := IDLE;
     undefine access_id;
+    req_valid := false;
   end;
 
   if pclk_end_reset() then
@@ -136,8 +210,6 @@ begin
     ack_seen := false;
     up_meta := false;
     up_sync := false;
-    resp_valid := false;
-    undefine resp_id;
     if VARIANT = 1 then
       req_payload := 0;
     end;
@@ -150,6 +222,8 @@ begin
     owner := false;
     ack_toggle := false;
     clk_up := false;
+    cmd_valid := false;
+    undefine cmd_id;
   end;
 
   if busy_flag_reset() then
@@ -157,8 +231,6 @@ begin
   end;
 
   if core_reset() then
-    cmd_valid := false;
-    undefine cmd_id;
     deciding := false;
     undefine decide_id;
     done := false;
@@ -166,128 +238,130 @@ begin
   end;
 end;
 
-procedure clear_domain(pin: pin_t; domain: domain_t);
+-- ghost state, updated after every step
+procedure note_resets();
 begin
-  if domain = PCLK then
-    sync_pclk[pin] := 0;
-  else
-    sync_clk[pin] := 0;
-  end;
-  if access = WAIT then
+  if access = WAIT & reset_under_way() then
     reset_during_access := true;
   end;
-  apply_resets();
 
-  -- once the clk end is cleared, only a command already on its way to
-  -- the core may still be executed
+  -- while the clk end is held, no command still in the crossing may run
   if clk_end_reset() then
     for id: id_t do
-      if !cmd_valid | id != cmd_id then
-        legit[id] := false;
+      legit[id] := false;
+    end;
+  end;
+end;
+
+-- Synchronizers at a rising edge of one domain. A port clears its home
+-- domain at once and is released there after two edges. Into the other
+-- domain its change shows between first_edge and last_edge.
+procedure step_synchronizers(domain: domain_t; arrive: boolean);
+begin
+  for pin: pin_t do
+    if home(pin) = domain then
+      if !pin_low[pin] then
+        sync_n[domain][pin] := home_meta_n[pin];
+        home_meta_n[pin] := true;
+      end;
+    else
+      if pin_age[pin] < 3 then
+        pin_age[pin] := pin_age[pin] + 1;
+      end;
+      if pin_age[pin] >= last_edge(pin) | (arrive & pin_age[pin] >= first_edge(pin)) then
+        sync_n[domain][pin] := !pin_low[pin];
       end;
     end;
   end;
 end;
 
-function edge_allowed(domain: domain_t): boolean;
-begin
-  return skew_domain != domain | !skew_edge_taken;
-end;
 
-procedure note_edge(domain: domain_t);
-begin
-  if skew_domain = domain then
-    skew_edge_taken := true;
+-- Both ports are low at power-up. The synchronizers into the other
+-- domain have no reset and start at any value.
+ruleset core_in_pclk: boolean; apb_in_clk: boolean do
+  startstate "power-up in reset"
+  begin
+    for pin: pin_t do
+      pin_low[pin] := true;
+      pin_age[pin] := 0;
+      home_meta_n[pin] := false;
+      sync_n[home(pin)][pin] := false;
+    end;
+    sync_n[PCLK][CORE_PIN] := core_in_pclk;
+    sync_n[CLK][APB_PIN] := apb_in_clk;
+    resets_used := 0;
+    next_id := 1;
+    for id: id_t do
+      legit[id] := false;
+    end;
+    reset_during_access := false;
+    pulse_cut := false;
+    core_busy := false;
+    undefine req_payload;
+    undefine result_id;
+    apply_resets();
   end;
 end;
 
 
-startstate "power-up in reset"
-begin
-  for pin: pin_t do
-    pin_low[pin] := true;
-    sync_pclk[pin] := 0;
-    sync_clk[pin] := 0;
-  end;
-  resets_used := 0;
-  skew_domain := NO_DOMAIN;
-  undefine skew_pin;
-  skew_edge_taken := false;
-  next_id := 1;
-  for id: id_t do
-    legit[id] := false;
-  end;
-  reset_during_access := false;
-  core_busy := false;
-  undefine req_payload;
-  undefine result_id;
-  apply_resets();
-end;
-
-
--- reset pins
-ruleset pin: pin_t; first: domain_t do
+-- Reset ports. A port rises once it has cleared both domains, and falls
+-- again once the other domain has seen it rise.
+ruleset pin: pin_t do
   rule "reset asserted"
-    !pin_low[pin] & first != NO_DOMAIN & skew_domain = NO_DOMAIN & resets_used < MAX_RESETS
+    !pin_low[pin] & sync_n[away(pin)][pin] & resets_used < MAX_RESETS
   ==>
   begin
     pin_low[pin] := true;
+    pin_age[pin] := 0;
     resets_used := resets_used + 1;
-    skew_pin := pin;
-    skew_edge_taken := false;
-    if first = PCLK then
-      skew_domain := CLK;
-    else
-      skew_domain := PCLK;
-    end;
-    clear_domain(pin, first);
+    home_meta_n[pin] := false;
+    sync_n[home(pin)][pin] := false;
+    apply_resets();
+    note_resets();
   end;
-end;
 
-rule "reset reaches the second domain"
-  skew_domain != NO_DOMAIN
-==>
-begin
-  clear_domain(skew_pin, skew_domain);
-  skew_domain := NO_DOMAIN;
-  undefine skew_pin;
-  skew_edge_taken := false;
-end;
-
-ruleset pin: pin_t do
   rule "reset released"
-    pin_low[pin] & skew_domain = NO_DOMAIN
+    pin_low[pin] & !sync_n[PCLK][pin] & !sync_n[CLK][pin]
   ==>
   begin
     pin_low[pin] := false;
+    pin_age[pin] := 0;
   end;
 end;
 
 
--- pclk edge, with or without a new APB access
-ruleset start: boolean do
+-- pclk edge, with or without a new APB access, rst_n showing now or later
+ruleset start: boolean; arrive: boolean do
   rule "pclk edge"
-    edge_allowed(PCLK) & (start -> access = IDLE)
+    (start -> access = IDLE) & (arrive -> arrival_open(PCLK))
   ==>
   var
     was_reset: boolean;
     up: boolean;
-    old_resp_valid: boolean;
+    answer: boolean;
+    old_req_valid: boolean;
+    old_access_id: id_t;
     old_ack_sync: boolean;
     old_pending: boolean;
+    stray: boolean;
   begin
-    note_edge(PCLK);
     was_reset := pclk_end_reset();
     up := core_up();
-    old_resp_valid := resp_valid;
+    answer := answer_ready();
+    old_req_valid := req_valid;
+    if old_req_valid then
+      old_access_id := access_id;
+    end;
     old_ack_sync := ack_sync;
     old_pending := req_pending;
+    pulse_cut := false;
 
     -- APB slave
     if !apb_reset() then
+      req_valid := false;
       if access = WAIT then
-        if old_resp_valid then
-          assert resp_id = access_id "answer of another command";
+        if answer then
+          assert result_id = access_id "answer of another command";
           access := IDLE;
           undefine access_id;
         elsif !up then
@@ -295,34 +369,28 @@ ruleset start: boolean do
           access := IDLE;
           undefine access_id;
         end;
-      else
-        assert !old_resp_valid "answer without an access";
-        if start & up & !old_pending then
-          access := WAIT;
-          access_id := next_id;
-          reset_during_access := false;
-          req_payload := next_id;
-          req_toggle := !req_toggle;
-          req_pending := true;
-          assert !legit[next_id] "command id reused too early";
-          legit[next_id] := true;
-          next_id := next_id % IDS + 1;
-        end;
+      elsif start & up & !old_pending then
+        assert !legit[next_id] "command id reused too early";
+        access := WAIT;
+        access_id := next_id;
+        reset_during_access := false;
+        req_valid := true;
+        next_id := next_id % IDS + 1;
       end;
     end;
 
     -- pclk end of the crossing
+    stray := false;
     if !was_reset then
-      resp_valid := false;
-      undefine resp_id;
-      if old_ack_sync != ack_seen then
-        assert old_pending "acknowledge without a request";
-        ack_seen := old_ack_sync;
+      stray := old_ack_sync != ack_seen & !old_pending;
+      ack_seen := old_ack_sync;
+      if old_req_valid & up & !old_pending then
+        req_payload := old_access_id;
+        req_toggle := !req_toggle;
+        req_pending := true;
+        legit[old_access_id] := true;
+      elsif answer then
         req_pending := false;
-        undefine req_payload;
-        resp_valid := true;
-        resp_id := result_id;
-        undefine result_id;
       end;
       ack_sync := ack_meta;
       ack_meta := ack_toggle;
@@ -330,47 +398,56 @@ ruleset start: boolean do
       up_meta := clk_up;
     end;
 
-    -- reset synchronizers
-    for pin: pin_t do
-      if !pin_low[pin] & sync_pclk[pin] < 2 then
-        sync_pclk[pin] := sync_pclk[pin] + 1;
-      end;
-    end;
+    -- The RTL ignores a stray toggle change, which is harmless only when
+    -- a reset clears this end right after the edge.
+    step_synchronizers(PCLK, arrive);
+    assert !stray | pclk_end_reset() "acknowledge without a request";
     apply_resets();
+    note_resets();
   end;
 end;
 
 
--- clk edge, the core answering its command now or later
-ruleset answer: boolean do
+-- clk edge, the core answering its command now or later, presetn showing
+-- now or later
+ruleset answer: boolean; arrive: boolean do
   rule "clk edge"
-    edge_allowed(CLK) & (answer -> deciding)
+    (answer -> deciding) & (arrive -> arrival_open(CLK))
   ==>
   var
     was_reset: boolean;
     old_done: boolean;
     old_done_id: id_t;
     old_busy: boolean;
-    issue: boolean;
+    old_owner: boolean;
+    old_cmd_valid: boolean;
+    old_cmd_id: id_t;
+    take: boolean;
+    stray: boolean;
   begin
-    note_edge(CLK);
     was_reset := clk_end_reset();
     old_done := done;
     if old_done then
       old_done_id := done_id;
     end;
     old_busy := core_busy;
+    old_owner := owner;
+    old_cmd_valid := cmd_valid;
+    if old_cmd_valid then
+      old_cmd_id := cmd_id;
+    end;
+    pulse_cut := false;
 
     -- core registers
     if !core_reset() then
       done := false;
       undefine done_id;
-      if cmd_valid then
+      if old_cmd_valid then
         assert !deciding "command while the core decides another";
-        assert legit[cmd_id] "command that APB did not send, or sent before a reset";
-        legit[cmd_id] := false;
+        assert legit[old_cmd_id] "command that APB did not send, or sent before a reset";
+        legit[old_cmd_id] := false;
         deciding := true;
-        decide_id := cmd_id;
+        decide_id := old_cmd_id;
       elsif answer then
         deciding := false;
         done := true;
@@ -380,57 +457,56 @@ ruleset answer: boolean do
     end;
 
     -- clk end of the crossing
-    issue := false;
+    take := false;
+    stray := false;
     if !was_reset then
-      if old_done & owner then
+      cmd_valid := false;
+      undefine cmd_id;
+      if req_sync != req_seen then
+        stray := old_owner;
+        take := !old_owner & !old_busy;
+      end;
+      if take then
+        req_seen := req_sync;
+        owner := true;
+        cmd_valid := true;
+        cmd_id := req_payload;
+      elsif old_owner & old_done then
         owner := false;
         result_id := old_done_id;
         ack_toggle := !ack_toggle;
-      end;
-      if req_sync != req_seen then
-        assert !owner "request while the last one is open";
-        if !old_busy then
-          req_seen := req_sync;
-          owner := true;
-          issue := true;
-        end;
       end;
       req_sync := req_meta;
       req_meta := req_toggle;
       clk_up := true;
     end;
 
-    -- command pulse and busy flag, on the core side of the clk end
-    if !core_reset() then
-      cmd_valid := issue;
-      if issue then
-        cmd_id := req_payload;
-      else
-        undefine cmd_id;
-      end;
-    end;
+    -- busy flag, set while the core holds a command
     if !busy_flag_reset() then
       if old_done then
         assert old_busy "answer without a command";
         core_busy := false;
       end;
-      if issue then
+      if old_cmd_valid & !core_reset() then
         core_busy := true;
       end;
     end;
 
-    -- reset synchronizers
-    for pin: pin_t do
-      if !pin_low[pin] & sync_clk[pin] < 2 then
-        sync_clk[pin] := sync_clk[pin] + 1;
-      end;
-    end;
+    -- A request taken here reaches the core only if no reset clears this
+    -- end right after the edge.
+    step_synchronizers(CLK, arrive);
+    assert !stray | clk_end_reset() "request while the last one is open";
     apply_resets();
+    note_resets();
+    if take & clk_end_reset() then
+      pulse_cut := true;
+    end;
   end;
 end;
 
 
 liveness "every APB access ends" access = IDLE;
 liveness "the crossing comes up" core_up();
-cover "an access answered" resp_valid & access = WAIT;
+cover "an access answered" answer_ready() & access = WAIT;
 cover "a stale answer discarded" done & !owner & !clk_end_reset();
+cover "a request cut with its pulse" pulse_cut;

@@ -80,6 +80,7 @@ check() {
 check cdc_command cdc_command.m pass
 check cdc_own_reset_only cdc_command.m fail VARIANT 1
 check cdc_busy_cleared_by_apb cdc_command.m fail VARIANT 2
+check cdc_two_rising_flops cdc_command.m fail VARIANT 3
 check replay_pipeline replay_pipeline.m pass
 check replay_raw_only replay_pipeline.m fail O2_FAULT true
 check replay_forward_two replay_pipeline.m fail FORWARD_DEPTH 2
