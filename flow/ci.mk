@@ -114,7 +114,7 @@ signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                    revg-row-proof revg-row-proof-negative revg-wrapper-check revg-wrapper-check-negative \
                    revg-patch-files revg-patch-files-negative revg-gate-check revg-gate-check-negative revg-gate-activity \
                    revg-proofs) \
-                 $(if $(filter reva1 revg1,$(1)),reset-crossing) $(if $(filter reva1,$(1)),reset-crossing-negative)
+                 $(if $(filter reva1 revg1,$(1)),reset-crossing eco5-reset-paths) $(if $(filter reva1,$(1)),reset-crossing-negative)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 

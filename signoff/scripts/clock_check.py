@@ -58,7 +58,7 @@ def run(work, name, def_file, macros, corner, sdc, spef, measure):
         fail(f"openroad exited with {result.returncode} at {name}, see {log}")
 
     figures = {"sram": [], "port_registers": [], "port_other": [], "port_through": [], "port_gates": [],
-               "port_diodes": []}
+               "port_diodes": [], "inverted": []}
     for line in log.read_text().splitlines():
         words = line.split()
         if not words:
@@ -89,6 +89,8 @@ def run(work, name, def_file, macros, corner, sdc, spef, measure):
             figures[words[0]].append(words[1])
         elif words[0] == "port_diode":
             figures["port_diodes"].append(words[1])
+        elif words[0] == "inverted":
+            figures["inverted"].append((words[1], float(words[2]), float(words[3])))
     if "tree" not in figures or "sinks" not in figures or figures["sinks"] == 0:
         fail(f"no clock sinks measured at {name}, see {log}")
     if measure == "tree" and len(figures["sram"]) < len(macros):
@@ -189,6 +191,8 @@ def main():
             print(f"{scene:12} propagated clocks, {wires} wires, {figures['sinks']} sinks: "
                   f"insertion {latest:.3f} ns at {latest_pin}, skew {latest - earliest:.3f} ns "
                   f"(earliest {earliest_pin})")
+            for pin, tree, rising in figures["inverted"]:
+                print(f"{scene:12} falling-edge sink {pin}: tree {tree:.3f} ns, its rising clock at {rising:.3f} ns")
             print(f"{scene:12} {len(figures['sram'])} SRAM clock pins, {registers} capture registers, "
                   f"worst macro clocked {worst['clock'] - worst['first']:+.3f} ns after {worst['first_register']}")
             if figures["direct"]:

@@ -77,6 +77,22 @@ proc arrival {pin} {
 
 puts "tree [expr {$::clock_tree_built ? "propagated" : "ideal"}] $direct"
 
+# Arrival at a sink through the tree. A flop that takes the falling edge through an inverter (revisions A1 and G1)
+# sees its rising clock half a period after the others, so its figure is the tree's delay of the edge that it takes,
+# the clock's rising edge inverted, and it is printed apart.
+proc tree_arrival {pin} {
+  set rise [arrival $pin]
+  if {!$::clock_tree_built} {
+    return $rise
+  }
+  set fall [get_property $pin arrival_max_fall]
+  if {$fall < $rise} {
+    puts "inverted [get_full_name $pin] $fall $rise"
+    return $fall
+  }
+  return $rise
+}
+
 # Every sink of clk, macro clock pins included, and the flops alone
 set latest -1e9
 set earliest 1e9
@@ -92,7 +108,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach pin [all_registers -clock clk -clock_pins] {
-  set time [arrival $pin]
+  set time [tree_arrival $pin]
   set name [get_full_name $pin]
   dict lappend clock_pins [get_full_name [$pin instance]] $pin
   if {$time > $latest} {
