@@ -58,7 +58,7 @@ ECO5_NEGATIVE = build/eco5-negative
 ECO5_RTL_BEFORE_reva1 = rtl
 ECO5_RTL_BEFORE_revg1 = build/revg/src/rtl
 
-.PHONY: eco5-negative eco5-reset-paths
+.PHONY: eco5-negative
 
 eco5-negative: build/reva1/src/design.json build/revg1/src/design.json build/revg/src/design.json
 	rm -rf $(ECO5_NEGATIVE)

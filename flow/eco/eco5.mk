@@ -60,3 +60,18 @@ $(1): build/$(1)/final/$(DESIGN).gds
 endef
 
 $(foreach level,reva1 revg1,$(eval $(call eco5_step,$(level))))
+
+# Delay from each reset port to its first flop in the other domain, on a level's final layout and its sign-off
+# parasitics (make eco5-reset-paths LEVEL=reva1, or revg1); PATHS_WINDOW replaces the 0.5 ns setup and hold window
+.PHONY: eco5-reset-paths
+
+eco5-reset-paths:
+	@test -n "$(filter reva1 revg1,$(LEVEL))" || { echo "eco5-reset-paths: LEVEL is reva1 or revg1"; exit 2; }
+	mkdir -p build/ownchecks/$(LEVEL)
+	PATHS_LEFS='$(LEFS:RM_IHPSG13_2P_1024x32_c2_bm_bist.lef=$(if $(filter revg1,$(LEVEL)),$(REVG_BANK_NEW),RM_IHPSG13_2P_1024x32_c2_bm_bist).lef)' \
+	$(if $(PATHS_WINDOW),PATHS_WINDOW=$(PATHS_WINDOW)) PATHS_LIBS='$(call eco5_liberty,$(LEVEL),slow)' PATHS_DEF=build/$(LEVEL)/final/$(DESIGN).def \
+	PATHS_SDC=build/signoff/$(LEVEL)/timing/func/slow_1p08V_125C/effective.sdc \
+	PATHS_SPEF=build/signoff/$(LEVEL)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -threads 2 -exit flow/eco/eco5_reset_paths.tcl > build/ownchecks/$(LEVEL)/reset_paths.txt 2>&1 \
+	  || { tail -20 build/ownchecks/$(LEVEL)/reset_paths.txt; exit 1; }
+	grep '^reset path' build/ownchecks/$(LEVEL)/reset_paths.txt
