@@ -13,6 +13,20 @@ tonlesap_fec-base,setup_slack_ns,1.13491
 tonlesap_fec-base,synth_cells,32736
 tonlesap_fec-base,timed_endpoints,27390
 tonlesap_fec-base,wire_length_um,3.11494e+06
+tonlesap_fec-reva1,bench_slice_cycles,2296
+tonlesap_fec-reva1,cell_area_um2,634663
+tonlesap_fec-reva1,core_area_um2,5.146e+06
+tonlesap_fec-reva1,die_area_um2,5.25225e+06
+tonlesap_fec-reva1,excepted_endpoints,444
+tonlesap_fec-reva1,exceptions,7
+tonlesap_fec-reva1,hold_slack_ns,0.080058
+tonlesap_fec-reva1,max_delays_ns,59.876
+tonlesap_fec-reva1,period_ns,9.876
+tonlesap_fec-reva1,power_mw,20.9672
+tonlesap_fec-reva1,setup_slack_ns,0.868362
+tonlesap_fec-reva1,synth_cells,32963
+tonlesap_fec-reva1,timed_endpoints,27386
+tonlesap_fec-reva1,wire_length_um,3.11985e+06
 tonlesap_fec-revc,bench_oldest_wait,7
 tonlesap_fec-revc,bench_oldest_wait_rtl,7
 tonlesap_fec-revc,bench_slice_cycles,2308
@@ -125,6 +139,22 @@ tonlesap_fec-revg,setup_slack_ns,0.4875
 tonlesap_fec-revg,synth_cells,33856
 tonlesap_fec-revg,timed_endpoints,27784
 tonlesap_fec-revg,wire_length_um,3.60633e+06
+tonlesap_fec-revg1,bench_oldest_wait,7
+tonlesap_fec-revg1,bench_oldest_wait_rtl,7
+tonlesap_fec-revg1,bench_slice_cycles,2308
+tonlesap_fec-revg1,cell_area_um2,693449
+tonlesap_fec-revg1,core_area_um2,2.83934e+06
+tonlesap_fec-revg1,die_area_um2,2.91841e+06
+tonlesap_fec-revg1,excepted_endpoints,444
+tonlesap_fec-revg1,exceptions,7
+tonlesap_fec-revg1,hold_slack_ns,0.128459
+tonlesap_fec-revg1,max_delays_ns,59.259
+tonlesap_fec-revg1,period_ns,9.259
+tonlesap_fec-revg1,power_mw,7.77875
+tonlesap_fec-revg1,setup_slack_ns,0.173779
+tonlesap_fec-revg1,synth_cells,33936
+tonlesap_fec-revg1,timed_endpoints,27780
+tonlesap_fec-revg1,wire_length_um,3.60798e+06
 tonlesap_fec_eco1-eco1,bench_oldest_wait,7
 tonlesap_fec_eco1-eco1,bench_slice_cycles,2308
 tonlesap_fec_eco1-eco1,cell_area_um2,637709
