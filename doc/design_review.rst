@@ -618,3 +618,49 @@ Rows G1 to G4 are the faults found in the plan of revision G, the smaller symbol
      - low
      - Figure corrected.
      - specification, Revision G, Memories
+
+Rows E5-1 to E5-4 are the faults found in ECO 5's first form, in which each reset port entered the other domain
+through two rising-edge flops and the command pulse belonged to the core reset alone. The crossing model, a
+simulation of the crossing with skew on the reset nets, and the bench found them before any layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5-1
+     - ``presetn`` clears the pclk end's request toggle at once. The clk end's toggle synchronizer can show that
+       change one edge before the clk end's own clear arrives, and after an odd number of commands the clk end
+       takes it as a request, whose pulse then reaches the core: the last command is repeated with the held
+       payload (harness, from 0.25 ns of reset skew).
+     - high
+     - The command pulse is cleared with the clk end by either reset, so a request taken at the edge of the
+       clear never reaches the core, and the first stage takes the falling edge.
+     - crossing model (Protocol models, Command crossing); the skew sweep of run eco5-01
+   * - E5-2
+     - ``rst_n`` returns the acknowledge toggle to 0 at once. The pclk end's synchronizer can show that change one
+       edge before the pclk end's own clear, and a waiting access takes the previous command's result without
+       ``apb_pslverr``.
+     - high
+     - The first stage of each synchronizer into the other domain takes the falling edge, which gives half a period
+       in hand; every path from the reset ports stays within the constraints' bound, and the layouts give under
+       0.51 ns.
+     - crossing model, variant 3; ``make eco5-reset-paths``
+   * - E5-3
+     - The pclk end now learns of ``rst_n`` at a clock edge, so an answer already on its way can end the access
+       without ``apb_pslverr`` after the reset fell, which the bench's one-period bound refuses (``reset_crossing``,
+       56.386 ns).
+     - medium
+     - The interface specification gives the edges at which such an access ends, and the bench copy of revisions
+       A1 and G1 allows 2.5 ``pclk`` periods.
+     - ``test=reset_crossing`` on revisions A1 and G1
+   * - E5-4
+     - With the falling-edge first stage the pclk end leaves reset one rising edge sooner after ``rst_n`` rises,
+       so the bench's start-up read, whose setup phase ends at the fourth edge, is served rather than refused.
+     - low
+     - The bench copy reads at the third edge, which the pclk end still refuses.
+     - ``test=core_reset`` on revisions A1 and G1

@@ -389,6 +389,25 @@ later than revision A's (run revg-rec). The port budgets, the clock gates' enabl
 chain 7) and the resets are as in revision F. A metal change of revision G uses its own 50 spare clusters and raises
 byte 0 of its ``ID``.
 
+Revisions A1 and G1
+~~~~~~~~~~~~~~~~~~~
+
+Revisions A1 (``reva1``) and G1 (``revg1``) are revisions A and G with ECO 5, made on their routed layouts, so each
+drops into the slot of its start: die, core, pins, supply straps, macros and every cell keep their places. One
+gate, two clock inverters and the buffers of their repair are added, so every mask changes. ``ID`` is that of
+revision A or G, and software cannot tell a repaired part by it. Views come from ``make views VARIANT=reva1`` and
+``make views VARIANT=revg1``.
+
+What the chip sees differently:
+
+* ``SLICE_COUNT`` counts a slice once its TLAST word has been transferred at the egress port.
+* Each reset port reaches the other clock's end of the command crossing at a rising edge of that clock, one and a
+  half to two periods after it falls, so that clock must run while the reset is held, as the 80 ns minimum with
+  both clocks running already asks. Under ``rst_n`` an access waiting for the core ends with ``apb_pslverr`` at
+  the second or third rising ``pclk`` edge rather than the first (interface specification, Requests that meet).
+* ``m_axis_tready`` also feeds the slice counter, and in revision G1 the core registers' clock gate. Its budget is
+  unchanged, and it starts the worst setup path of both levels (run eco5-01).
+
 Clocks and timing budgets
 -------------------------
 

@@ -5,7 +5,8 @@ Every revision of the block is a level of its own, with its own sources, layout 
 RTL of revision A is frozen at commit 64b1514, and every later change of function is a patch in ``eco/`` on top
 of it. Revisions A to D1 share the outline, the SRAM places, the supply straps and the pins, so each drops into
 the same slot of the chip floorplan. Revision E has an outline, pins and slot of its own, which revisions E1 and
-F share. Revision G, on smaller symbol banks, has another of its own.
+F share. Revision G, on smaller symbol banks, has another of its own. Revisions A1 and G1 are revisions A and G
+with ECO 5 on their routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -57,12 +58,29 @@ F share. Revision G, on smaller symbol banks, has another of its own.
      - ``make revg``, revision F's function on 256-row symbol banks, synthesized and laid out anew in an outline
        of its own
      - ``eco/revg.patch`` on revf's sources; ``signoff/tonlesap_fec_revg.toml``
+   * - ``reva1``
+     - A1
+     - ``make reva1``, ECO 5 on revision A's routed layout
+     - ``eco/eco5.patch`` on ``rtl/`` and ``tb/``; ``signoff/tonlesap_fec_reva1.toml``
+   * - ``revg1``
+     - G1
+     - ``make revg1``, ECO 5 on revision G's routed layout
+     - ``eco/eco5_revg.patch`` on revg's sources; ``signoff/tonlesap_fec_revg1.toml``
 
 The specification describes each change (sections Revision B, Revision C, Revision D1, Revision E, Revision E1,
-Revision F and Revision G), and the integration notes give what differs for the chip.
+Revision F, Revision G and Revisions A1 and G1), and the integration notes give what differs for the chip.
+
+Revisions A to G carry two faults that ECO 5 mends in A1 and G1, and they are not laid out again.
+``SLICE_COUNT`` counts a slice once its last repair word is in the egress queue, up to eight words before it has
+left the port. Each reset port clears the other clock's end of the command crossing between that clock's edges,
+next to registers that only the other reset clears, so a reset that lands within a flop's setup and hold window
+can leave the core's decision or the APB slave's answer inconsistent, with nothing in ``STATUS`` to show it.
 
 Releases
 --------
+
+No release holds revisions G, A1 and G1 yet: each is signed off on its own run (revg-rec, reva1-rec, revg1-rec),
+and ``make signoff SIGNOFF_ARGS=--release`` over all twelve levels has not been run.
 
 Release 1.5 is commit 98837df (run release-08, ``runs/release-1.5.rst``). ``make signoff SIGNOFF_ARGS=--release``
 from a clean checkout of it rebuilt all nine layouts, base to reve1 identical to release 1.4's and revf to
@@ -803,6 +821,75 @@ Open or weak in revision G:
   so that no layout input of a released level changes; a fix in one must be carried to the other by hand.
 - Release 1.6 has not been run.
 
+Revisions A1 and G1, ECO 5
+--------------------------
+
+Revisions A1 (``reva1``) and G1 (``revg1``) are revisions A and G with ECO 5, made by one script on each routed
+layout (``make reva1``, ``make revg1``; specification, Revisions A1 and G1). ``SLICE_COUNT`` counts a slice once
+its TLAST word has been transferred at the egress port, and each reset port reaches the other clock's end of the
+command crossing through a falling-edge and a rising-edge flop of that clock. The script adds one gate and two
+clock inverters with the buffers of their repair, rewires the four synchronizer flops, and moves no cell. ``ID``
+is that of revision A or G. The record is run eco5-01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 26 18
+
+   * - Target
+     - Revision A1
+     - Revision G1
+     - Run, commit
+   * - Setup, slow, and hold, fast, no negative slack
+     - +0.868 ns, +0.080 ns
+     - +0.174 ns, +0.128 ns
+     - reva1-rec, revg1-rec; 44b06bd
+   * - Power at the workload, typical (revision G: at most 7.8 mW)
+     - 20.97 mW
+     - 7.779 mW
+     - reva1-rec, revg1-rec
+   * - IR drop, at most 3%
+     - 0.044%
+     - 0.045%
+     - reva1-rec, revg1-rec
+   * - Die area (A: at most 5,252,253 um2; G: at most 3,100,000 um2)
+     - 5,252,253 um2
+     - 2,918,410 um2
+     - reva1-rec, revg1-rec
+   * - Insertion and skew (own check, slow), at most 2.7 and 0.6 ns
+     - 2.196 and 0.295 ns
+     - 2.249 and 0.319 ns
+     - ``make clock-check`` on each run's parasitics
+   * - Coverage, lines and branches; mutants, all and control
+     - 98.08% and 96.34%; 29 of 30 and 18 of 20
+     - 98.60% and 96.81%; 26 of 30 and 18 of 20
+     - reva1-rec, revg1-rec
+   * - Cells added and moved against the start (at most 20 and 0)
+     - 13 and 0
+     - 12 and 0
+     - ``[frozen]`` of each run
+   * - DRC, LVS, scan through every chain, four-state check, reset crossing
+     - clean, clean, 8 chains, pass, pass
+     - clean, clean, 8 chains, pass, pass
+     - reva1-rec, revg1-rec; own checks
+
+Open or weak in revisions A1 and G1:
+
+- ``ID`` does not tell A1 from A or G1 from G, so software cannot see whether a part carries ECO 5.
+- The far end's clear comes before the near end's reset-cleared toggle can show there only while the reset port
+  reaches the falling-edge flop less than half a ``pclk`` period after the toggle's change reaches its
+  synchronizer. In revision G1 the constraints give it (9.259 ns). In revision A1 they bound the path only to
+  9.876 ns, which with the flop's 0.20 ns setup is over the 10 ns, so there it rests on the layout: 0.387 ns for
+  ``rst_n`` and 0.447 ns for ``presetn`` (revision G1: 0.392 and 0.505 ns), held under the limits less 0.5 ns by
+  ``make eco5-reset-paths``. The crossing model checks the order on the edge counts that the bound gives, and no
+  simulation with delays covers the RTL beyond the skew sweep of the crossing's own units (run eco5-01).
+- The new worst setup path runs from ``m_axis_tready``, through its input buffer (``sg13g2_buf_1``), the new gate
+  and the slice counter's increment: +0.868 ns in A1 against revision A's +1.135 ns, and +0.174 ns in G1 against revision G's +0.488 ns.
+- An answer that the core sent before ``rst_n`` can now end an access without ``apb_pslverr`` up to 2.5 ``pclk``
+  periods after the reset, and the bench copies hold the RTL to that and to the start-up read at the third edge.
+  These two bench bounds follow the specification's new rows, and differ from the locked bench's.
+- Metastability is not modelled in any simulation; the reset-crossing check is structural and passes two
+  rising-edge flops as well, while the equivalence checks of the sign-off hold each register's edge.
+
 Checks of each revision
 -----------------------
 
@@ -820,6 +907,8 @@ negative run, the gate-activity check and the proofs of its mutant survivors. Re
 check (outline, macro places, pins, capture registers, issue window, spare clusters on the final DEF) with its
 negative run, the outline script's negative run, and ``make revg-checks`` (row proof, wrapper check, the patch's
 file list, each with its negative run, and revision F's gate check, gate-activity check and proofs on its copy).
+Revisions A1 and G1 add the reset-crossing check of their synthesis and the reset-path report of their layout,
+and revision A1 the reset-crossing check's negative run and ECO 5's test against both revisions' earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -886,6 +975,13 @@ file list, each with its negative run, and revision F's gate check, gate-activit
      - trial of revision E at 0.2 ns of tree skew (run reve-03), not released
    * - ``make signoff-folder-negative``
      - a sign-off run into an output folder that another run holds stops at once (in CI)
+   * - ``make reset-crossing LEVEL=reva1``, ``make reset-crossing-negative``
+     - no register cleared asynchronously by one reset port feeds, on its own clock, one that the port does not
+       clear, in a level's synthesis; the check fails on revisions A and G (revision A's run in CI)
+   * - ``make eco5-negative``
+     - revisions A1's and G1's held-egress test fails on the RTL before ECO 5 (revision A's run in CI)
+   * - ``make eco5-reset-paths LEVEL=reva1``
+     - delay from each reset port to its first flop in the other domain on the final layout, against its limit
 
 Rebuilds and CI runs
 --------------------
@@ -904,6 +1000,9 @@ These runs have no record of their own beyond their rows in the run table.
   588 s beside the release build.
 - ci-98837df: the same from a fresh clone of 98837df, revision F's lock, design and bench checks included, passed
   in 627 s beside the release build of release-08.
+- ci-3307ca6: the same from a fresh clone of 3307ca6, with revisions A1's and G1's lock, design and bench checks,
+  ECO 5's test against both revisions' earlier RTL and the reset-crossing check's negative run, passed in 1,265 s
+  beside revision A1's sign-off run, over the 20 minutes aimed at. CI now runs both negatives on revision A alone.
 - reve-power-01: revision E's power by group, unit and clock gate from reve-rec's power check (``make
   power-breakdown``, ``make power-split``, each with a negative run), for the next power work; it decided nothing.
   The SRAM figures rest on the kit's typical-only, scalar SRAM views and are estimates.
