@@ -53,16 +53,17 @@ reva1-func revg1-func: %-func: build/%/src/design.json
 	$(SIGNOFF_RUN) signoff/tonlesap_fec_$*.toml --only lock,design,bench,mutants,coverage --out build/$*/func
 
 # The held-egress test fails on each revision's RTL before ECO 5, run with the repaired copy's bench
-#   make eco5-negative
+#   make eco5-negative    both revisions; CI runs revision A's alone (ECO5_NEGATIVE_LEVELS=reva1)
 ECO5_NEGATIVE = build/eco5-negative
+ECO5_NEGATIVE_LEVELS ?= reva1 revg1
 ECO5_RTL_BEFORE_reva1 = rtl
 ECO5_RTL_BEFORE_revg1 = build/revg/src/rtl
 
 .PHONY: eco5-negative
 
-eco5-negative: build/reva1/src/design.json build/revg1/src/design.json build/revg/src/design.json
+eco5-negative: $(ECO5_NEGATIVE_LEVELS:%=build/%/src/design.json) build/revg/src/design.json
 	rm -rf $(ECO5_NEGATIVE)
-	for level in reva1 revg1; do \
+	for level in $(ECO5_NEGATIVE_LEVELS); do \
 	  out=$(ECO5_NEGATIVE)/$$level; mkdir -p $$out && cp -r build/$$level/src $$out/src && rm -rf $$out/src/rtl || exit 1; \
 	  case $$level in reva1) before=$(ECO5_RTL_BEFORE_reva1) ;; revg1) before=$(ECO5_RTL_BEFORE_revg1) ;; esac; \
 	  cp -r $$before $$out/src/rtl || exit 1; \

@@ -1,7 +1,7 @@
 # Continuous integration: what every landing must pass
 #   make ci    sign-off lock, design, bench, mutants and coverage, revision B's, C's, D's, D1's, E's, E1's, F's, G's, A1's
-#              and G1's design and bench; the bench's failure on revision E1's wrong drop-cause copies and on the RTL of A and
-#              G before ECO 5; the reset-crossing check's failure on revision A's synthesis; the reach check's failure on its small
+#              and G1's design and bench; the bench's failure on revision E1's wrong drop-cause copies and on revision A's RTL
+#              before ECO 5; the reset-crossing check's failure on revision A's synthesis; the reach check's failure on its small
 #              case; the refusal of a second sign-off run into a folder in use; the placement of the set-and-clear test;
 #              the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
 #              equivalence of the placed netlist; early sign-off on the placed design
@@ -16,9 +16,9 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 SIGNOFF_RUN = flow/ci/signoff_run.sh
 
 .PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 \
-        ci-reset-crossing signoff-folder-negative ci-model ci-placed equiv-placed
+        ci-eco5 ci-reset-crossing signoff-folder-negative ci-model ci-placed equiv-placed
 
-ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 eco4-negative eco5-negative \
+ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 eco4-negative ci-eco5 \
     eco-reach-negative signoff-folder-negative placement-reach stream-proofs ci-model ci-placed equiv-placed early \
     ci-reset-crossing
 
@@ -57,6 +57,10 @@ signoff-folder-negative:
 	$(SIGNOFF_RUN) signoff/tonlesap_fec.toml --only lock --out $(SIGNOFF_FOLDER_NEGATIVE) \
 	  > $(SIGNOFF_FOLDER_NEGATIVE)-free.log 2>&1 || { tail -5 $(SIGNOFF_FOLDER_NEGATIVE)-free.log; exit 1; }
 	@echo "a second sign-off run into a held folder stops at once; the folder is free again after the first"
+
+# The held-egress test fails on revision A's RTL before ECO 5 (make signoff runs revision G's too)
+ci-eco5:
+	$(MAKE) --no-print-directory eco5-negative ECO5_NEGATIVE_LEVELS=reva1
 
 # The reset-crossing check fails on revision A's synthesis, which the flow below builds
 ci-reset-crossing: ci-placed
@@ -114,7 +118,7 @@ signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
                    revg-row-proof revg-row-proof-negative revg-wrapper-check revg-wrapper-check-negative \
                    revg-patch-files revg-patch-files-negative revg-gate-check revg-gate-check-negative revg-gate-activity \
                    revg-proofs) \
-                 $(if $(filter reva1 revg1,$(1)),reset-crossing eco5-reset-paths) $(if $(filter reva1,$(1)),reset-crossing-negative)
+                 $(if $(filter reva1 revg1,$(1)),reset-crossing eco5-reset-paths) $(if $(filter reva1,$(1)),reset-crossing-negative eco5-negative)
 
 .PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-%) $(SIGNOFF_LEVELS:%=ownchecks-%)
 

@@ -1171,3 +1171,53 @@ stage did not produce the figure.
      - -
      - -
      - ``revg-01.rst``
+   * - eco5-first
+     - 45649e6 (RTL before its last form)
+     - make reva1 revg1 with two rising-edge flops into the other domain; partial sign-off failed on frozen (renamed flops) and on a cell and net of one name; crossing model failed; bench reset_crossing failed (56.386 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``
+   * - reva1-norecord, revg1-norecord
+     - 44b06bd
+     - make reva1 revg1 (DEFs b0407ab3, be0cff45), whole sign-off without --record: 30 passed, record failed for want of rows
+     - +0.868, +0.174
+     - 0
+     - +0.080, +0.128
+     - 0
+     - 0
+     - -
+     - ``eco5-01.rst``
+   * - revg1-rec
+     - 44b06bd
+     - ECO 5 on revg (DEF be0cff45), signoff run --record: SIGNOFF PASS, 30 passed; own checks passed
+     - +0.174
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 2,918,410 um2, 7.779 mW
+     - ``eco5-01.rst``
+   * - reva1-rec
+     - 44b06bd
+     - ECO 5 on base (DEF b0407ab3), signoff run --record: SIGNOFF PASS, 30 passed; own checks passed
+     - +0.868
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 5,252,253 um2, 20.97 mW
+     - ``eco5-01.rst``
+   * - ci-3307ca6
+     - 3307ca6
+     - make ci through .ci/run from a fresh clone beside the project with an empty HOME: passed in 1,265 s, with revisions A1's and G1's checks, beside reva1-rec
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``
