@@ -1008,6 +1008,7 @@ These runs have no record of their own beyond their rows in the run table.
 - ci-3307ca6: the same from a fresh clone of 3307ca6, with revisions A1's and G1's lock, design and bench checks,
   ECO 5's test against both revisions' earlier RTL and the reset-crossing check's negative run, passed in 1,265 s
   beside revision A1's sign-off run, over the 20 minutes aimed at. CI now runs both negatives on revision A alone.
+- ci-07089a7: the same from a fresh clone of 07089a7, with the two negatives on revision A alone, passed in 1,111 s.
 - reve-power-01: revision E's power by group, unit and clock gate from reve-rec's power check (``make
   power-breakdown``, ``make power-split``, each with a negative run), for the next power work; it decided nothing.
   The SRAM figures rest on the kit's typical-only, scalar SRAM views and are estimates.

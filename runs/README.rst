@@ -1221,3 +1221,13 @@ stage did not produce the figure.
      - -
      - -
      - ``eco5-01.rst``
+   * - ci-07089a7
+     - 07089a7
+     - make ci through .ci/run from a fresh clone beside the project with an empty HOME: passed in 1,111 s, with ECO 5's negatives on revision A alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``

@@ -30,13 +30,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design and bench checks on the sources of every revision, A1 and G1 included,
-with mutants and coverage on the base, the bench's failure on four wrong versions of ECO 4 and on the RTL before
-ECO 5, the reset-crossing check's failure on revision A's synthesis, the reach check's failure on its small case,
-the refusal of a second sign-off run into an output folder in use, the placement check of the set-and-clear test,
-the stream proofs behind the wait bound, the model check over every K, the flow through placement with its checks,
-equivalence of the placed netlist and the early sign-off on it. It took 21 minutes 5 seconds from a fresh clone of
-3307ca6 with an empty HOME, beside revision A1's sign-off run (run ci-3307ca6), over the 20 minutes aimed at; the last run
-alone, before ECO 5, took 10 minutes 53 seconds (ci-e694f61).
+with mutants and coverage on the base, the bench's failure on four wrong versions of ECO 4 and on revision A's RTL
+before ECO 5, the reset-crossing check's failure on revision A's synthesis, the reach check's failure on its small
+case, the refusal of a second sign-off run into an output folder in use, the placement check of the set-and-clear
+test, the stream proofs behind the wait bound, the model check over every K, the flow through placement with its
+checks, equivalence of the placed netlist and the early sign-off on it. It took 18 minutes 31 seconds from a fresh
+clone of 07089a7 with an empty HOME (run ci-07089a7).
 
 | Target | Result |
 |---|---|---|
