@@ -401,8 +401,8 @@ revision A or G, and software cannot tell a repaired part by it. Views come from
 What the chip sees differently:
 
 * ``SLICE_COUNT`` counts a slice once its TLAST word has been transferred at the egress port.
-* Each reset port reaches the other clock's end of the command crossing at a rising edge of that clock, one and a
-  half to two periods after it falls, so that clock must run while the reset is held, as the 80 ns minimum with
+* Each reset port reaches the other clock's end of the command crossing at a rising edge of that clock, half a
+  period to one and a half periods after it falls, so that clock must run while the reset is held, as the 80 ns minimum with
   both clocks running already asks. Under ``rst_n`` an access waiting for the core ends with ``apb_pslverr`` at
   the second or third rising ``pclk`` edge rather than the first (interface specification, Requests that meet).
 * ``m_axis_tready`` also feeds the slice counter, and in revision G1 the core registers' clock gate. Its budget is

@@ -168,8 +168,8 @@ Clocks and resets
 ``clk`` and ``pclk`` are asynchronous. Each reset port is synchronized into both domains by two flops. In its own
 domain (``rst_n`` in ``clk``, ``presetn`` in ``pclk``) it asserts at once and is released two rising edges after the
 port rises. Into the other domain it passes a falling-edge and then a rising-edge flop of that clock both when it
-falls and when it rises, so it takes effect at a rising edge, one and a half to two periods after the port moves
-(one period more when the first flop resolves late). In revisions A to G it also asserts at once there. The
+falls and when it rises, so it takes effect at a rising edge, half a period to one and a half periods after the port
+moves (one period more when the first flop resolves late). In revisions A to G it also asserts at once there. The
 register map lives on both sides of a command crossing. ``pclk`` holds the APB slave, the ID register and the
 ``TABLE_V0`` staging register. Every other register is a core register in the ``clk`` domain.
 
