@@ -892,6 +892,12 @@ Open or weak in revisions A1 and G1:
 - The own clock check changed to pass on them: a sink that takes the falling edge is counted by the tree's delay
   of that edge (2.170 ns in A1) rather than by its rising clock half a period later (7.005 ns). It was seen to
   fail on A1 before the change, and revision A's figures are unchanged by it.
+- The crossing model's checks were widened with the new reset order: an acknowledge with no request open and a
+  request while the last one is open are allowed at an edge after which a reset clears that end (the RTL ignores
+  them there), and an access may end with an error whenever a reset came during it. CI runs ECO 5's test and the
+  reset-crossing negative on revision A alone; ``make signoff`` runs both revisions.
+- ``flow/eco/eco5.tcl`` ends with the same legalize, repair and route steps as ``flow/eco/eco2.tcl``, repeated
+  rather than shared, so that no released level's script changes.
 - The test's name ``slice_count_sent`` and the crossing's ``reset_crossing`` stay in the specification's locked
   pending list, as both faults remain in revisions A to G; on A1 and G1 nothing listed fails.
 

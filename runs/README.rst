@@ -1231,3 +1231,53 @@ stage did not produce the figure.
      - -
      - -
      - ``eco5-01.rst``
+   * - eco5-model-01
+     - 45649e6 (RTL before its last form)
+     - make model with the far end cleared through two rising-edge flops: cdc_command failed (request while the last one is open); scratch models and a skewed iverilog harness showed a repeated command and an old answer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``
+   * - eco5-func-01
+     - 45649e6 (bench before its last form)
+     - signoff --only lock,design,bench on reva1 and revg1: design failed (13 bench runs, at most 12); then core_reset failed (STATUS at the fourth pclk edge served) on the falling-edge RTL; bench copies changed, then 16 of 16 passed on both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``
+   * - eco5-model-02
+     - 3b24697
+     - make model with the falling-edge first stage: cdc_command passed (79,150 states), variants 1 to 3 failed as expected; first attempt cut at five minutes on the unchanged replay model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``
+   * - clock-check-reva1
+     - 4cb5aca (before it)
+     - own clock check on reva1: failed, insertion 7.005 ns at the falling-edge flop; check changed, then 2.196 / 0.295 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``
+   * - views-reva1, views-revg1
+     - 07089a7
+     - make views VARIANT=reva1 and revg1 (the step rebuilt, DEFs b0407ab3 and be0cff45 again): views PASS, 17 and 18 files
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco5-01.rst``

@@ -127,6 +127,8 @@ Own checks
      - the same on revision G's RTL
 
 ``eco5-reset-paths`` was seen to fail with ``PATHS_WINDOW=9.8`` (a bound of 0.2 ns against 0.387 ns).
+``make views VARIANT=reva1`` and ``VARIANT=revg1`` passed (17 and 18 files, 172 port bits, 6 timing views each);
+make ran the synthesis and the step again first, and both gave the same final DEFs, b0407ab3 and be0cff45.
 
 The crossing model
 ------------------
@@ -173,6 +175,21 @@ Runs that failed
        late. The check now counts such a sink by the tree's delay of the edge that it takes.
    * - reva1, revg1 without ``--record``
      - 30 passed, ``record`` failed for want of rows; repeated with ``--record``.
+
+Rules changed
+-------------
+
+Each of these was changed on a run of this record and is written down where it stands:
+
+- The bench copies of A1 and G1 allow an access to end without ``apb_pslverr`` up to 2.5 ``pclk`` periods after a
+  core reset (locked bench: one period) and read the start-up ``STATUS`` at the third ``pclk`` edge (locked
+  bench: the fourth), as the interface specification's reset rows now give.
+- The crossing model allows an unexpected acknowledge or request at an edge after which a reset clears that end,
+  and an error answer whenever a reset came during the access (specification, Protocol models).
+- The own clock check counts a falling-edge sink by the tree's delay of the edge it takes.
+- ``[frozen]`` of both levels excepts the four synchronizer flops and their inverters by name.
+- CI runs ``eco5-negative`` and ``reset-crossing-negative`` on revision A alone, after ci-3307ca6 took 1,265 s;
+  ``make signoff`` runs them on both revisions.
 
 Not checked
 -----------

@@ -76,7 +76,7 @@ the SRAMs at 3.56 mW rather than 0.60 mW once their enables are weighed as the R
 | Setup, slow, no negative slack | +1.135 ns | +0.467 ns | +0.467 ns | +0.292 ns | +0.471 ns | +0.471 ns | +0.417 ns | +0.417 ns | +0.443 ns | +0.488 ns | +0.868 ns | +0.174 ns |
 | Hold, fast, no negative slack | +0.080 ns | +0.080 ns | +0.080 ns | +0.034 ns | +0.122 ns | +0.122 ns | +0.102 ns | +0.102 ns | +0.116 ns | +0.128 ns | +0.080 ns | +0.128 ns |
 | IR drop, at most 3% (power) | 0.044% (20.96 mW) | 0.044% (20.98 mW) | 0.044% (20.99 mW) | 0.05% (22.27 mW) | 0.054% (22.82 mW) | 0.054% (22.82 mW) | 0.066% (21.52 mW) | 0.066% (21.53 mW) | 0.038% (7.45 mW, goal at most 15.0 mW) | 0.045% (7.78 mW, goal at most 7.8 mW) | 0.044% (20.97 mW) | 0.045% (7.78 mW, goal at most 7.8 mW) |
-| Insertion / skew (own check, slow), at most 2.7 / 0.6 ns | 2.196 / 0.295 ns (release-01, 6c38a7c) | 2.206 / 0.305 ns (eco1-01, 0cc796b) | 2.206 / 0.305 ns (release-02, e0be5c0) | 2.218 / 0.316 ns (release-03, b5832bb) | 2.114 / 0.402 ns | 2.115 / 0.402 ns (revd1-part, e2f2cdf) | 2.143 / 0.380 ns | 2.144 / 0.380 ns (reve1-01, ba6e6c2) | 2.085 / 0.296 ns | 2.249 / 0.319 ns | 2.196 / 0.295 ns | 2.249 / 0.319 ns |
+| Insertion / skew (own check, slow), at most 2.7 / 0.6 ns | 2.196 / 0.295 ns (release-01, 6c38a7c) | 2.206 / 0.305 ns (eco1-01, 0cc796b) | 2.206 / 0.305 ns (release-02, e0be5c0) | 2.218 / 0.316 ns (release-03, b5832bb) | 2.114 / 0.402 ns | 2.115 / 0.402 ns (revd1-part, e2f2cdf) | 2.143 / 0.380 ns | 2.144 / 0.380 ns (reve1-01, ba6e6c2) | 2.085 / 0.296 ns | 2.249 / 0.319 ns | 2.196 / 0.295 ns (own check on reva1-rec, 4cb5aca) | 2.249 / 0.319 ns (own check on revg1-rec, 4cb5aca) |
 | Die area, at most 5,252,253 um2 (A to D1) and 4,100,000 um2 (E, E1, F) | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 5,252,253 um2 | 4,037,254 um2 | 4,037,254 um2 | 4,037,254 um2 | 2,918,410 um2 (goal at most 3,100,000 um2) | 5,252,253 um2 | 2,918,410 um2 |
 | Slice interval, K = 256, at most 3,400 cycles | 2,296 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,308 | 2,296 | 2,308 |
 | Coverage, lines / branches, at least 90% | 97.98 / 96.20% | 97.99 / 96.22% | 98.23 / 96.52% | 98.25 / 96.55% | 98.25 / 96.55% | 98.34 / 96.70% | 98.34 / 96.70% | 98.35 / 96.73% | 98.52 / 96.71% | 98.52 / 96.71% | 98.08 / 96.34% | 98.60 / 96.81% |
@@ -99,6 +99,13 @@ clean checkout rebuilt all nine layouts of that release, each identical to the o
 PASS with the release bars on all nine and passed every own check. The figures up to revf are that run's; revg's
 are run revg-rec's (413b7ee), reva1's and revg1's their own. Still open or weak:
 
+- Rules changed for A1 and G1, each written where it stands: their bench copies let an access end without
+  `apb_pslverr` up to 2.5 `pclk` periods after a core reset (the locked bench: one) and read the start-up `STATUS`
+  at the third edge (locked: the fourth), following the specification's new reset rows; the crossing model allows
+  an unexpected request or acknowledge at an edge after which a reset clears that end, and an error answer whenever
+  a reset came during the access; the own clock check counts a falling-edge sink by the tree's delay of that edge;
+  `[frozen]` excepts the four synchronizer flops and their inverters; CI runs ECO 5's two negative checks on
+  revision A alone (`make signoff` runs both revisions).
 - No release holds revisions G, A1 and G1 yet. Revisions A to G, as released, carry the two faults that ECO 5
   mends, and `ID` does not tell A1 from A or G1 from G.
 - Revision G1's power goal is met by 0.021 mW, revision G's by 0.023 mW, less than the spread between layouts of
