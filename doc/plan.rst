@@ -1320,16 +1320,17 @@ cleared right after a rising edge of its own clock, so the registers that it fee
 APB slave's ``state``, ``pready_q``, ``pslverr_q`` and ``prdata_q`` under ``rst_n``, the core's ``pending`` under
 ``presetn``) never sample it while it changes. The ports' own synchronizers still assert at once.
 
-The far end's clear must also come before its toggle synchronizer can show what the same reset did to the toggle
-at the near end. ``rst_n`` returns the acknowledge toggle to 0 at once, and a waiting access must not take that
-as an answer. The first stage samples the port half a period earlier than the toggle synchronizer's first flop
-samples the toggle, so the order holds whenever the port reaches the first stage less than half a period (minus
-the flops' setup and hold window) after the toggle's change reaches its synchronizer. Every path from the reset
-ports is held to 9.259 ns, below half a ``pclk`` period, so this holds for ``rst_n`` by the constraints, with
-0.74 ns left for the window. For ``presetn`` the command pulse is cleared with the clk end, so a request taken at
-the edge at which the clear arrives ends right after that edge, and the core, which samples the pulse one edge
-later, never sees it. That needs the port less than one and a half ``clk`` periods (13.89 ns) behind the toggle,
-which the constraints give with 4.63 ns to spare. The crossing model checks both orders (Protocol models, Command
+The far end's clear must also come before its toggle synchronizer can show what the same reset did to the toggle at
+the near end. ``rst_n`` returns the acknowledge toggle to 0 at once, and a waiting access must not take that as an
+answer. The first stage samples the port half a period earlier than the toggle synchronizer's first flop samples the
+toggle, so the order holds whenever the port reaches the first stage less than half a period (minus the flops' setup
+and hold window) after the toggle's change reaches its synchronizer. In revision G1 every path from the reset ports
+is held to 9.259 ns, below half a ``pclk`` period, so this holds for ``rst_n`` by the constraints, with 0.74 ns left
+for the window. In revision A1 the bound is 9.876 ns, so there it rests on the layout, which
+``make eco5-reset-paths`` checks. For ``presetn`` the command pulse is cleared with the clk end, so a request taken at the
+edge at which the clear arrives ends right after that edge, and the core, which samples the pulse one edge later,
+never sees it. That needs the port less than one and a half ``clk`` periods (13.89 ns in G1, 14.81 ns in A1) behind
+the toggle, which the constraints give in both. The crossing model checks both orders (Protocol models, Command
 crossing).
 
 At the APB port, an access that waits for the core when ``rst_n`` falls now ends with ``apb_pslverr`` at the second

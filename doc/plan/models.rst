@@ -40,8 +40,9 @@ it rises. Into the other domain (``u_rst_core_pclk``, ``u_rst_apb_clk``) the por
 then a rising-edge flop, both when it falls and when it rises, so the far end changes right after a rising edge of
 its own clock. These two flops have no reset and start at any value.
 
-How late the far end is cleared follows from the constraints, which hold every path from the reset ports to
-9.259 ns (one clk period). That is less than half a pclk period, so a change of ``rst_n`` reaches the falling-edge
+How late the far end is cleared follows from revision G1's constraints, which hold every path from the reset ports
+to 9.259 ns (one clk period). In revision A1 they give 9.876 ns, and the ``rst_n`` order rests on the layout
+(Revisions A1 and G1, ECO 5). 9.259 ns is less than half a pclk period, so a change of ``rst_n`` reaches the falling-edge
 flop in time for the first or second rising pclk edge after it. Half a clk period is only 4.63 ns, so a change of
 ``presetn`` can reach the flop one falling edge later, and it shows at the first, second or third rising clk edge.
 The model lets each change show at any of these edges.
