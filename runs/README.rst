@@ -1231,6 +1231,16 @@ stage did not produce the figure.
      - -
      - -
      - ``eco5-01.rst``
+   * - ci-9c7265f
+     - 9c7265f
+     - make ci through .ci/run from a fresh clone beside the project with an empty HOME, after a change to the specification's text alone: passed in 1,022 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - eco5-model-01
      - 45649e6 (RTL before its last form)
      - make model with the far end cleared through two rising-edge flops: cdc_command failed (request while the last one is open); scratch models and a skewed iverilog harness showed a repeated command and an old answer

@@ -34,8 +34,8 @@ with mutants and coverage on the base, the bench's failure on four wrong version
 before ECO 5, the reset-crossing check's failure on revision A's synthesis, the reach check's failure on its small
 case, the refusal of a second sign-off run into an output folder in use, the placement check of the set-and-clear
 test, the stream proofs behind the wait bound, the model check over every K, the flow through placement with its
-checks, equivalence of the placed netlist and the early sign-off on it. It took 18 minutes 31 seconds from a fresh
-clone of 07089a7 with an empty HOME (run ci-07089a7).
+checks, equivalence of the placed netlist and the early sign-off on it. It took 17 minutes 2 seconds from a fresh
+clone of 9c7265f with an empty HOME (run ci-9c7265f).
 
 | Target | Result |
 |---|---|---|
