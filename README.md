@@ -38,7 +38,7 @@ checks, equivalence of the placed netlist and the early sign-off on it. It took 
 clone of 9c7265f with an empty HOME (run ci-9c7265f).
 
 | Target | Result |
-|---|---|---|
+|---|---|
 | `make final` | revision A to GDS |
 | `make eco1`, `make eco2` | ECO 1 on the routed base, ECO 2 on the routed eco1 |
 | `make revc`, `make revd` | revisions C and D synthesized and laid out |
@@ -107,7 +107,8 @@ are run revg-rec's (413b7ee), reva1's and revg1's their own. Still open or weak:
   `[frozen]` excepts the four synchronizer flops and their inverters; CI runs ECO 5's two negative checks on
   revision A alone (`make signoff` runs both revisions).
 - No release holds revisions G, A1 and G1 yet. Revisions A to G, as released, carry the two faults that ECO 5
-  mends, and `ID` does not tell A1 from A or G1 from G.
+  mends, and `ID` does not tell A1 from A or G1 from G. `tb/pending`, the specification's locked file, keeps its
+  two rows for them (`slice_count_sent`, `reset_crossing`); neither test fails on A1 or G1.
 - Revision G1's power goal is met by 0.021 mW, revision G's by 0.023 mW, less than the spread between layouts of
   like settings; revision G's SRAM delay margin on the non-bank ports is 0.03 ns, not 0.06 ns (run revg-rec1).
 - In revision A1 the reset crossing's order rests on the layout (0.387 ns from `rst_n` to its first flop against
@@ -122,7 +123,7 @@ are run revg-rec's (413b7ee), reva1's and revg1's their own. Still open or weak:
 ## Repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/`, `tb/` | RTL and the self-checking testbench |
 | `model/`, `tests/` | reference and Murphi models, RFC 5053 tables, vectors |
 | `flow/` | constraints, layout, ECO and view scripts |
