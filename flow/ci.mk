@@ -4,7 +4,8 @@
 #              before ECO 5; the reset-crossing check's failure on revision A's synthesis; the reach check's failure on its small
 #              case; the refusal of a second sign-off run into a folder in use; the placement of the set-and-clear test;
 #              the stream proofs behind the wait bound; model over every K; flow through placement and its checks;
-#              equivalence of the placed netlist; early sign-off on the placed design
+#              equivalence of the placed netlist; early sign-off on the placed design; the RTL's scan outputs at 0
+#              through every bench run, and that check's failure on the RTL with them tied to 8'h01
 #   make signoff    base, eco1, eco2, revc, revd, revd1, reve, reve1, revf, revg, reva1 and revg1 to GDS, their whole
 #                   sign-off runs and the project's own checks (outside CI)
 
@@ -16,11 +17,11 @@ PLACED_NETLIST = $(PNR_DIR)/placed.v
 SIGNOFF_RUN = flow/ci/signoff_run.sh
 
 .PHONY: ci ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 \
-        ci-eco5 ci-reset-crossing signoff-folder-negative ci-model ci-placed equiv-placed
+        ci-eco5 ci-reset-crossing signoff-folder-negative ci-model ci-placed equiv-placed ci-scan-out
 
 ci: ci-signoff ci-eco ci-revc ci-revd ci-revd1 ci-reve ci-reve1 ci-revf ci-revg ci-reva1 ci-revg1 eco4-negative ci-eco5 \
     eco-reach-negative signoff-folder-negative placement-reach stream-proofs ci-model ci-placed equiv-placed early \
-    ci-reset-crossing
+    ci-reset-crossing ci-scan-out
 
 # The sign-off command's function checks on the sources, mutants included
 ci-signoff:
@@ -66,6 +67,11 @@ ci-eco5:
 ci-reset-crossing: ci-placed
 	$(MAKE) --no-print-directory reset-crossing-negative RESET_NEGATIVE_LEVELS=reva
 
+# The base RTL's scan outputs through every bench run, and the check's failure on them tied high
+ci-scan-out:
+	$(MAKE) --no-print-directory scan-out OWNCHECKS_DIR=$(CI_DIR)/ownchecks
+	$(MAKE) --no-print-directory scan-out-negative
+
 # Op count, inactive columns, memory map, zero rule, replay against the direct encoder and the replay cycles
 ci-model:
 	cd model && python3 check_all_k.py --replay
@@ -106,7 +112,7 @@ signoff_config_revf = signoff/tonlesap_fec_revf.toml
 signoff_config_revg = signoff/tonlesap_fec_revg.toml
 signoff_config_reva1 = signoff/tonlesap_fec_reva1.toml
 signoff_config_revg1 = signoff/tonlesap_fec_revg1.toml
-signoff_checks = scan-sim xcheck clock-check $(if $(filter base,$(1)),check) \
+signoff_checks = scan-sim xcheck scan-out clock-check $(if $(filter base,$(1)),check scan-out-negative) \
                  $(if $(filter revc revd revd1 reve,$(1)),floorplan-$(1)) \
                  $(if $(filter eco1 eco2,$(1)),moved-cells equiv-$(1)) $(if $(filter revd reve,$(1)),floorplan-$(1)-negative) \
                  $(if $(filter revd1,$(1)),revd1-masks) \

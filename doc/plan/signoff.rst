@@ -2,9 +2,9 @@ Checks of our own
 -----------------
 
 The sign-off command judges most of the design. Short scripts in ``signoff/scripts/`` cover what it does not: the
-scan chains, unknown control outputs after reset, the clock tree targets, and the cells that an ECO step moved.
-Each prints one verdict line and exits non-zero on a miss or when it cannot run. They are make targets of
-``signoff/scripts/ownchecks.mk``.
+scan chains, unknown control outputs after reset, the RTL's scan outputs, the clock tree targets, and the cells
+that an ECO step moved. Each prints one verdict line and exits non-zero on a miss or when it cannot run. They are
+make targets of ``signoff/scripts/ownchecks.mk``.
 
 Each check runs on one layout level, given as ``LEVEL`` (``base``, ``eco1``, ``eco2``, ``revc``, ``revd``,
 ``revd1``, ``reve`` or ``reve1``), and writes into ``build/ownchecks/LEVEL``. A level sets every input below: the final DEF in
@@ -31,6 +31,10 @@ negative run; its reach check is run on its own, since it fails on three pairs (
    * - ``xcheck``
      - the RTL of ``OWNCHECKS_DESIGN``, ``design.json``
      - the control outputs are never unknown after reset, idle and during an APB read
+   * - ``scan-out``
+     - the RTL and bench of ``OWNCHECKS_DESIGN``, ``design.json``
+     - ``scan_out`` is 0 at every edge of both clocks in every run of the bench; ``make scan-out-negative`` shows it
+       failing on the RTL with ``scan_out`` tied to ``8'h01``
    * - ``clock-check``
      - ``CLOCK_DEF``, ``build/pnr/placed.def``; ``CLOCK_SPEF`` as ``corner=file``; ``CLOCK_CORNERS``, ``slow fast``
      - insertion delay, skew, and skew between each SRAM and its capture registers
@@ -78,6 +82,29 @@ assertion anywhere in the RTL also fails the check, since the simulator then exi
 
 This is one start state and one reset sequence without traffic. RTL simulation is optimistic where an unknown
 condition selects a branch, so an unknown that a netlist would show can stay hidden here.
+
+Scan outputs of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the chains are stitched, ``scan_out`` is constant 0 (interface specification, Ports). The bench cannot
+hold it there, because the sign-off command also runs the bench on the stitched netlist, whose ``scan_out[i]``
+carries the last flop of chain ``i``. ``scan_out.py`` therefore builds the level's RTL and bench in Verilator, with
+the options of the sign-off bench and the kit's SRAM and cell models, under a harness (``scan_out_harness.sv``)
+that instantiates the bench and samples the design's ``scan_out`` at both edges of ``clk`` and of ``pclk`` and at
+every change of the port, from the start of the run, in and out of reset. Each of the bench's runs is run four
+at a time with the first clock's period added last, as the sign-off command runs them. A run passes when the
+bench prints ``BENCH PASS`` and exits 0, and the harness counts edges of both clocks and no sample other than
+``8'h00``. A failed bench run, a time-out, a run without the harness's count or a harness that does not build
+fails the check.
+
+``make scan-out-negative`` copies the base RTL and bench, ties ``scan_out`` to ``8'h01`` in the copy's top level,
+and requires the check to fail with samples other than 0 in every run while the bench passes each run: the bench
+alone does not see the fault. CI runs ``scan-out`` on the base RTL and its negative; ``make signoff`` runs
+``scan-out`` on every level's RTL and the negative with the base.
+
+What happens at ``scan_out`` after stitching is the scan shift check's (above) in mode ``shift``. In mode
+``func`` after stitching the port shows each chain's last flop, and nothing of ours compares that with the
+interface specification's table of ports during and after reset, which gives 0.
 
 Clock tree
 ~~~~~~~~~~
@@ -160,6 +187,9 @@ the RTL.
    * - ``xcheck``
      - eco2 copy of ``fec_core_regs`` without the reset of ``inactive_overflow``
      - ``STATUS`` read data ``000000X0``, 1 unknown sample
+   * - ``scan-out``
+     - copy of the base RTL with ``scan_out`` tied to ``8'h01`` (``make scan-out-negative``)
+     - 12 of 12 runs with samples other than 0 (2,056,415 in the workload's run), each passing the bench
    * - ``clock-check``
      - placed design with a trial tree from OpenROAD's ``clock_tree_synthesis`` at stock settings
      - slow corner: insertion 3.582 ns, skew 1.059 ns, ``u_sched1`` clocked 0.790 ns after its capture register

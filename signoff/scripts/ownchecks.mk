@@ -77,10 +77,10 @@ OWNCHECKS_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_st
 
 ECO_LEVELS = eco1 eco2
 
-.PHONY: scan-sim xcheck clock-check floorplan-revc floorplan-revd floorplan-revd1 floorplan-revd-negative moved-cells \
+.PHONY: scan-sim xcheck scan-out scan-out-negative clock-check floorplan-revc floorplan-revd floorplan-revd1 floorplan-revd-negative moved-cells \
         ownchecks $(ECO_LEVELS:%=equiv-%) FORCE
 
-ownchecks: scan-sim xcheck clock-check $(if $(filter $(ECO_LEVELS),$(LEVEL)),moved-cells equiv-$(LEVEL)) \
+ownchecks: scan-sim xcheck scan-out clock-check $(if $(filter $(ECO_LEVELS),$(LEVEL)),moved-cells equiv-$(LEVEL)) \
            $(if $(filter $(REVC_LEVELS),$(LEVEL)),floorplan-$(LEVEL))
 
 # Netlist of the placed or routed DEF
@@ -96,6 +96,32 @@ scan-sim: $(SCAN_NETLIST)
 
 xcheck: $(OWNCHECKS_DESIGN)
 	python3 signoff/scripts/xcheck.py --design $(OWNCHECKS_DESIGN) --work $(OWNCHECKS_DIR)/xcheck
+
+# The RTL's scan outputs are 0 at every clock edge of every bench run; the bench, which also runs on the stitched
+# netlist, can't hold them there itself
+scan-out: $(OWNCHECKS_DESIGN)
+	python3 signoff/scripts/scan_out.py --design $(OWNCHECKS_DESIGN) --work $(OWNCHECKS_DIR)/scan_out
+
+# The scan-out check fails on a copy of the RTL whose scan outputs are tied to 8'h01, in every run, while the
+# bench passes each of those runs
+SCAN_OUT_NEGATIVE = build/ownchecks/scan-out-negative
+SCAN_OUT_RUNS = $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+scan-out-negative:
+	rm -rf $(SCAN_OUT_NEGATIVE)
+	mkdir -p $(SCAN_OUT_NEGATIVE)/src
+	cp -r rtl tb $(SCAN_OUT_NEGATIVE)/src/
+	sed -i "s/^  assign scan_out = 8'h00;$$/  assign scan_out = 8'h01;/" $(SCAN_OUT_NEGATIVE)/src/rtl/tonlesap_fec.sv
+	test "$$(diff rtl/tonlesap_fec.sv $(SCAN_OUT_NEGATIVE)/src/rtl/tonlesap_fec.sv | grep -c "^> *assign scan_out = 8'h01;")" = 1 \
+	  || { echo "the copy's scan outputs were not tied to 8'h01"; exit 1; }
+	if python3 signoff/scripts/scan_out.py --root $(SCAN_OUT_NEGATIVE)/src --work $(SCAN_OUT_NEGATIVE)/check \
+	     > $(SCAN_OUT_NEGATIVE)/check.log 2>&1; then \
+	  echo "the scan-out check passed the RTL with scan_out tied to 8'h01"; exit 1; fi
+	test "$$(grep -c 'bench passed; .* [1-9][0-9]* samples other than 0' $(SCAN_OUT_NEGATIVE)/check.log)" = $(SCAN_OUT_RUNS) \
+	  || { echo "the scan-out check failed, but not on scan_out in each of the $(SCAN_OUT_RUNS) bench runs"; \
+	       cat $(SCAN_OUT_NEGATIVE)/check.log; exit 1; }
+	@grep -m 1 '^    SCAN_OUT FAIL' $(SCAN_OUT_NEGATIVE)/check.log
+	@echo "scan-out fails on scan_out tied to 8'h01 in all $(SCAN_OUT_RUNS) runs, each of which the bench passes"
 
 clock-check: $(CLOCK_DEF)
 	python3 signoff/scripts/clock_check.py --def $(CLOCK_DEF) $(addprefix --spef ,$(CLOCK_SPEF)) \

@@ -34,7 +34,8 @@ with mutants and coverage on the base, the bench's failure on four wrong version
 before ECO 5, the reset-crossing check's failure on revision A's synthesis, the reach check's failure on its small
 case, the refusal of a second sign-off run into an output folder in use, the placement check of the set-and-clear
 test, the stream proofs behind the wait bound, the model check over every K, the flow through placement with its
-checks, equivalence of the placed netlist and the early sign-off on it. It took 17 minutes 2 seconds from a fresh
+checks, equivalence of the placed netlist, the early sign-off on it, and the base RTL's scan outputs held at 0
+through every bench run, with that check's failure on a copy that ties them to `8'h01`. It took 17 minutes 2 seconds from a fresh
 clone of 9c7265f with an empty HOME (run ci-9c7265f).
 
 | Target | Result |
@@ -52,6 +53,7 @@ clone of 9c7265f with an empty HOME (run ci-9c7265f).
 | `make reva1`, `make revg1` | ECO 5 on revision A's and revision G's routed layouts |
 | `make reset-crossing LEVEL=reva1`, `make eco5-negative` | the netlist's reset crossings; ECO 5's test failing before the repair |
 | `make views VARIANT=reve1` | hand-off views of a level |
+| `make scan-out`, `make scan-out-negative` | the RTL's scan outputs at 0 through every bench run (`LEVEL=` a level's); the check failing on them tied high |
 | `make model`, `make mutant-proofs`, `make reve1-proofs` | Murphi models, proofs of the surviving mutants |
 | `make power-breakdown`, `make power-split`, `make power-stream` | a signed-off level's power by group, unit and clock gate, and on the streaming run |
 
@@ -114,6 +116,10 @@ are run revg-rec's (413b7ee), reva1's and revg1's their own. Still open or weak:
 - In revision A1 the reset crossing's order rests on the layout (0.387 ns from `rst_n` to its first flop against
   half a `pclk` period), since the constraints bound that path only to 9.876 ns. The new worst setup path of A1
   and G1 starts at `m_axis_tready` (+0.868 and +0.174 ns).
+- The bench does not test `scan_out`, since it also runs on the stitched netlist, where each port shows its
+  chain's last flop; `make scan-out` holds the RTL's at 0 in every bench run instead. Nothing of ours compares the
+  stitched block's `scan_out` in mode `func` with the interface specification's table of ports during and after
+  reset, which gives 0.
 - Revision G's layout and check scripts copy revision E's and F's, so that no released layout's inputs change.
 - Revision F's own rules changed to pass and its lowered flow margins stay as recorded in run revf-01. The power
   figures rest on the kit's typical-only SRAM views; weighed as exclusive, the SRAMs add about 3 mW.
