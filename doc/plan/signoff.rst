@@ -91,8 +91,8 @@ hold it there, because the sign-off command also runs the bench on the stitched 
 carries the last flop of chain ``i``. ``scan_out.py`` therefore builds the level's RTL and bench in Verilator, with
 the options of the sign-off bench and the kit's SRAM and cell models, under a harness (``scan_out_harness.sv``)
 that instantiates the bench and samples the design's ``scan_out`` at both edges of ``clk`` and of ``pclk`` and at
-every change of the port, from the start of the run, in and out of reset. Each of the bench's runs is run four
-at a time with the first clock's period added last, as the sign-off command runs them. A run passes when the
+every change of the port, from the start of the run, in and out of reset. The bench's runs go four at a time,
+each with the first clock's period added last as in the sign-off command's runs. A run passes when the
 bench prints ``BENCH PASS`` and exits 0, and the harness counts edges of both clocks and no sample other than
 ``8'h00``. A failed bench run, a time-out, a run without the harness's count or a harness that does not build
 fails the check.
