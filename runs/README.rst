@@ -1291,6 +1291,26 @@ stage did not produce the figure.
      - -
      - -
      - ``eco5-01.rst``
+   * - scan-out-mut-01
+     - c012a43 (files before commit)
+     - make scan-out with rtl/tonlesap_fec.sv line 538 changed to scan_out = 8'h01 in the working tree: FAIL, 12 of 12 runs; file restored, change never committed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``scan-out-01.rst``
+   * - scan-out-eco1-00
+     - c012a43 (files before commit)
+     - make scan-out LEVEL=eco1, failed: its RTL copy was built while the working tree held the change above; passed once the copy was rebuilt from the restored file
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``scan-out-01.rst``
    * - scan-out-01
      - c012a43
      - make scan-out LEVEL= each of base, eco1, eco2, revc, revd, revd1, reve, reve1, revf, revg, reva1 and revg1: PASS on all twelve, 12 of 12 runs each, scan_out 0 at every sample (base: 4,877,096 clk and 2,409,008 pclk edges)
@@ -1300,7 +1320,7 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - -
+     - ``scan-out-01.rst``
    * - scan-out-neg-01
      - c012a43
      - make scan-out-negative, base RTL with scan_out tied to 8'h01: the check fails as required in 12 of 12 runs (2,056,415 samples other than 0 in the workload's run), and the bench passes each of them
@@ -1310,7 +1330,7 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - -
+     - ``scan-out-01.rst``
    * - ci-c012a43
      - c012a43
      - make ci through .ci/run from a fresh clone beside the project with an empty HOME, with the scan-out check and its negative: passed in 728 s
@@ -1320,4 +1340,4 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - -
+     - ``scan-out-01.rst``
