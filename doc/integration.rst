@@ -442,7 +442,8 @@ Scan
 Eight chains are stitched by location: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, from ``scan_in[i]`` to
 ``scan_out[i]``. In the base, chains 0 to 5 hold 666 flops, chain 6 holds 660 and chain 7 holds 147. Revision B adds
 the three flops of ECO 1's counter to chain 3 (669) and ECO 2's status flop to chain 1 (667). ``scan_en`` selects shift and opens the clock gates. The reset synchronizer flops and the crossing's
-synchronizer flops are not on a chain. Hold both resets high during shift.
+synchronizer flops are not on a chain. Hold both resets high during shift. In mode ``func`` each ``scan_out[i]``
+shows the last flop of chain ``i`` and carries no function.
 
 Power
 -----

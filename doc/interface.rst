@@ -231,8 +231,10 @@ Ports during and after reset
      - The slave starts two ``pclk`` edges after ``presetn`` rises. Core registers answer again once both ends of
        the crossing are out of reset, at most six ``pclk`` periods (120 ns) after the later reset port rises.
    * - ``scan_out``
-     - 0
-     - 0
+     - 0 in the RTL. Once the chains are stitched, the last flop of its chain, which can be unknown until written
+       and changes in function.
+     - 0 in the RTL. Once the chains are stitched, the last flop of its chain, which can be unknown until written
+       and changes in function.
 
 An APB access whose setup phase falls while the slave is still held in reset is not lost. The slave waits with
 ``apb_pready`` low, takes the access when it leaves reset and serves it like any other. A core register access at

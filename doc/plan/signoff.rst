@@ -102,9 +102,8 @@ and requires the check to fail with samples other than 0 in every run while the 
 alone does not see the fault. CI runs ``scan-out`` on the base RTL and its negative; ``make signoff`` runs
 ``scan-out`` on every level's RTL and the negative with the base.
 
-What happens at ``scan_out`` after stitching is the scan shift check's (above) in mode ``shift``. In mode
-``func`` after stitching the port shows each chain's last flop, and nothing of ours compares that with the
-interface specification's table of ports during and after reset, which gives 0.
+What happens at ``scan_out`` after stitching is the scan shift check's (above) in mode ``shift``; in mode ``func``
+no check of ours samples it.
 
 Clock tree
 ~~~~~~~~~~

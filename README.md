@@ -117,9 +117,8 @@ are run revg-rec's (413b7ee), reva1's and revg1's their own. Still open or weak:
   half a `pclk` period), since the constraints bound that path only to 9.876 ns. The new worst setup path of A1
   and G1 starts at `m_axis_tready` (+0.868 and +0.174 ns).
 - The bench does not test `scan_out`, since it also runs on the stitched netlist, where each port shows its
-  chain's last flop; `make scan-out` holds the RTL's at 0 in every bench run instead. Nothing of ours compares the
-  stitched block's `scan_out` in mode `func` with the interface specification's table of ports during and after
-  reset, which gives 0.
+  chain's last flop; `make scan-out` holds the RTL's at 0 in every bench run instead. In mode `func` no check of
+  ours samples the stitched block's `scan_out`.
 - Revision G's layout and check scripts copy revision E's and F's, so that no released layout's inputs change.
 - Revision F's own rules changed to pass and its lowered flow margins stay as recorded in run revf-01. The power
   figures rest on the kit's typical-only SRAM views; weighed as exclusive, the SRAMs add about 3 mW.
