@@ -1341,3 +1341,13 @@ stage did not produce the figure.
      - -
      - -
      - ``scan-out-01.rst``
+   * - ci-3987ed4
+     - 3987ed4
+     - make ci through .ci/run from a fresh clone beside the project with an empty HOME, after a change to the interface specification's, the integration notes', the specification's and the README's text alone: passed in 736 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

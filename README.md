@@ -35,8 +35,8 @@ before ECO 5, the reset-crossing check's failure on revision A's synthesis, the 
 case, the refusal of a second sign-off run into an output folder in use, the placement check of the set-and-clear
 test, the stream proofs behind the wait bound, the model check over every K, the flow through placement with its
 checks, equivalence of the placed netlist, the early sign-off on it, and the base RTL's scan outputs held at 0
-through every bench run, with that check's failure on a copy that ties them to `8'h01`. It took 12 minutes 8
-seconds from a fresh clone of c012a43 with an empty HOME (run ci-c012a43).
+through every bench run, with that check's failure on a copy that ties them to `8'h01`. It took 12 minutes 16
+seconds from a fresh clone of 3987ed4 with an empty HOME (run ci-3987ed4).
 
 | Target | Result |
 |---|---|
