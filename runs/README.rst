@@ -1350,4 +1350,4 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - -
+     - ``ci-3987ed4.rst``
